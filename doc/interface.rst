@@ -308,7 +308,7 @@ Requests that meet
 Configuration registers
 =======================
 
-A request with ``req_op`` 2 on port 0 accesses the register whose index is ``req_addr[7:0]``. It is a write of ``req_wdata[31:0]`` when ``req_be[0]`` is set, and a read otherwise. An index not listed, or nonzero ``req_addr[28:8]``, gets status 3 and changes nothing. Bits not listed read as zero and ignore writes.
+A request with ``req_op`` 2 on port 0 accesses the register whose index is ``req_addr[7:0]``. It is a write of ``req_wdata[31:0]`` when ``req_be[0]`` is set, and a read otherwise. An index not listed, or nonzero ``req_addr[28:8]``, gets status 3 with ``rdata`` zero and changes nothing. Bits not listed read as zero and ignore writes.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -336,13 +336,13 @@ A request with ``req_op`` 2 on port 0 accesses the register whose index is ``req
      - 3:0
      - read, write
      - 2
-     - ``GAP``: least number of cycles from one check command to the next on the link (0 counts as 1)
+     - ``GAP``: least number of cycles between the link's acceptances of two check commands (0 counts as 1)
    * - 0x02 + ``c``
      - ``LINK_CONTROL_c``
      - 11:8
      - read, write
      - 4
-     - ``THRESHOLD``: most data commands issued while a check command waits with its gap elapsed
+     - ``THRESHOLD``: most data commands issued while a check command waits with its gap elapsed (the count clears when no check command waits)
    * - 0x08 + ``c``
      - ``CORRECTED_c``
      - 15:0
@@ -356,7 +356,7 @@ A request with ``req_op`` 2 on port 0 accesses the register whose index is ``req
      - 0
      - responses from channel ``c`` with status 2, saturating
 
-A write to ``FLUSH`` is answered once every check line that was dirty in the selected channels when the write was taken has been written back, and its write commands have been accepted by the links. Flushed lines stay resident and clean. Traffic may continue during a flush, and a line dirtied after the flush passed its set stays dirty. A read of ``FLUSH`` returns zero.
+A write to ``FLUSH`` is answered once every check line that was dirty in the selected channels when the write was taken has been written back, and its write commands have been accepted by the links. Flushed lines stay resident and clean. Traffic may continue during a flush, and a line dirtied after the flush passed its set stays dirty. A read of ``FLUSH`` returns zero. The configuration unit serves one access at a time, so port 0's next configuration request waits until the flush has been answered.
 
 Software changes a channel's ECC enable only while no request to that channel is in flight, and after a flush when turning ECC off.
 
@@ -375,7 +375,7 @@ A reset empties the block. The check caches are invalidated and their dirty chec
      - After the block leaves reset
    * - ``noc{p}_req_credit``
      - low
-     - five pulses in the first five cycles, then one per freed entry
+     - five pulses in the five cycles that begin at the third rising edge after the one that samples ``rst_n`` high, then one per freed entry
    * - ``noc{p}_rsp_valid``
      - low
      - responses as credits allow, counter at eight
