@@ -1,0 +1,117 @@
+module iecc_response_crossbar (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // channel outputs
+  input  logic [3:0]        rsp_valid,
+  output logic [3:0]        rsp_ready,
+  input  logic [3:0][1:0]   rsp_port,
+  input  logic [3:0][7:0]   rsp_tag,
+  input  logic [3:0][255:0] rsp_rdata,
+  input  logic [3:0][1:0]   rsp_status,
+
+  // configuration answers, to port 0
+  input  logic              config_rsp_valid,
+  output logic              config_rsp_ready,
+  input  logic [7:0]        config_rsp_tag,
+  input  logic [31:0]       config_rsp_rdata,
+  input  logic [1:0]        config_rsp_status,
+
+  // north registers
+  input  logic [3:0]        credit_available,
+  output logic [3:0]        port_valid,
+  output logic [3:0][255:0] port_rdata,
+  output logic [3:0][7:0]   port_tag,
+  output logic [3:0][1:0]   port_status
+);
+
+  localparam int SOURCES = 5;
+  localparam int SOURCE_CONFIG = 4;
+
+  typedef struct packed {
+    logic [255:0] rdata;
+    logic [7:0]   tag;
+    logic [1:0]   status;
+  } response_t;
+
+  response_t [SOURCES-1:0]           source;
+  logic      [3:0][SOURCES-1:0]      grant;
+
+  always_comb begin
+    for (int channel = 0; channel < 4; channel++) begin
+      source[channel].rdata = rsp_rdata[channel];
+      source[channel].tag = rsp_tag[channel];
+      source[channel].status = rsp_status[channel];
+    end
+    source[SOURCE_CONFIG].rdata = {224'd0, config_rsp_rdata};
+    source[SOURCE_CONFIG].tag = config_rsp_tag;
+    source[SOURCE_CONFIG].status = config_rsp_status;
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    logic [SOURCES-1:0] request;
+    logic [SOURCES-1:0] priority_grant;
+    logic [SOURCES-1:0] registered_grant;
+    logic               registered_hold;
+    logic               hold;
+    response_t          selected;
+
+    always_comb begin
+      for (int channel = 0; channel < 4; channel++) begin
+        request[channel] = rsp_valid[channel] && rsp_port[channel] == 2'(port);
+      end
+      request[SOURCE_CONFIG] = port == 0 && config_rsp_valid;
+    end
+
+    // fixed priority, channel 0 first and the configuration unit last
+    always_comb begin
+      priority_grant = '0;
+      for (int index = SOURCES - 1; index >= 0; index--) begin
+        if (request[index]) begin
+          priority_grant = SOURCES'(1) << index;
+        end
+      end
+    end
+
+    // A source keeps the port for one more response if it has the next one ready at once.
+    // A held grant does not hold again, so a pair of beats is the longest run.
+    assign hold = !registered_hold && |(registered_grant & request);
+    assign grant[port] = !credit_available[port] ? '0 : hold ? registered_grant : priority_grant;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        registered_grant <= '0;
+        registered_hold <= 1'b0;
+      end else begin
+        registered_grant <= grant[port];
+        registered_hold <= hold && credit_available[port];
+      end
+    end
+
+    always_comb begin
+      selected = '0;
+      for (int index = 0; index < SOURCES; index++) begin
+        if (grant[port][index]) begin
+          selected |= source[index];
+        end
+      end
+    end
+
+    assign port_valid[port] = |grant[port];
+    assign port_rdata[port] = selected.rdata;
+    assign port_tag[port] = selected.tag;
+    assign port_status[port] = selected.status;
+  end
+
+  always_comb begin
+    for (int channel = 0; channel < 4; channel++) begin
+      rsp_ready[channel] = 1'b0;
+      for (int port = 0; port < 4; port++) begin
+        rsp_ready[channel] |= grant[port][channel];
+      end
+    end
+  end
+
+  assign config_rsp_ready = grant[0][SOURCE_CONFIG];
+
+endmodule
