@@ -1,0 +1,73 @@
+# protocol models, run with rumur outside CI
+
+MODEL_DIR := $(BUILD)/model
+MODELS := check_messages channel_pipeline
+MODEL_THREADS := 4
+MODEL_TIMEOUT := 300
+MODEL_CFLAGS := -std=c11 -O2 -mcx16
+
+# the message model ends in a drained state with no successor but its own rule,
+# the pipeline model restarts from idle, so a repeated state there is a deadlock
+deadlock_check_messages := stuck
+deadlock_channel_pipeline := stuttering
+
+# fixes proposed for the channel, applied before a bug is planted in the pipeline model
+MODEL_FIXES := -e 's/STALL_MISS_ON_UNISSUED_READ: false/STALL_MISS_ON_UNISSUED_READ: true/' \
+  -e 's/WRITE_BLOCKED_WHILE_LOADING: false/WRITE_BLOCKED_WHILE_LOADING: true/'
+
+# each planted bug turns one switch off and must be caught
+MODEL_PLANTS := \
+  check_messages:WAIT_ON_ANY_BEAT \
+  check_messages:STALL_LINE_IN_USE \
+  channel_pipeline:TAG_BYPASS \
+  channel_pipeline:STALL_SET_BUSY \
+  channel_pipeline:STALL_HOLD_FULL \
+  channel_pipeline:STALL_READ_IN_FLIGHT
+
+.PHONY: model model-planted $(MODELS:%=model-%)
+
+model: $(MODELS:%=model-%)
+
+$(MODEL_DIR) $(MODEL_DIR)/planted:
+	mkdir -p $@
+
+$(MODEL_DIR)/%.c: formal/%.m | $(MODEL_DIR)
+	rumur --threads $(MODEL_THREADS) --deadlock-detection $(deadlock_$*) --colour off --output $@ $<
+
+$(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
+	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# a time-out, a crash or a missing summary fails like an error
+$(MODELS:%=model-%): model-%: $(MODEL_DIR)/%.bin
+	@echo "== model $*"
+	@status=0; /usr/bin/time -f "%e s, %M KiB" -o $(MODEL_DIR)/$*.time \
+	  timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1 || status=$$?; \
+	grep -E "states, .* rules fired" $(MODEL_DIR)/$*.log | tail -1; \
+	tail -1 $(MODEL_DIR)/$*.time; \
+	if [ $$status -eq 124 ]; then echo "model $* ran past $(MODEL_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_DIR)/$*.log; then \
+	  grep -A2 "error trace for" $(MODEL_DIR)/$*.log | tail -1; \
+	  echo "model $* failed, trace in $(MODEL_DIR)/$*.log"; exit 1; \
+	fi
+
+# every planted bug must give an error, not a pass or a time-out
+model-planted: | $(MODEL_DIR)/planted
+	@failed=0; \
+	for plant in $(MODEL_PLANTS); do \
+	  name=$${plant%%:*}; switch=$${plant#*:}; \
+	  base=$(MODEL_DIR)/planted/$$name-$$switch; \
+	  sed $(MODEL_FIXES) formal/$$name.m > $$base.fixed.m; \
+	  sed "s/$$switch: true/$$switch: false/" $$base.fixed.m > $$base.m; \
+	  if cmp -s $$base.fixed.m $$base.m; then echo "$$switch not found in formal/$$name.m"; failed=1; continue; fi; \
+	  mode=stuttering; [ $$name = check_messages ] && mode=stuck; \
+	  rumur --threads $(MODEL_THREADS) --deadlock-detection $$mode --colour off --output $$base.c $$base.m \
+	    && $(CC) $(MODEL_CFLAGS) -o $$base.bin $$base.c -lpthread || { failed=1; continue; }; \
+	  status=0; timeout $(MODEL_TIMEOUT) $$base.bin > $$base.log 2>&1 || status=$$?; \
+	  found=$$(grep -A2 "error trace for" $$base.log | tail -1 | sed 's/^[[:space:]]*//'); \
+	  if [ $$status -eq 1 ] && grep -q "error(s) found" $$base.log; then \
+	    echo "caught $$name $$switch: $$found"; \
+	  else \
+	    echo "missed $$name $$switch (exit $$status)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
