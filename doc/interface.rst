@@ -294,14 +294,14 @@ Check cache
 
 Each channel caches 64 check lines in a direct-mapped cache, with set ``K[5:0]``. A check line is read from the link (a fill, two check reads) when a request needs one that is not cached, and a dirty victim is written back (two check writes) before it is replaced. A line becomes dirty when a write's check bytes are merged into it. A write-back of check line ``K`` is issued to the link before any later fill of ``K``. Check commands are spaced on the link as set by the channel's ``LINK_CONTROL`` register.
 
-A read whose check line is resident when its data returns from the link is answered within five cycles of the beat's acceptance on ``pc{c}_rd``. This holds while the port has a response credit and no other source is granted the port.
+A read whose check line is resident when its data returns from the link is answered within five cycles of the beat's acceptance on ``pc{c}_rd``. This holds while the port has a response credit, no other source is granted the port, and no earlier response of the same channel waits for its own port.
 
 Requests that meet
 ------------------
 
 - Requests from one port to one channel take effect in the order the port sent them.
 - Each channel takes requests in one serial order. A read returns the bytes of the last write to that beat earlier in that order, and of the memory before that. Two requests from different ports that reach the channel in one cycle are ordered by the channel's round-robin arbiter, so their order is free.
-- A request to a beat that an earlier read or write in the channel has not completed waits. Its outcome is that of the serial order.
+- A request to a beat that an earlier read or write in the channel has not completed is ordered after it. Its outcome is that of the serial order.
 - Requests to different channels are independent.
 - A configuration write takes effect for every request that port 0 sends after it. For requests of ports 1 to 3 sent at about the same time its order is free.
 
@@ -365,7 +365,7 @@ Reset
 
 The block has one clock domain, and ``rst_n`` resets all of it. ``rst_n`` must be held low for at least four cycles. It is registered inside the block, so the block enters reset three cycles after ``rst_n`` is sampled low and leaves it three cycles after ``rst_n`` is sampled high. The neighbours' credit counters and link state are reset in the same cycles as the block.
 
-A reset empties the block. The check caches are invalidated and their dirty check data is lost, queued and outstanding requests are dropped without responses, and the configuration registers return to their reset values. Memory keeps every write whose command the link accepted before the reset.
+A reset empties the block. The check caches are invalidated and their dirty check data is lost, queued and outstanding requests are dropped without responses, and the configuration registers return to their reset values. Memory keeps every write whose command the link accepted before the reset. The scheduler completes those writes and returns no read data for reads it accepted before the reset. The router is out of reset by the time the first request credit arrives.
 
 .. list-table:: Ports around reset
    :header-rows: 1
