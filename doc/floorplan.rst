@@ -1,0 +1,240 @@
+=========
+Floorplan
+=========
+
+The block is a rectangle of 1.6 to 1 with its long edges north and south. The host ports enter on the north edge, the links on the south edge, and clock, reset and scan on the west edge. Each channel owns a column a quarter of the core wide, under its link pins. Its three SRAMs stand in the middle band of the column around a logic channel, and the bands above and below hold the port and link logic. The layout scripts in ``flow/`` derive every size below from the synthesized netlist and the settings in ``flow/settings.tcl``, so the figures here are those of the netlist of the first placement, at check-queue depth 8 (``runs/first_placement.rst``).
+
+Outline
+=======
+
+The core is sized for a starting utilization of 48%, counted as the standard-cell area after scan insertion plus the macro area, over the core area. The cell area is measured from the netlist with each flip-flop counted as its scan version, because the swap to ``SDFH`` cells comes after the floorplan and adds 0.073 um2 to each of them.
+
+.. list-table:: Outline at depth 8
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Standard cells after scan insertion
+     - 29,720 um2
+     - 25,625 um2 synthesized, 56,169 flip-flops at 0.073 um2 each added
+   * - Macros
+     - 12,193 um2
+     - four each of 16.72 x 84.00, 14.63 x 6.00 and 33.25 x 46.80 um
+   * - Core area needed
+     - 87,320 um2
+     - (29,720 + 12,193) / 0.48
+   * - Core
+     - 373.68 x 233.28 um
+     - width sqrt(1.6 x 87,320), both rounded to 2.16 um
+   * - Starting utilization
+     - 48.1%
+     - 41,913 / 87,172
+   * - Die
+     - 378.00 x 237.60 um
+     - core and a margin of 2.16 um on each side
+
+Width and height are rounded to 2.16 um, which is 8 rows of 0.27 um, 40 sites of 0.054 um and 45 M4 tracks of 0.048 um. Core edges, macro rows and the SRAMs' M4 pins then fall on the row and track grids.
+
+Columns and bands
+=================
+
+A column is 93.42 um wide. The check-data SRAM stands flush with the column's west edge, mirrored so that its pins face east. The hold-buffer SRAM stands flush with the east edge with its pins facing west, and the tag SRAM sits on top of it with its pins on the same side. The logic channel between them takes the decoder and the check-cache control. Neighbouring columns meet where a hold-buffer SRAM abuts the next column's check-data SRAM, both on their pinless sides, so no narrow strip of rows is left between them.
+
+.. list-table:: Column at depth 8
+   :header-rows: 1
+
+   * - Part
+     - Width (um)
+   * - Check-data SRAM
+     - 16.72
+   * - Logic channel
+     - 43.34 (43.77 in column 2, from rounding to the 0.432 um grid)
+   * - Hold-buffer and tag SRAMs
+     - 33.25
+   * - Column
+     - 93.42
+
+The middle band counts as 90 um, the check-data SRAM's 84 um with a keep-out of 2.16 um above and below it, rounded up. The remaining 143.28 um are split 45 to 55 between the south and north bands, and the macros stand at the middle band's south end, next to the link registers and the decoder. The first placement used the planning outline's split of 53 to 47. Its congestion lay in the north band at the centre line, where both crossbars' arbiters and selects sit, while the south band had almost none, so the macros were moved 13 um south (``runs/first_placement.rst``).
+
+.. list-table:: Bands at depth 8
+   :header-rows: 1
+
+   * - Band
+     - From (um)
+     - To (um)
+     - Height (um)
+   * - South
+     - 2.16
+     - 66.96
+     - 64.80
+   * - Middle (SRAM extent)
+     - 66.96
+     - 150.96
+     - 84.00
+   * - North
+     - 150.96
+     - 235.44
+     - 84.48
+
+Every macro has a keep-out of 2.16 um on all four sides. The tap step cuts the rows there, so no cell is placed in it and the SRAM pins keep room for their wires.
+
+Track budget at the column boundaries
+-------------------------------------
+
+About 2,384 crossbar wires cross the centre line (four request buses of 328 bits and four response buses of 268 bits), and 1,192 cross each outer boundary. At each boundary the SRAMs form a wall 84 um high, over which M1 to M4 are blocked, so only M6 carries horizontal wires there. In the bands M4 and M6 both do. M2 is left to the cells.
+
+.. list-table:: Horizontal tracks across the centre boundary at depth 8
+   :header-rows: 1
+
+   * - Region
+     - Height (um)
+     - M4 tracks
+     - M6 tracks less straps
+     - Share for crossing wires
+     - Tracks for crossing wires
+   * - Over the SRAM wall
+     - 84.0
+     - blocked
+     - 1,215
+     - 85%
+     - 1,033
+   * - South and north bands
+     - 144.9
+     - 3,019
+     - 2,097
+     - 50%
+     - 2,558
+   * - Total
+     - 228.9
+     -
+     -
+     -
+     - 3,591
+
+The crossing wires then need 66% of the tracks left for them at the centre boundary and 33% at an outer one. This is looser than the planning outline (80% and 40%), because the measured area made the core taller. Band heights and the place of the macros are moved from this start when the congestion map at global placement shows a need.
+
+Pins
+====
+
+Each host port's 598 pins lie on the north edge within its own quarter, in port order from west to east, and each link's 545 pins on the south edge within the quarter of its column. ``clk`` is placed at the middle of the west edge, and ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` within 20 um of it. The east edge has no pins. The first and last 4 um of each quarter are left free, so the pins of neighbouring ports do not meet.
+
+.. list-table:: Pin density at depth 8
+   :header-rows: 1
+
+   * - Edge
+     - Pins per quarter
+     - Length (um)
+     - Mean pitch (um)
+     - Layers
+     - Share of pin slots
+   * - North
+     - 598
+     - 85.4
+     - 0.143
+     - M5, M7
+     - 38%
+   * - South
+     - 545
+     - 85.4
+     - 0.157
+     - M5, M7
+     - 35%
+   * - West
+     - 35
+     - 40.0
+     - 1.14
+     - M4, M6
+     - under 5%
+
+Pins keep two tracks between them on their layer, which gives 10.4 slots per um on M5 (0.048 um pitch) and 7.8 on M7 (0.064 um pitch). The pin placer puts each port's pins in the part of its quarter nearest their registers, so the pins of a port can take less than the whole quarter.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails on every row, vertical M5 and horizontal M6 straps over the whole core, and an M8 and M9 mesh. The M9 straps are the block's supply pins. The M5 straps also cross every SRAM, whose supply pins run along M4, and are joined to them there. The M8 straps lie exactly above every other pair of M6 straps and reach them through stacked vias, so no M7 straps take signal tracks.
+
+.. list-table:: Straps
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Signal tracks taken
+   * - M1, M2
+     - 0.018
+     - 0.54 (rows)
+     - rails only
+   * - M5
+     - 0.12
+     - 5.4
+     - 8.3%
+   * - M6
+     - 0.288
+     - 10.8
+     - 7.4%
+   * - M8
+     - 1.6
+     - 21.6
+     - none (supply only)
+   * - M9
+     - 1.6
+     - 21.6
+     - none (supply only)
+
+A strap takes the tracks within its half width plus the spacing rule (0.04 um) and half a wire of its centre line. That is four to five M5 tracks and six M6 tracks a strap, so M5 and M6 each stay under the 10% that the routing budget allows. Over each check-data SRAM three M5 pairs reach the M4 supply pins, over each hold-buffer SRAM six, and over each tag SRAM two or three. The vias from M6 to M8 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, as the kit's spacing rules need.
+
+The placement step estimates the static IR drop at the slow corner with the default switching activity. The placement after the band change gave a worst drop of 4.2% on VDD and 4.6% on VSS in the densest logic of the north band, against the 3% target, so the strap pitches are not final.
+
+Taps
+====
+
+Tap cells (``TAPCELL_ASAP7_75t_L``) stand 50 um apart in each row, staggered by 25 um between neighbouring rows, with one at each end of every row piece. The tap step checks that every site lies within 24.95 um of a tap in its own row, against the 30 um that the kit allows, and that no row piece beside a macro is left without one.
+
+Scan
+====
+
+After the floorplan every flip-flop is replaced by its ``SDFH`` version under the same name, with ``SE`` on ``scan_en``. After the first global placement the scan flip-flops are divided into 16 regions of equal count: four columns of equal count from west to east, each cut into four rows of equal count from south to north. Each chain runs through one region in stripes about two flip-flop spacings high, alternately west to east and east to west, from ``scan_in[n]`` to ``scan_out[n]``. A chain never ends on a flip-flop that samples an input port or on a reset register at the west edge. Each flip-flop feeds the next one's ``SI`` from ``QN``, so the data inverts at every stage. ``scan_en`` is then distributed by a buffer tree of groups of 24 nearby loads, with ``BUFx4`` cells at the leaves and ``BUFx12f`` cells above.
+
+.. list-table:: Scan at depth 8
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Scan flip-flops
+     - 56,169
+   * - Chains
+     - 16
+   * - Length of a chain
+     - 3,510 or 3,511
+   * - Levels of the ``scan_en`` tree
+     - 3
+
+Checks
+======
+
+The layout scripts stop with an error on an unconstrained endpoint, a constraint that matches nothing, a macro that overlaps another, lies off the manufacturing grid or outside the core, a supply net that ``check_power_grid`` finds broken, and a supply pin of any cell that is not on its net. ``scripts/check_floorplan`` reads the placed DEF, the synthesized netlist and ``flow/settings.tcl`` and holds them to the targets of this section.
+
+.. list-table:: Targets held by ``scripts/check_floorplan``
+   :header-rows: 1
+
+   * - Target
+     - Rule
+   * - Starting utilization
+     - 48% within 1 point, from the netlist's cells as scan versions and the macros
+   * - Aspect
+     - core width over height 1.6 within 0.03
+   * - Keep-outs
+     - a positive macro halo setting, and no cell within it
+   * - Macro orientation
+     - check-data SRAM pins face east, hold-buffer and tag SRAM pins face west, and each faces a channel at least 20 um wide
+   * - Pin sides and order
+     - ``noc0`` to ``noc3`` west to east on the north edge, ``pc0`` to ``pc3`` west to east on the south edge, clock, reset and scan on the west edge with ``clk`` at its middle, none on the east edge
+   * - Chains
+     - 16 chains from ``scan_in[n]`` to ``scan_out[n]`` that hold every scan flip-flop once, differ in length by at most 1% (or 2) and end on no synchronizer stage
+   * - Regions
+     - the bounding box of a chain, shrunk by 5 um for the moves of legalization, holds at most 0.5% of any other chain's flip-flops
+   * - Layers
+     - signal and pin layers within M1 to M7, supply wiring on M8 and M9 only
+
+The script reads the DEF of the placement stage, because cells of a global placement may still stand in a keep-out. A bad case in ``tests/cases/check_floorplan`` (a small DEF and netlist) fails it on utilization, keep-out, macro orientation, pin sides and order, a chain that ends on the reset register at the west edge, and fifteen missing chains. Its output is kept beside it as ``expected.txt``. The aspect, layer, balance and region rules have no bad case yet.

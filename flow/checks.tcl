@@ -1,0 +1,79 @@
+proc read_constraints {sdc_file} {
+  utl::teeStringBegin
+  read_sdc $sdc_file
+  set log [utl::teeStringEnd]
+  set misses {}
+  foreach line [split $log "\n"] {
+    if {[regexp {(not found|does nothing|matches nothing)} $line]} {
+      lappend misses $line
+    }
+  }
+  if {[llength $misses] > 0} {
+    utl::error FLW 1 "[llength $misses] constraints of $sdc_file match nothing, first: [lindex $misses 0]"
+  }
+}
+
+# scan inputs that wait for the chains are left out
+proc check_endpoints {} {
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set log [utl::redirectStringEnd]
+  set block [ord::get_db_block]
+  set open_scan_inputs 0
+  set endpoints {}
+  foreach line [split $log "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> endpoint]} {
+      continue
+    }
+    if {[regexp {^(.*)/SI$} $endpoint -> instance_name]} {
+      set inst [$block findInst $instance_name]
+      if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
+        incr open_scan_inputs
+        continue
+      }
+    }
+    lappend endpoints $endpoint
+  }
+  if {$open_scan_inputs > 0} {
+    utl::report "$open_scan_inputs scan inputs are not stitched yet"
+  }
+  if {[llength $endpoints] > 0} {
+    foreach endpoint [lrange $endpoints 0 19] {
+      utl::report "  unconstrained $endpoint"
+    }
+    utl::error FLW 2 "[llength $endpoints] unconstrained endpoints"
+  }
+}
+
+# every supply pin of every cell on a net of its kind
+proc check_supply_pins {} {
+  set block [ord::get_db_block]
+  set missing 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr missing
+        if {$missing <= 10} {
+          utl::warn FLW 3 "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        }
+      }
+    }
+  }
+  if {$missing > 0} {
+    utl::error FLW 4 "$missing supply pins are unconnected"
+  }
+}
+
+proc check_grid {report_dir} {
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $report_dir/grid_$net.rpt} message]} {
+      utl::error FLW 5 "power grid of $net is not connected: $message"
+    }
+  }
+  check_supply_pins
+}

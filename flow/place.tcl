@@ -1,0 +1,66 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/checks.tcl
+set_thread_count $::env(THREADS)
+file mkdir $::env(REPORT_DIR)
+
+read_db $::env(INPUT_DB)
+
+# scan_en stays under case analysis here, because left open it would be timed
+# from the port to every scan enable pin at the functional period
+set scan_en_free 0
+foreach liberty $liberty_files {
+  read_liberty $liberty
+}
+read_constraints $::env(SDC_FILE)
+check_endpoints
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# electrical repair, then setup at the slow corner
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+detailed_placement
+check_placement -verbose -report_file_name $::env(REPORT_DIR)/placement_faults.rpt
+global_connect
+check_grid $::env(REPORT_DIR)
+
+# figures
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+set cells 0
+set low_threshold 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master getType] eq "ENDCAP_PRE"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr low_threshold
+  }
+}
+set low_threshold_share [expr {double($low_threshold) / max(1, $cells)}]
+utl::report [format "%d cells, %.1f %% of them SLVT" $cells [expr {100 * $low_threshold_share}]]
+if {$low_threshold_share > $slvt_limit} {
+  utl::warn FLW 60 [format "SLVT cells are %.1f %% of all, over the limit" [expr {100 * $low_threshold_share}]]
+}
+global_route -allow_congestion -congestion_report_file $::env(REPORT_DIR)/congestion_place.rpt
+
+# early IR drop, slow corner and default activity
+# the platform gives M8 and M9 no resistance, which the analysis needs
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+report_power
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -voltage_file $::env(REPORT_DIR)/ir_$net.csv
+}
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)

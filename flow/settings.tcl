@@ -1,0 +1,135 @@
+# stage order, each stage a script of this folder writing build/flow/<n>_<stage>.odb
+set flow_stages {
+  1_floorplan    floorplan.tcl
+  2_macros       macros.tcl
+  3_taps         taps.tcl
+  4_pdn          pdn.tcl
+  5_scan_swap    scan_swap.tcl
+  6_global_place global_place.tcl
+  7_scan_stitch  scan_stitch.tcl
+  8_place        place.tcl
+}
+
+# environment read by the stages
+set flow_inputs {
+  floorplan    {NETLIST SDC_FILE OUTPUT_DB REPORT_DIR THREADS}
+  macros       {INPUT_DB OUTPUT_DB REPORT_DIR THREADS}
+  taps         {INPUT_DB OUTPUT_DB THREADS}
+  pdn          {INPUT_DB OUTPUT_DB REPORT_DIR THREADS}
+  scan_swap    {INPUT_DB OUTPUT_DB THREADS}
+  global_place {INPUT_DB SDC_FILE OUTPUT_DB OUTPUT_DEF REPORT_DIR THREADS}
+  scan_stitch  {INPUT_DB OUTPUT_DB OUTPUT_DEF REPORT_DIR THREADS}
+  place        {INPUT_DB SDC_FILE OUTPUT_DB OUTPUT_DEF REPORT_DIR THREADS}
+}
+
+# platform
+set top_module hekate_iecc
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set site_name asap7sc7p5t
+set threshold_flavours {L SL R}
+set macro_masters {fakeram_256x128 fakeram7_64x28 fakeram7_64x256}
+
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach flavour $threshold_flavours {
+  lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  lappend lef_files $platform_dir/lef/$master.lef
+}
+
+# slow corner, 0.63 V and 100 C
+set liberty_files {}
+foreach flavour $threshold_flavours {
+  set vt ${flavour}VT
+  lappend liberty_files \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach master $macro_masters {
+  lappend liberty_files $platform_dir/lib/NLDM/$master.lib
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# scan twins by base name
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFHQx4  SDFHx4
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+  DFFLQx4  SDFLx4
+}
+
+# floorplan
+set target_utilization 0.48
+set utilization_tolerance 0.01
+set aspect_ratio 1.6
+set core_margin 2.16
+set dimension_step 2.16
+set south_band_share 0.45
+set middle_band_height 90.0
+
+# pins
+set north_groups {noc0_* noc1_* noc2_* noc3_*}
+set south_groups {pc0_* pc1_* pc2_* pc3_*}
+set west_ports {clk rst_n scan_en scan_in* scan_out*}
+set west_span 40.0
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M5 M7}
+set pin_min_distance 2
+set corner_avoidance 4.0
+
+# macros
+set macro_halo 2.16
+set logic_channel_min_width 20.0
+set macro_x_step 0.432
+set macro_y_step 2.16
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25.0
+set tap_limit 30.0
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 10.8
+set m8_strap_width 1.6
+set m8_strap_pitch 21.6
+set m9_strap_width 1.6
+set m9_strap_pitch 21.6
+set m6_m8_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# scan
+set scan_chain_count 16
+set scan_columns 4
+set scan_rows 4
+set scan_enable_port scan_en
+set scan_input_port scan_in
+set scan_output_port scan_out
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
+set scan_output_buffer BUFx2_ASAP7_75t_L
+set scan_inverter INVx2_ASAP7_75t_L
+set synchronizer_pattern {*edge_rst_n*}
+
+# placement and routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25
+set place_density 0.62
+set setup_margin 10.0
+set slvt_limit 0.32
