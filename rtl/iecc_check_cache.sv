@@ -1,0 +1,499 @@
+module iecc_check_cache (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // decode read from S0, and the row seen by S1
+  input  logic         decode_read,
+  input  logic [7:0]   decode_row,
+  input  logic [7:0]   s0_row,
+  output logic         s0_row_buffered,
+  output logic [127:0] s1_row_data,
+
+  // merge table
+  input  logic         x1_merge,
+  input  logic [9:0]   x1_merge_row_quarter,
+  input  logic [31:0]  x1_merge_check,
+  input  logic         m_merge,
+  input  logic [9:0]   m_merge_row_quarter,
+  input  logic [31:0]  m_merge_check,
+  output logic [3:0]   merge_free_count,
+  input  logic [9:0]   lookup_row_quarter,
+  output logic         lookup_merge_hit,
+  output logic         lookup_set_merging,
+  input  logic [5:0]   flush_set,
+  output logic         flush_set_merging,
+
+  // merges wait while a victim is still in its rows
+  input  logic         merge_hold,
+
+  // fill beat landing from S0
+  input  logic         land_load,
+  input  logic [5:0]   land_set,
+  input  logic [2:0]   land_slot,
+  input  logic         land_beat,
+  input  logic [255:0] land_data,
+  input  logic [7:0]   land_written,
+  input  logic         land_saved,
+  output logic         land_valid,
+  output logic [2:0]   land_slot_held,
+  output logic         land_beat_held,
+  output logic [255:0] land_data_held,
+  output logic         land_done,
+  output logic         land_urgent,
+
+  // victim or flushed line saved before its write-back
+  input  logic         save_start,
+  input  logic [5:0]   save_set,
+  output logic         save_ready,
+  output logic         save_done,
+  input  logic         save_beat,
+  output logic [255:0] save_data,
+  input  logic         save_taken,
+
+  output logic         background_starved
+);
+
+  localparam int MERGE_ENTRIES = 6;
+  localparam int MERGE_BITS = $clog2(MERGE_ENTRIES);
+
+  localparam logic [1:0] ENGINE_IDLE = 2'd0;
+  localparam logic [1:0] ENGINE_READ = 2'd1;
+  localparam logic [1:0] ENGINE_HAVE = 2'd2;
+
+  logic                               sram_enable;
+  logic                               sram_write;
+  logic [7:0]                         sram_address;
+  logic [127:0]                       sram_write_data;
+  logic [127:0]                       sram_read_data;
+
+  logic                               decode_q;
+  logic [7:0]                         decode_row_q;
+  logic                               row_buffer_valid;
+  logic [7:0]                         row_buffer_row;
+  logic [127:0]                       row_buffer_data;
+  logic [7:0]                         row_checked;
+  logic                               row_written;
+
+  logic [MERGE_ENTRIES-1:0]           merge_valid;
+  logic [MERGE_ENTRIES-1:0][9:0]      merge_row_quarter;
+  logic [MERGE_ENTRIES-1:0][31:0]     merge_check;
+  logic [MERGE_BITS-1:0]              x1_slot;
+  logic [MERGE_BITS-1:0]              m_slot;
+  logic [MERGE_BITS-1:0]              merge_pick;
+  logic [MERGE_BITS-1:0]              pick_index;
+  logic [7:0]                         pick_row;
+  logic                               pick_full;
+  logic                               pick_ok;
+  logic [7:0]                         merge_pick_row;
+  logic [3:0]                         merge_cover;
+  logic                               merge_full_row;
+  logic [MERGE_ENTRIES-1:0]           merge_same_row;
+
+  logic [1:0]                         engine_state;
+  logic [7:0]                         engine_row;
+  logic [127:0]                       engine_data;
+  logic [127:0]                       engine_merged;
+
+  logic                               land_row;
+  logic                               land_have;
+  logic [5:0]                         land_set_held;
+  logic [7:0]                         land_address;
+  logic [3:0]                         land_row_written;
+  logic [127:0]                       land_row_data;
+  logic [127:0]                       land_merged;
+  logic                               land_blocked;
+  logic                               land_skip;
+  logic                               land_request;
+  logic                               land_step;
+
+  logic                               save_active;
+  logic [1:0]                         save_step;
+  logic                               save_capture;
+  logic [1:0]                         save_part;
+  logic [5:0]                         save_set_held;
+  logic [3:0][127:0]                  save_parts;
+
+  logic                               merge_read_request;
+  logic                               merge_write_request;
+  logic                               save_request;
+  logic [2:0]                         grant_vector;
+
+  // row buffer: a row read for a decode counts as buffered from the next cycle
+  // a capture in this cycle replaces the buffered row
+  assign s0_row_buffered = decode_q ? (decode_row_q == s0_row) : (row_buffer_valid && (row_buffer_row == s0_row));
+  assign s1_row_data = decode_q ? sram_read_data : row_buffer_data;
+  assign row_checked = decode_q ? decode_row_q : row_buffer_row;
+
+  // any write that asks for the buffered row drops it, granted or not, to keep the grant off this path
+  assign row_written = ((land_urgent || (land_request && (land_row_written == 4'd0))) && (land_address == row_checked))
+                    || (merge_write_request && (engine_row == row_checked));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decode_q <= 1'b0;
+      row_buffer_valid <= 1'b0;
+    end else begin
+      decode_q <= decode_read;
+      row_buffer_valid <= (decode_q || row_buffer_valid) && !row_written;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode_read) begin
+      decode_row_q <= decode_row;
+    end
+  end
+
+  for (genvar g = 0; g < 1; g++) begin : g_row_buffer
+    logic gated_clk;
+
+    iecc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (decode_q),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      row_buffer_data <= sram_read_data;
+      row_buffer_row <= decode_row_q;
+    end
+  end
+
+  // merge table: X1 takes the lowest free entry and M the highest
+  always_comb begin
+    x1_slot = '0;
+    m_slot = '0;
+    merge_free_count = 4'd0;
+    for (int i = MERGE_ENTRIES - 1; i >= 0; i--) begin
+      if (!merge_valid[i]) begin
+        x1_slot = MERGE_BITS'(i);
+      end
+    end
+    for (int i = 0; i < MERGE_ENTRIES; i++) begin
+      if (!merge_valid[i]) begin
+        m_slot = MERGE_BITS'(i);
+        merge_free_count = merge_free_count + 4'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    lookup_merge_hit = 1'b0;
+    lookup_set_merging = 1'b0;
+    flush_set_merging = 1'b0;
+    for (int i = 0; i < MERGE_ENTRIES; i++) begin
+      if (merge_valid[i] && (merge_row_quarter[i] == lookup_row_quarter)) begin
+        lookup_merge_hit = 1'b1;
+      end
+      if (merge_valid[i] && (merge_row_quarter[i][9:4] == lookup_row_quarter[9:4])) begin
+        lookup_set_merging = 1'b1;
+      end
+      if (merge_valid[i] && (merge_row_quarter[i][9:4] == flush_set)) begin
+        flush_set_merging = 1'b1;
+      end
+    end
+  end
+
+  // the lowest valid entry goes first; the entries are independent, so their order does not matter
+  always_comb begin
+    merge_pick = '0;
+    for (int k = MERGE_ENTRIES - 1; k >= 0; k--) begin
+      if (merge_valid[k]) begin
+        merge_pick = MERGE_BITS'(k);
+      end
+    end
+  end
+
+  // a row whose four quarters are all in the table is written without a read
+  // the test is registered and counts in the next cycle while the entry it found is still there
+  assign merge_pick_row = merge_row_quarter[merge_pick][9:2];
+
+  always_comb begin
+    merge_cover = 4'd0;
+    for (int i = 0; i < MERGE_ENTRIES; i++) begin
+      if (merge_valid[i] && (merge_row_quarter[i][9:2] == merge_pick_row)) begin
+        merge_cover[merge_row_quarter[i][1:0]] = 1'b1;
+      end
+    end
+  end
+
+  assign merge_full_row = &merge_cover;
+
+  always_ff @(posedge clk) begin
+    pick_index <= merge_pick;
+    pick_row <= merge_pick_row;
+    pick_full <= merge_full_row;
+  end
+
+  always_comb begin
+    pick_ok = 1'b0;
+    for (int i = 0; i < MERGE_ENTRIES; i++) begin
+      if (pick_index == MERGE_BITS'(i)) begin
+        pick_ok = merge_valid[i] && !merge_hold && pick_full;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_same_row
+    assign merge_same_row[i] = merge_valid[i] && (merge_row_quarter[i][9:2] == engine_row);
+  end
+
+  always_comb begin
+    engine_merged = engine_data;
+    for (int i = 0; i < MERGE_ENTRIES; i++) begin
+      if (merge_same_row[i]) begin
+        engine_merged[32 * merge_row_quarter[i][1:0] +: 32] = merge_check[i];
+      end
+    end
+  end
+
+  // landing writer: two rows per fill beat, quarters written while the fill was pending are kept
+  assign land_address = {land_set_held, land_beat_held, land_row};
+  assign land_row_written = land_written[4 * land_row +: 4];
+  assign land_row_data = land_data_held[128 * land_row +: 128];
+
+  for (genvar q = 0; q < 4; q++) begin : g_land_merge
+    assign land_merged[32 * q +: 32] = land_row_written[q] ? sram_read_data[32 * q +: 32] : land_row_data[32 * q +: 32];
+  end
+
+  // a row with written quarters is read and written back in the next cycle, which then takes the port first
+  assign land_urgent = land_have;
+  assign land_skip = land_valid && !land_have && (&land_row_written);
+  assign land_blocked = !land_saved
+                     || ((engine_state != ENGINE_IDLE) && (engine_row == land_address))
+                     || ((land_row_written == 4'd0) && decode_q && (decode_row_q == land_address));
+  assign land_request = land_valid && !land_have && !land_skip && !land_blocked;
+  assign land_step = land_have || land_skip || (grant_vector[1] && (land_row_written == 4'd0));
+  assign land_done = land_step && land_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_valid <= 1'b0;
+      land_row <= 1'b0;
+      land_have <= 1'b0;
+    end else begin
+      land_have <= grant_vector[1] && (land_row_written != 4'd0);
+      if (land_load) begin
+        land_valid <= 1'b1;
+        land_row <= 1'b0;
+      end else if (land_step) begin
+        land_row <= !land_row;
+        land_valid <= !land_row;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (land_load) begin
+      land_set_held <= land_set;
+      land_slot_held <= land_slot;
+      land_beat_held <= land_beat;
+    end
+  end
+
+  for (genvar g = 0; g < 1; g++) begin : g_land
+    logic gated_clk;
+
+    iecc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (land_load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      land_data_held <= land_data;
+    end
+  end
+
+  // port: the landing write-back first, then decodes, then saves, landing and merges
+  assign save_request = save_active;
+  assign merge_read_request = (engine_state == ENGINE_IDLE) && (|merge_valid) && !merge_hold && !pick_ok;
+  assign merge_write_request = (engine_state == ENGINE_HAVE) && !(decode_q && (decode_row_q == engine_row));
+
+  always_comb begin
+    grant_vector = 3'd0;
+    if (!decode_read && !land_urgent) begin
+      if (save_request) begin
+        grant_vector[0] = 1'b1;
+      end else if (land_request) begin
+        grant_vector[1] = 1'b1;
+      end else if (merge_read_request || merge_write_request) begin
+        grant_vector[2] = 1'b1;
+      end
+    end
+  end
+
+  assign background_starved = decode_read && (save_request || land_request || merge_read_request || merge_write_request);
+
+  // the write data is chosen from registered requests alone, the grant only enables the write
+  always_comb begin
+    if (land_urgent) begin
+      sram_write_data = land_merged;
+    end else if (land_request) begin
+      sram_write_data = land_row_data;
+    end else begin
+      sram_write_data = engine_merged;
+    end
+  end
+
+  always_comb begin
+    sram_enable = decode_read || land_urgent || (|grant_vector);
+    sram_write = 1'b0;
+    sram_address = decode_row;
+    if (land_urgent) begin
+      sram_write = 1'b1;
+      sram_address = land_address;
+    end else if (grant_vector[0]) begin
+      sram_address = {save_set_held, save_step};
+    end else if (grant_vector[1]) begin
+      sram_write = land_row_written == 4'd0;
+      sram_address = land_address;
+    end else if (grant_vector[2]) begin
+      sram_write = merge_write_request;
+      sram_address = (engine_state == ENGINE_IDLE) ? merge_pick_row : engine_row;
+    end
+  end
+
+  iecc_sram_256x128 u_rows (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_write_data),
+    .read_data  (sram_read_data)
+  );
+
+  // merge engine: read the row, capture it, write it back with every entry of that row
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_state <= ENGINE_IDLE;
+    end else begin
+      case (engine_state)
+        ENGINE_IDLE: begin
+          if (grant_vector[2]) begin
+            engine_state <= ENGINE_READ;
+          end else if (pick_ok) begin
+            engine_state <= ENGINE_HAVE;
+          end
+        end
+        ENGINE_READ: begin
+          engine_state <= ENGINE_HAVE;
+        end
+        default: begin
+          if (grant_vector[2]) begin
+            engine_state <= ENGINE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_state == ENGINE_IDLE) begin
+      engine_row <= pick_ok ? pick_row : merge_pick_row;
+    end
+  end
+
+  for (genvar g = 0; g < 1; g++) begin : g_engine
+    logic gated_clk;
+
+    iecc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (engine_state == ENGINE_READ),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      engine_data <= sram_read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid <= '0;
+    end else begin
+      for (int i = 0; i < MERGE_ENTRIES; i++) begin
+        if ((engine_state == ENGINE_HAVE) && grant_vector[2] && merge_same_row[i]) begin
+          merge_valid[i] <= 1'b0;
+        end
+      end
+      if (x1_merge) begin
+        merge_valid[x1_slot] <= 1'b1;
+      end
+      if (m_merge) begin
+        merge_valid[m_slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x1_merge) begin
+      merge_row_quarter[x1_slot] <= x1_merge_row_quarter;
+      merge_check[x1_slot] <= x1_merge_check;
+    end
+    if (m_merge) begin
+      merge_row_quarter[m_slot] <= m_merge_row_quarter;
+      merge_check[m_slot] <= m_merge_check;
+    end
+  end
+
+  // save buffer: the four rows of a victim or flushed line, read before anything overwrites them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      save_active <= 1'b0;
+      save_step <= 2'd0;
+      save_capture <= 1'b0;
+      save_ready <= 1'b0;
+    end else begin
+      save_capture <= grant_vector[0];
+      if (save_start) begin
+        save_active <= 1'b1;
+        save_step <= 2'd0;
+      end else if (grant_vector[0]) begin
+        save_step <= save_step + 2'd1;
+        save_active <= save_step != 2'd3;
+      end
+      if (save_done) begin
+        save_ready <= 1'b1;
+      end
+      if (save_taken) begin
+        save_ready <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (save_start) begin
+      save_set_held <= save_set;
+    end
+    if (grant_vector[0]) begin
+      save_part <= save_step;
+    end
+  end
+
+  for (genvar h = 0; h < 4; h++) begin : g_save
+    logic         gated_clk;
+    logic [127:0] stored;
+
+    iecc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (save_capture && (save_part == h[1:0])),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored <= sram_read_data;
+    end
+
+    assign save_parts[h] = stored;
+  end
+
+  assign save_done = save_capture && (save_part == 2'd3);
+  assign save_data = save_beat ? {save_parts[3], save_parts[2]} : {save_parts[1], save_parts[0]};
+
+endmodule
