@@ -218,7 +218,7 @@ Requests
 
 The router sends at most one request beat per cycle, and only while it holds a request credit. Each request is one beat. Every request gets exactly one response. The block returns a request credit as a one-cycle pulse on ``noc{p}_req_credit`` for each request that leaves the port's buffer, at most one per cycle.
 
-The router's request credit counter starts at zero when it leaves reset. After the port leaves reset it issues five credits, one in each of five consecutive cycles. Five is the depth of the port's request buffer and covers a credit loop of five cycles (a registered credit in the block, one cycle of router logic and a registered request).
+The router's request credit counter starts at zero when it leaves reset. After the port leaves reset it issues five credits, one in each of five consecutive cycles. Five is the number of requests a port holds, one in its edge register and four in its request buffer, which covers a credit loop of five cycles (a registered credit in the block, one cycle of router logic and a registered request).
 
 .. list-table:: Request operations
    :header-rows: 1

@@ -12,7 +12,7 @@ Design
 Data flow
 ---------
 
-Each host port registers a request at the north edge and keeps it in a request buffer of five entries. Address bits ``A[7:6]`` name the pseudo-channel, so consecutive 64-byte lines rotate over the four channels and every port reaches every channel. The request crossbar has one round-robin arbiter per channel, and a granted request crosses to the channel's input buffer in one cycle.
+Each host port registers a request at the north edge and keeps it in its edge register and a request buffer of four entries behind it. Address bits ``A[7:6]`` name the pseudo-channel, so consecutive 64-byte lines rotate over the four channels and every port reaches every channel. The request crossbar has one round-robin arbiter per channel, and a granted request crosses to the channel's input buffer in one cycle.
 
 In the channel, the tag SRAM of the check cache is read while the request is at the head of the input buffer and compared in the next stage. The second beat of a line reuses the lookup of its first beat, so at one beat per cycle every other tag cycle is free for an allocation write. Reads, full writes and partial writes then take separate paths.
 
@@ -76,7 +76,7 @@ The flip-flop counts of the host ports, crossbars and configuration unit are tak
      - Cells each, estimate
    * - Host port (``iecc_host_port``)
      - 4
-     - request edge register (329 bits), request buffer of five entries of 333 bits, request credits, response credit counter, response edge register (267 bits)
+     - request edge register (329 bits), request buffer of four entries of 333 bits (330 at ports 1 to 3), request credits, response credit counter, response edge register (267 bits)
      - 2,320
      - 1,500
    * - Request crossbar (``iecc_request_crossbar``)

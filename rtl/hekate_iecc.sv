@@ -343,6 +343,7 @@ module hekate_iecc #(
   iecc_config u_config (
     .clk                (clk),
     .rst_n              (region_rst_n[REGION_NORTH]),
+    .scan_en            (scan_en),
     .request_valid      (head_config[0]),
     .request_addr       (head_addr[0]),
     .request_wdata      (head_wdata[0][31:0]),

@@ -1,6 +1,7 @@
 module iecc_config (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // configuration access at the head of port 0
   input  logic            request_valid,
@@ -75,21 +76,35 @@ module iecc_config (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ecc_enable <= 4'd0;
-      for (int channel = 0; channel < 4; channel++) begin
-        link_gap[channel] <= 4'd2;
-        link_threshold[channel] <= 4'd4;
-      end
-    end else if (register_write) begin
-      if (select_ecc_enable) begin
-        ecc_enable <= request_wdata[3:0];
-      end
-      for (int channel = 0; channel < 4; channel++) begin
-        if (select_link_control[channel]) begin
-          link_gap[channel] <= request_wdata[3:0];
-          link_threshold[channel] <= request_wdata[11:8];
-        end
+    end else if (register_write && select_ecc_enable) begin
+      ecc_enable <= request_wdata[3:0];
+    end
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_link_control
+    logic       link_clk;
+    logic [3:0] gap;
+    logic [3:0] threshold;
+
+    iecc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (register_write && select_link_control[channel])),
+      .test_enable (scan_en),
+      .gated_clk   (link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      if (!rst_n) begin
+        gap <= 4'd2;
+        threshold <= 4'd4;
+      end else begin
+        gap <= request_wdata[3:0];
+        threshold <= request_wdata[11:8];
       end
     end
+
+    assign link_gap[channel] = gap;
+    assign link_threshold[channel] = threshold;
   end
 
   // flush
@@ -127,24 +142,49 @@ module iecc_config (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      corrected_count <= '0;
-      uncorrectable_count <= '0;
-    end else begin
-      for (int channel = 0; channel < 4; channel++) begin
-        if (register_write && select_corrected[channel]) begin
-          corrected_count[channel] <= 16'd0;
-        end else if (corrected_event[channel] && corrected_count[channel] != 16'hFFFF) begin
-          corrected_count[channel] <= corrected_count[channel] + 16'd1;
-        end
-        if (register_write && select_uncorrectable[channel]) begin
-          uncorrectable_count[channel] <= 16'd0;
-        end else if (uncorrectable_event[channel] && uncorrectable_count[channel] != 16'hFFFF) begin
-          uncorrectable_count[channel] <= uncorrectable_count[channel] + 16'd1;
-        end
+  for (genvar channel = 0; channel < 4; channel++) begin : g_counter
+    logic        corrected_clear;
+    logic        uncorrectable_clear;
+    logic        corrected_clk;
+    logic        uncorrectable_clk;
+    logic [15:0] corrected;
+    logic [15:0] uncorrectable;
+
+    assign corrected_clear = !rst_n || (register_write && select_corrected[channel]);
+    assign uncorrectable_clear = !rst_n || (register_write && select_uncorrectable[channel]);
+
+    iecc_clock_gate u_corrected_gate (
+      .clk         (clk),
+      .enable      (corrected_clear || (corrected_event[channel] && corrected != 16'hFFFF)),
+      .test_enable (scan_en),
+      .gated_clk   (corrected_clk)
+    );
+
+    iecc_clock_gate u_uncorrectable_gate (
+      .clk         (clk),
+      .enable      (uncorrectable_clear || (uncorrectable_event[channel] && uncorrectable != 16'hFFFF)),
+      .test_enable (scan_en),
+      .gated_clk   (uncorrectable_clk)
+    );
+
+    always_ff @(posedge corrected_clk) begin
+      if (corrected_clear) begin
+        corrected <= 16'd0;
+      end else begin
+        corrected <= corrected + 16'd1;
       end
     end
+
+    always_ff @(posedge uncorrectable_clk) begin
+      if (uncorrectable_clear) begin
+        uncorrectable <= 16'd0;
+      end else begin
+        uncorrectable <= uncorrectable + 16'd1;
+      end
+    end
+
+    assign corrected_count[channel] = corrected;
+    assign uncorrectable_count[channel] = uncorrectable;
   end
 
   // read value
@@ -185,12 +225,19 @@ module iecc_config (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_taken) begin
-      rsp_tag <= request_tag;
-      rsp_status <= known ? 2'd0 : 2'd3;
-      rsp_rdata <= request_write || !known ? 32'd0 : read_value;
-    end
+  logic answer_clk;
+
+  iecc_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (request_taken),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    rsp_tag <= request_tag;
+    rsp_status <= known ? 2'd0 : 2'd3;
+    rsp_rdata <= request_write || !known ? 32'd0 : read_value;
   end
 
 endmodule

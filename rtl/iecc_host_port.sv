@@ -38,40 +38,54 @@ module iecc_host_port #(
   input  logic [1:0]   xbar_rsp_status
 );
 
-  localparam int DEPTH = 5;
-  localparam int TARGET_CONFIG = 4;
-  localparam int TARGET_LOCAL = 5;
+  localparam int DEPTH = 4;
+  localparam int CREDITS = DEPTH + 1;
+  localparam int TARGET_LOCAL = 4;
+  localparam int TARGET_CONFIG = 5;
+  localparam int TARGETS = PORT == 0 ? 6 : 5;
+  localparam int ADDRESS_BITS = PORT == 0 ? 29 : 27;
 
   typedef struct packed {
-    logic [5:0]   target;
-    logic         pair;
-    logic         write;
-    logic [28:0]  addr;
-    logic [255:0] wdata;
-    logic [31:0]  be;
-    logic [7:0]   tag;
+    logic [TARGETS-1:0]      target;
+    logic                    pair;
+    logic                    write;
+    logic [ADDRESS_BITS-1:0] addr;
+    logic [255:0]            wdata;
+    logic [31:0]             be;
+    logic [7:0]              tag;
   } request_t;
 
   // edge registers
   logic         edge_valid;
+  logic         edge_clk;
   logic [1:0]   edge_op;
   logic [28:0]  edge_addr;
   logic [255:0] edge_wdata;
   logic [31:0]  edge_be;
   logic [7:0]   edge_tag;
   logic         edge_rsp_credit;
+  logic         buffer_full;
 
+  // The edge request stays while the buffer is full. No new one can arrive then, because
+  // the edge register and the full buffer hold all five credits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       edge_valid <= 1'b0;
       edge_rsp_credit <= 1'b0;
     end else begin
-      edge_valid <= noc_req_valid;
+      edge_valid <= noc_req_valid || (edge_valid && buffer_full);
       edge_rsp_credit <= noc_rsp_credit;
     end
   end
 
-  always_ff @(posedge clk) begin
+  iecc_clock_gate u_edge_gate (
+    .clk         (clk),
+    .enable      (noc_req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (edge_clk)
+  );
+
+  always_ff @(posedge edge_clk) begin
     edge_op <= noc_req_op;
     edge_addr <= noc_req_addr;
     edge_wdata <= noc_req_wdata;
@@ -79,39 +93,54 @@ module iecc_host_port #(
     edge_tag <= noc_req_tag;
   end
 
+  assert property (@(posedge clk) disable iff (!rst_n) edge_valid && buffer_full |-> !noc_req_valid);
+
   // destination of the edge request
-  logic       edge_data;
-  logic [5:0] edge_target;
+  logic               edge_data;
+  logic [3:0]         edge_channel;
+  logic [TARGETS-1:0] edge_target;
 
   assign edge_data = !edge_op[1];
 
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
-      edge_target[channel] = edge_data && edge_addr[2:1] == 2'(channel);
+      edge_channel[channel] = edge_data && edge_addr[2:1] == 2'(channel);
     end
-    edge_target[TARGET_CONFIG] = PORT == 0 && edge_op == 2'd2;
-    edge_target[TARGET_LOCAL] = edge_op == 2'd3 || (PORT != 0 && edge_op == 2'd2);
+  end
+
+  if (PORT == 0) begin : g_target
+    assign edge_target = {edge_op == 2'd2, edge_op == 2'd3, edge_channel};
+  end else begin : g_target
+    assign edge_target = {edge_op[1], edge_channel};
   end
 
   // second beat right after the first beat of its line
+  logic        edge_leaves;
   logic        last_first_beat;
+  logic        line_clk;
   logic [27:0] last_line;
   logic        edge_pair;
 
+  assign edge_leaves = edge_valid && !buffer_full;
   assign edge_pair = edge_data && edge_addr[0] && last_first_beat && edge_addr[28:1] == last_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_first_beat <= 1'b0;
-    end else if (edge_valid) begin
+    end else if (edge_leaves) begin
       last_first_beat <= edge_data && !edge_addr[0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (edge_valid) begin
-      last_line <= edge_addr[28:1];
-    end
+  iecc_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (edge_leaves),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    last_line <= edge_addr[28:1];
   end
 
   request_t edge_request;
@@ -119,10 +148,16 @@ module iecc_host_port #(
   assign edge_request.target = edge_target;
   assign edge_request.pair = edge_pair;
   assign edge_request.write = edge_op[0];
-  assign edge_request.addr = edge_addr;
   assign edge_request.wdata = edge_wdata;
   assign edge_request.be = edge_be;
   assign edge_request.tag = edge_tag;
+
+  // only port 0 keeps address bits 2:1, for the register index
+  if (PORT == 0) begin : g_full_address
+    assign edge_request.addr = edge_addr;
+  end else begin : g_channel_address
+    assign edge_request.addr = {edge_addr[28:3], edge_addr[0]};
+  end
 
   // request buffer
   logic [DEPTH-1:0] write_select;
@@ -133,16 +168,18 @@ module iecc_host_port #(
   request_t         buffer_head;
 
   assign buffer_empty = count == 3'd0;
+  assign buffer_full = count == 3'(DEPTH);
 
-  // Every edge request is written to the free entry at the write pointer, also one that leaves
-  // at once, so that the gate enable does not wait for the grant. The entry counts only if pushed.
+  // Every edge request that finds room is written to the entry at the write pointer, also one
+  // that leaves at once, so that the gate enable does not wait for the grant. The entry
+  // counts only if pushed.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic     gated_clk;
     request_t stored;
 
     iecc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (edge_valid && write_select[entry]),
+      .enable      (edge_leaves && write_select[entry]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -173,7 +210,7 @@ module iecc_host_port #(
   assign head = buffer_empty ? edge_request : buffer_head;
   assign pop = head_taken || local_take;
   assign buffer_pop = pop && !buffer_empty;
-  assign push = edge_valid && !(pop && buffer_empty);
+  assign push = edge_leaves && !(pop && buffer_empty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,17 +228,20 @@ module iecc_host_port #(
     end
   end
 
-  // the router sends only against credits, so an edge request always finds a free entry
-  assert property (@(posedge clk) disable iff (!rst_n) edge_valid |-> count != 3'(DEPTH));
-
   assign head_channel = head_valid ? head.target[3:0] : 4'd0;
-  assign head_config = head_valid && head.target[TARGET_CONFIG];
   assign head_pair = head.pair;
   assign head_write = head.write;
-  assign head_addr = head.addr;
   assign head_wdata = head.wdata;
   assign head_be = head.be;
   assign head_tag = head.tag;
+
+  if (PORT == 0) begin : g_config_head
+    assign head_config = head_valid && head.target[TARGET_CONFIG];
+    assign head_addr = head.addr;
+  end else begin : g_data_head
+    assign head_config = 1'b0;
+    assign head_addr = {head.addr[26:1], 2'b00, head.addr[0]};
+  end
 
   // request credits: five after reset, then one per request that leaves
   logic [2:0] credits_owed;
@@ -211,7 +251,7 @@ module iecc_host_port #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits_owed <= 3'(DEPTH);
+      credits_owed <= 3'(CREDITS);
       noc_req_credit <= 1'b0;
     end else begin
       credits_owed <= credits_owed + 3'(pop) - 3'(credit_send);
@@ -221,6 +261,7 @@ module iecc_host_port #(
 
   // own answers with status 3, after crossbar traffic
   logic       local_valid;
+  logic       local_clk;
   logic [7:0] local_tag;
   logic       local_send;
 
@@ -237,10 +278,15 @@ module iecc_host_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (local_take) begin
-      local_tag <= head.tag;
-    end
+  iecc_clock_gate u_local_gate (
+    .clk         (clk),
+    .enable      (local_take),
+    .test_enable (scan_en),
+    .gated_clk   (local_clk)
+  );
+
+  always_ff @(posedge local_clk) begin
+    local_tag <= head.tag;
   end
 
   // response credits

@@ -46,8 +46,6 @@ module iecc_request_crossbar (
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     logic [3:0] request;
-    request_t   low_pair;
-    request_t   high_pair;
     request_t   selected;
 
     always_comb begin
@@ -65,10 +63,30 @@ module iecc_request_crossbar (
       .grant   (grant[channel])
     );
 
-    // two-level select: pairs of ports, then the pair
-    assign low_pair = grant[channel][1] ? head[1] : head[0];
-    assign high_pair = grant[channel][3] ? head[3] : head[2];
-    assign selected = (grant[channel][2] || grant[channel][3]) ? high_pair : low_pair;
+    // The outer columns take the far ports through a first stage placed beyond their
+    // boundary, so that one request bus crosses it.
+    if (channel == 0) begin : g_west
+      request_t far_ports;
+
+      assign far_ports = (grant[channel][1] ? head[1] : '0)
+                       | (grant[channel][2] ? head[2] : '0)
+                       | (grant[channel][3] ? head[3] : '0);
+      assign selected = grant[channel][0] ? head[0] : far_ports;
+    end else if (channel == 3) begin : g_east
+      request_t far_ports;
+
+      assign far_ports = (grant[channel][0] ? head[0] : '0)
+                       | (grant[channel][1] ? head[1] : '0)
+                       | (grant[channel][2] ? head[2] : '0);
+      assign selected = grant[channel][3] ? head[3] : far_ports;
+    end else begin : g_middle
+      request_t low_pair;
+      request_t high_pair;
+
+      assign low_pair = grant[channel][1] ? head[1] : head[0];
+      assign high_pair = grant[channel][3] ? head[3] : head[2];
+      assign selected = (grant[channel][2] || grant[channel][3]) ? high_pair : low_pair;
+    end
 
     assign req_valid[channel] = |request;
     assign req_write[channel] = selected.write;

@@ -49,26 +49,35 @@ module iecc_response_crossbar (
   end
 
   for (genvar port = 0; port < 4; port++) begin : g_port
-    logic [SOURCES-1:0] request;
-    logic [SOURCES-1:0] priority_grant;
-    logic [SOURCES-1:0] registered_grant;
-    logic               registered_hold;
-    logic               hold;
-    response_t          selected;
+    localparam int PORT_SOURCES = port == 0 ? SOURCES : 4;
+
+    logic [3:0]              channel_request;
+    logic [PORT_SOURCES-1:0] request;
+    logic [PORT_SOURCES-1:0] priority_grant;
+    logic [PORT_SOURCES-1:0] port_grant;
+    logic [PORT_SOURCES-1:0] registered_grant;
+    logic                    registered_hold;
+    logic                    hold;
+    response_t               selected;
 
     always_comb begin
       for (int channel = 0; channel < 4; channel++) begin
-        request[channel] = rsp_valid[channel] && rsp_port[channel] == 2'(port);
+        channel_request[channel] = rsp_valid[channel] && rsp_port[channel] == 2'(port);
       end
-      request[SOURCE_CONFIG] = port == 0 && config_rsp_valid;
+    end
+
+    if (port == 0) begin : g_sources
+      assign request = {config_rsp_valid, channel_request};
+    end else begin : g_sources
+      assign request = channel_request;
     end
 
     // fixed priority, channel 0 first and the configuration unit last
     always_comb begin
       priority_grant = '0;
-      for (int index = SOURCES - 1; index >= 0; index--) begin
+      for (int index = PORT_SOURCES - 1; index >= 0; index--) begin
         if (request[index]) begin
-          priority_grant = SOURCES'(1) << index;
+          priority_grant = PORT_SOURCES'(1) << index;
         end
       end
     end
@@ -76,28 +85,47 @@ module iecc_response_crossbar (
     // A source keeps the port for one more response if it has the next one ready at once.
     // A held grant does not hold again, so a pair of beats is the longest run.
     assign hold = !registered_hold && |(registered_grant & request);
-    assign grant[port] = !credit_available[port] ? '0 : hold ? registered_grant : priority_grant;
+    assign port_grant = !credit_available[port] ? '0 : hold ? registered_grant : priority_grant;
+    assign grant[port] = SOURCES'(port_grant);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         registered_grant <= '0;
         registered_hold <= 1'b0;
       end else begin
-        registered_grant <= grant[port];
+        registered_grant <= port_grant;
         registered_hold <= hold && credit_available[port];
       end
     end
 
-    always_comb begin
-      selected = '0;
-      for (int index = 0; index < SOURCES; index++) begin
-        if (grant[port][index]) begin
-          selected |= source[index];
-        end
-      end
+    // The outer ports take the far channels through a first stage placed beyond their
+    // boundary, so that one response bus crosses it. Every stage gives zero without a grant.
+    if (port == 0) begin : g_west
+      response_t far_channels;
+
+      assign far_channels = (port_grant[1] ? source[1] : '0)
+                          | (port_grant[2] ? source[2] : '0)
+                          | (port_grant[3] ? source[3] : '0);
+      assign selected = (port_grant[0] ? source[0] : '0)
+                      | far_channels
+                      | (port_grant[SOURCE_CONFIG] ? source[SOURCE_CONFIG] : '0);
+    end else if (port == 3) begin : g_east
+      response_t far_channels;
+
+      assign far_channels = (port_grant[0] ? source[0] : '0)
+                          | (port_grant[1] ? source[1] : '0)
+                          | (port_grant[2] ? source[2] : '0);
+      assign selected = far_channels | (port_grant[3] ? source[3] : '0);
+    end else begin : g_middle
+      response_t low_pair;
+      response_t high_pair;
+
+      assign low_pair = (port_grant[0] ? source[0] : '0) | (port_grant[1] ? source[1] : '0);
+      assign high_pair = (port_grant[2] ? source[2] : '0) | (port_grant[3] ? source[3] : '0);
+      assign selected = low_pair | high_pair;
     end
 
-    assign port_valid[port] = |grant[port];
+    assign port_valid[port] = |port_grant;
     assign port_rdata[port] = selected.rdata;
     assign port_tag[port] = selected.tag;
     assign port_status[port] = selected.status;
