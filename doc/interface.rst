@@ -287,14 +287,14 @@ With ECC on:
 - A write with all 32 byte enables set is encoded and issued at once, and its check bytes replace the stored ones.
 - Any other write reads the old beat, decodes it, replaces the enabled bytes and writes the beat with new check bytes. A word whose eight byte enables are all set is encoded from the new data alone, whatever its old value. A word that keeps at least one old byte is merged into its corrected old value. If that old word was uncorrectable, the merged word is written with the uncorrectable check byte and the write gets status 2. A write with no byte enable set rewrites the corrected old beat.
 
-The check bytes of a line are only meaningful once the whole line has been written with ECC on. Lines written with ECC off, and lines whose check data was lost in a reset, must be written in full with ECC on before they are read with ECC on. Reading them earlier can give status 2, or status 1 with wrong data.
+The check byte of a word is only meaningful once the word has been written in full with ECC on since the last reset. Software therefore writes lines in full with ECC on before it reads them with ECC on, also after writing them with ECC off and after a reset, which loses the cached check data. Reading them earlier can give status 2, or status 1 with wrong data.
 
 Check cache
 -----------
 
 Each channel caches 64 check lines in a direct-mapped cache, with set ``K[5:0]``. A check line is read from the link (a fill, two check reads) when a request needs one that is not cached, and a dirty victim is written back (two check writes) before it is replaced. A line becomes dirty when a write's check bytes are merged into it. A write-back of check line ``K`` is issued to the link before any later fill of ``K``. Check commands are spaced on the link as set by the channel's ``LINK_CONTROL`` register.
 
-A read whose check line is resident when its data returns from the link is answered within five cycles of the beat's acceptance on ``pc{c}_rd``. This holds while the port has a response credit, no other source is granted the port, and no earlier response of the same channel waits for its own port.
+A read whose check line is resident when its data returns from the link is answered within five cycles of the beat's acceptance on ``pc{c}_rd``: the response register is loaded no later than the fifth rising edge after the edge that accepts the beat, so the router samples ``noc{p}_rsp_valid`` by the sixth. This holds while the port has a response credit, no other source is granted the port, and no earlier response of the same channel waits for its own port.
 
 Requests that meet
 ------------------
@@ -389,7 +389,7 @@ A reset empties the block. The check caches are invalidated and their dirty chec
      - low in the RTL
      - low in the RTL
 
-In the three cycles between ``rst_n`` falling and the block entering reset, outputs may still change. The router must not send requests during reset, and since its counter starts at zero, it cannot. A request sent in the first cycle in which the router holds a credit is served normally.
+Counting from the edge E0 that first samples ``rst_n`` low and the edge E1 that first samples it high, the outputs in the table are low from E0+4 to E1+2, and the five credit pulses are sampled at E1+4 to E1+8. Before E0+4 outputs may still change. The router must not send requests during reset, and since its counter starts at zero, it cannot. A request sent in the first cycle in which the router holds a credit is served normally.
 
 Scan
 ====
