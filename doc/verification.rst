@@ -1,0 +1,259 @@
+============
+Verification
+============
+
+The testbench ``hekate_iecc_tb`` checks the block at its ports against a transaction-level reference model written from *Interface*. It instantiates the block once, as ``dut``, with its default parameters, and drives it from four host port models and four link models. Every response, every link command and the port rules around reset are compared with the model while the block runs, and every run ends idle, flushed and compared with the links' memory. The testbench reads no files, writes none, uses no DPI and refers to no signal inside ``dut``.
+
+Structure
+=========
+
+.. list-table:: Files
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/iecc_bench_pkg.sv``
+     - types, address fields, the (72,64) code with its self-test, random numbers and the error log
+   * - ``tb/iecc_reference_model.sv``
+     - the reference model: memory image, expected responses and link commands, configuration registers, check-cache tracking and the five-cycle bound
+   * - ``tb/iecc_noc_model.sv``
+     - the router side of one host port: request credits, response buffer and tags
+   * - ``tb/iecc_link_model.sv``
+     - the scheduler side of one pseudo-channel: memory, read latency, backpressure and the link rules
+   * - ``tb/hekate_iecc_tb.sv``
+     - the top: clock, reset, the block, the per-edge order of the models, the runs
+
+All models sample the block's outputs at the rising edge in one process, in a fixed order: reset, links, host ports, response bound. The inputs of the block, ``rst_n`` included, change at the falling edge that follows, so the block samples them at the next rising edge whatever order the simulator gives the processes of one edge. Driving them with non-blocking assignments at the rising edge leaves that order to the simulator, and a behavioural model of the block used before the RTL existed was seen to read the new values in the same edge.
+
+Host port model
+---------------
+
+The router's request credit counter starts at zero when the block enters reset and counts ``noc{p}_req_credit`` pulses. A credit seen at one edge can be used at the next, which with the block's registered credit and the registered request makes the credit loop of five cycles. A request is sent only with a credit, and the counter may never exceed five. The router's response buffer has eight entries and returns one registered credit for each response it removes. The model keeps the block's response credit count and fails a response sent without a credit. Requests carry tags from a free list (0x00 to 0xEF), and the directed runs may use any tag, repeated ones included, since responses are matched by tag and content.
+
+While ``req_valid`` is low the request fields carry random values, except in the throughput runs, where they hold.
+
+Link model
+----------
+
+Each link model holds a memory for data beats and one for check beats, selected by ``pc{c}_cmd_check``. Locations never written return a fixed function of the seed, channel and address, which the reference model computes the same way. A write command replaces the beat when the command is accepted. A read command takes its data at acceptance and returns it in command order after the link latency (20 cycles unless a run sets it). ``pc{c}_cmd_ready`` and ``pc{c}_rd_valid`` can be withheld at random. Errors are injected by inverting stored bits, in a data beat or in a check byte, in the link memory and in the model's image at once.
+
+The link monitor checks these rules:
+
+- a command stays valid with its fields unchanged (``cmd_wdata`` only for a write) until it is accepted
+- two check commands are accepted at least ``GAP`` cycles apart (0 counts as 1), with ``GAP`` as last written to the channel's ``LINK_CONTROL``
+- a check command carries zero in address bits 26 to 24
+- a data read or write matches a request that needs it (see below)
+- a fill reads a check line that a request needs and that is not already cached, and reads both of its beats
+- a write-back carries a check line that is cached or was one of the last four victims of its set
+- ``cmd_valid`` and ``rd_ready`` are low in reset
+
+Reference model
+---------------
+
+The model keeps an image of every beat that a run touches: the data, its four check bytes, and for each word whether the data and check byte are known and whether the check byte is meaningful. A check byte is meaningful once its word has been written in full with ECC on since the last reset (and stays so through read-modify-writes of meaningful words). Where a word is not meaningful, a read with ECC on is not judged for that word's data, and its status only for not being 3. The code is built from the table of *Interface* and checked at time zero against the table (weights, order, the eight values of weight 5), against a second encoder built from row masks, against five encodings computed by hand, and for correction of every single-bit error and detection of double-bit errors.
+
+Each request is predicted when the router sends it and its effect on the image is applied at once. This is the channel's serial order as long as no two ports have requests to one beat in flight together, which the host port models ensure by holding a request while another port has one outstanding to its beat. The directed hazards set this aside where *Interface* defines the order (requests from different ports that reach the channel at different cycles).
+
+.. list-table:: Expected outcomes
+   :header-rows: 1
+
+   * - Request
+     - Response
+     - Link
+   * - read, ECC off
+     - the stored beat, status 0
+     - one data read
+   * - read, ECC on
+     - each word decoded with its check byte, status the worst outcome
+     - one data read
+   * - write, all enables, ECC off
+     - zero, status 0
+     - one data write of the new beat
+   * - write, all enables, ECC on
+     - zero, status 0
+     - one data write, check bytes encoded from the new beat
+   * - other write, ECC off
+     - zero, status 0
+     - data read, then a write of the old beat with the enabled bytes replaced
+   * - other write, ECC on
+     - zero, status of the worst kept word (a fully enabled word is not kept)
+     - data read, then a write of the corrected old words merged with the enabled bytes, and check byte ``encode ^ 0x03`` for an uncorrectable kept word
+   * - configuration on port 0
+     - register value for a read, zero for a write, status 3 for an unknown index or nonzero ``addr[28:8]``
+     - none
+   * - configuration on ports 1 to 3, or operation 3
+     - zero, status 3
+     - none
+
+Each data write on a link is compared with the next expected write to that beat, word by word where the data is known, and each data read must match a request that needs it. The counters ``CORRECTED_c`` and ``UNCORRECTABLE_c`` are modelled from the statuses actually received, so a counter read must lie between its value when the read was sent and its value when the answer arrived.
+
+Three checks tie the check bytes in link memory to the image:
+
+- A write-back must carry, for every known word, a check byte that word has held (the last four values are kept). A word that passed through an unknown check byte is exempt until a flush has confirmed it.
+- A fill must find, for every beat that is idle and whose last write with ECC on was answered before the line was evicted, the check bytes of the image. This is how a missing write-back before a later fill is seen.
+- When a ``FLUSH`` write is answered, every idle beat of the selected channels whose last write with ECC on was answered before the flush was sent must have its check bytes in link memory.
+
+Response time
+-------------
+
+The model tracks which check line each set holds from the fills seen on the link. A read with ECC on whose data beat is accepted on ``pc{c}_rd`` at least eight cycles after both beats of its check line returned (time for the block to write the line and merge the writes that waited for it), and which is the only request in flight to its beat, is armed. Its response must be sampled valid no later than the sixth edge after the edge that accepted the beat, which is the register-to-register count of five cycles. A read is exempt when its port delivered another response, or held no response credit, in that window. Every run prints how many reads were checked and how many were exempt, and the workload run fails when none was checked.
+
+Reset
+-----
+
+``rst_n`` changes between clock edges. With ``rst_n`` first sampled low at edge E0 and high at edge E1, the models take the block into reset at E0+3, where the reference model drops every request in flight, reloads its image from the links' memory and clears the meaningful flags, the configuration registers return to their reset values, the router's request counter goes to zero and its response buffer empties, and the links drop their queued read data. Nothing is judged at E0+3 itself. From E0+4 to E1+2 ``noc{p}_req_credit``, ``noc{p}_rsp_valid``, ``pc{c}_cmd_valid`` and ``pc{c}_rd_ready`` must be low. ``noc{p}_req_credit`` must pulse at edges E1+4 to E1+8. ``noc{p}_rsp_poison`` and ``scan_out`` must be low at every edge from E0+4 of the first reset on, whatever the valid signals are. Every run starts with ``rst_n`` low for six cycles.
+
+End of run
+----------
+
+After its traffic every run waits until no request is queued or in flight, writes ``FLUSH`` with all channels selected and then checks that no expected link command is left, that every fill read both beats, that link memory holds the image's data and check bytes, that every port holds five request credits and the block eight response credits, and that no link read data is left untaken. It then runs 100 more cycles, in which any response fails as unexpected. A run also fails when no response arrives for 4,000 cycles while requests are in flight, at its watchdog, and after ten errors. The last line is ``BENCH PASS`` only with no error.
+
+Runs
+====
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Run
+     - Drives
+     - Checks beyond the common ones
+     - Covers
+   * - ``+test=workload``
+     - ECC on, every line of 128 KiB written in full, then all four ports streaming whole lines of that range (two read lines to each written line), port ``p`` starting at channel ``p`` so each channel takes one beat per cycle. Random data, field values held while idle.
+     - ``FIGURE pc_beats_per_kcycle``, the lowest channel's data commands in 4,000 cycles after 1,000 cycles of the mix. At least one read checked against the five-cycle bound.
+     - DR-4, DR-5, DR-8, DR-11
+   * - ``+test=stream``
+     - ECC on, full-line writes over 1 MiB per channel, then reads over 128 KiB per channel, then a 2:1 mix over another 128 KiB per channel, each beyond the cache. All ports walk one sequence of lines, each a channel apart from the others, so every channel sees one sequential stream.
+     - In every 1,000-cycle window after the first 1,500 cycles of each stream, each link accepts a command in at least 990 cycles. Prints ``FIGURE stream_write_beats_per_kcycle``, ``stream_read_...`` and ``stream_mix_...`` with the bounds 800, 889 and 800.
+     - DR-4, R2-5
+   * - ``+test=byte_enables``
+     - Own and shared lines on all ports, 70% writes with random enables (all, none, whole words, single bytes, all but one byte, parts of one word, random) under ECC masks 0101, 1010, 1111 and 0000, each after a flush and a rewrite in full.
+     - merged data and check bytes, statuses
+     - DR-1, DR-7
+   * - ``+test=same_set``
+     - Ports 0 and 1 in channel 0 and ports 2 and 3 in channel 2, each on four lines of four check lines in sets 5 and 6 (128 KiB apart), reads, full and partial writes, link latency 30.
+     - fills, write-backs and the refill check
+     - DR-2, R2-2
+   * - ``+test=hold_full``
+     - ``GAP`` and ``THRESHOLD`` 15 on every channel, link latency 60, reads of 128 check lines per channel from all ports so that nearly every read misses, then the same with partial writes.
+     - no stall, all data right
+     - DR-3
+   * - ``+test=errors``
+     - Single- and double-bit errors in data, check-byte errors (one bit, two bits, a pattern that equals a data column, and one with a data error) after a flush and an eviction, partial writes over bad words, writes that fully replace a bad word, a write with no enables over a corrected word, reads with ECC off, counters read and cleared.
+     - statuses, corrected data, ``encode ^ 0x03`` stored for an uncorrectable merge, counters exact
+     - DR-7, R2-6
+   * - ``+test=reset``
+     - Random traffic stopped by a reset of five cycles, one request per port in the first cycle with a credit (ECC off), then ECC on, lines written and read; the same with response stalls and link backpressure and a reset of nine cycles, then random traffic.
+     - the reset rules above, first request sent at E1+5 and answered
+     - DR-9, R2-4
+   * - ``+test=config``
+     - Every register read at reset and after writes of all ones, unknown indices (0x06, 0x07, 0x10, 0x81), nonzero ``addr[28:8]``, configuration on ports 1 to 3, operation 3 on all ports, ECC turned off after a flush and on again, flushes under writes from three ports, counters counted (400 reads per port by default) and cleared.
+     - register values, status 3 with no effect, the flush check
+     - R2-4 (status 3 answered by its port)
+   * - ``+test=backpressure``
+     - The random traffic of ``random`` with 50% response stalls, 20% request gaps, and ``cmd_ready`` and ``rd_valid`` each 60% of the time.
+     - as ``random``
+     - R2-3
+   * - ``+test=hazards``
+     - (a) a read, or a write, from one port and 1 to 4 cycles later a write, or a read, of the same beat from another, 48 times. (b) beats 0 and 1 of lines in different channels from each port, with partial second beats and single beats. (c) two lines that share a check line read back to back, from one port and from two ports, after the line was evicted.
+     - (a) the read returns the data before the write with status 0, (b) no stall, (c) one fill only
+     - R2-1, R2-3, DR-8
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - Random reads, full and partial writes, configuration reads, flushes, operation 3 and configuration on other ports, over own lines, shared lines and lines of six check lines in each of four sets, with data errors injected into idle beats. Two ECC masks, link latency 10 to 30.
+     - all
+     - R2-3
+
+Plusargs that change a run: ``+seed=N``, ``+latency=N`` (link read latency), ``+ready=P`` and ``+valid=P`` (percent of cycles the link offers ``cmd_ready`` and ``rd_valid``), ``+stall=P`` (percent of cycles the router leaves its response buffer alone), ``+idle=P`` (percent of cycles the router holds a request back), ``+watchdog=N``, ``+stall_limit=N``, ``+saturate=N`` (reads per port in the counter phase of ``config``), ``+stream_kib=N`` and ``+read_kib=N`` (stream sizes per channel), ``+error_limit=N`` (errors printed before a run stops, 10 by default) and ``+trace=ADDR`` (print the model's writes to one beat).
+
+Building and running
+====================
+
+The sign-off builds the testbench with Verilator and runs it from the project's root once per run, with ``+period_ns=0.943`` added. The same build by hand, with the kit's flip-flop and clock-gate models renamed to the L cells as ``make bench`` does::
+
+   sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > build/tb/cells.v
+   verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module hekate_iecc_tb \
+     -Mdir build/tb/obj tb/iecc_bench_pkg.sv tb/iecc_reference_model.sv tb/iecc_noc_model.sv \
+     tb/iecc_link_model.sv tb/hekate_iecc_tb.sv rtl/*.sv sim/*.sv -v build/tb/cells.v
+   build/tb/obj/Vhekate_iecc_tb +test=workload +period_ns=0.943
+
+The files must be given in that order, since each package imports the one before.
+
+``CHECK_QUEUE_DEPTH`` is a parameter of ``hekate_iecc``, not of the testbench. Verilator's ``-G`` (and its alias ``-pvalue+``) sets parameters of the top module only: ``-GCHECK_QUEUE_DEPTH=N``, ``-Gdut.CHECK_QUEUE_DEPTH=N`` and ``-Ghekate_iecc_tb.dut.CHECK_QUEUE_DEPTH=N`` all stop the build with "Parameters from the command line were not found in the design". The stream run at other depths therefore needs a copy of the RTL whose default is changed, which is how ``make bench-depths`` builds it.
+
+Results
+=======
+
+The runs against the RTL of revision e3d9d0c, with the pseudo-channel files as they stood beside it, each built once with Verilator and run alone. Times are wall-clock seconds with six runs sharing the machine.
+
+.. list-table:: Runs against the RTL
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Seconds
+     - Result
+   * - ``workload``
+     - 12,756
+     - 2.0
+     - fails: one read answered 15 cycles after its beat; ``pc_beats_per_kcycle`` 600
+   * - ``stream``
+     - 53,497
+     - 11.0
+     - passes: write 800, read 888, mix 798 per 1,000, busy floor 994
+   * - ``byte_enables``
+     - 13,037
+     - 1.6
+     - fails: four reads answered 8 or 9 cycles after their beat
+   * - ``same_set``
+     - 15,714
+     - 2.2
+     - passes
+   * - ``hold_full``
+     - 15,637
+     - 2.2
+     - passes
+   * - ``errors``
+     - 1,238
+     - 0.3
+     - passes
+   * - ``reset``
+     - 4,712
+     - 0.8
+     - fails: five reads answered 7 to 10 cycles after their beat
+   * - ``config``
+     - 6,075
+     - 1.2
+     - fails: four reads answered 7 to 14 cycles after their beat
+   * - ``backpressure``
+     - 11,793
+     - 1.8
+     - passes
+   * - ``hazards``
+     - 7,759
+     - 1.1
+     - passes
+   * - ``random +seed=1``
+     - 16,754
+     - 2.8
+     - fails: six reads answered 7 to 10 cycles after their beat
+   * - ``random +seed=2``
+     - 16,904
+     - 2.8
+     - fails: nine reads answered 7 to 11 cycles after their beat
+
+Every failure is of the five-cycle bound, with the port idle and holding a response credit, and every late read was answered with the right data and status. In the workload the ports wait for a request credit in 40% of the cycles, and a credit comes back about 7.3 cycles after its request, where one beat per cycle needs it within 4. The twelve runs take about 30 seconds together. The ``errors`` and ``hazards`` runs also pass in the four-state simulator.
+
+The counter phase of ``config`` with ``+saturate=65600`` takes every counter to 65,535 and clears it. It needs about 66,000 cycles, too many for the sign-off's time, and is run by hand.
+
+Not yet tested
+==============
+
+- Counter saturation in the sign-off runs (only with ``+saturate=65600``).
+- ``THRESHOLD``: the bench sets it but cannot see when a check command waits, so its limit is not checked.
+- The write-back of a dirty victim before a later fill is judged through the check bytes that the fill finds, not as an ordering rule, so a write-back that is late but carries data nobody reads again is not seen.
+- Reads whose check bytes are not meaningful (lines not written in full with ECC on since the last reset) are judged for their status not being 3, nothing more.
+- Partial writes with ECC on over words that are not meaningful make those words unknown until they are written in full.
+- Counter values are exact only where the run is idle; under traffic a read is checked against a range.
+- Scan shift, which the RTL does not have.
+- Requests from different ports to one beat that reach the channel in one cycle, whose order is free.

@@ -1,0 +1,1255 @@
+module hekate_iecc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import iecc_bench_pkg::*;
+  import iecc_reference_pkg::*;
+  import iecc_noc_pkg::*;
+  import iecc_link_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = 16'h0000;
+  logic [15:0] scan_out;
+
+  logic [PORTS-1:0] noc_req_valid;
+  logic [PORTS-1:0][1:0] noc_req_op;
+  logic [PORTS-1:0][28:0] noc_req_addr;
+  logic [PORTS-1:0][255:0] noc_req_wdata;
+  logic [PORTS-1:0][31:0] noc_req_be;
+  logic [PORTS-1:0][7:0] noc_req_tag;
+  logic [PORTS-1:0] noc_req_credit;
+  logic [PORTS-1:0] noc_rsp_valid;
+  logic [PORTS-1:0][255:0] noc_rsp_rdata;
+  logic [PORTS-1:0][7:0] noc_rsp_tag;
+  logic [PORTS-1:0][1:0] noc_rsp_status;
+  logic [PORTS-1:0] noc_rsp_poison;
+  logic [PORTS-1:0] noc_rsp_credit;
+
+  logic [CHANNELS-1:0] pc_cmd_valid;
+  logic [CHANNELS-1:0] pc_cmd_ready;
+  logic [CHANNELS-1:0] pc_cmd_write;
+  logic [CHANNELS-1:0] pc_cmd_check;
+  logic [CHANNELS-1:0][26:0] pc_cmd_addr;
+  logic [CHANNELS-1:0][255:0] pc_cmd_wdata;
+  logic [CHANNELS-1:0] pc_rd_valid;
+  logic [CHANNELS-1:0] pc_rd_ready;
+  logic [CHANNELS-1:0][255:0] pc_rd_data;
+
+  hekate_iecc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .noc0_req_valid(noc_req_valid[0]),
+    .noc0_req_op(noc_req_op[0]),
+    .noc0_req_addr(noc_req_addr[0]),
+    .noc0_req_wdata(noc_req_wdata[0]),
+    .noc0_req_be(noc_req_be[0]),
+    .noc0_req_tag(noc_req_tag[0]),
+    .noc0_req_credit(noc_req_credit[0]),
+    .noc0_rsp_valid(noc_rsp_valid[0]),
+    .noc0_rsp_rdata(noc_rsp_rdata[0]),
+    .noc0_rsp_tag(noc_rsp_tag[0]),
+    .noc0_rsp_status(noc_rsp_status[0]),
+    .noc0_rsp_poison(noc_rsp_poison[0]),
+    .noc0_rsp_credit(noc_rsp_credit[0]),
+    .noc1_req_valid(noc_req_valid[1]),
+    .noc1_req_op(noc_req_op[1]),
+    .noc1_req_addr(noc_req_addr[1]),
+    .noc1_req_wdata(noc_req_wdata[1]),
+    .noc1_req_be(noc_req_be[1]),
+    .noc1_req_tag(noc_req_tag[1]),
+    .noc1_req_credit(noc_req_credit[1]),
+    .noc1_rsp_valid(noc_rsp_valid[1]),
+    .noc1_rsp_rdata(noc_rsp_rdata[1]),
+    .noc1_rsp_tag(noc_rsp_tag[1]),
+    .noc1_rsp_status(noc_rsp_status[1]),
+    .noc1_rsp_poison(noc_rsp_poison[1]),
+    .noc1_rsp_credit(noc_rsp_credit[1]),
+    .noc2_req_valid(noc_req_valid[2]),
+    .noc2_req_op(noc_req_op[2]),
+    .noc2_req_addr(noc_req_addr[2]),
+    .noc2_req_wdata(noc_req_wdata[2]),
+    .noc2_req_be(noc_req_be[2]),
+    .noc2_req_tag(noc_req_tag[2]),
+    .noc2_req_credit(noc_req_credit[2]),
+    .noc2_rsp_valid(noc_rsp_valid[2]),
+    .noc2_rsp_rdata(noc_rsp_rdata[2]),
+    .noc2_rsp_tag(noc_rsp_tag[2]),
+    .noc2_rsp_status(noc_rsp_status[2]),
+    .noc2_rsp_poison(noc_rsp_poison[2]),
+    .noc2_rsp_credit(noc_rsp_credit[2]),
+    .noc3_req_valid(noc_req_valid[3]),
+    .noc3_req_op(noc_req_op[3]),
+    .noc3_req_addr(noc_req_addr[3]),
+    .noc3_req_wdata(noc_req_wdata[3]),
+    .noc3_req_be(noc_req_be[3]),
+    .noc3_req_tag(noc_req_tag[3]),
+    .noc3_req_credit(noc_req_credit[3]),
+    .noc3_rsp_valid(noc_rsp_valid[3]),
+    .noc3_rsp_rdata(noc_rsp_rdata[3]),
+    .noc3_rsp_tag(noc_rsp_tag[3]),
+    .noc3_rsp_status(noc_rsp_status[3]),
+    .noc3_rsp_poison(noc_rsp_poison[3]),
+    .noc3_rsp_credit(noc_rsp_credit[3]),
+    .pc0_cmd_valid(pc_cmd_valid[0]),
+    .pc0_cmd_ready(pc_cmd_ready[0]),
+    .pc0_cmd_write(pc_cmd_write[0]),
+    .pc0_cmd_check(pc_cmd_check[0]),
+    .pc0_cmd_addr(pc_cmd_addr[0]),
+    .pc0_cmd_wdata(pc_cmd_wdata[0]),
+    .pc0_rd_valid(pc_rd_valid[0]),
+    .pc0_rd_ready(pc_rd_ready[0]),
+    .pc0_rd_data(pc_rd_data[0]),
+    .pc1_cmd_valid(pc_cmd_valid[1]),
+    .pc1_cmd_ready(pc_cmd_ready[1]),
+    .pc1_cmd_write(pc_cmd_write[1]),
+    .pc1_cmd_check(pc_cmd_check[1]),
+    .pc1_cmd_addr(pc_cmd_addr[1]),
+    .pc1_cmd_wdata(pc_cmd_wdata[1]),
+    .pc1_rd_valid(pc_rd_valid[1]),
+    .pc1_rd_ready(pc_rd_ready[1]),
+    .pc1_rd_data(pc_rd_data[1]),
+    .pc2_cmd_valid(pc_cmd_valid[2]),
+    .pc2_cmd_ready(pc_cmd_ready[2]),
+    .pc2_cmd_write(pc_cmd_write[2]),
+    .pc2_cmd_check(pc_cmd_check[2]),
+    .pc2_cmd_addr(pc_cmd_addr[2]),
+    .pc2_cmd_wdata(pc_cmd_wdata[2]),
+    .pc2_rd_valid(pc_rd_valid[2]),
+    .pc2_rd_ready(pc_rd_ready[2]),
+    .pc2_rd_data(pc_rd_data[2]),
+    .pc3_cmd_valid(pc_cmd_valid[3]),
+    .pc3_cmd_ready(pc_cmd_ready[3]),
+    .pc3_cmd_write(pc_cmd_write[3]),
+    .pc3_cmd_check(pc_cmd_check[3]),
+    .pc3_cmd_addr(pc_cmd_addr[3]),
+    .pc3_cmd_wdata(pc_cmd_wdata[3]),
+    .pc3_rd_valid(pc_rd_valid[3]),
+    .pc3_rd_ready(pc_rd_ready[3]),
+    .pc3_rd_data(pc_rd_data[3])
+  );
+
+  iecc_noc_model noc [PORTS];
+  iecc_link_model link [CHANNELS];
+  iecc_random rng;
+
+  string test_name;
+  longint unsigned seed;
+  longint watchdog;
+  real period_ns;
+
+  // reset as seen by the neighbours
+  longint reset_low_edge = 0;
+  longint reset_high_edge = 0;
+  bit rst_sampled = 1'b1;
+  bit quiet = 0;
+  bit judged = 0;
+  int reset_count = 0;
+
+  bit traffic_stop = 0;
+  int generators_done = 0;
+  longint last_progress = 0;
+  int stall_limit = 4000;
+
+  // clock
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // per edge: reset tracking, link and host port models, output rules
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n && rst_sampled)
+      reset_low_edge = longint'(cycle);
+    if (rst_n && !rst_sampled) begin
+      reset_high_edge = longint'(cycle);
+      for (int p = 0; p < PORTS; p++)
+        noc[p].released(reset_high_edge);
+    end
+    rst_sampled = rst_n;
+
+    if (longint'(cycle) == reset_low_edge + 3) begin
+      model.reset_block();
+      for (int p = 0; p < PORTS; p++)
+        noc[p].reset();
+      for (int c = 0; c < CHANNELS; c++)
+        link[c].reset();
+      reset_count++;
+      judged = 1;
+    end
+    quiet = judged && longint'(cycle) >= reset_low_edge + 4 &&
+            (reset_high_edge < reset_low_edge || longint'(cycle) <= reset_high_edge + 2);
+
+    // the edge at which block and neighbours reset together is not judged
+    if (judged && longint'(cycle) != reset_low_edge + 3) begin
+      if (scan_out !== 16'h0000)
+        fail($sformatf("scan_out is %04h", scan_out));
+      if ($isunknown({noc_req_credit, noc_rsp_valid, pc_cmd_valid, pc_rd_ready}))
+        fail($sformatf("a valid, ready or credit output is unknown: credit %b, rsp_valid %b, cmd_valid %b, rd_ready %b",
+                       noc_req_credit, noc_rsp_valid, pc_cmd_valid, pc_rd_ready));
+      for (int p = 0; p < PORTS; p++)
+        if (noc_rsp_valid[p] === 1'b1 && $isunknown({noc_rsp_rdata[p], noc_rsp_tag[p], noc_rsp_status[p]}))
+          fail($sformatf("noc%0d response has unknown bits", p));
+      for (int c = 0; c < CHANNELS; c++)
+        if (pc_cmd_valid[c] === 1'b1 && ($isunknown({pc_cmd_write[c], pc_cmd_check[c], pc_cmd_addr[c]}) ||
+                                          (pc_cmd_write[c] === 1'b1 && $isunknown(pc_cmd_wdata[c]))))
+          fail($sformatf("pc%0d command has unknown bits", c));
+      for (int p = 0; p < PORTS; p++)
+        if (noc_rsp_poison[p] !== 1'b0)
+          fail($sformatf("noc%0d_rsp_poison is not low", p));
+
+      for (int c = 0; c < CHANNELS; c++)
+        link[c].clock_edge(quiet, pc_cmd_valid[c], pc_cmd_write[c], pc_cmd_check[c], pc_cmd_addr[c],
+                     pc_cmd_wdata[c], pc_rd_ready[c]);
+      for (int p = 0; p < PORTS; p++)
+        noc[p].clock_edge(quiet, noc_req_credit[p], noc_rsp_valid[p], noc_rsp_rdata[p], noc_rsp_tag[p],
+                    noc_rsp_status[p]);
+      if (!quiet)
+        for (int p = 0; p < PORTS; p++)
+          model.bound_tick(p, noc_rsp_valid[p] || noc[p].block_credits == 0);
+    end
+
+    // a block that stops answering fails here rather than at the watchdog
+    for (int p = 0; p < PORTS; p++)
+      if (noc_rsp_valid[p])
+        last_progress = longint'(cycle);
+    if (model.total_outstanding() == 0 || quiet)
+      last_progress = longint'(cycle);
+    if (longint'(cycle) - last_progress > stall_limit) begin
+      fail($sformatf("no response for %0d cycles with requests outstanding", stall_limit));
+      report_state();
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+
+    if (stop_requested) begin
+      $display("stopped after %0d errors", error_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (longint'(cycle) >= watchdog) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog));
+      report_state();
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+
+  // inputs of the block change at the falling edge, half a cycle from any edge that samples them
+  always @(negedge clk) begin
+    noc_req_valid[0] = noc[0].req_valid;
+    noc_req_op[0] = noc[0].req_op;
+    noc_req_addr[0] = noc[0].req_addr;
+    noc_req_wdata[0] = noc[0].req_wdata;
+    noc_req_be[0] = noc[0].req_be;
+    noc_req_tag[0] = noc[0].req_tag;
+    noc_rsp_credit[0] = noc[0].rsp_credit;
+    noc_req_valid[1] = noc[1].req_valid;
+    noc_req_op[1] = noc[1].req_op;
+    noc_req_addr[1] = noc[1].req_addr;
+    noc_req_wdata[1] = noc[1].req_wdata;
+    noc_req_be[1] = noc[1].req_be;
+    noc_req_tag[1] = noc[1].req_tag;
+    noc_rsp_credit[1] = noc[1].rsp_credit;
+    noc_req_valid[2] = noc[2].req_valid;
+    noc_req_op[2] = noc[2].req_op;
+    noc_req_addr[2] = noc[2].req_addr;
+    noc_req_wdata[2] = noc[2].req_wdata;
+    noc_req_be[2] = noc[2].req_be;
+    noc_req_tag[2] = noc[2].req_tag;
+    noc_rsp_credit[2] = noc[2].rsp_credit;
+    noc_req_valid[3] = noc[3].req_valid;
+    noc_req_op[3] = noc[3].req_op;
+    noc_req_addr[3] = noc[3].req_addr;
+    noc_req_wdata[3] = noc[3].req_wdata;
+    noc_req_be[3] = noc[3].req_be;
+    noc_req_tag[3] = noc[3].req_tag;
+    noc_rsp_credit[3] = noc[3].rsp_credit;
+    pc_cmd_ready[0] = link[0].cmd_ready;
+    pc_rd_valid[0] = link[0].rd_valid;
+    pc_rd_data[0] = link[0].rd_data;
+    pc_cmd_ready[1] = link[1].cmd_ready;
+    pc_rd_valid[1] = link[1].rd_valid;
+    pc_rd_data[1] = link[1].rd_data;
+    pc_cmd_ready[2] = link[2].cmd_ready;
+    pc_rd_valid[2] = link[2].rd_valid;
+    pc_rd_data[2] = link[2].rd_data;
+    pc_cmd_ready[3] = link[3].cmd_ready;
+    pc_rd_valid[3] = link[3].rd_valid;
+    pc_rd_data[3] = link[3].rd_data;
+  end
+
+  // helpers
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic request_t make_request(logic [1:0] op, address_t addr, beat_t wdata, logic [31:0] be);
+    request_t request;
+    request.op = op;
+    request.addr = addr;
+    request.wdata = wdata;
+    request.be = be;
+    request.tag = 8'h00;
+    request.fixed_tag = 0;
+    request.allow_conflict = 0;
+    return request;
+  endfunction
+
+  function automatic address_t line_beat(longint line, bit beat);
+    return {line[27:0], beat};
+  endfunction
+
+  // global line of line L of channel c
+  function automatic longint channel_line(int c, longint line);
+    return (line << 2) | longint'(c);
+  endfunction
+
+  task automatic push(int p, request_t request, int depth = 6);
+    while (noc[p].queue.size() >= depth)
+      @(posedge clk);
+    noc[p].queue.push_back(request);
+  endtask
+
+  task automatic read_beat(int p, address_t addr);
+    push(p, make_request(OP_READ, addr, rng.beat(), rng.next()[31:0]));
+  endtask
+
+  task automatic write_beat(int p, address_t addr, beat_t data, logic [31:0] be);
+    push(p, make_request(OP_WRITE, addr, data, be));
+  endtask
+
+  task automatic write_line(int p, longint line);
+    write_beat(p, line_beat(line, 0), rng.beat(), 32'hFFFF_FFFF);
+    write_beat(p, line_beat(line, 1), rng.beat(), 32'hFFFF_FFFF);
+  endtask
+
+  task automatic read_line(int p, longint line);
+    read_beat(p, line_beat(line, 0));
+    read_beat(p, line_beat(line, 1));
+  endtask
+
+  function automatic bit all_idle();
+    if (model.total_outstanding() != 0)
+      return 0;
+    for (int p = 0; p < PORTS; p++)
+      if (noc[p].queue.size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_idle();
+    while (!all_idle())
+      @(posedge clk);
+  endtask
+
+  task automatic wait_port(int p);
+    while (noc[p].queue.size() != 0 || model.outstanding[p].size() != 0)
+      @(posedge clk);
+  endtask
+
+  task automatic config_access(logic [7:0] index, logic [31:0] value, bit write, logic [20:0] upper = 21'h0);
+    beat_t data = rng.beat();
+    data[31:0] = value;
+    push(0, make_request(OP_CONFIG, {upper, index}, data, {rng.next()[31:1], write}));
+    wait_port(0);
+  endtask
+
+  task automatic config_write(logic [7:0] index, logic [31:0] value);
+    config_access(index, value, 1);
+  endtask
+
+  task automatic config_read(logic [7:0] index);
+    config_access(index, rng.next()[31:0], 0);
+  endtask
+
+  task automatic flush(logic [3:0] mask);
+    config_write(REG_FLUSH, {28'h0, mask});
+  endtask
+
+  // ECC changes only with every channel idle, after a flush when turning off
+  task automatic set_ecc(logic [3:0] mask);
+    wait_idle();
+    if ((model.ecc_enable & ~mask) != 0)
+      flush(model.ecc_enable & ~mask);
+    config_write(REG_ECC_ENABLE, {28'h0, mask});
+    cycles(4);
+  endtask
+
+  // reset changes between edges, so every sampler sees the same edge
+  task automatic drive_reset(bit value);
+    @(negedge clk);
+    rst_n = value;
+  endtask
+
+  function automatic logic [31:0] random_enables();
+    logic [31:0] be;
+    case (rng.below(9))
+      0: be = 32'hFFFF_FFFF;
+      1: be = 32'h0000_0000;
+      2: begin
+        be = 0;
+        for (int w = 0; w < 4; w++)
+          if (rng.chance(50))
+            be[8*w +: 8] = 8'hFF;
+        if (&be)
+          be[8*rng.below(4) +: 8] = 8'h00;
+      end
+      3: be = 32'h1 << rng.below(32);
+      4: be = ~(32'h1 << rng.below(32));
+      5: be = {24'h0, rng.next()[7:0]} << (8 * rng.below(4));
+      6: be = 32'h0000_00FF << (8 * rng.below(4));
+      default: be = rng.next()[31:0];
+    endcase
+    return be;
+  endfunction
+
+  // streams of whole lines, ports a channel apart so each channel takes one beat per cycle
+  task automatic stream_port(int p, longint base, longint region, longint count, int pattern, bit interleaved = 0);
+    for (longint i = 0; i < count && !traffic_stop; i++) begin
+      longint line = interleaved ? base + 4 * i + (i + longint'(p)) % 4 : base + (i + longint'(p)) % region;
+      bit write = pattern == 0 || (pattern == 2 && i % 3 == 2);
+      if (write)
+        write_line(p, line);
+      else
+        read_line(p, line);
+    end
+    generators_done++;
+  endtask
+
+  // random traffic over a footprint of own lines, shared lines and same-set lines
+  function automatic longint random_line(int p);
+    int pick = int'(rng.below(100));
+    if (pick < 60)
+      return 64'h40000 + longint'(p) * 64 + longint'(rng.below(64));
+    if (pick < 70)
+      return 64'h80000 + longint'(rng.below(16));
+    return (longint'(1 + rng.below(6)) << 11) | (longint'(8 + rng.below(4)) << 5) |
+           (longint'(rng.below(8)) << 2) | longint'(rng.below(4));
+  endfunction
+
+  task automatic init_footprint();
+    generators_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      fork
+        begin
+          for (int k = 0; k < 64; k++)
+            write_line(q, 64'h40000 + longint'(q) * 64 + longint'(k));
+          for (int k = 0; k < 4; k++)
+            write_line(q, 64'h80000 + longint'(q) * 4 + longint'(k));
+          for (int tag = 1; tag <= 6; tag++)
+            for (int set = 8; set < 12; set++)
+              for (int n = 0; n < 8; n++)
+                write_line(q, (longint'(tag) << 11) | (longint'(set) << 5) | (longint'(n) << 2) | longint'(q));
+          generators_done++;
+        end
+      join_none
+    end
+    wait_generators(PORTS);
+    wait_idle();
+  endtask
+
+  function automatic request_t random_request(int p, int config_percent);
+    address_t addr = line_beat(random_line(p), rng.below(2) == 1);
+    int pick = int'(rng.below(100));
+    if (pick < config_percent) begin
+      if (p == 0) begin
+        logic [7:0] index = rng.below(4) == 0 ? REG_FLUSH : rng.next()[7:0] & 8'h1F;
+        bit write = index == REG_FLUSH;
+        return make_request(OP_CONFIG, {21'h0, index}, rng.beat(), {rng.next()[31:1], write});
+      end
+      return make_request(OP_CONFIG, rng.next()[28:0], rng.beat(), rng.next()[31:0]);
+    end
+    if (pick < config_percent + 2)
+      return make_request(OP_RESERVED, rng.next()[28:0], rng.beat(), rng.next()[31:0]);
+    if (pick < 50)
+      return make_request(OP_READ, addr, rng.beat(), rng.next()[31:0]);
+    if (pick < 70)
+      return make_request(OP_WRITE, addr, rng.beat(), 32'hFFFF_FFFF);
+    return make_request(OP_WRITE, addr, rng.beat(), random_enables());
+  endfunction
+
+  task automatic random_port(int p, int count, int config_percent, int error_percent);
+    for (int i = 0; i < count && !traffic_stop; i++) begin
+      push(p, random_request(p, config_percent), 4);
+      if (rng.chance(error_percent)) begin
+        address_t victim = line_beat(random_line(p), rng.below(2) == 1);
+        if (model.beat_idle(victim)) begin
+          beat_t flip = '0;
+          flip[rng.below(256)] = 1'b1;
+          if (rng.chance(30))
+            flip[rng.below(256)] = 1'b1;
+          model.inject_data_error(victim, flip);
+        end
+      end
+    end
+    generators_done++;
+  endtask
+
+  task automatic launch_random(int count, int config_percent, int error_percent);
+    generators_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      fork
+        random_port(q, count, config_percent, error_percent);
+      join_none
+    end
+  endtask
+
+  task automatic wait_generators(int count);
+    while (generators_done < count)
+      @(posedge clk);
+  endtask
+
+  task automatic random_all(int count, int config_percent, int error_percent);
+    launch_random(count, config_percent, error_percent);
+    wait_generators(PORTS);
+  endtask
+
+  task automatic read_counters();
+    for (int c = 0; c < CHANNELS; c++) begin
+      config_read(REG_CORRECTED + c[7:0]);
+      config_read(REG_UNCORRECTABLE + c[7:0]);
+    end
+  endtask
+
+  function automatic void report_state();
+    for (int p = 0; p < PORTS; p++)
+      $display("port %0d: queued %0d, unanswered %0d, credits %0d, sent %0d, received %0d",
+               p, noc[p].queue.size(), model.outstanding[p].size(), noc[p].credits, noc[p].sent, noc[p].received);
+    for (int c = 0; c < CHANNELS; c++)
+      $display("channel %0d: data commands %0d, check commands %0d, reads pending %0d",
+               c, link[c].data_commands, link[c].check_commands, link[c].pending.size());
+    for (int p = 0; p < PORTS; p++)
+      if (model.outstanding[p].size() != 0)
+        $display("oldest unanswered on port %0d: %s", p, model.describe(model.outstanding[p][0]));
+  endfunction
+
+  // every run ends idle, flushed and compared with link memory
+  task automatic finish_run();
+    traffic_stop = 1;
+    wait_idle();
+    flush(4'hF);
+    cycles(30);
+    model.final_checks();
+    for (int p = 0; p < PORTS; p++) begin
+      if (noc[p].credits != REQUEST_CREDITS)
+        fail($sformatf("port %0d ends holding %0d request credits", p, noc[p].credits));
+      if (noc[p].block_credits != RESPONSE_CREDITS)
+        fail($sformatf("port %0d ends with %0d response credits in the block", p, noc[p].block_credits));
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      if (link[c].pending.size() != 0)
+        fail($sformatf("channel %0d leaves %0d read beats untaken", c, link[c].pending.size()));
+    cycles(100);
+
+    $display("responses checked %0d (status 0: %0d, 1: %0d, 2: %0d, 3: %0d)", model.responses_checked,
+             model.status_seen[0], model.status_seen[1], model.status_seen[2], model.status_seen[3]);
+    $display("fills %0d, write-backs %0d, flushed beats compared %0d, five-cycle bounds checked %0d (skipped %0d)",
+             model.fills, model.write_backs, model.flush_beats_checked, model.bound_checked, model.bound_skipped);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // throughput with resident check lines, and the activity for power
+  task automatic test_workload();
+    longint region = 512;
+    longint start_count [CHANNELS];
+    longint start_sent [PORTS];
+    longint start_starved [PORTS];
+    longint start_wait [PORTS];
+    longint start_returned [PORTS];
+    longint lowest = -1;
+    int window = 4000;
+
+    for (int p = 0; p < PORTS; p++)
+      noc[p].hold_fields = 1;
+    for (int c = 0; c < CHANNELS; c++)
+      link[c].hold_data = 1;
+    set_ecc(4'hF);
+
+    stream_all_from(0, region, region, 0);
+    wait_generators(PORTS);
+    stream_all_from(0, region, 3000, 2);
+    cycles(1000);
+    for (int c = 0; c < CHANNELS; c++)
+      start_count[c] = link[c].data_commands;
+    for (int p = 0; p < PORTS; p++) begin
+      start_sent[p] = noc[p].sent;
+      start_starved[p] = noc[p].starved_edges;
+      start_wait[p] = noc[p].credit_wait;
+      start_returned[p] = noc[p].credits_returned;
+    end
+    cycles(window);
+    for (int p = 0; p < PORTS; p++)
+      $display("port %0d: %0d requests, %0d cycles waiting for a credit, credit back %0.2f cycles after its request",
+               p, noc[p].sent - start_sent[p], noc[p].starved_edges - start_starved[p],
+               real'(noc[p].credit_wait - start_wait[p]) / real'(noc[p].credits_returned - start_returned[p] + 1));
+    for (int c = 0; c < CHANNELS; c++) begin
+      longint taken = link[c].data_commands - start_count[c];
+      $display("channel %0d: %0d data beats in %0d cycles", c, taken, window);
+      if (lowest < 0 || taken < lowest)
+        lowest = taken;
+    end
+    if (generators_done != 0)
+      fail("workload streams ended inside the measured window");
+    $display("FIGURE pc_beats_per_kcycle %0d", lowest * 1000 / window);
+    wait_generators(PORTS);
+    wait_idle();
+    if (model.bound_checked == 0)
+      fail("no read was checked against the five-cycle bound");
+  endtask
+
+  task automatic stream_all_from(longint offset, longint region, longint count, int pattern);
+    generators_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      fork
+        stream_port(q, offset + longint'(q) * region, region, count, pattern);
+      join_none
+    end
+  endtask
+
+  // link busy in at least 990 of every 1000 cycles while a stream runs
+  task automatic stream_phase(string name, longint offset, longint lines, int pattern, int bound);
+    longint busy_start [CHANNELS];
+    longint data_start [CHANNELS];
+    longint data_total [CHANNELS];
+    longint lowest_busy = 1000;
+    longint measured = 0;
+    longint lowest_rate = -1;
+
+    for (int c = 0; c < CHANNELS; c++)
+      data_total[c] = 0;
+    generators_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      fork
+        stream_port(q, offset, 0, lines, pattern, 1);
+      join_none
+    end
+    cycles(1500);
+    while (generators_done == 0) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        busy_start[c] = link[c].busy_edges;
+        data_start[c] = link[c].data_commands;
+      end
+      cycles(1000);
+      if (generators_done != 0)
+        break;
+      measured += 1000;
+      for (int c = 0; c < CHANNELS; c++) begin
+        longint busy = link[c].busy_edges - busy_start[c];
+        data_total[c] += link[c].data_commands - data_start[c];
+        if (busy < lowest_busy)
+          lowest_busy = busy;
+        if (busy < 990)
+          fail($sformatf("%s stream: channel %0d link carried commands in %0d of 1000 cycles", name, c, busy));
+      end
+    end
+    wait_generators(PORTS);
+    if (measured == 0)
+      fail($sformatf("%s stream: no window was measured", name));
+    else begin
+      for (int c = 0; c < CHANNELS; c++)
+        if (lowest_rate < 0 || data_total[c] * 1000 / measured < lowest_rate)
+          lowest_rate = data_total[c] * 1000 / measured;
+      $display("%s stream: %0d cycles measured, busiest window floor %0d per 1000, data rate %0d per 1000 against a bound of %0d",
+               name, measured, lowest_busy, lowest_rate, bound);
+      $display("FIGURE stream_%s_beats_per_kcycle %0d", name, lowest_rate);
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_stream();
+    int write_kib = 1024;
+    int read_kib = 128;
+    longint write_lines;
+    longint read_lines;
+    void'($value$plusargs("stream_kib=%d", write_kib));
+    void'($value$plusargs("read_kib=%d", read_kib));
+    write_lines = longint'(write_kib) * 1024 / 64;
+    read_lines = longint'(read_kib) * 1024 / 64;
+
+    for (int p = 0; p < PORTS; p++)
+      noc[p].hold_fields = 1;
+    set_ecc(4'hF);
+    stream_phase("write", 0, write_lines, 0, 800);
+    stream_phase("read", 0, read_lines, 1, 889);
+    stream_phase("mix", 4 * read_lines, read_lines, 2, 800);
+    if (model.bound_checked == 0)
+      fail("no read was checked against the five-cycle bound");
+  endtask
+
+  // random byte enables on own and shared lines
+  task automatic enables_port(int p, int count);
+    for (int i = 0; i < count; i++) begin
+      longint line = rng.chance(80) ? 64'h1000 + longint'(p) * 32 + longint'(rng.below(32)) : 64'h2000 + longint'(rng.below(8));
+      address_t addr = line_beat(line, rng.below(2) == 1);
+      if (rng.chance(30))
+        read_beat(p, addr);
+      else
+        write_beat(p, addr, rng.beat(), random_enables());
+    end
+  endtask
+
+  task automatic enables_init();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 32; k++)
+        write_line(p, 64'h1000 + longint'(p) * 32 + longint'(k));
+      for (int k = 0; k < 2; k++)
+        write_line(p, 64'h2000 + longint'(p) * 2 + longint'(k));
+    end
+    wait_idle();
+  endtask
+
+  task automatic enables_phase(int count);
+    generators_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      fork
+        begin
+          enables_port(q, count);
+          generators_done++;
+        end
+      join_none
+    end
+    wait_generators(PORTS);
+    wait_idle();
+  endtask
+
+  task automatic test_byte_enables();
+    logic [3:0] masks [4] = '{4'b0101, 4'b1010, 4'b1111, 4'b0000};
+    foreach (masks[m]) begin
+      set_ecc(masks[m]);
+      enables_init();
+      enables_phase(300);
+    end
+  endtask
+
+  // two ports on one set at a 128 KiB stride
+  function automatic longint same_set_line(int channel, int set, int tag, int n);
+    return (longint'(tag) << 11) | (longint'(set) << 5) | (longint'(n) << 2) | longint'(channel);
+  endfunction
+
+  task automatic same_set_port(int p, int channel, int first_n, int count);
+    for (int i = 0; i < count; i++) begin
+      longint line = same_set_line(channel, 5 + int'(rng.below(2)), int'(rng.below(4)), first_n + int'(rng.below(4)));
+      address_t addr = line_beat(line, rng.below(2) == 1);
+      int pick = int'(rng.below(10));
+      if (pick < 4)
+        read_beat(p, addr);
+      else if (pick < 6)
+        write_beat(p, addr, rng.beat(), 32'hFFFF_FFFF);
+      else
+        write_beat(p, addr, rng.beat(), random_enables());
+    end
+  endtask
+
+  task automatic test_same_set();
+    set_ecc(4'hF);
+    for (int p = 0; p < PORTS; p++)
+      for (int set = 5; set < 7; set++)
+        for (int tag = 0; tag < 4; tag++)
+          for (int n = 0; n < 4; n++)
+            write_line(p, same_set_line(p < 2 ? 0 : 2, set, tag, (p % 2) * 4 + n));
+    wait_idle();
+    generators_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      fork
+        begin
+          same_set_port(q, q < 2 ? 0 : 2, (q % 2) * 4, 300);
+          generators_done++;
+        end
+      join_none
+    end
+    wait_generators(PORTS);
+  endtask
+
+  // long link latency, slow check traffic, reads that miss
+  task automatic hold_port(int p, int pass, int lines);
+    for (int i = 0; i < lines; i++) begin
+      int k = (i + p * 32) % lines;
+      int c = (i + p) % CHANNELS;
+      if (pass == 1 && i % 4 == 3)
+        write_beat(p, line_beat(channel_line(c, longint'(k) << 3), 0), rng.beat(), random_enables());
+      else
+        read_line(p, channel_line(c, longint'(k) << 3));
+    end
+    generators_done++;
+  endtask
+
+  task automatic test_hold_full();
+    int lines_per_channel = 128;
+    for (int c = 0; c < CHANNELS; c++)
+      config_write(REG_LINK_CONTROL + c[7:0], 32'h0000_0F0F);
+    set_ecc(4'hF);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < lines_per_channel / PORTS; k++)
+        for (int c = 0; c < CHANNELS; c++)
+          write_line(p, channel_line(c, longint'(p * lines_per_channel / PORTS + k) << 3));
+    wait_idle();
+    for (int pass = 0; pass < 2; pass++) begin
+      generators_done = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        automatic int q = p;
+        automatic int this_pass = pass;
+        fork
+          hold_port(q, this_pass, lines_per_channel);
+        join_none
+      end
+      wait_generators(PORTS);
+    end
+    wait_idle();
+  endtask
+
+  // single- and double-bit errors in data and check bytes
+  task automatic inject_bits(address_t addr, int word, int count);
+    beat_t flip = '0;
+    int first = int'(rng.below(64));
+    flip[64*word + first] = 1'b1;
+    if (count > 1)
+      flip[64*word + (first + 1 + int'(rng.below(63))) % 64] = 1'b1;
+    model.inject_data_error(addr, flip);
+  endtask
+
+  task automatic test_errors();
+    set_ecc(4'hF);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 16; k++)
+        write_line(p, longint'(p) * 16 + longint'(k));
+    wait_idle();
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int beat = 0; beat < 2; beat++) begin
+        inject_bits(line_beat(channel_line(c, 0), beat == 1), int'(rng.below(4)), 1);
+        inject_bits(line_beat(channel_line(c, 1), beat == 1), beat * 3, 1);
+        inject_bits(line_beat(channel_line(c, 2), beat == 1), int'(rng.below(4)), 2);
+        inject_bits(line_beat(channel_line(c, 3), beat == 1), beat * 3, 2);
+      end
+      inject_bits(line_beat(channel_line(c, 4), 0), 0, 1);
+      inject_bits(line_beat(channel_line(c, 4), 0), 2, 2);
+      for (int n = 0; n < 5; n++)
+        read_line(c, channel_line(c, n));
+    end
+    wait_idle();
+    read_counters();
+
+    // read-modify-write over bad words
+    for (int c = 0; c < CHANNELS; c++) begin
+      inject_bits(line_beat(channel_line(c, 5), 0), 1, 2);
+      write_beat(c, line_beat(channel_line(c, 5), 0), rng.beat(), 32'h0000_0300);
+      inject_bits(line_beat(channel_line(c, 5), 1), 3, 2);
+      write_beat(c, line_beat(channel_line(c, 5), 1), rng.beat(), 32'h0000_00FF);
+      inject_bits(line_beat(channel_line(c, 6), 0), 2, 2);
+      write_beat(c, line_beat(channel_line(c, 6), 0), rng.beat(), 32'h00FF_0000);
+      inject_bits(line_beat(channel_line(c, 6), 1), 2, 2);
+      inject_bits(line_beat(channel_line(c, 6), 1), 0, 1);
+      write_beat(c, line_beat(channel_line(c, 6), 1), rng.beat(), 32'h00FF_0000);
+      inject_bits(line_beat(channel_line(c, 7), 0), 2, 2);
+      inject_bits(line_beat(channel_line(c, 7), 0), 3, 2);
+      write_beat(c, line_beat(channel_line(c, 7), 0), rng.beat(), 32'h00FF_0000);
+      inject_bits(line_beat(channel_line(c, 7), 1), 1, 1);
+      write_beat(c, line_beat(channel_line(c, 7), 1), rng.beat(), 32'h0000_0000);
+      for (int n = 5; n < 8; n++)
+        read_line((c + 1) % PORTS, channel_line(c, n));
+    end
+    wait_idle();
+    read_counters();
+
+    // check byte errors, with the check lines flushed and evicted first
+    flush(4'hF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_beat(c, line_beat(channel_line(c, 64 << 3), 0));
+      read_beat(c, line_beat(channel_line(c, 65 << 3), 0));
+    end
+    wait_idle();
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int beat = 0; beat < 2; beat++) begin
+        model.inject_check_error(line_beat(channel_line(c, 8), beat == 1), int'(rng.below(4)), 8'h01 << rng.below(8));
+        model.inject_check_error(line_beat(channel_line(c, 9), beat == 1), int'(rng.below(4)), 8'h11);
+        model.inject_check_error(line_beat(channel_line(c, 10), beat == 1), int'(rng.below(4)), code_column[rng.below(64)]);
+        inject_bits(line_beat(channel_line(c, 11), beat == 1), 1, 1);
+        model.inject_check_error(line_beat(channel_line(c, 11), beat == 1), 1, 8'h40);
+      end
+      for (int n = 0; n < 16; n++)
+        read_line((c + 2) % PORTS, channel_line(c, n));
+    end
+    wait_idle();
+    read_counters();
+
+    // with ECC off a read returns the beat as stored
+    set_ecc(4'h0);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int n = 2; n < 4; n++)
+        read_line(c, channel_line(c, n));
+    wait_idle();
+    set_ecc(4'hF);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      config_write(REG_CORRECTED + c[7:0], rng.next()[31:0]);
+      config_write(REG_UNCORRECTABLE + c[7:0], rng.next()[31:0]);
+    end
+    read_counters();
+  endtask
+
+  // reset in mid-traffic, then a request in the first cycle with a credit
+  task automatic reset_in_traffic(int low_cycles, logic [3:0] ecc_after);
+    int entered = reset_count;
+    longint released_at;
+    address_t first_beat [PORTS];
+
+    launch_random(100000, 0, 0);
+    cycles(300 + int'(rng.below(200)));
+    drive_reset(1'b0);
+    traffic_stop = 1;
+    while (reset_count == entered)
+      @(posedge clk);
+    for (int p = 0; p < PORTS; p++)
+      noc[p].queue.delete();
+    wait_generators(PORTS);
+    for (int p = 0; p < PORTS; p++) begin
+      noc[p].queue.delete();
+      first_beat[p] = line_beat(64'h40000 + longint'(p) * 64 + longint'(p), 0);
+      if (p % 2 == 0)
+        noc[p].queue.push_back(make_request(OP_READ, first_beat[p], rng.beat(), 32'h0));
+      else
+        noc[p].queue.push_back(make_request(OP_WRITE, first_beat[p], rng.beat(), random_enables()));
+    end
+    cycles(low_cycles - 3);
+    drive_reset(1'b1);
+    cycles(2);
+    released_at = reset_high_edge;
+    cycles(12);
+    for (int p = 0; p < PORTS; p++)
+      if (noc[p].first_send != released_at + 5)
+        fail($sformatf("port %0d sent its first request at cycle %0d, not at %0d", p, noc[p].first_send, released_at + 5));
+    traffic_stop = 0;
+    wait_idle();
+
+    set_ecc(ecc_after);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 16; k++)
+        write_line(p, 64'h40000 + longint'(p) * 64 + longint'(k));
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 16; k++)
+        read_line((p + 1) % PORTS, 64'h40000 + longint'(p) * 64 + longint'(k));
+    wait_idle();
+  endtask
+
+  task automatic test_reset();
+    set_ecc(4'hF);
+    init_footprint();
+    reset_in_traffic(5, 4'hF);
+    for (int p = 0; p < PORTS; p++)
+      noc[p].stall_percent = 40;
+    for (int c = 0; c < CHANNELS; c++)
+      link[c].ready_percent = 70;
+    reset_in_traffic(9, 4'h5);
+    traffic_stop = 0;
+    random_all(300, 2, 0);
+  endtask
+
+  // configuration registers
+  task automatic test_config();
+    int saturate = 400;
+    void'($value$plusargs("saturate=%d", saturate));
+
+    for (int index = 0; index < 18; index++)
+      config_read(index[7:0]);
+    config_read(8'hFF);
+    config_access(REG_ECC_ENABLE, 0, 0, 21'h1);
+    config_write(REG_ECC_ENABLE, 32'hFFFF_FFFA);
+    for (int c = 0; c < CHANNELS; c++)
+      config_write(REG_LINK_CONTROL + c[7:0], 32'hFFFF_F0A3 + c);
+    config_write(REG_FLUSH, 32'h0);
+    config_write(8'h06, 32'hFFFF_FFFF);
+    config_write(8'h07, 32'hFFFF_FFFF);
+    config_write(8'h10, 32'hFFFF_FFFF);
+    config_write(8'h81, 32'hFFFF_FFFF);
+    config_access(REG_ECC_ENABLE, 32'h5, 1, 21'h10_0000);
+    config_access(REG_LINK_CONTROL, 32'h0, 1, 21'h000_100);
+    for (int index = 0; index < 18; index++)
+      config_read(index[7:0]);
+
+    // configuration on other ports and the reserved operation
+    for (int p = 1; p < PORTS; p++) begin
+      push(p, make_request(OP_CONFIG, 29'h0, {224'h0, 32'h0000_0005}, 32'h1));
+      push(p, make_request(OP_CONFIG, {21'h0, REG_FLUSH}, {224'h0, 32'hF}, 32'h1));
+      push(p, make_request(OP_CONFIG, {21'h0, REG_CORRECTED}, rng.beat(), 32'h0));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      push(p, make_request(OP_RESERVED, rng.next()[28:0], rng.beat(), rng.next()[31:0]));
+      push(p, make_request(OP_RESERVED, 29'h0, rng.beat(), 32'hFFFF_FFFF));
+    end
+    wait_idle();
+    config_read(REG_ECC_ENABLE);
+    for (int c = 0; c < CHANNELS; c++) begin
+      config_write(REG_LINK_CONTROL + c[7:0], 32'h0000_0402);
+      config_read(REG_LINK_CONTROL + c[7:0]);
+    end
+    set_ecc(4'h0);
+
+    // ECC turned on and off with the channel idle
+    set_ecc(4'hF);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 8; k++)
+        write_line(p, longint'(p) * 8 + longint'(k));
+    wait_idle();
+    set_ecc(4'h0);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 8; k++) begin
+        read_line((p + 1) % PORTS, longint'(p) * 8 + longint'(k));
+        write_beat(p, line_beat(longint'(p) * 8 + longint'(k), 1), rng.beat(), random_enables());
+      end
+    wait_idle();
+    set_ecc(4'hF);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 8; k++) begin
+        read_line(p, longint'(p) * 8 + longint'(k));
+        write_line(p, longint'(p) * 8 + longint'(k));
+        read_line((p + 3) % PORTS, longint'(p) * 8 + longint'(k));
+      end
+    wait_idle();
+
+    // flush under traffic
+    generators_done = 0;
+    for (int p = 1; p < PORTS; p++) begin
+      automatic int q = p;
+      fork
+        begin
+          for (int i = 0; i < 600; i++) begin
+          longint line = 64'h10000 + longint'(q) * 512 + longint'(rng.below(512));
+          if (rng.chance(70))
+            write_beat(q, line_beat(line, rng.below(2) == 1), rng.beat(), 32'hFFFF_FFFF);
+          else
+            read_beat(q, line_beat(line, rng.below(2) == 1));
+          end
+          generators_done++;
+        end
+      join_none
+    end
+    for (int i = 0; i < 6; i++) begin
+      cycles(150);
+      flush(4'hF >> (i % 4));
+    end
+    wait_generators(PORTS - 1);
+    wait_idle();
+
+    // counters saturate at 65535
+    for (int c = 0; c < CHANNELS; c++)
+      for (int p = 0; p < PORTS; p++) begin
+        address_t addr = line_beat(channel_line(c, 64 + p), 0);
+        write_beat(p, addr, rng.beat(), 32'hFFFF_FFFF);
+        wait_idle();
+        inject_bits(addr, p, c < 2 ? 1 : 2);
+      end
+    for (int c = 0; c < CHANNELS; c++) begin
+      config_write(REG_CORRECTED + c[7:0], 0);
+      config_write(REG_UNCORRECTABLE + c[7:0], 0);
+    end
+    for (int p = 0; p < PORTS; p++)
+      noc[p].hold_fields = 1;
+    generators_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      fork
+        begin
+          for (int i = 0; i < saturate; i++)
+            push(q, make_request(OP_READ, line_beat(channel_line((i + q) % CHANNELS, 64 + q), 0), 0, 0));
+          generators_done++;
+        end
+      join_none
+    end
+    wait_generators(PORTS);
+    wait_idle();
+    read_counters();
+    for (int c = 0; c < CHANNELS; c++)
+      config_write(c < 2 ? REG_CORRECTED + c[7:0] : REG_UNCORRECTABLE + c[7:0], 32'h1);
+    read_counters();
+  endtask
+
+  // random traffic
+  task automatic test_random(int count, bit stalls);
+    logic [3:0] first_mask = rng.next()[3:0] | 4'h1;
+    if (stalls) begin
+      for (int p = 0; p < PORTS; p++) begin
+        noc[p].stall_percent = 50;
+        noc[p].idle_percent = 20;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        link[c].ready_percent = 60;
+        link[c].valid_percent = 60;
+      end
+    end
+    set_ecc(first_mask);
+    init_footprint();
+    random_all(count, 3, 1);
+    traffic_stop = 0;
+    set_ecc(~first_mask | 4'h8);
+    init_footprint();
+    random_all(count, 3, 1);
+  endtask
+
+  // requests that meet
+  task automatic test_hazards();
+    set_ecc(4'hF);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 8; k++)
+        write_line(p, longint'(p) * 8 + longint'(k));
+    wait_idle();
+
+    // (a) a read in flight, then a write to its beat from another port
+    for (int trial = 0; trial < 48; trial++) begin
+      int first = trial % PORTS;
+      int second = (trial + 1 + trial / 16) % PORTS;
+      address_t addr = line_beat(longint'(trial % 32), trial % 3 == 1);
+      longint sent_before = noc[first].sent;
+      request_t later;
+      if (second == first)
+        second = (first + 1) % PORTS;
+      if (trial % 2 == 0)
+        push(first, make_request(OP_READ, addr, 0, 0));
+      else
+        push(first, make_request(OP_WRITE, addr, rng.beat(), trial % 4 == 1 ? 32'hFFFF_FFFF : random_enables()));
+      while (noc[first].sent == sent_before)
+        @(posedge clk);
+      cycles(1 + trial % 4);
+      later = make_request(trial % 2 == 0 ? OP_WRITE : OP_READ, addr, rng.beat(), trial % 6 < 3 ? 32'hFFFF_FFFF : random_enables());
+      later.allow_conflict = 1;
+      push(second, later);
+      wait_idle();
+      read_beat((second + 1) % PORTS, addr);
+      wait_idle();
+    end
+
+    // (b) beats of one line to different channels, single beats, partial second beats
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 8; k++)
+        write_line(p, 64'h400 + longint'(p) * 16 + longint'(k));
+    wait_idle();
+    for (int round = 0; round < 150; round++)
+      for (int p = 0; p < PORTS; p++) begin
+        int c = (p + round) % CHANNELS;
+        longint own = 64'h400 + longint'(p) * 16;
+        write_beat(p, line_beat(own + longint'(c), 0), rng.beat(), 32'hFFFF_FFFF);
+        write_beat(p, line_beat(own + longint'((c + 1) % CHANNELS), 1), rng.beat(), random_enables());
+        read_beat(p, line_beat(own + longint'((c + 2) % CHANNELS), round % 2 == 1));
+        if (round % 3 == 0)
+          write_beat(p, line_beat(own + 4 + longint'((c + 3) % CHANNELS), 1), rng.beat(), random_enables());
+      end
+    wait_idle();
+
+    // (c) back-to-back lines that share a check line, first from one port, then from two
+    for (int round = 0; round < 8; round++) begin
+      flush(4'hF);
+      for (int c = 0; c < CHANNELS; c++)
+        read_beat(c, line_beat(channel_line(c, longint'(64 + round % 2) << 3), 0));
+      wait_idle();
+      for (int p = 0; p < PORTS; p++) begin
+        int c = p;
+        longint first_line = channel_line(c, longint'(round % 2) << 3);
+        if (round < 4) begin
+          read_line(p, first_line + 4 * longint'(2 * (round / 2)));
+          read_line(p, first_line + 4 * longint'(2 * (round / 2) + 1));
+        end else begin
+          read_line(p, first_line + 4 * longint'(round % 4));
+          read_line((p + 1) % PORTS, channel_line((c + 3) % CHANNELS, longint'(round % 2) << 3) + 4 * longint'(4 + round % 4));
+        end
+      end
+      wait_idle();
+    end
+  endtask
+
+  // test selection
+  initial begin
+    int value;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    seed = 1;
+    if ($value$plusargs("seed=%d", value))
+      seed = longint'(value);
+    watchdog = 200000;
+    if ($value$plusargs("watchdog=%d", value))
+      watchdog = longint'(value);
+    void'($value$plusargs("stall_limit=%d", stall_limit));
+    if ($value$plusargs("error_limit=%d", value))
+      error_limit = value;
+
+    build_code();
+    if (code_self_test() != 0)
+      fail("the code does not match the table of the interface");
+    rng = new(seed ^ 64'h5EED);
+    model = new(seed);
+    if ($value$plusargs("trace=%h", value))
+      model.trace_address = value[28:0];
+    for (int p = 0; p < PORTS; p++)
+      noc[p] = new(p, seed);
+    for (int c = 0; c < CHANNELS; c++)
+      link[c] = new(c, seed);
+
+    if (test_name == "hold_full" || test_name == "same_set")
+      for (int c = 0; c < CHANNELS; c++)
+        link[c].latency = test_name == "hold_full" ? 60 : 30;
+    if (test_name == "random")
+      for (int c = 0; c < CHANNELS; c++)
+        link[c].latency = 10 + int'(rng.below(21));
+    for (int c = 0; c < CHANNELS; c++) begin
+      if ($value$plusargs("latency=%d", value))
+        link[c].latency = value;
+      if ($value$plusargs("ready=%d", value))
+        link[c].ready_percent = value;
+      if ($value$plusargs("valid=%d", value))
+        link[c].valid_percent = value;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if ($value$plusargs("stall=%d", value))
+        noc[p].stall_percent = value;
+      if ($value$plusargs("idle=%d", value))
+        noc[p].idle_percent = value;
+    end
+    $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+
+    cycles(6);
+    drive_reset(1'b1);
+    cycles(12);
+
+    case (test_name)
+      "workload": test_workload();
+      "stream": test_stream();
+      "byte_enables": test_byte_enables();
+      "same_set": test_same_set();
+      "hold_full": test_hold_full();
+      "errors": test_errors();
+      "reset": test_reset();
+      "config": test_config();
+      "backpressure": test_random(500, 1);
+      "hazards": test_hazards();
+      "random": test_random(1000, 0);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
