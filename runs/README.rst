@@ -1,0 +1,65 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder, and the table lists them in the order they were made. Areas are standard-cell areas in um2 without the SRAMs, whose 12 instances cover 12,193 um2 by their LEF outlines. Slacks are in ps at the slow corner (SS, 0.63 V, 100 C) against the 943 ps clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Cells
+     - Area
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+   * - `first placement, south share 0.53 <first_placement.rst>`_
+     - placement with repair
+     - 151,787
+     - not recorded
+     - -1.1
+     - -1.1
+     - not timed
+     - 831 edges over the adjusted capacity, 0 over the track count
+     - not reached
+   * - `first placement, south share 0.45 <first_placement.rst>`_
+     - placement with repair
+     - 150,818
+     - not recorded
+     - +22.8
+     - 0
+     - not timed
+     - 236 edges over the adjusted capacity, 0 over the track count
+     - not reached
+   * - `trial synthesis, depth 4 <trial_synthesis.rst>`_
+     - synthesis
+     - 117,658
+     - 21,141
+     - +8 (estimate)
+     - not measured
+     - not timed
+     - not reached
+     - not reached
+   * - `trial synthesis, depth 8 <trial_synthesis.rst>`_
+     - synthesis
+     - 126,426
+     - 23,133
+     - +11 (estimate)
+     - not measured
+     - not timed
+     - not reached
+     - not reached
+   * - `trial synthesis, depth 16 <trial_synthesis.rst>`_
+     - synthesis
+     - 144,743
+     - 27,288
+     - +5 (estimate)
+     - not measured
+     - not timed
+     - not reached
+     - not reached
+
+Synthesis gives its own slack estimate with wires, the clock tree and the buffers that layout adds. Its ideal-clock report is not used here, because it times the high-fanout nets that are left to layout as if they stayed unbuffered. Synthesis times no hold, and the placement, routing and DRC columns fill in once a run reaches those stages.
