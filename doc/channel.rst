@@ -2,9 +2,9 @@
 Channel
 =======
 
-Each pseudo-channel has one ``iecc_channel``. It takes one request beat per cycle from the request crossbar, looks up the check line of the beat, issues data and check commands to its link in one in-order stream, decodes the returning beats and hands one response per request to the response crossbar. Its three SRAMs are the check data (256x128), the check tags (64x28) and the write data of queued partial writes (64x256).
+Each pseudo-channel has one ``iecc_channel``. It takes one request beat per cycle from the request crossbar, looks up the check line of the beat, issues data and check commands to its link in one in-order stream, decodes the returning beats and hands one response per request to the response crossbar. Its three SRAMs are the check data (256x128), the check tags (64x28) and the read hold buffer (64x256).
 
-A data read whose check line is not resident goes to the link only after the check read of the check beat it needs. The link returns beats in command order, so the check beat is always back before the data beat, and no returning beat ever has to wait for its check bytes in a buffer. A stream that runs past the cache keeps the link busy in every cycle.
+A data read whose check line is not resident normally goes to the link after the check read of the check beat it needs, so its beat is decoded as soon as it returns. When that check read cannot be loaded in the cycle the data read is ready, the data read goes first. Its beat may then return before its check beat has landed, and it waits in the hold buffer. The link is therefore never idle for want of a check command while data commands are ready.
 
 Addresses inside the channel use the request address ``a = req_addr[26:0] = {L[25:0], A[5]}``.
 
@@ -38,7 +38,7 @@ A check line fills rows ``{set, 0}`` to ``{set, 3}``. Check beat ``b`` is rows `
 Pipeline
 ========
 
-The request side has two stages. X0 is the head of a two-entry input buffer, and the tag SRAM is read there. X1 compares the tag, checks every hazard and resource, and in the cycle it completes it updates the cache state and issues the request. Nothing is undone after X1. The return side starts at the two-entry link read buffer, whose head is stage S0. S0 either lands a fill beat or starts a decode. S1 decodes and writes the response register R2.
+The request side has two stages. X0 is the head of a two-entry input buffer, and the tag SRAM is read there. X1 compares the tag, checks every hazard and resource, and in the cycle it completes it updates the cache state and issues the request. Nothing is undone after X1. The return side starts at the two-entry link read buffer, whose head is stage S0. S0 lands a fill beat, starts a decode or writes the beat into the hold buffer. Held beats are read back in HR and decoded from HS0. S1 decodes and writes the response register R2.
 
 .. list-table:: Stages
    :header-rows: 1
@@ -63,7 +63,13 @@ The request side has two stages. X0 is the head of a two-entry input buffer, and
      - one descriptor per read accepted by the link and not yet returned
    * - S0
      - link read buffer head (R0), 2 entries
-     - fill beat into the landing register, or encode and check-row read of a data beat
+     - fill beat into the landing register, encode and check-row read of a data beat, or hold write
+   * - HR
+     - hold buffer head
+     - hold SRAM read of the oldest held beat
+   * - HS0
+     - hold SRAM output and the held descriptor
+     - encode and check-row read of the held beat
    * - L
      - landing register, 256 bits
      - fill beat until both of its rows are in the check-data SRAM
@@ -72,12 +78,12 @@ The request side has two stages. X0 is the head of a two-entry input buffer, and
      - last syndrome level, correction, status
    * - M
      - corrected old beat of a partial write
-     - fetch of the new data, byte merge with it, encode, issue of the write
+     - byte merge with the queued write data, encode, issue of the write
    * - R2
      - response register and one skid entry
      - ``rsp_*`` until ``rsp_ready``
 
-A read whose check line is resident when it returns goes from R0 to ``rsp_valid`` in two cycles. The beat is registered in R0 at its acceptance. In that cycle the check row is read (or taken from the row buffer) and the four check bytes of the beat are recomputed from the data. In the next cycle S1 forms the syndrome, corrects the beat and loads R2. This holds whenever S1 and R2 are free and S0 holds no fill beat that waits for the landing register. The write-back half of a landing read-merge-write takes the SRAM ahead of S0 for one cycle.
+A read whose check line is resident when it returns goes from R0 to ``rsp_valid`` in two cycles. The beat is registered in R0 at its acceptance. In the next cycle S0 reads the check row (or takes it from the row buffer), recomputes the four check bytes of the beat and loads S1. In the cycle after, S1 forms the syndrome, corrects the beat and loads R2. This holds whenever S1 can take a beat in the cycle of the acceptance and in the next, and R2 and its skid entry are free in the cycle after. The decode has the first claim on the check-data SRAM, and a held beat is only read in a cycle in which ``pc_rd_ready`` is low, so HS0 can hold a beat in the cycle after an acceptance only if S1 could not take it in the cycle of the acceptance. The assertion ``p_resident_two_cycles`` in the channel states the bound. It applies to every beat that S0 can decode at once (ECC off, line resident, check beat landed or quarter written, or check beat in L) and that is not the old beat of a partial write.
 
 Operations
 ==========
@@ -94,12 +100,12 @@ Operations
      - data read
      - S0 reads the row, S1 decodes, R2 answers
    * - read, line missing
-     - allocate a fill slot and the set, add a waiter, push data read
-     - 2 check reads, then the victim write-back (2 check writes) if dirty, data reads behind the check read of their beat
-     - decoded from L while its fill beat lands, else from the rows
+     - allocate a fill slot and the set, add a waiter and reserve a hold slot, push data read
+     - 2 check reads, then the victim write-back (2 check writes) if dirty, data reads after the check read of their beat where the interleaver can
+     - decoded at once if its check beat has landed or is in L, else held until it has landed
    * - read, secondary miss (fill pending)
-     - add a waiter on the slot, push data read
-     - data read, behind the check read of its beat
+     - add a waiter on the slot and reserve a hold slot, push data read
+     - data read
      - as for a missing line
    * - full write, resident
      - encode, push data write, enter the check bytes in the merge table, set dirty
@@ -110,9 +116,9 @@ Operations
      - data write (and the fill if allocated)
      - answered when the link accepts the write, the merge engine writes the row once the victim is saved, the fill lands around written quarters
    * - partial write
-     - take a check-queue entry, push the read of the old beat (resident, missing or secondary as for a read)
+     - take a check-queue entry with its write data, push the read of the old beat (resident, missing or secondary as for a read)
      - data read, later data write
-     - S1 corrects the old beat, M fetches the new data, merges and encodes, enters the check bytes in the merge table and issues the write, answered when the link accepts it
+     - S1 corrects the old beat, M merges and encodes, enters the check bytes in the merge table and issues the write, answered when the link accepts it
    * - fill landing
      - none
      - 2 check reads return
@@ -135,20 +141,18 @@ The interleaver loads the link command register C from three sources:
 
 A data read needs a free tracker entry (tracker count plus a read held in C below 32), a data write needs room in the acknowledge queue (four entries). The first two sources form the data command, with M first.
 
-A data read whose line was not resident at X1 names its fill slot. It may leave the data command buffer only once the slot's check read of its check beat ``L[2]`` has been loaded into C. In a forward stream the first eight beats of a check line need check beat 0 and the last eight check beat 1.
+A check command is offered when its gap has elapsed. ``GAP`` counts cycles between the link's acceptances of check commands (0 counts as 1), so a check command is loaded into C at least ``GAP - 1`` cycles after the last acceptance, and behind a check command still waiting in C only if ``GAP`` is 1. A check read also needs a free tracker entry. A check command that can be loaded in this way is chosen when no data command can go, or when ``THRESHOLD`` data commands have been loaded while a check command waited with its gap elapsed. That count clears in every cycle in which no check command waits. ``pc_cmd_ready`` only enables C and the pointers of the sources, so the choice is made from registers.
 
-The sequencer serves the fill slots in allocation order and alternates with the flush walker when both wait. An allocation that finds no job queued goes to the sequencer in the same cycle, so its first check read is offered in the cycle in which its data read reaches the head of the data command buffer. A job sends, in order, the two check reads of the new line and then, if the victim was valid and dirty, its two check writes from the save buffer. The write-back of a check line therefore still precedes any later fill of that line, because a set is allocated again only after its slot has finished its job.
+A data read whose line was not resident at X1 names its fill slot. While the slot's check read of the read's check beat ``L[2]`` has not been loaded into C, the read counts as not ready in every cycle in which a check command can be loaded. The check command then goes first, unless M's write is ready and ``THRESHOLD`` still lets it pass. In a cycle in which no check command can be loaded (its gap has not elapsed, the sequencer has nothing ready, or the tracker is full), the read goes ahead, and its beat may return before its check beat.
 
-A check command is offered when its gap has elapsed. ``GAP`` counts cycles between the link's acceptances of check commands (0 counts as 1), so a check command is loaded into C at least ``GAP - 1`` cycles after the last acceptance, and behind a check command still waiting in C only if ``GAP`` is 1. The check command is chosen when no data command can go, which includes a data read waiting for it, or when ``THRESHOLD`` data commands have been loaded while a check command waited with its gap elapsed. That count clears in every cycle in which no check command waits. ``pc_cmd_ready`` only enables C and the pointers of the sources, so the choice is made from registers.
-
-The rate of a stream does not depend on ``THRESHOLD``, because the check reads that data reads need go first by the rule above. ``THRESHOLD`` only delays check commands that no data read waits for, such as the second check read before its reads arrive and the write-backs. Its reset value of 4 can stay.
+The sequencer serves the fill slots in allocation order and alternates with the flush walker when both wait. An allocation that finds no job queued goes to the sequencer in the same cycle, so its first check read can be offered in the cycle in which its data read reaches the head of the data command buffer. A job sends, in order, the two check reads of the new line and then, if the victim was valid and dirty, its two check writes from the save buffer. The write-back of a check line therefore precedes any later fill of that line, because a set is allocated again only after its slot has finished its job.
 
 Read commands push their descriptor into the tracker when the link accepts them. Data writes push their tag, port and status into the acknowledge queue when accepted. The tracker pops into the link read buffer as each beat is accepted.
 
 Fill slots
 ==========
 
-Four fill slots track the check lines whose fill is pending or whose last waiting beats are still in flight. A lookup compares its set with every busy slot. A slot is taken by a lookup that misses and is released once both of its check beats have landed, its job has finished and no waiter is left.
+Four fill slots track the check lines whose fill is pending or whose last waiting beats are still in flight or held. A lookup compares its set with every busy slot. A slot is taken by a lookup that misses and is released once both of its check beats have landed, its job has finished and no waiter is left.
 
 .. list-table:: Fields of a fill slot
    :header-rows: 1
@@ -183,36 +187,50 @@ Four fill slots track the check lines whose fill is pending or whose last waitin
    * - written
      - 16
      - quarters of the line written by full writes since the allocation
+   * - read
+     - 16
+     - quarters of the line read by waiters since the allocation
 
-A lookup that finds its set in a busy slot with the same tag sees the line as resident once both beats have landed, and as pending before. The waiter count and the written quarters are updated one cycle after X1 and after S0. The release waits for an update still in flight, so the late count never frees a slot early.
+A lookup that finds its set in a busy slot with the same tag sees the line as resident once both beats have landed, and as pending before. The waiter count and the written and read quarters are updated one cycle after X1 and after the beat enters S1. The release waits for an update still in flight, so the late count never frees a slot early.
 
-A data beat in S0 that named a slot decodes from the rows when its check beat has landed or its quarter is written, and otherwise from the landing register, which then holds its check beat. A concurrent assertion checks that one of the two holds for every data beat in S0.
+A data beat in S0 that named a slot decodes from the rows when its check beat has landed or its quarter is written, and from the landing register when L holds its check beat. Otherwise it is held.
+
+Hold buffer
+===========
+
+The hold buffer keeps data beats that return before their check beat has landed. Beats are kept in the 64x256 SRAM, their descriptors in 64 flip-flop entries of 17 bits (port, tag or check-queue index, fill slot, quarter in the line, partial-write bit), each entry behind its own clock gate. It is a FIFO with a 7-bit head and tail.
+
+X1 reserves a hold slot for every read and old-beat read with ECC that does not find its line resident, and it stalls such a request while 64 hold slots are reserved. The reservation is returned when the beat enters S1, from S0 or from HS0. A beat that S0 decodes at once therefore returns its slot unused. Every held beat holds a reservation, so the SRAM never overflows.
+
+S0 writes a beat at the tail when its check beat has neither landed nor is in L and its quarter has not been written. The write needs the hold SRAM, so S0 waits in a cycle in which HR reads the head.
+
+The head is ready when its check beat has landed. Written quarters are not considered for held beats. The hold turn is a register. It is set for the next cycle when the head is ready, the current cycle is not a turn and the starvation guard does not lower ``pc_rd_ready``. ``pc_rd_ready`` is low in every turn cycle. In a turn, HR reads the head if HS0 is empty or its beat enters S1 in that cycle, and the turn is lost otherwise. In the cycle after HR, HS0 holds the beat (the SRAM output, which holds until the next read) and a 23-bit register with the check row, quarter, slot, partial-write bit, tag and port. HS0 enters S1 ahead of S0, and it reads the check row in that cycle unless the row buffer has it. S0 starts no decode while HS0 holds a beat. Held beats leave strictly in order, at most one every two cycles, and each costs one link-return cycle. A ready beat waits behind an older held beat whose check beat has not landed. That check read is already queued with the sequencer, so the head lands in finite time.
 
 Check-data SRAM
 ===============
 
 The check-data SRAM has one port. Each cycle it goes to the first of these that asks:
 
+#. the decode of HS0, or of S0 when HS0 is empty, for a beat with ECC whose row is not in the row buffer and which is not bypassed,
 #. the write-back half of a landing read-merge-write,
-#. the S0 decode of a data beat with ECC whose row is not in the row buffer and which is not bypassed,
 #. the save reader,
 #. the landing writer,
 #. the merge engine.
 
-A read is used in the next cycle by the client that made it. S1 takes the row from the SRAM output in its first cycle and from the row buffer after that. The row buffer is loaded in S1's first cycle after an SRAM read and is dropped by every write that asks for its row. A decode whose row is in the valid row buffer makes no read, so four beats of two neighbouring lines share one read.
+A read is used in the next cycle by the client that made it. S1 takes the row from the SRAM output in its first cycle and from the row buffer after that. The row buffer is loaded in S1's first cycle after a decode read. A decode whose row is in the valid row buffer makes no read, so four beats of two neighbouring lines share one read.
 
-The landing writer writes the two rows of the fill beat in L. A row without written quarters is written at once, a row that has some is read and written back with the written quarters kept in the next cycle, and a row whose four quarters are written is left alone. It waits while the slot's victim is not saved and while the merge engine holds the row.
+The landing writer writes the two rows of the fill beat in L. A row without written quarters is written at once. A row that has some is read, and written back with the written quarters kept in the next cycle. If a decode takes the port in that cycle, the write-back is dropped and the row is read again later. A row whose four quarters are written is left alone. The writer waits while the slot's victim is not saved and while the merge engine holds the row.
 
 The save reader reads the four rows of a victim or flushed line into the 512-bit save buffer as soon as the sequencer takes the job. Until a slot is saved the merge engine starts no row and the landing writer leaves the slot's rows alone, so no new check byte can overwrite a victim before it is saved.
 
 The merge table has six entries of a check row, a quarter and four check bytes. The merge engine takes the lowest entry, reads its row, captures it, and writes it back with the quarters of every entry that has the same row at the time of the write. Those entries are then removed. A row whose four quarters are all in the table is written without the read, so a stream of full writes costs one SRAM write per row.
 
-If a client after the decode has lost the port to a decode for four cycles, ``pc_rd_ready`` is held low until it is served. The link read buffer then empties, so S0 leaves the port free for at least one cycle. This is the only reason other than a full link read buffer for which ``pc_rd_ready`` is low.
+If a client after the decode has lost the port to a decode for four cycles, ``pc_rd_ready`` is held low and no hold turn is set until it is served. The link read buffer then empties, so the port is free for at least one cycle.
 
 Check queue
 ===========
 
-A partial write keeps its address, byte enables, tag, port and ECC bit in an entry of the check queue (``CHECK_QUEUE_DEPTH`` entries, 4 to 16). Its 256 bits of write data go to row ``index`` of the 64x256 SRAM, written in the cycle after X1 from the data command buffer entry that holds the read of the old beat. When the corrected old beat enters M, M fetches the row in a cycle without such a store, merges the enabled bytes into the old beat and encodes the result. The entry is freed when the write enters C.
+A partial write keeps its address, write data, byte enables, tag, port and ECC bit in an entry of the check queue (``CHECK_QUEUE_DEPTH`` entries, 4 to 16, 326 bits each). The entry is loaded from X1 through its own clock gate. When the corrected old beat enters M, M selects the entry by its index, merges the enabled bytes into the old beat and encodes the result in the same cycle. The entry is freed when the write enters C.
 
 Responses
 =========
@@ -233,7 +251,7 @@ X1 completes only when every condition of its kind holds. Otherwise it stays and
      - a queued partial write holds the beat
    * - ECC on, and a merge entry has the same row and quarter
      - the check bytes of an earlier write are not in the row yet
-   * - ECC on write, and a read with ECC of the same row and quarter is in D, C, T or the link read buffer
+   * - ECC on write, and a read with ECC of the same row and quarter is in D, C, T or the link read buffer, or a busy fill slot of the set has the quarter in its read mask
      - an earlier read has not taken its check bytes (case A)
    * - ECC on, and the flush walker is at this set
      - the flush is writing the set back
@@ -241,8 +259,12 @@ X1 completes only when every condition of its kind holds. Otherwise it stays and
      - miss on a pending set (DR-2)
    * - ECC on miss, and a check-queue entry with ECC, a merge entry or M has the set
      - eviction under use (case B)
+   * - ECC on miss, and a data read with ECC of the same set is in D
+     - a check command could pass the read (model case 1)
    * - ECC on miss, and no slot is free or the tag write buffer is full
      - resources of an allocation
+   * - ECC on read or partial write that is not resident, and 64 hold slots are reserved
+     - no hold slot (DR-3)
    * - ECC on full write, and no merge entry is free (two needed while M takes one), or M uses the encoder in this cycle
      - merge table full, shared encoder
    * - partial write, and the check queue is full
@@ -252,20 +274,38 @@ X1 completes only when every condition of its kind holds. Otherwise it stays and
 
 X0 stalls while X1 stays, and for one cycle when the tag SRAM is given to the tag write buffer or to the flush walker. Those get the port in a cycle in which X0 does not read it, or after they have waited one cycle.
 
+.. list-table:: What S0 does with its head beat
+   :header-rows: 1
+
+   * - Beat
+     - Moves when
+     - Otherwise
+   * - fill beat
+     - L is empty (it is loaded into L)
+     - waits
+   * - data beat that can be decoded (ECC off, no slot named, check beat landed, quarter written, or check beat in L)
+     - S1 takes a beat in this cycle and HS0 is empty
+     - waits
+   * - data beat that cannot be decoded
+     - HR does not read in this cycle (it is written into the hold buffer)
+     - waits
+
+S1 takes a beat when it is empty or its beat leaves (to R2 through an empty skid, or to an empty M). ``pc_rd_ready`` for the next cycle is high when the link read buffer will hold at most one beat after this cycle, the starvation guard does not lower it and the next cycle is not a hold turn.
+
 Bypasses
 ========
 
 * The tag write buffer is matched in X1 against the set, and its tag replaces the SRAM output when the set matches.
 * X0 skips the tag read when X1 holds a request of the same set. The next X1 then uses the stored tag that the previous X1 left (its own tag after an allocation), so the second beat of a line, and a later line of the same check line, find an allocation made a cycle earlier.
-* A data beat whose check beat is still in the landing register takes its four check bytes from there in S0, unless its quarter was written.
-* S0 takes the check row from the row buffer when its row matches.
+* A data beat in S0 whose check beat is in the landing register takes its four check bytes from there, unless its quarter was written. Held beats take no bypass and wait until their check beat has landed.
+* S0 and HS0 take the check row from the row buffer when its row matches. In the cycle in which the row buffer loads, the match is made against the row being loaded.
 
 Decisions
 =========
 
-Case A (in-flight read against a later write to the same quarter) is solved at X1. A write with ECC on waits while a read of the same row and quarter has not reached S1. No beat waits anywhere else, so D, C, T and the link read buffer cover every such read. Giving every read its check bytes at issue would need 32 more bits per descriptor and a row read per read at X1.
+Case A (in-flight read against a later write to the same quarter) is solved at X1. A write with ECC on waits while a read of the same row and quarter has not reached S1. D, C, T and the link read buffer are searched for such reads. Held beats and beats in HS0 are covered by the read mask of their fill slot, which is kept until the slot is taken again, so a write to a quarter that a waiter read can wait until the slot is released. Giving every read its check bytes at issue would need 32 more bits per descriptor and a row read per read at X1.
 
-Case B (eviction under use) is solved with the set busy test of a miss. The users are the fill slot of the set until it is released, queued partial writes with ECC, M and merge entries. A resident read in D, C, T or the link read buffer is not counted. The fill of a new line on that set is issued behind it on the link and returns behind it, and S0 handles beats in order, so the read takes its row before the new line lands. Full writes to the new line may merge into the set earlier, but only after the victim is saved, and only into quarters that case A keeps free of such reads.
+Case B (eviction under use) is solved with the set busy test of a miss. The users are the fill slot of the set until it is released (so every waiter and held beat), queued partial writes with ECC, M, merge entries and data reads with ECC in D. A resident read in C, T or the link read buffer is not counted. C is presented to the link before any later command, so such a read is accepted ahead of the new line's fill reads, returns ahead of them, and S0 handles beats in order. It therefore takes its row before the new line lands. Resident reads are never held. Full writes to the new line may merge into the set earlier, but only after the victim is saved, and only into quarters that case A keeps free of such reads.
 
 Case C (full writes that miss or hit a pending fill) is solved in the rows themselves. The write is issued at once, its check bytes go through the merge table once the victim is saved, and its quarter is marked written in the slot. The landing writer keeps written quarters. Only partial writes use the check queue.
 
@@ -273,11 +313,20 @@ The check bytes of a partial write are entered in the merge table as soon as M h
 
 DR-1, every beat whose byte enables are not all set takes the read-modify-write path, with ECC on or off. DR-7, a word of a partial write whose eight enables are all set is encoded from the new data. A word that keeps an old byte of an uncorrectable old word is written with check byte ``encode(d) ^ 8'h03``, and the write is answered with status 2. Otherwise the status of a partial write is the worst outcome of the old words it keeps.
 
-DR-3, no beat is ever held. A read that finds its line missing or pending is issued after the check read it needs and decodes on arrival, so nothing waits for space behind a fill and the deadlock cannot form. The waiter count of the slot takes the place of the hold reservation, because it keeps the slot, and so the landed state the beat relies on, until the beat has entered S1.
+DR-3, a read or old-beat read that finds its line missing or pending reserves a hold slot at X1. The beat is held only if it returns before its check beat has landed, so the hold buffer never waits for space, and every fill it waits for already has its commands with the sequencer.
 
 DR-8, the tag SRAM is written only from the tag write buffer, in a free cycle or after one cycle of waiting, and the bypass covers the allocation until then.
 
-DR-11, a read that matches a pending line is a secondary miss and waits for the same slot. Its beat decodes as soon as it reaches S0, from the landing register or the rows.
+DR-11, a read that matches a pending line is a secondary miss and waits for the same slot. Its beat decodes as soon as it reaches S0 if its check beat has landed or is in L, and is held otherwise.
+
+Faults found by the pipeline model
+----------------------------------
+
+The pipeline model found two faults in the first version. Both are closed in this version.
+
+Model case 1, a fill overtaking a resident read, can happen in this structure whenever a check command is chosen ahead of a data read in D (``THRESHOLD`` 0, or a read of another line that lets its check read go first). A miss now stalls while D holds a data read with ECC of its set, including the old-beat read of a partial write. The model's proposed fix also compares the read in C. That is not needed here, because C is never passed by a later command. A read in T or the link read buffer is ahead of the fill on the link, and a waiter keeps its slot busy, so a miss of another tag stalls as a miss on a pending set.
+
+Model case 2, the row buffer loading a row that is written in the same cycle, cannot happen. In the cycle after a decode read the landing writer's plain write and the merge engine's write are not granted to that row, and they go one cycle later. The write-back half of a landing read-merge-write never meets a load, because its read took the port in the previous cycle, in which no decode read was made. Every write request to the row being loaded, granted or not, also clears the row buffer's valid bit, so a later decode of that row reads the SRAM.
 
 Flush
 =====
@@ -296,35 +345,74 @@ Timing
      - tag SRAM output, set match with the write buffer, 17-bit compare, final stall and enables. Every other condition is formed from registers in parallel
    * - S1 decode
      - check SRAM output or row buffer, one-hot quarter select ORed with the bypassed check bytes, XOR with the registered encoded bytes, correction, status, R2 input select
-   * - S0 encode
-     - R0 head select, encode, into S1
+   * - S0 and HS0 encode
+     - hold SRAM output or R0 head, encode, into S1
    * - M merge
-     - check-queue SRAM output, byte merge, encode, into C and the merge table
+     - check-queue entry select, byte merge, encode, into C and the merge table
+   * - hold turn
+     - head descriptor select, landed bit of its slot and beat, into the turn register and ``pc_rd_ready``
    * - link ready
      - ``pc_cmd_ready`` to the enables of C and the source pointers
 
 The encoder of the returning beat is placed before S1 so that only one XOR level of the syndrome follows the SRAM output. The SRAM write data is chosen from registered requests, and the port grant only enables the access.
 
+Rate
+====
+
+A smoke test of the channel alone ran at every ``CHECK_QUEUE_DEPTH`` of 4, 8 and 16 and link latencies of 20 and 30 cycles. The streams run over 4,096 lines, more than the cache holds, with the reset values of ``GAP`` (2) and ``THRESHOLD`` (4). Link busy is the least number of commands accepted in a window of 1,000 cycles after the first.
+
+.. list-table:: Link busy per 1,000 cycles
+   :header-rows: 1
+
+   * - Stream
+     - ``GAP``, ``THRESHOLD``
+     - Every depth and latency
+     - Held beats
+   * - reads
+     - 2, 4
+     - 1,000
+     - 0
+   * - full writes that miss
+     - 2, 4
+     - 1,000
+     - 0
+   * - reads and full writes 2:1
+     - 2, 4
+     - 1,000
+     - 0
+   * - reads that miss
+     - 15, 15
+     - 567
+     - 3,391 to 3,393 of 4,096
+   * - reads that miss
+     - 1, 0
+     - 899 to 900
+     - 0
+
+The last two rows are streams of 2,048 lines that start from an idle channel. With ``GAP`` 15 a check line of 16 data reads needs two check reads 15 cycles apart, so about 600 commands in 1,000 cycles is the limit. Most beats then return before their check beat and are held, and each held beat costs one link-return cycle in its hold turn. With ``GAP`` 1 and ``THRESHOLD`` 0 the two fill beats of a line return back to back, and the second waits in S0 until the first has left L, which lowers ``pc_rd_ready``.
+
 Size
 ====
 
-.. list-table:: Flip-flops per structure at ``CHECK_QUEUE_DEPTH`` 8
+.. list-table:: Flip-flops per structure at ``CHECK_QUEUE_DEPTH`` 8, from the synthesized netlist
    :header-rows: 1
 
    * - Structure
      - Flip-flops
    * - input buffer (2 x 327) and X1
      - 987
-   * - tag write buffer, valid and dirty bits, flush tag
-     - 190
-   * - fill slots (4 x 72) and job order
-     - 314
-   * - check queue (8 x 70)
-     - 572
+   * - tag write buffer, valid and dirty bits, flush walker
+     - 202
+   * - fill slots (4 x 87) and job order
+     - 377
+   * - check queue (8 x 326 and valid bits)
+     - 2,616
+   * - hold descriptors (64 x 17), pointers, HS0, reservation count and turn
+     - 1,134
    * - merge table (6 x 42) and merge engine
      - 408
    * - save buffer, landing register and row buffer
-     - 926
+     - 939
    * - data command buffer (2 x 309)
      - 622
    * - link command register and acknowledge queue
@@ -332,17 +420,17 @@ Size
    * - read tracker (32 x 26)
      - 880
    * - link read buffer (2 x 282)
-     - 569
+     - 568
    * - S1 and M
-     - 608
+     - 607
    * - R2 and skid
      - 538
-   * - sequencer, interleaver counters, flush walker and starvation counter
-     - 81
+   * - sequencer, interleaver counters and starvation counter
+     - 58
    * - total
-     - 7,063
+     - 10,304
 
-Wide registers that load only on an event sit behind ``iecc_clock_gate`` (input buffer entries, X1, data command buffer entries, tracker entries, link read buffer entries, check-queue entries, the save buffer in quarters, the landing register, the row buffer, S1, M and R2).
+The check queue grows by 327 flip-flops per entry, and nothing else depends on the depth. Wide registers that load only on an event sit behind ``iecc_clock_gate`` (input buffer entries, X1, data command buffer entries, tracker entries, link read buffer entries, check-queue entries, hold descriptors, HS0, the save buffer in quarters, the landing register, the row buffer, S1, M and R2).
 
 .. list-table:: Synthesis of the channel alone at the slow corner, with 50 ps of setup uncertainty added to the 28 ps of the clock
    :header-rows: 1
@@ -351,21 +439,21 @@ Wide registers that load only on an event sit behind ``iecc_clock_gate`` (input 
      - Cells
      - Flip-flops
      - Area (um2)
-     - Clock of 943 ps
+     - Slack at 943 ps
    * - 4
-     - 19,889
-     - 6,778
-     - 6,065
-     - met
+     - 24,541
+     - 8,996
+     - 6,911
+     - 10 ps
    * - 8
-     - 20,572
-     - 7,063
-     - 6,193
-     - met
+     - 26,650
+     - 10,304
+     - 7,399
+     - 3 ps
    * - 16
-     - 22,223
-     - 7,632
-     - 6,451
-     - met
+     - 31,666
+     - 12,920
+     - 8,394
+     - 2 ps
 
-The macros are counted as black boxes. Synthesis sizes the logic until the estimated slack is near zero, so the margin of 50 ps is set through the uncertainty. A run with the plain uncertainty gives nearly the same netlist (20,584 cells at depth 8). These figures rest on the typical-only SRAM models and are estimates.
+The macros are counted as black boxes. Synthesis sizes the logic until the estimated slack is near zero, so the margin of 50 ps is set through the uncertainty. A run with the plain uncertainty gives nearly the same netlist (26,314 cells at depth 8). Slack is the synthesis estimate of the layout. These figures rest on the typical-only SRAM models and are estimates.

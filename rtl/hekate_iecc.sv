@@ -1,5 +1,5 @@
 module hekate_iecc #(
-  parameter int CHECK_QUEUE_DEPTH = 8
+  parameter int CHECK_QUEUE_DEPTH = 4
 ) (
   // host port 0
   input  logic           noc0_req_valid,

@@ -2,7 +2,7 @@ module iecc_channel #(
   /* verilator lint_off UNUSEDPARAM */
   parameter int CHANNEL           = 0,
   /* verilator lint_on UNUSEDPARAM */
-  parameter int CHECK_QUEUE_DEPTH = 8
+  parameter int CHECK_QUEUE_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -114,6 +114,8 @@ module iecc_channel #(
   logic                merge_ok;
   logic                line_ok;
   logic                case_a;
+  logic                slot_read_hit;
+  logic                issue_set_hit;
   logic                walker_block;
   logic                allocate;
   logic                add_waiter;
@@ -140,7 +142,7 @@ module iecc_channel #(
   logic                merge_flush_used;
   logic [3:0]          merge_free_count;
   logic                x1_merge;
-  logic                s0_row_buffered;
+  logic                decode_row_buffered;
   logic [127:0]        s1_row_data;
   logic                decode_read;
   logic [7:0]          decode_row;
@@ -149,7 +151,6 @@ module iecc_channel #(
   logic                land_beat;
   logic [255:0]        land_data;
   logic                land_done;
-  logic                land_urgent;
   logic                save_start;
   logic [5:0]          save_set;
   logic                save_ready;
@@ -205,6 +206,8 @@ module iecc_channel #(
   logic [2:0]          s0_slot;
   logic                s0_beat;
   logic                s0_land;
+  logic                s0_land_match;
+  logic                s0_hold;
   logic                s0_landed;
   logic                s0_written;
   logic                s0_bypass;
@@ -213,6 +216,29 @@ module iecc_channel #(
   logic                s0_advance;
   logic                s0_pop;
   logic [31:0]         s0_bypass_check;
+  logic [16:0]         s0_meta;
+
+  // hold buffer and HS0
+  logic [6:0]          hold_count;
+  logic                hold_full;
+  logic                hold_write;
+  logic                hold_read;
+  logic                hold_head_valid;
+  logic [16:0]         hold_head_meta;
+  logic                hold_head_ready;
+  logic [255:0]        hold_rdata;
+  logic                hold_turn;
+  logic                hold_turn_next;
+  logic                hs0_valid;
+  logic                hs0_advance;
+  logic [7:0]          hs0_row;
+  logic [1:0]          hs0_select;
+  logic [1:0]          hs0_slot;
+  logic                hs0_partial;
+  logic [7:0]          hs0_tag;
+  logic [1:0]          hs0_port;
+  logic                waiter_leave;
+  logic [2:0]          waiter_leave_slot;
 
   // S1
   logic                s1_valid;
@@ -228,6 +254,7 @@ module iecc_channel #(
   logic                s1_accept;
   logic                s1_leave;
   logic                s1_load;
+  logic [255:0]        s1_source_data;
   logic [31:0]         s1_source_encoded;
   logic [255:0]        decoded_data;
   logic [3:0]          decoded_corrected;
@@ -237,9 +264,6 @@ module iecc_channel #(
   // M
   logic                m_valid;
   logic                m_merged;
-  logic                m_fetched;
-  logic                m_fetch_grant;
-  logic [255:0]        data_last_wdata;
   logic [255:0]        m_data;
   logic [3:0]          m_corrected;
   logic [3:0]          m_uncorrectable;
@@ -430,10 +454,12 @@ module iecc_channel #(
     .rst_n                 (rst_n),
     .query_set             (x1_set),
     .query_tag             (x1_line_tag),
+    .query_quarter         (x1_addr[3:0]),
     .query_match           (slot_match),
     .query_slot            (slot_index),
     .query_tag_equal       (slot_tag_equal),
     .query_landed          (slot_landed),
+    .query_read            (slot_read_hit),
     .free_valid            (slot_free),
     .free_slot             (free_slot),
     .allocate              (allocate),
@@ -443,11 +469,12 @@ module iecc_channel #(
     .allocate_victim_tag   (lookup_tag),
     .waiter_add            (add_waiter),
     .waiter_add_slot       (wait_slot),
+    .waiter_add_quarter    (x1_addr[3:0]),
     .written               (x1_go && x1_ecc && x1_full_write && !resident),
     .written_slot          (wait_slot),
     .written_quarter       (x1_addr[3:0]),
-    .waiter_remove         (s0_advance && s0_wait),
-    .waiter_remove_slot    (s0_slot),
+    .waiter_remove         (waiter_leave),
+    .waiter_remove_slot    (waiter_leave_slot),
     .issue                 (check_issue),
     .issue_slot            (check_issue_slot),
     .issue_beat            (check_issue_beat),
@@ -481,10 +508,10 @@ module iecc_channel #(
   assign busy_miss = slot_match && !slot_tag_equal;
   assign missing = !slot_match && !(line_valid && tag_equal);
 
-  assign allocate_ok = slot_free && !write_buffer_full && !queue_set_used && !merge_set_used;
+  assign allocate_ok = slot_free && !write_buffer_full && !queue_set_used && !merge_set_used && !issue_set_hit;
   assign merge_ok = m_merge ? (merge_free_count >= 4'd2) : (merge_free_count >= 4'd1);
   assign walker_block = walker_active && (flush_set == x1_set);
-  assign case_a = x1_write && (tracker_hit || issue_hit || r0_hit);
+  assign case_a = x1_write && (tracker_hit || issue_hit || r0_hit || slot_read_hit);
 
   // a full write to a pending line merges its check bytes like a resident one
   always_comb begin
@@ -493,7 +520,7 @@ module iecc_channel #(
     end else if (x1_full_write) begin
       line_ok = merge_ok && (!missing || allocate_ok);
     end else begin
-      line_ok = !missing || allocate_ok;
+      line_ok = (!missing || allocate_ok) && (resident || !hold_full);
     end
   end
 
@@ -525,9 +552,9 @@ module iecc_channel #(
     .allocate_tag    (x1_tag),
     .allocate_port   (x1_port),
     .allocate_ecc    (x1_ecc),
+    .allocate_wdata  (x1_wdata),
     .free_valid      (queue_free),
     .free_index      (queue_free_index),
-    .store_data      (data_last_wdata),
     .release_entry   (m_taken),
     .release_index   (m_index),
     .lookup_addr     (x1_addr),
@@ -537,8 +564,6 @@ module iecc_channel #(
     .flush_set       (flush_set),
     .flush_set_used  (queue_flush_used),
     .read_index      (m_index),
-    .fetch           (m_valid && !m_fetched),
-    .fetch_grant     (m_fetch_grant),
     .read_addr       (queue_addr),
     .read_wdata      (queue_wdata),
     .read_be         (queue_be),
@@ -560,7 +585,6 @@ module iecc_channel #(
     .data_push_wdata       (x1_wdata),
     .data_push_side        (x1_side),
     .data_count            (data_count),
-    .data_last_wdata       (data_last_wdata),
     .merge_ready           (m_ready),
     .merge_addr            (queue_addr),
     .merge_wdata           (merged_data),
@@ -602,6 +626,7 @@ module iecc_channel #(
     .ack_status            (ack_status),
     .match_row_quarter     (x1_row_quarter),
     .match_hit             (issue_hit),
+    .match_set_hit         (issue_set_hit),
     .pc_cmd_valid          (pc_cmd_valid),
     .pc_cmd_ready          (pc_cmd_ready),
     .pc_cmd_write          (pc_cmd_write),
@@ -644,7 +669,7 @@ module iecc_channel #(
         r0_valid[r0_head] <= 1'b0;
         r0_head <= !r0_head;
       end
-      pc_rd_ready <= (r0_count_next <= 2'd1) && !force_bubble;
+      pc_rd_ready <= (r0_count_next <= 2'd1) && !force_bubble && !hold_turn_next;
     end
   end
 
@@ -693,24 +718,97 @@ module iecc_channel #(
   assign s0_landed = slot_beat_landed[s0_slot][s0_beat];
   assign s0_written = slot_written[s0_slot][s0_descriptor[13:10]];
   assign s0_bypass = s0_wait && !s0_landed && !s0_written;
-  assign s0_ready = !s0_bypass || (land_valid && (land_slot == s0_slot) && (land_beat == s0_beat));
+  assign s0_land_match = land_valid && (land_slot == s0_slot) && (land_beat == s0_beat);
+  assign s0_ready = !s0_bypass || s0_land_match;
   assign s0_bypass_check = land_data[32 * s0_descriptor[12:10] +: 32];
 
+  // a beat whose check beat is neither landed nor in the landing register goes to the hold buffer
   assign s0_land = s0_valid && s0_check && !land_valid;
   assign s0_decode = s0_valid && !s0_check && s0_ready;
+  assign s0_hold = s0_valid && !s0_check && !s0_ready;
+  assign hold_write = s0_hold && !hold_read;
   assign s1_accept = !s1_valid || s1_leave;
-  assign s0_advance = s0_decode && s1_accept && !(land_urgent && s0_ecc && !s0_bypass && !s0_row_buffered);
-  assign s0_pop = s0_land || s0_advance;
+  assign s0_advance = s0_decode && s1_accept && !hs0_valid;
+  assign s0_pop = s0_land || s0_advance || hold_write;
 
-  // the check read of a beat always returns ahead of the beat
-  property p_wait_ready;
-    @(posedge clk) disable iff (!rst_n) (s0_valid && !s0_check) |-> s0_ready;
+  // hold buffer
+  assign s0_meta = {s0_descriptor[24], s0_slot[1:0], s0_descriptor[13:10], s0_descriptor[9:2], s0_descriptor[1:0]};
+
+  iecc_hold_buffer #(
+    .META_WIDTH (17)
+  ) u_hold_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .write      (hold_write),
+    .write_data (s0_data),
+    .write_meta (s0_meta),
+    .read       (hold_read),
+    .head_valid (hold_head_valid),
+    .head_meta  (hold_head_meta),
+    .read_data  (hold_rdata)
+  );
+
+  // the head is read in a turn in which pc_rd_ready is low, so its decode in the next cycle delays no link beat
+  assign hold_head_ready = slot_beat_landed[{1'b0, hold_head_meta[15:14]}][hold_head_meta[13]];
+  assign hold_turn_next = hold_head_valid && hold_head_ready && !hold_turn && !force_bubble;
+  assign hold_read = hold_turn && (!hs0_valid || hs0_advance);
+  assign hs0_advance = hs0_valid && s1_accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_turn <= 1'b0;
+      hs0_valid <= 1'b0;
+      hold_count <= 7'd0;
+    end else begin
+      hold_turn <= hold_turn_next;
+      if (hold_read) begin
+        hs0_valid <= 1'b1;
+      end else if (hs0_advance) begin
+        hs0_valid <= 1'b0;
+      end
+      hold_count <= hold_count + {6'd0, add_waiter} - {6'd0, waiter_leave};
+    end
+  end
+
+  for (genvar g = 0; g < 1; g++) begin : g_hs0
+    logic gated_clk;
+
+    iecc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hold_read),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      hs0_row <= {slot_set[{1'b0, hold_head_meta[15:14]}], hold_head_meta[13:12]};
+      hs0_select <= hold_head_meta[11:10];
+      hs0_slot <= hold_head_meta[15:14];
+      hs0_partial <= hold_head_meta[16];
+      hs0_tag <= hold_head_meta[9:2];
+      hs0_port <= hold_head_meta[1:0];
+    end
+  end
+
+  // every beat that did not find its line resident at X1 keeps a hold slot until it enters S1
+  assign hold_full = hold_count[6];
+  assign waiter_leave = hs0_advance || (s0_advance && s0_wait);
+  assign waiter_leave_slot = hs0_valid ? {1'b0, hs0_slot} : s0_slot;
+
+  // a beat that S0 can decode reaches rsp_valid two edges after its acceptance while S1 and R2 are free
+  property p_resident_two_cycles;
+    @(posedge clk) disable iff (!rst_n)
+      ($past(read_accept && (r0_count_next == 2'd1) && s1_accept, 3)
+       && $past(s0_decode && !s0_descriptor[24] && s1_accept, 2)
+       && $past(!skid_valid && r2_enable))
+      |-> (rsp_valid && (rsp_tag == $past(s0_descriptor[9:2], 2)));
   endproperty
-  assert property (p_wait_ready);
+  assert property (p_resident_two_cycles);
 
   // check cache
-  assign decode_read = s0_advance && s0_ecc && !s0_bypass && !s0_row_buffered;
-  assign decode_row = s0_descriptor[19:12];
+  assign decode_row = hs0_valid ? hs0_row : s0_descriptor[19:12];
+  assign decode_read = (hs0_advance || (s0_advance && s0_ecc && !s0_bypass)) && !decode_row_buffered;
 
   iecc_check_cache u_check_cache (
     .clk                  (clk),
@@ -718,8 +816,7 @@ module iecc_channel #(
     .scan_en              (scan_en),
     .decode_read          (decode_read),
     .decode_row           (decode_row),
-    .s0_row               (s0_descriptor[19:12]),
-    .s0_row_buffered      (s0_row_buffered),
+    .decode_row_buffered  (decode_row_buffered),
     .s1_row_data          (s1_row_data),
     .x1_merge             (x1_merge),
     .x1_merge_row_quarter (x1_row_quarter),
@@ -746,7 +843,6 @@ module iecc_channel #(
     .land_beat_held       (land_beat),
     .land_data_held       (land_data),
     .land_done            (land_done),
-    .land_urgent          (land_urgent),
     .save_start           (save_start),
     .save_set             (save_set),
     .save_ready           (save_ready),
@@ -757,13 +853,14 @@ module iecc_channel #(
     .background_starved   (background_starved)
   );
 
-  // S1 decode
-  assign s1_load = s0_advance;
+  // S1 decode, a held beat in HS0 first
+  assign s1_load = s0_advance || hs0_advance;
   assign s1_leave = s1_valid && (s1_partial ? !m_valid : !skid_valid);
+  assign s1_source_data = hs0_valid ? hold_rdata : s0_data;
 
   for (genvar w = 0; w < 4; w++) begin : g_s0_encode
     iecc_ecc_encode u_encode (
-      .data  (s0_data[64 * w +: 64]),
+      .data  (s1_source_data[64 * w +: 64]),
       .check (s1_source_encoded[8 * w +: 8])
     );
   end
@@ -789,14 +886,23 @@ module iecc_channel #(
     );
 
     always_ff @(posedge gated_clk) begin
-      s1_data <= s0_data;
+      s1_data <= s1_source_data;
       s1_encoded <= s1_source_encoded;
-      s1_select <= s0_bypass ? 4'd0 : (4'd1 << s0_descriptor[11:10]);
-      s1_bypass_check <= s0_bypass ? s0_bypass_check : 32'd0;
-      s1_ecc <= s0_ecc;
-      s1_partial <= s0_descriptor[24];
-      s1_tag <= s0_descriptor[9:2];
-      s1_port <= s0_descriptor[1:0];
+      if (hs0_valid) begin
+        s1_select <= 4'd1 << hs0_select;
+        s1_bypass_check <= 32'd0;
+        s1_ecc <= 1'b1;
+        s1_partial <= hs0_partial;
+        s1_tag <= hs0_tag;
+        s1_port <= hs0_port;
+      end else begin
+        s1_select <= s0_bypass ? 4'd0 : (4'd1 << s0_descriptor[11:10]);
+        s1_bypass_check <= s0_bypass ? s0_bypass_check : 32'd0;
+        s1_ecc <= s0_ecc;
+        s1_partial <= s0_descriptor[24];
+        s1_tag <= s0_descriptor[9:2];
+        s1_port <= s0_descriptor[1:0];
+      end
     end
   end
 
@@ -824,15 +930,10 @@ module iecc_channel #(
     if (!rst_n) begin
       m_valid <= 1'b0;
       m_merged <= 1'b0;
-      m_fetched <= 1'b0;
     end else begin
-      if (m_fetch_grant) begin
-        m_fetched <= 1'b1;
-      end
       if (s1_leave && s1_partial) begin
         m_valid <= 1'b1;
         m_merged <= 1'b0;
-        m_fetched <= 1'b0;
       end else if (m_taken) begin
         m_valid <= 1'b0;
       end else if (m_merge) begin
@@ -873,8 +974,8 @@ module iecc_channel #(
   );
 
   // the check bytes go to the merge table first, the write follows through the interleaver
-  assign m_merge = m_valid && m_fetched && queue_ecc && !m_merged && (merge_free_count != 4'd0);
-  assign m_ready = m_valid && m_fetched && (!queue_ecc || m_merged);
+  assign m_merge = m_valid && queue_ecc && !m_merged && (merge_free_count != 4'd0);
+  assign m_ready = m_valid && (!queue_ecc || m_merged);
 
   // response register
   assign push_s1 = s1_valid && !s1_partial && !skid_valid;

@@ -3,11 +3,10 @@ module iecc_check_cache (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // decode read from S0, and the row seen by S1
+  // decode read from S0 or HS0, and the row seen by S1
   input  logic         decode_read,
   input  logic [7:0]   decode_row,
-  input  logic [7:0]   s0_row,
-  output logic         s0_row_buffered,
+  output logic         decode_row_buffered,
   output logic [127:0] s1_row_data,
 
   // merge table
@@ -40,7 +39,6 @@ module iecc_check_cache (
   output logic         land_beat_held,
   output logic [255:0] land_data_held,
   output logic         land_done,
-  output logic         land_urgent,
 
   // victim or flushed line saved before its write-back
   input  logic         save_start,
@@ -104,6 +102,7 @@ module iecc_check_cache (
   logic [127:0]                       land_merged;
   logic                               land_blocked;
   logic                               land_skip;
+  logic                               land_write_back;
   logic                               land_request;
   logic                               land_step;
 
@@ -121,12 +120,12 @@ module iecc_check_cache (
 
   // row buffer: a row read for a decode counts as buffered from the next cycle
   // a capture in this cycle replaces the buffered row
-  assign s0_row_buffered = decode_q ? (decode_row_q == s0_row) : (row_buffer_valid && (row_buffer_row == s0_row));
+  assign decode_row_buffered = decode_q ? (decode_row_q == decode_row) : (row_buffer_valid && (row_buffer_row == decode_row));
   assign s1_row_data = decode_q ? sram_read_data : row_buffer_data;
   assign row_checked = decode_q ? decode_row_q : row_buffer_row;
 
   // any write that asks for the buffered row drops it, granted or not, to keep the grant off this path
-  assign row_written = ((land_urgent || (land_request && (land_row_written == 4'd0))) && (land_address == row_checked))
+  assign row_written = ((land_have || (land_request && (land_row_written == 4'd0))) && (land_address == row_checked))
                     || (merge_write_request && (engine_row == row_checked));
 
   always_ff @(posedge clk) begin
@@ -258,14 +257,15 @@ module iecc_check_cache (
     assign land_merged[32 * q +: 32] = land_row_written[q] ? sram_read_data[32 * q +: 32] : land_row_data[32 * q +: 32];
   end
 
-  // a row with written quarters is read and written back in the next cycle, which then takes the port first
-  assign land_urgent = land_have;
+  // a row with written quarters is read and written back in the next cycle
+  // a decode in that cycle wins, and the row is read again later, so that a decode never waits for the port
+  assign land_write_back = land_have && !decode_read;
   assign land_skip = land_valid && !land_have && (&land_row_written);
   assign land_blocked = !land_saved
                      || ((engine_state != ENGINE_IDLE) && (engine_row == land_address))
                      || ((land_row_written == 4'd0) && decode_q && (decode_row_q == land_address));
   assign land_request = land_valid && !land_have && !land_skip && !land_blocked;
-  assign land_step = land_have || land_skip || (grant_vector[1] && (land_row_written == 4'd0));
+  assign land_step = land_write_back || land_skip || (grant_vector[1] && (land_row_written == 4'd0));
   assign land_done = land_step && land_row;
 
   always_ff @(posedge clk) begin
@@ -308,14 +308,14 @@ module iecc_check_cache (
     end
   end
 
-  // port: the landing write-back first, then decodes, then saves, landing and merges
+  // port: decodes first, then the landing write-back, saves, landing and merges
   assign save_request = save_active;
   assign merge_read_request = (engine_state == ENGINE_IDLE) && (|merge_valid) && !merge_hold && !pick_ok;
   assign merge_write_request = (engine_state == ENGINE_HAVE) && !(decode_q && (decode_row_q == engine_row));
 
   always_comb begin
     grant_vector = 3'd0;
-    if (!decode_read && !land_urgent) begin
+    if (!decode_read && !land_have) begin
       if (save_request) begin
         grant_vector[0] = 1'b1;
       end else if (land_request) begin
@@ -326,11 +326,11 @@ module iecc_check_cache (
     end
   end
 
-  assign background_starved = decode_read && (save_request || land_request || merge_read_request || merge_write_request);
+  assign background_starved = decode_read && (land_have || save_request || land_request || merge_read_request || merge_write_request);
 
   // the write data is chosen from registered requests alone, the grant only enables the write
   always_comb begin
-    if (land_urgent) begin
+    if (land_have) begin
       sram_write_data = land_merged;
     end else if (land_request) begin
       sram_write_data = land_row_data;
@@ -340,10 +340,10 @@ module iecc_check_cache (
   end
 
   always_comb begin
-    sram_enable = decode_read || land_urgent || (|grant_vector);
+    sram_enable = decode_read || land_have || (|grant_vector);
     sram_write = 1'b0;
     sram_address = decode_row;
-    if (land_urgent) begin
+    if (land_write_back) begin
       sram_write = 1'b1;
       sram_address = land_address;
     end else if (grant_vector[0]) begin

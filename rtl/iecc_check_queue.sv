@@ -13,11 +13,9 @@ module iecc_check_queue #(
   input  logic [7:0]             allocate_tag,
   input  logic [1:0]             allocate_port,
   input  logic                   allocate_ecc,
+  input  logic [255:0]           allocate_wdata,
   output logic                   free_valid,
   output logic [INDEX_WIDTH-1:0] free_index,
-
-  // write data kept in the data SRAM, stored from the data command buffer in the next cycle
-  input  logic [255:0]           store_data,
 
   // release when the write enters the link command register
   input  logic                   release_entry,
@@ -31,10 +29,8 @@ module iecc_check_queue #(
   input  logic [5:0]             flush_set,
   output logic                   flush_set_used,
 
-  // entry read by the merge stage, its data one cycle after the fetch is granted
+  // entry read by the merge stage
   input  logic [INDEX_WIDTH-1:0] read_index,
-  input  logic                   fetch,
-  output logic                   fetch_grant,
   output logic [26:0]            read_addr,
   output logic [255:0]           read_wdata,
   output logic [31:0]            read_be,
@@ -45,8 +41,7 @@ module iecc_check_queue #(
 
   logic [DEPTH-1:0]        entry_valid;
   logic [DEPTH-1:0][26:0]  entry_addr;
-  logic                    store_pending;
-  logic [INDEX_WIDTH-1:0]  store_index;
+  logic [DEPTH-1:0][255:0] entry_wdata;
   logic [DEPTH-1:0][31:0]  entry_be;
   logic [DEPTH-1:0][7:0]   entry_tag;
   logic [DEPTH-1:0][1:0]   entry_port;
@@ -86,6 +81,7 @@ module iecc_check_queue #(
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic         gated_clk;
     logic [26:0]  stored_addr;
+    logic [255:0] stored_wdata;
     logic [31:0]  stored_be;
     logic [7:0]   stored_tag;
     logic [1:0]   stored_port;
@@ -102,6 +98,7 @@ module iecc_check_queue #(
 
     always_ff @(posedge gated_clk) begin
       stored_addr <= allocate_addr;
+      stored_wdata <= allocate_wdata;
       stored_be <= allocate_be;
       stored_tag <= allocate_tag;
       stored_port <= allocate_port;
@@ -109,6 +106,7 @@ module iecc_check_queue #(
     end
 
     assign entry_addr[i] = stored_addr;
+    assign entry_wdata[i] = stored_wdata;
     assign entry_be[i] = stored_be;
     assign entry_tag[i] = stored_tag;
     assign entry_port[i] = stored_port;
@@ -123,47 +121,24 @@ module iecc_check_queue #(
   assign lookup_set_used = |set_match;
   assign flush_set_used = |flush_match;
 
+  // one-hot AND-OR select, balanced for the merge path
   always_comb begin
-    read_addr = entry_addr[0];
-    read_be = entry_be[0];
-    read_tag = entry_tag[0];
-    read_port = entry_port[0];
-    read_ecc = entry_ecc[0];
-    for (int i = 1; i < DEPTH; i++) begin
+    read_addr = '0;
+    read_wdata = '0;
+    read_be = '0;
+    read_tag = '0;
+    read_port = '0;
+    read_ecc = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
       if (read_index == INDEX_WIDTH'(i)) begin
-        read_addr = entry_addr[i];
-        read_be = entry_be[i];
-        read_tag = entry_tag[i];
-        read_port = entry_port[i];
-        read_ecc = entry_ecc[i];
+        read_addr = read_addr | entry_addr[i];
+        read_wdata = read_wdata | entry_wdata[i];
+        read_be = read_be | entry_be[i];
+        read_tag = read_tag | entry_tag[i];
+        read_port = read_port | entry_port[i];
+        read_ecc = read_ecc | entry_ecc[i];
       end
     end
   end
-
-  // write data: the store of the last allocation goes first, the merge stage fetches in a free cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      store_pending <= 1'b0;
-    end else begin
-      store_pending <= allocate;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      store_index <= free_index;
-    end
-  end
-
-  assign fetch_grant = fetch && !store_pending;
-
-  iecc_sram_64x256 u_data (
-    .clk        (clk),
-    .enable     (store_pending || fetch),
-    .write      (store_pending),
-    .address    (6'(store_pending ? store_index : read_index)),
-    .write_data (store_data),
-    .read_data  (read_wdata)
-  );
 
 endmodule

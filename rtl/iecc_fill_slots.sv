@@ -7,10 +7,12 @@ module iecc_fill_slots #(
   // lookup of the X1 set
   input  logic [5:0]        query_set,
   input  logic [16:0]       query_tag,
+  input  logic [3:0]        query_quarter,
   output logic              query_match,
   output logic [2:0]        query_slot,
   output logic              query_tag_equal,
   output logic              query_landed,
+  output logic              query_read,
   output logic              free_valid,
   output logic [2:0]        free_slot,
 
@@ -22,6 +24,7 @@ module iecc_fill_slots #(
   input  logic [16:0]       allocate_victim_tag,
   input  logic              waiter_add,
   input  logic [2:0]        waiter_add_slot,
+  input  logic [3:0]        waiter_add_quarter,
   input  logic              written,
   input  logic [2:0]        written_slot,
   input  logic [3:0]        written_quarter,
@@ -70,6 +73,7 @@ module iecc_fill_slots #(
   logic [SLOTS-1:0][1:0]        issued_slot;
   logic [SLOTS-1:0][1:0]        landed_slot;
   logic [SLOTS-1:0][15:0]       written_slot_mask;
+  logic [SLOTS-1:0][15:0]       read_mask;
   logic [SLOTS-1:0][5:0]        set_slot;
   logic [SLOTS-1:0][16:0]       tag;
   logic [SLOTS-1:0]             victim_dirty;
@@ -82,6 +86,7 @@ module iecc_fill_slots #(
   logic [2:0]             allocate_slot_q;
   logic                   add_q;
   logic [2:0]             add_slot_q;
+  logic [3:0]             add_quarter_q;
   logic                   written_q;
   logic                   remove_q;
   logic [2:0]             remove_slot_q;
@@ -114,6 +119,16 @@ module iecc_fill_slots #(
   assign query_match = |set_match;
   assign query_tag_equal = tag[query_slot[SLOT_BITS-1:0]] == query_tag;
   assign query_landed = &landed_slot[query_slot[SLOT_BITS-1:0]];
+
+  // quarters that a waiter of the slot reads, kept until the slot is taken again
+  always_comb begin
+    query_read = 1'b0;
+    for (int j = 0; j < SLOTS; j++) begin
+      if (set_match[j] && read_mask[j][query_quarter]) begin
+        query_read = 1'b1;
+      end
+    end
+  end
   assign flush_busy = |flush_match;
   assign any_unsaved = |(busy & ~saved_slot);
 
@@ -199,6 +214,7 @@ module iecc_fill_slots #(
   always_ff @(posedge clk) begin
     allocate_slot_q <= free_slot;
     add_slot_q <= waiter_add_slot;
+    add_quarter_q <= waiter_add_quarter;
     written_slot_q <= written_slot;
     written_quarter_q <= written_quarter;
     remove_slot_q <= waiter_remove_slot;
@@ -208,13 +224,16 @@ module iecc_fill_slots #(
     for (int j = 0; j < SLOTS; j++) begin
       logic [6:0]  next_waiters;
       logic [15:0] next_written_mask;
+      logic [15:0] next_read_mask;
       logic        fresh;
 
       fresh = allocate_q && (allocate_slot_q == 3'(j));
       next_waiters = fresh ? 7'd0 : waiters[j];
       next_written_mask = fresh ? 16'd0 : written_slot_mask[j];
+      next_read_mask = fresh ? 16'd0 : read_mask[j];
       if (add_q && (add_slot_q == 3'(j))) begin
         next_waiters = next_waiters + 7'd1;
+        next_read_mask[add_quarter_q] = 1'b1;
       end
       if (remove_q && (remove_slot_q == 3'(j))) begin
         next_waiters = next_waiters - 7'd1;
@@ -224,6 +243,7 @@ module iecc_fill_slots #(
       end
       waiters[j] <= next_waiters;
       written_slot_mask[j] <= next_written_mask;
+      read_mask[j] <= next_read_mask;
       if (allocate && (free_slot == 3'(j))) begin
         set_slot[j] <= allocate_set;
         tag[j] <= allocate_tag;

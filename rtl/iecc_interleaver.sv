@@ -12,7 +12,6 @@ module iecc_interleaver (
   input  logic [255:0] data_push_wdata,
   input  logic [26:0]  data_push_side,
   output logic [1:0]   data_count,
-  output logic [255:0] data_last_wdata,
 
   // write of a partial write from M
   input  logic         merge_ready,
@@ -70,6 +69,7 @@ module iecc_interleaver (
   // undecoded reads still in the data buffer or the command register
   input  logic [9:0]   match_row_quarter,
   output logic         match_hit,
+  output logic         match_set_hit,
 
   output logic         pc_cmd_valid,
   input  logic         pc_cmd_ready,
@@ -149,10 +149,11 @@ module iecc_interleaver (
 
   // sources of a data command, M first
   assign merge_ok = merge_ready && ack_space;
-  // a read that waits for its line goes behind the check read of its check beat
+  // a read that waits for its line lets the check reads go first when one can be loaded now,
+  // else it goes ahead and its beat may have to be held
   assign head_slot = data_side[data_head][22:20];
   assign buffer_blocked = !data_write[data_head] && data_side[data_head][25] && data_side[data_head][23]
-                       && !slot_issued[head_slot][data_addr[data_head][3]];
+                       && !slot_issued[head_slot][data_addr[data_head][3]] && check_ok;
   assign buffer_ok = data_valid[data_head] && !buffer_blocked && (data_write[data_head] ? ack_space : tracker_space);
   assign data_ok = merge_ok || buffer_ok;
 
@@ -258,7 +259,6 @@ module iecc_interleaver (
   end
 
   assign data_count = {1'b0, data_valid[0]} + {1'b0, data_valid[1]};
-  assign data_last_wdata = data_wdata[!data_tail];
 
   for (genvar i = 0; i < 2; i++) begin : g_data
     logic         gated_clk;
@@ -288,11 +288,16 @@ module iecc_interleaver (
   end
 
   // a read with ECC in the buffer or the register that has not reached the tracker
+  // check commands can pass the buffer but never the register, so the set test covers the buffer alone
   always_comb begin
     match_hit = pc_cmd_valid && !pc_cmd_write && !pc_cmd_check && cmd_side[25] && (cmd_side[19:10] == match_row_quarter);
+    match_set_hit = 1'b0;
     for (int i = 0; i < 2; i++) begin
       if (data_valid[i] && !data_write[i] && data_side[i][25] && (data_side[i][19:10] == match_row_quarter)) begin
         match_hit = 1'b1;
+      end
+      if (data_valid[i] && !data_write[i] && data_side[i][25] && (data_side[i][19:14] == match_row_quarter[9:4])) begin
+        match_set_hit = 1'b1;
       end
     end
   end
