@@ -294,7 +294,7 @@ Check cache
 
 Each channel caches 64 check lines in a direct-mapped cache, with set ``K[5:0]``. A check line is read from the link (a fill, two check reads) when a request needs one that is not cached, and a dirty victim is written back (two check writes) before it is replaced. A line becomes dirty when a write's check bytes are merged into it. A write-back of check line ``K`` is issued to the link before any later fill of ``K``. Check commands are spaced on the link as set by the channel's ``LINK_CONTROL`` register.
 
-A read whose check line is resident when its data returns from the link is answered within five cycles of the beat's acceptance on ``pc{c}_rd``: the response register is loaded no later than the fifth rising edge after the edge that accepts the beat, so the router samples ``noc{p}_rsp_valid`` by the sixth. This holds while the port has a response credit, no other source is granted the port, and no earlier response of the same channel waits for its own port.
+A read whose check line is resident when its data returns from the link is answered within five cycles of the beat's acceptance on ``pc{c}_rd``: the response register is loaded no later than the fifth rising edge after the edge that accepts the beat, so the router samples ``noc{p}_rsp_valid`` by the sixth. This holds while the port has a response credit, no other source is granted the port, and no earlier response of the same channel waits for its own port. A response waits for its own port while the port has no response credit or while a source of higher priority is granted that port.
 
 Requests that meet
 ------------------
