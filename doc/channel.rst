@@ -40,6 +40,8 @@ Pipeline
 
 The request side has two stages. X0 is the head of a two-entry input buffer, and the tag SRAM is read there. X1 compares the tag, checks every hazard and resource, and in the cycle it completes it updates the cache state and issues the request. Nothing is undone after X1. The return side starts at the two-entry link read buffer, whose head is stage S0. S0 lands a fill beat, starts a decode or writes the beat into the hold buffer. Held beats are read back in HR and decoded from HS0. S1 decodes and writes the response register R2.
 
+Responses leave in the order of the channel's link data commands. Every data command takes a descriptor in the read tracker when the link accepts it, a data write as well as a read. A write's descriptor takes the return slot that a read would have had, so each channel's response stream is its request stream delayed by a constant. The request crossbar sends at most one beat per cycle from each port and at most one to each channel, and the response streams therefore meet at the response crossbar without conflict. Two kinds of response leave out of this order: a read that is held (it leaves after later beats), and a partial write, whose old-beat read gives no response and whose write is answered in the return slot of its later write command.
+
 .. list-table:: Stages
    :header-rows: 1
 
@@ -59,11 +61,11 @@ The request side has two stages. X0 is the head of a two-entry input buffer, and
      - link command register (``pc_cmd_*``)
      - presented to the link until accepted
    * - T
-     - read tracker, 32 descriptors
-     - one descriptor per read accepted by the link and not yet returned
+     - read tracker, 32 descriptors of 28 bits
+     - one descriptor per read or data write accepted by the link and not yet returned
    * - S0
      - link read buffer head (R0), 2 entries
-     - fill beat into the landing register, encode and check-row read of a data beat, or hold write
+     - fill beat into a landing entry, encode and check-row read of a data beat, hold write, or a write descriptor passed on
    * - HR
      - hold buffer head
      - hold SRAM read of the oldest held beat
@@ -71,14 +73,14 @@ The request side has two stages. X0 is the head of a two-entry input buffer, and
      - hold SRAM output and the held descriptor
      - encode and check-row read of the held beat
    * - L
-     - landing register, 256 bits
+     - landing register and one waiting entry, 256 bits each
      - fill beat until both of its rows are in the check-data SRAM
    * - S1
      - beat, its four encoded check bytes, quarter select or bypassed check bytes, descriptor
      - last syndrome level, correction, status
    * - M
      - corrected old beat of a partial write
-     - byte merge with the queued write data, encode, issue of the write
+     - byte merge with the queued write data and encode, written back into the check-queue entry
    * - R2
      - response register and one skid entry
      - ``rsp_*`` until ``rsp_ready``
@@ -110,19 +112,19 @@ Operations
    * - full write, resident
      - encode, push data write, enter the check bytes in the merge table, set dirty
      - data write
-     - answered when the link accepts the write, the merge engine writes the row
+     - answered in its return slot, the merge engine writes the row
    * - full write, missing or pending
      - encode, allocate if missing, enter the check bytes in the merge table, mark the quarter written, set dirty, push data write
      - data write (and the fill if allocated)
-     - answered when the link accepts the write, the merge engine writes the row once the victim is saved, the fill lands around written quarters
+     - answered in its return slot, the merge engine writes the row once the victim is saved, the fill lands around written quarters
    * - partial write
      - take a check-queue entry with its write data, push the read of the old beat (resident, missing or secondary as for a read)
      - data read, later data write
-     - S1 corrects the old beat, M merges and encodes, enters the check bytes in the merge table and issues the write, answered when the link accepts it
+     - S1 corrects the old beat, M merges and encodes into the queue entry, the write enters the merge table when it is loaded into C, answered in its return slot
    * - fill landing
      - none
      - 2 check reads return
-     - S0 loads L, the landing writer writes its two rows except written quarters, then the beat has landed
+     - S0 loads L or its waiting entry, the landing writer writes the two rows of L except written quarters, then the beat has landed
    * - victim save and write-back
      - victim tag and dirty bit kept in the slot
      - 2 check writes after the fill reads
@@ -135,19 +137,28 @@ Link order
 
 The interleaver loads the link command register C from three sources:
 
-* the write of a partial write in M,
+* the oldest merged partial write in the check queue,
 * the head of the data command buffer,
 * the check command offered by the sequencer.
 
-A data read needs a free tracker entry (tracker count plus a read held in C below 32), a data write needs room in the acknowledge queue (four entries). The first two sources form the data command, with M first.
+Every command except a check write needs a free tracker entry (tracker count plus a tracked command held in C below 32). The first two sources form the data command, with the merged write first. A merged write with ECC also needs a free merge-table entry, because its check bytes enter the table in the cycle it is loaded into C.
 
 A check command is offered when its gap has elapsed. ``GAP`` counts cycles between the link's acceptances of check commands (0 counts as 1), so a check command is loaded into C at least ``GAP - 1`` cycles after the last acceptance, and behind a check command still waiting in C only if ``GAP`` is 1. A check read also needs a free tracker entry. A check command that can be loaded in this way is chosen when no data command can go, or when ``THRESHOLD`` data commands have been loaded while a check command waited with its gap elapsed. That count clears in every cycle in which no check command waits. ``pc_cmd_ready`` only enables C and the pointers of the sources, so the choice is made from registers.
 
-A data read whose line was not resident at X1 names its fill slot. While the slot's check read of the read's check beat ``L[2]`` has not been loaded into C, the read counts as not ready in every cycle in which a check command can be loaded. The check command then goes first, unless M's write is ready and ``THRESHOLD`` still lets it pass. In a cycle in which no check command can be loaded (its gap has not elapsed, the sequencer has nothing ready, or the tracker is full), the read goes ahead, and its beat may return before its check beat.
+A data read whose line was not resident at X1 names its fill slot. While the slot's check read of the read's check beat ``L[2]`` has not been loaded into C, the read counts as not ready in every cycle in which a check command can be loaded. The check command then goes first, unless a merged write is ready and ``THRESHOLD`` still lets it pass. In a cycle in which no check command can be loaded (its gap has not elapsed, the sequencer has nothing ready, or the tracker is full), the read goes ahead, and its beat may return before its check beat.
 
 The sequencer serves the fill slots in allocation order and alternates with the flush walker when both wait. An allocation that finds no job queued goes to the sequencer in the same cycle, so its first check read can be offered in the cycle in which its data read reaches the head of the data command buffer. A job sends, in order, the two check reads of the new line and then, if the victim was valid and dirty, its two check writes from the save buffer. The write-back of a check line therefore precedes any later fill of that line, because a set is allocated again only after its slot has finished its job.
 
-Read commands push their descriptor into the tracker when the link accepts them. Data writes push their tag, port and status into the acknowledge queue when accepted. The tracker pops into the link read buffer as each beat is accepted.
+Response order
+==============
+
+Reads and data writes push their descriptor into the tracker when the link accepts them. A write descriptor has its write bit set and carries the tag, port and status of the write. The tracker pops into the link read buffer as each beat is accepted. The link returns read data in command order, so the beat always belongs to the oldest read in the tracker, and a write at the head must leave before the next beat is taken.
+
+A registered flag tells whether the head is a write, and ``pc_rd_ready`` is low in every cycle in which it is. In such a cycle the write descriptor enters the link read buffer in place of a beat, with zero data, if the buffer has room and no hold turn or starvation bubble is due. At a fixed latency this is the cycle in which the write's return slot would have been, so the link loses no beat. A write accepted while the tracker is empty leaves two cycles after its acceptance.
+
+A write descriptor passes S0 and S1 like a beat with ECC off. S1 gives it its status from the descriptor, and R2 sends it with ``rdata`` zero. A full write always has status 0. A partial write has the status that M found for it.
+
+At one command per cycle a tracker entry is held for the link latency plus about two cycles, so the 32 entries cover a latency of 30 cycles. Check reads and writes count against the same 32 entries as data reads.
 
 Fill slots
 ==========
@@ -230,12 +241,14 @@ If a client after the decode has lost the port to a decode for four cycles, ``pc
 Check queue
 ===========
 
-A partial write keeps its address, write data, byte enables, tag, port and ECC bit in an entry of the check queue (``CHECK_QUEUE_DEPTH`` entries, 4 to 16, 326 bits each). The entry is loaded from X1 through its own clock gate. When the corrected old beat enters M, M selects the entry by its index, merges the enabled bytes into the old beat and encodes the result in the same cycle. The entry is freed when the write enters C.
+A partial write keeps its address, write data, byte enables, tag, port and ECC bit in an entry of the check queue (``CHECK_QUEUE_DEPTH`` entries, 4 to 16, 328 bits each). The request fields are loaded from X1 through one clock gate and the beat fields through a second one. When the corrected old beat enters M, M selects the entry by its index, merges the enabled bytes into the old beat and encodes the result in the same cycle. The merged beat replaces the write data in the entry, its four check bytes replace the byte enables, and the status is kept in two more bits. M is therefore free again in the next cycle, and S1 never waits for it.
+
+The queue keeps the indices of merged entries in merge order, and the oldest is offered to the interleaver. When it is loaded into C its check bytes enter the merge table, and the entry is freed. If its line is still pending in a fill slot, the quarter is marked written in that slot, so that the landing writer keeps the merged check bytes. The old beat may have been decoded from the landing register or its waiting entry, in which case the rows of its beat have not yet been written.
 
 Responses
 =========
 
-R2 loads from its skid entry, else from S1 (reads), else from the acknowledge queue. ``rsp_ready`` only enables R2 and sets or clears the skid. A source writes while the skid is empty, so S1 stalls for a cycle in which the skid is full. S1 keeps its check bytes in the row buffer while it stalls, so the SRAM stays free for the other clients.
+R2 loads from its skid entry, else from S1. There is no other source, because every response comes down the return stages. ``rsp_ready`` only enables R2 and sets or clears the skid. S1 writes while the skid is empty, so S1 stalls for a cycle in which the skid is full. S1 keeps its check bytes in the row buffer while it stalls, so the SRAM stays free for the other clients.
 
 Stalls
 ======
@@ -257,7 +270,7 @@ X1 completes only when every condition of its kind holds. Otherwise it stays and
      - the flush is writing the set back
    * - ECC on, and a busy slot has the set with another tag
      - miss on a pending set (DR-2)
-   * - ECC on miss, and a check-queue entry with ECC, a merge entry or M has the set
+   * - ECC on miss, and a check-queue entry with ECC or a merge entry has the set
      - eviction under use (case B)
    * - ECC on miss, and a data read with ECC of the same set is in D
      - a check command could pass the read (model case 1)
@@ -265,7 +278,7 @@ X1 completes only when every condition of its kind holds. Otherwise it stays and
      - resources of an allocation
    * - ECC on read or partial write that is not resident, and 64 hold slots are reserved
      - no hold slot (DR-3)
-   * - ECC on full write, and no merge entry is free (two needed while M takes one), or M uses the encoder in this cycle
+   * - ECC on full write, and no merge entry is free (two needed while a merged write waits in the check queue), or M uses the encoder in this cycle
      - merge table full, shared encoder
    * - partial write, and the check queue is full
      - no queue entry
@@ -281,7 +294,10 @@ X0 stalls while X1 stays, and for one cycle when the tag SRAM is given to the ta
      - Moves when
      - Otherwise
    * - fill beat
-     - L is empty (it is loaded into L)
+     - the waiting entry of L is empty (the beat is loaded into L when L is empty, else into the waiting entry)
+     - waits
+   * - write descriptor
+     - S1 takes a beat in this cycle and HS0 is empty
      - waits
    * - data beat that can be decoded (ECC off, no slot named, check beat landed, quarter written, or check beat in L)
      - S1 takes a beat in this cycle and HS0 is empty
@@ -290,14 +306,16 @@ X0 stalls while X1 stays, and for one cycle when the tag SRAM is given to the ta
      - HR does not read in this cycle (it is written into the hold buffer)
      - waits
 
-S1 takes a beat when it is empty or its beat leaves (to R2 through an empty skid, or to an empty M). ``pc_rd_ready`` for the next cycle is high when the link read buffer will hold at most one beat after this cycle, the starvation guard does not lower it and the next cycle is not a hold turn.
+S1 takes a beat when it is empty or its beat leaves (to R2 through an empty skid, or to M, which takes one every cycle). ``pc_rd_ready`` for the next cycle is high when the link read buffer will hold at most one entry after this cycle, the starvation guard does not lower it, the next cycle is not a hold turn and the tracker head will not be a write.
+
+The waiting entry moves into L in the cycle after L has written its second row. A fill beat therefore leaves S0 at once unless two fill beats are already waiting to land, and a read behind it is not delayed.
 
 Bypasses
 ========
 
 * The tag write buffer is matched in X1 against the set, and its tag replaces the SRAM output when the set matches.
 * X0 skips the tag read when X1 holds a request of the same set. The next X1 then uses the stored tag that the previous X1 left (its own tag after an allocation), so the second beat of a line, and a later line of the same check line, find an allocation made a cycle earlier.
-* A data beat in S0 whose check beat is in the landing register takes its four check bytes from there, unless its quarter was written. Held beats take no bypass and wait until their check beat has landed.
+* A data beat in S0 whose check beat is in the landing register or its waiting entry takes its four check bytes from there, unless its quarter was written. Held beats take no bypass and wait until their check beat has landed.
 * S0 and HS0 take the check row from the row buffer when its row matches. In the cycle in which the row buffer loads, the match is made against the row being loaded.
 
 Decisions
@@ -305,11 +323,11 @@ Decisions
 
 Case A (in-flight read against a later write to the same quarter) is solved at X1. A write with ECC on waits while a read of the same row and quarter has not reached S1. D, C, T and the link read buffer are searched for such reads. Held beats and beats in HS0 are covered by the read mask of their fill slot, which is kept until the slot is taken again, so a write to a quarter that a waiter read can wait until the slot is released. Giving every read its check bytes at issue would need 32 more bits per descriptor and a row read per read at X1.
 
-Case B (eviction under use) is solved with the set busy test of a miss. The users are the fill slot of the set until it is released (so every waiter and held beat), queued partial writes with ECC, M, merge entries and data reads with ECC in D. A resident read in C, T or the link read buffer is not counted. C is presented to the link before any later command, so such a read is accepted ahead of the new line's fill reads, returns ahead of them, and S0 handles beats in order. It therefore takes its row before the new line lands. Resident reads are never held. Full writes to the new line may merge into the set earlier, but only after the victim is saved, and only into quarters that case A keeps free of such reads.
+Case B (eviction under use) is solved with the set busy test of a miss. The users are the fill slot of the set until it is released (so every waiter and held beat), queued partial writes with ECC (also while in M and until their write is loaded into C), merge entries and data reads with ECC in D. A resident read in C, T or the link read buffer is not counted. C is presented to the link before any later command, so such a read is accepted ahead of the new line's fill reads, returns ahead of them, and S0 handles beats in order. It therefore takes its row before the new line lands. Resident reads are never held. Full writes to the new line may merge into the set earlier, but only after the victim is saved, and only into quarters that case A keeps free of such reads.
 
 Case C (full writes that miss or hit a pending fill) is solved in the rows themselves. The write is issued at once, its check bytes go through the merge table once the victim is saved, and its quarter is marked written in the slot. The landing writer keeps written quarters. Only partial writes use the check queue.
 
-The check bytes of a partial write are entered in the merge table as soon as M has them, before its write is issued. This is safe because X1 already waited for earlier reads of the beat and later requests to the beat wait for the queue entry, which is freed only when the write enters C.
+The check bytes of a partial write are entered in the merge table in the cycle its write is loaded into C. This is safe because X1 already waited for earlier reads of the beat, later requests to the beat wait for the queue entry until that cycle, and the merge entry holds them from the next.
 
 DR-1, every beat whose byte enables are not all set takes the read-modify-write path, with ECC on or off. DR-7, a word of a partial write whose eight enables are all set is encoded from the new data. A word that keeps an old byte of an uncorrectable old word is written with check byte ``encode(d) ^ 8'h03``, and the write is answered with status 2. Otherwise the status of a partial write is the worst outcome of the old words it keeps.
 
@@ -348,7 +366,11 @@ Timing
    * - S0 and HS0 encode
      - hold SRAM output or R0 head, encode, into S1
    * - M merge
-     - check-queue entry select, byte merge, encode, into C and the merge table
+     - check-queue entry select, byte merge, encode, into the check-queue entry
+   * - merged write issue
+     - order head, check-queue entry select, into C and the merge table
+   * - tracker head
+     - ``pc_rd_valid``, selection between the write bits of the head and the next entry, into ``pc_rd_ready``
    * - hold turn
      - head descriptor select, landed bit of its slot and beat, into the turn register and ``pc_rd_ready``
    * - link ready
@@ -359,37 +381,45 @@ The encoder of the returning beat is placed before S1 so that only one XOR level
 Rate
 ====
 
-A smoke test of the channel alone ran at every ``CHECK_QUEUE_DEPTH`` of 4, 8 and 16 and link latencies of 20 and 30 cycles. The streams run over 4,096 lines, more than the cache holds, with the reset values of ``GAP`` (2) and ``THRESHOLD`` (4). Link busy is the least number of commands accepted in a window of 1,000 cycles after the first.
+A smoke test of the channel alone ran at every ``CHECK_QUEUE_DEPTH`` of 4, 8 and 16 and link latencies of 20 and 30 cycles. It also checks that every response leaves in the order of the data commands, held beats excepted. The streams run over 4,096 lines, more than the cache holds, with the reset values of ``GAP`` (2) and ``THRESHOLD`` (4). Link busy is the least number of commands accepted in a window of 1,000 cycles after the first.
 
 .. list-table:: Link busy per 1,000 cycles
    :header-rows: 1
 
    * - Stream
      - ``GAP``, ``THRESHOLD``
-     - Every depth and latency
+     - Latency 20
+     - Latency 30
      - Held beats
    * - reads
      - 2, 4
+     - 1,000
      - 1,000
      - 0
    * - full writes that miss
      - 2, 4
      - 1,000
+     - 1,000
      - 0
    * - reads and full writes 2:1
      - 2, 4
      - 1,000
+     - 970
      - 0
    * - reads that miss
      - 15, 15
      - 567
-     - 3,391 to 3,393 of 4,096
+     - 567
+     - 3,392 to 3,397 of 4,096
    * - reads that miss
      - 1, 0
-     - 899 to 900
+     - 1,000
+     - 1,000
      - 0
 
-The last two rows are streams of 2,048 lines that start from an idle channel. With ``GAP`` 15 a check line of 16 data reads needs two check reads 15 cycles apart, so about 600 commands in 1,000 cycles is the limit. Most beats then return before their check beat and are held, and each held beat costs one link-return cycle in its hold turn. With ``GAP`` 1 and ``THRESHOLD`` 0 the two fill beats of a line return back to back, and the second waits in S0 until the first has left L, which lowers ``pc_rd_ready``.
+The last two rows are streams of 2,048 lines that start from an idle channel. With ``GAP`` 15 a check line of 16 data reads needs two check reads 15 cycles apart, so about 600 commands in 1,000 cycles is the limit. Most beats then return before their check beat and are held, and each held beat costs one link-return cycle in its hold turn. With ``GAP`` 1 and ``THRESHOLD`` 0 the two fill beats of a line return back to back, and the second waits in the waiting entry of L.
+
+The mixed stream at a latency of 30 falls short of the 990 that the test requires, at every depth. The merge table then fills in bursts, while a slot is still unsaved, and X1 stalls on it. The decode takes about 17 % more check-data SRAM reads than before the waiting entry was added, which leaves fewer cycles to the merge engine. A merge table of eight entries did not help (962).
 
 Size
 ====
@@ -403,34 +433,30 @@ Size
      - 987
    * - tag write buffer, valid and dirty bits, flush walker
      - 202
-   * - fill slots (4 x 87) and job order
-     - 377
-   * - check queue (8 x 326 and valid bits)
-     - 2,616
+   * - fill slots (4 x 87), job order and the written mark of merged writes
+     - 388
+   * - check queue (8 x 328, valid bits and merge order)
+     - 2,674
    * - hold descriptors (64 x 17), pointers, HS0, reservation count and turn
      - 1,134
-   * - merge table (6 x 42) and merge engine
-     - 408
-   * - save buffer, landing register and row buffer
-     - 939
-   * - data command buffer (2 x 309)
-     - 622
-   * - link command register and acknowledge queue
-     - 368
-   * - read tracker (32 x 26)
-     - 880
-   * - link read buffer (2 x 282)
-     - 568
+   * - merge table (6 x 42), merge engine, save buffer, landing register, its waiting entry and row buffer
+     - 1,613
+   * - data command buffer (2 x 310), link command register and sequencer
+     - 993
+   * - read tracker (32 x 28), pointers and head flag
+     - 913
+   * - link read buffer (2 x 283) and return slot
+     - 571
    * - S1 and M
-     - 607
+     - 608
    * - R2 and skid
      - 538
-   * - sequencer, interleaver counters and starvation counter
-     - 58
+   * - starvation counter
+     - 3
    * - total
-     - 10,304
+     - 10,624
 
-The check queue grows by 327 flip-flops per entry, and nothing else depends on the depth. Wide registers that load only on an event sit behind ``iecc_clock_gate`` (input buffer entries, X1, data command buffer entries, tracker entries, link read buffer entries, check-queue entries, hold descriptors, HS0, the save buffer in quarters, the landing register, the row buffer, S1, M and R2).
+The check queue grows by 333 flip-flops per entry, and nothing else depends on the depth. Wide registers that load only on an event sit behind ``iecc_clock_gate`` (input buffer entries, X1, data command buffer entries, tracker entries, link read buffer entries, check-queue entries, hold descriptors, HS0, the save buffer in quarters, the landing register and its waiting entry, the row buffer, S1, M and R2).
 
 .. list-table:: Synthesis of the channel alone at the slow corner, with 50 ps of setup uncertainty added to the 28 ps of the clock
    :header-rows: 1
@@ -441,19 +467,19 @@ The check queue grows by 327 flip-flops per entry, and nothing else depends on t
      - Area (um2)
      - Slack at 943 ps
    * - 4
-     - 24,541
-     - 8,996
-     - 6,911
-     - 10 ps
+     - 27,530
+     - 9,289
+     - 7,242
+     - 8 ps
    * - 8
-     - 26,650
-     - 10,304
-     - 7,399
-     - 3 ps
+     - 31,399
+     - 10,624
+     - 7,898
+     - 7 ps
    * - 16
-     - 31,666
-     - 12,920
-     - 8,394
-     - 2 ps
+     - 41,157
+     - 13,291
+     - 9,284
+     - 10 ps
 
-The macros are counted as black boxes. Synthesis sizes the logic until the estimated slack is near zero, so the margin of 50 ps is set through the uncertainty. A run with the plain uncertainty gives nearly the same netlist (26,314 cells at depth 8). Slack is the synthesis estimate of the layout. These figures rest on the typical-only SRAM models and are estimates.
+The macros are counted as black boxes. Synthesis sizes the logic until the estimated slack is near zero, so the margin of 50 ps is set through the uncertainty. Most of the growth over the depth comes from the second read port of the check queue (issue of merged writes) and the write-back of merged beats into its entries. The latest paths at depths 8 and 16 end at a check-queue entry's clock gate and at C from the merge order head. Slack is the synthesis estimate of the layout. These figures rest on the typical-only SRAM models and are estimates.

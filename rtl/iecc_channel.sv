@@ -48,8 +48,9 @@ module iecc_channel #(
   localparam logic [2:0] FLUSH_SEQUENCE = 3'd4;
   localparam logic [2:0] FLUSH_DRAIN = 3'd5;
 
-  // descriptor of a link read: check, ECC, partial write, wait, slot, row and quarter, tag, port
-  localparam int DESCRIPTOR_WIDTH = 27;
+  // descriptor of a link read or data write: write, check, ECC, partial write, wait, slot, row and quarter, tag, port
+  // a write keeps its status in bits 11:10
+  localparam int DESCRIPTOR_WIDTH = 28;
 
   // input buffer
   logic [1:0]          input_valid;
@@ -129,12 +130,17 @@ module iecc_channel #(
   logic                queue_hit;
   logic                queue_set_used;
   logic                queue_flush_used;
-  logic [26:0]         queue_addr;
   logic [255:0]        queue_wdata;
   logic [31:0]         queue_be;
-  logic [7:0]          queue_tag;
-  logic [1:0]          queue_port;
   logic                queue_ecc;
+  logic                issue_valid;
+  logic [26:0]         issue_addr;
+  logic [255:0]        issue_wdata;
+  logic [31:0]         issue_check;
+  logic [7:0]          issue_tag;
+  logic [1:0]          issue_port;
+  logic [1:0]          issue_status;
+  logic                issue_ecc;
 
   // check cache
   logic                merge_hit;
@@ -151,6 +157,10 @@ module iecc_channel #(
   logic                land_beat;
   logic [255:0]        land_data;
   logic                land_done;
+  logic                land_wait_valid;
+  logic [2:0]          land_wait_slot;
+  logic                land_wait_beat;
+  logic [255:0]        land_wait_data;
   logic                save_start;
   logic [5:0]          save_set;
   logic                save_ready;
@@ -182,11 +192,9 @@ module iecc_channel #(
   logic [DESCRIPTOR_WIDTH-1:0] tracker_head;
   logic                tracker_hit;
   logic                issue_hit;
-  logic                ack_pop;
-  logic                ack_valid;
-  logic [7:0]          ack_tag;
-  logic [1:0]          ack_port;
-  logic [1:0]          ack_status;
+  logic                tracker_pop;
+  logic                head_write;
+  logic                head_write_next;
 
   // link read buffer and S0
   logic [1:0]          r0_valid;
@@ -195,6 +203,10 @@ module iecc_channel #(
   logic                r0_head;
   logic                r0_tail;
   logic                read_accept;
+  logic                write_leave;
+  logic                r0_push;
+  logic                rd_slot;
+  logic                rd_slot_next;
   logic                r0_hit;
   logic [1:0]          r0_count_next;
   logic                s0_valid;
@@ -207,6 +219,7 @@ module iecc_channel #(
   logic                s0_beat;
   logic                s0_land;
   logic                s0_land_match;
+  logic                s0_wait_match;
   logic                s0_hold;
   logic                s0_landed;
   logic                s0_written;
@@ -251,6 +264,7 @@ module iecc_channel #(
   logic                s1_partial;
   logic [7:0]          s1_tag;
   logic [1:0]          s1_port;
+  logic [1:0]          s1_write_status;
   logic                s1_accept;
   logic                s1_leave;
   logic                s1_load;
@@ -261,16 +275,14 @@ module iecc_channel #(
   logic [3:0]          decoded_uncorrectable;
   logic [1:0]          decoded_status;
 
-  // M
+  // M and the issue of merged writes
   logic                m_valid;
-  logic                m_merged;
   logic [255:0]        m_data;
   logic [3:0]          m_corrected;
   logic [3:0]          m_uncorrectable;
   logic [3:0]          m_index;
-  logic                m_merge;
-  logic                m_ready;
-  logic                m_taken;
+  logic                issue_ready;
+  logic                issue_taken;
   logic [255:0]        merged_data;
   logic [31:0]         merged_check;
   logic [1:0]          merged_status;
@@ -281,12 +293,7 @@ module iecc_channel #(
   logic [7:0]          skid_tag;
   logic [255:0]        skid_rdata;
   logic [1:0]          skid_status;
-  logic                push_s1;
-  logic                push_ack;
   logic                push;
-  logic [1:0]          push_port;
-  logic [7:0]          push_tag;
-  logic [255:0]        push_rdata;
   logic [1:0]          push_status;
   logic                r2_enable;
   logic                r2_load;
@@ -440,7 +447,7 @@ module iecc_channel #(
   assign x1_needs_line = !x1_full_write;
 
   // one encoder serves full writes in X1 and merged writes in M, and M has it first
-  assign encode_source = m_merge ? merged_data : x1_wdata;
+  assign encode_source = m_valid ? merged_data : x1_wdata;
 
   for (genvar w = 0; w < 4; w++) begin : g_write_encode
     iecc_ecc_encode u_encode (
@@ -473,6 +480,9 @@ module iecc_channel #(
     .written               (x1_go && x1_ecc && x1_full_write && !resident),
     .written_slot          (wait_slot),
     .written_quarter       (x1_addr[3:0]),
+    .merge_written         (issue_taken && issue_ecc),
+    .merge_written_set     (issue_addr[9:4]),
+    .merge_written_quarter (issue_addr[3:0]),
     .waiter_remove         (waiter_leave),
     .waiter_remove_slot    (waiter_leave_slot),
     .issue                 (check_issue),
@@ -509,7 +519,8 @@ module iecc_channel #(
   assign missing = !slot_match && !(line_valid && tag_equal);
 
   assign allocate_ok = slot_free && !write_buffer_full && !queue_set_used && !merge_set_used && !issue_set_hit;
-  assign merge_ok = m_merge ? (merge_free_count >= 4'd2) : (merge_free_count >= 4'd1);
+  // a merged write in the queue may enter the merge table in the same cycle
+  assign merge_ok = issue_valid ? (merge_free_count >= 4'd2) : (merge_free_count >= 4'd1);
   assign walker_block = walker_active && (flush_set == x1_set);
   assign case_a = x1_write && (tracker_hit || issue_hit || r0_hit || slot_read_hit);
 
@@ -528,16 +539,16 @@ module iecc_channel #(
               && (data_count != 2'd2)
               && !queue_hit
               && (!x1_partial || queue_free)
-              && (!x1_ecc || (!merge_hit && !walker_block && !case_a && line_ok && !(x1_full_write && m_merge)));
+              && (!x1_ecc || (!merge_hit && !walker_block && !case_a && line_ok && !(x1_full_write && m_valid)));
 
   assign allocate = x1_go && x1_ecc && missing;
   assign add_waiter = x1_go && x1_ecc && x1_needs_line && !resident;
   assign wait_slot = missing ? free_slot : slot_index;
   assign x1_merge = x1_go && x1_ecc && x1_full_write;
 
-  assign x1_descriptor = {1'b0, x1_ecc, x1_partial, x1_ecc && !resident, wait_slot, x1_row_quarter,
+  assign x1_descriptor = {2'b00, x1_ecc, x1_partial, x1_ecc && !resident, wait_slot, x1_row_quarter,
                           x1_partial ? {4'd0, queue_free_index} : x1_tag, x1_port};
-  assign x1_side = x1_full_write ? {15'd0, 2'd0, x1_tag, x1_port} : x1_descriptor;
+  assign x1_side = x1_full_write ? {1'b1, 15'd0, 2'd0, x1_tag, x1_port} : x1_descriptor;
 
   iecc_check_queue #(
     .DEPTH       (CHECK_QUEUE_DEPTH),
@@ -555,8 +566,6 @@ module iecc_channel #(
     .allocate_wdata  (x1_wdata),
     .free_valid      (queue_free),
     .free_index      (queue_free_index),
-    .release_entry   (m_taken),
-    .release_index   (m_index),
     .lookup_addr     (x1_addr),
     .lookup_hit      (queue_hit),
     .lookup_set      (x1_set),
@@ -564,12 +573,23 @@ module iecc_channel #(
     .flush_set       (flush_set),
     .flush_set_used  (queue_flush_used),
     .read_index      (m_index),
-    .read_addr       (queue_addr),
     .read_wdata      (queue_wdata),
     .read_be         (queue_be),
-    .read_tag        (queue_tag),
-    .read_port       (queue_port),
-    .read_ecc        (queue_ecc)
+    .read_ecc        (queue_ecc),
+    .merge_write     (m_valid),
+    .merge_index     (m_index),
+    .merge_wdata     (merged_data),
+    .merge_check     (merged_check),
+    .merge_status    (merged_status),
+    .issue_valid     (issue_valid),
+    .issue_addr      (issue_addr),
+    .issue_wdata     (issue_wdata),
+    .issue_check     (issue_check),
+    .issue_tag       (issue_tag),
+    .issue_port      (issue_port),
+    .issue_status    (issue_status),
+    .issue_ecc       (issue_ecc),
+    .issue_taken     (issue_taken)
   );
 
   // link commands
@@ -585,11 +605,11 @@ module iecc_channel #(
     .data_push_wdata       (x1_wdata),
     .data_push_side        (x1_side),
     .data_count            (data_count),
-    .merge_ready           (m_ready),
-    .merge_addr            (queue_addr),
-    .merge_wdata           (merged_data),
-    .merge_side            ({15'd0, merged_status, queue_tag, queue_port}),
-    .merge_taken           (m_taken),
+    .merge_ready           (issue_ready),
+    .merge_addr            (issue_addr),
+    .merge_wdata           (issue_wdata),
+    .merge_side            ({1'b1, 15'd0, issue_status, issue_tag, issue_port}),
+    .merge_taken           (issue_taken),
     .job_valid             (job_valid),
     .job_slot              (job_slot),
     .job_set               (job_set),
@@ -619,11 +639,6 @@ module iecc_channel #(
     .tracker_count         (tracker_count),
     .tracker_push          (tracker_push),
     .tracker_descriptor    (tracker_push_descriptor),
-    .ack_pop               (ack_pop),
-    .ack_valid             (ack_valid),
-    .ack_tag               (ack_tag),
-    .ack_port              (ack_port),
-    .ack_status            (ack_status),
     .match_row_quarter     (x1_row_quarter),
     .match_hit             (issue_hit),
     .match_set_hit         (issue_set_hit),
@@ -644,24 +659,32 @@ module iecc_channel #(
     .scan_en           (scan_en),
     .push              (tracker_push),
     .push_descriptor   (tracker_push_descriptor),
-    .pop               (read_accept),
+    .pop               (tracker_pop),
     .head_descriptor   (tracker_head),
     .count             (tracker_count),
+    .head_write        (head_write),
+    .head_write_next   (head_write_next),
     .match_row_quarter (x1_row_quarter),
     .match_hit         (tracker_hit)
   );
 
   // link read buffer and S0
+  // a write at the tracker head takes the next return slot, in which pc_rd_ready is low, and enters R0 without data
   assign read_accept = pc_rd_valid && pc_rd_ready;
+  assign write_leave = rd_slot && head_write;
+  assign r0_push = read_accept || write_leave;
+  assign tracker_pop = r0_push;
+  assign rd_slot_next = (r0_count_next <= 2'd1) && !force_bubble && !hold_turn_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r0_valid <= 2'b00;
       r0_head <= 1'b0;
       r0_tail <= 1'b0;
+      rd_slot <= 1'b0;
       pc_rd_ready <= 1'b0;
     end else begin
-      if (read_accept) begin
+      if (r0_push) begin
         r0_valid[r0_tail] <= 1'b1;
         r0_tail <= !r0_tail;
       end
@@ -669,11 +692,12 @@ module iecc_channel #(
         r0_valid[r0_head] <= 1'b0;
         r0_head <= !r0_head;
       end
-      pc_rd_ready <= (r0_count_next <= 2'd1) && !force_bubble && !hold_turn_next;
+      rd_slot <= rd_slot_next;
+      pc_rd_ready <= rd_slot_next && !head_write_next;
     end
   end
 
-  assign r0_count_next = ({1'b0, r0_valid[0]} + {1'b0, r0_valid[1]}) + {1'b0, read_accept} - {1'b0, s0_pop};
+  assign r0_count_next = ({1'b0, r0_valid[0]} + {1'b0, r0_valid[1]}) + {1'b0, r0_push} - {1'b0, s0_pop};
 
   for (genvar i = 0; i < 2; i++) begin : g_r0
     logic                        gated_clk;
@@ -682,13 +706,13 @@ module iecc_channel #(
 
     iecc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (read_accept && (r0_tail == i[0])),
+      .enable      (r0_push && (r0_tail == i[0])),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      stored_data <= pc_rd_data;
+      stored_data <= write_leave ? 256'd0 : pc_rd_data;
       stored_descriptor <= tracker_head;
     end
 
@@ -719,11 +743,12 @@ module iecc_channel #(
   assign s0_written = slot_written[s0_slot][s0_descriptor[13:10]];
   assign s0_bypass = s0_wait && !s0_landed && !s0_written;
   assign s0_land_match = land_valid && (land_slot == s0_slot) && (land_beat == s0_beat);
-  assign s0_ready = !s0_bypass || s0_land_match;
-  assign s0_bypass_check = land_data[32 * s0_descriptor[12:10] +: 32];
+  assign s0_wait_match = land_wait_valid && (land_wait_slot == s0_slot) && (land_wait_beat == s0_beat);
+  assign s0_ready = !s0_bypass || s0_land_match || s0_wait_match;
+  assign s0_bypass_check = s0_land_match ? land_data[32 * s0_descriptor[12:10] +: 32] : land_wait_data[32 * s0_descriptor[12:10] +: 32];
 
-  // a beat whose check beat is neither landed nor in the landing register goes to the hold buffer
-  assign s0_land = s0_valid && s0_check && !land_valid;
+  // a beat whose check beat is neither landed nor in a landing entry goes to the hold buffer
+  assign s0_land = s0_valid && s0_check && !land_wait_valid;
   assign s0_decode = s0_valid && !s0_check && s0_ready;
   assign s0_hold = s0_valid && !s0_check && !s0_ready;
   assign hold_write = s0_hold && !hold_read;
@@ -821,9 +846,9 @@ module iecc_channel #(
     .x1_merge             (x1_merge),
     .x1_merge_row_quarter (x1_row_quarter),
     .x1_merge_check       (write_check),
-    .m_merge              (m_merge),
-    .m_merge_row_quarter  (queue_addr[9:0]),
-    .m_merge_check        (merged_check),
+    .m_merge              (issue_taken && issue_ecc),
+    .m_merge_row_quarter  (issue_addr[9:0]),
+    .m_merge_check        (issue_check),
     .merge_free_count     (merge_free_count),
     .lookup_row_quarter   (x1_row_quarter),
     .lookup_merge_hit     (merge_hit),
@@ -843,6 +868,10 @@ module iecc_channel #(
     .land_beat_held       (land_beat),
     .land_data_held       (land_data),
     .land_done            (land_done),
+    .land_wait_valid      (land_wait_valid),
+    .land_wait_slot       (land_wait_slot),
+    .land_wait_beat       (land_wait_beat),
+    .land_wait_data       (land_wait_data),
     .save_start           (save_start),
     .save_set             (save_set),
     .save_ready           (save_ready),
@@ -855,7 +884,7 @@ module iecc_channel #(
 
   // S1 decode, a held beat in HS0 first
   assign s1_load = s0_advance || hs0_advance;
-  assign s1_leave = s1_valid && (s1_partial ? !m_valid : !skid_valid);
+  assign s1_leave = s1_valid && (s1_partial || !skid_valid);
   assign s1_source_data = hs0_valid ? hold_rdata : s0_data;
 
   for (genvar w = 0; w < 4; w++) begin : g_s0_encode
@@ -895,6 +924,7 @@ module iecc_channel #(
         s1_partial <= hs0_partial;
         s1_tag <= hs0_tag;
         s1_port <= hs0_port;
+        s1_write_status <= 2'd0;
       end else begin
         s1_select <= s0_bypass ? 4'd0 : (4'd1 << s0_descriptor[11:10]);
         s1_bypass_check <= s0_bypass ? s0_bypass_check : 32'd0;
@@ -902,6 +932,7 @@ module iecc_channel #(
         s1_partial <= s0_descriptor[24];
         s1_tag <= s0_descriptor[9:2];
         s1_port <= s0_descriptor[1:0];
+        s1_write_status <= s0_descriptor[27] ? s0_descriptor[11:10] : 2'd0;
       end
     end
   end
@@ -925,20 +956,12 @@ module iecc_channel #(
     .status         (decoded_status)
   );
 
-  // M merge of a partial write
+  // M merges a partial write in one cycle and writes the beat and its check bytes back into the queue entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_valid <= 1'b0;
-      m_merged <= 1'b0;
     end else begin
-      if (s1_leave && s1_partial) begin
-        m_valid <= 1'b1;
-        m_merged <= 1'b0;
-      end else if (m_taken) begin
-        m_valid <= 1'b0;
-      end else if (m_merge) begin
-        m_merged <= 1'b1;
-      end
+      m_valid <= s1_leave && s1_partial;
     end
   end
 
@@ -973,19 +996,13 @@ module iecc_channel #(
     .status            (merged_status)
   );
 
-  // the check bytes go to the merge table first, the write follows through the interleaver
-  assign m_merge = m_valid && queue_ecc && !m_merged && (merge_free_count != 4'd0);
-  assign m_ready = m_valid && (!queue_ecc || m_merged);
+  // the oldest merged write enters the merge table in the cycle it is loaded into C
+  assign issue_ready = issue_valid && (!issue_ecc || (merge_free_count != 4'd0));
 
   // response register
-  assign push_s1 = s1_valid && !s1_partial && !skid_valid;
-  assign push_ack = !push_s1 && ack_valid && !skid_valid;
-  assign push = push_s1 || push_ack;
-  assign ack_pop = push_ack;
-  assign push_port = push_s1 ? s1_port : ack_port;
-  assign push_tag = push_s1 ? s1_tag : ack_tag;
-  assign push_rdata = push_s1 ? decoded_data : 256'd0;
-  assign push_status = push_s1 ? decoded_status : ack_status;
+  // a write comes down from the tracker like a read, with zero data and its status
+  assign push = s1_valid && !s1_partial && !skid_valid;
+  assign push_status = decoded_status | s1_write_status;
 
   // rsp_ready only advances R2 and the skid flag
   assign r2_enable = !rsp_valid || rsp_ready;
@@ -1026,16 +1043,16 @@ module iecc_channel #(
     );
 
     always_ff @(posedge r2_clk) begin
-      rsp_port <= skid_valid ? skid_port : push_port;
-      rsp_tag <= skid_valid ? skid_tag : push_tag;
-      rsp_rdata <= skid_valid ? skid_rdata : push_rdata;
+      rsp_port <= skid_valid ? skid_port : s1_port;
+      rsp_tag <= skid_valid ? skid_tag : s1_tag;
+      rsp_rdata <= skid_valid ? skid_rdata : decoded_data;
       rsp_status <= skid_valid ? skid_status : push_status;
     end
 
     always_ff @(posedge skid_clk) begin
-      skid_port <= push_port;
-      skid_tag <= push_tag;
-      skid_rdata <= push_rdata;
+      skid_port <= s1_port;
+      skid_tag <= s1_tag;
+      skid_rdata <= decoded_data;
       skid_status <= push_status;
     end
   end

@@ -39,6 +39,10 @@ module iecc_check_cache (
   output logic         land_beat_held,
   output logic [255:0] land_data_held,
   output logic         land_done,
+  output logic         land_wait_valid,
+  output logic [2:0]   land_wait_slot,
+  output logic         land_wait_beat,
+  output logic [255:0] land_wait_data,
 
   // victim or flushed line saved before its write-back
   input  logic         save_start,
@@ -105,6 +109,9 @@ module iecc_check_cache (
   logic                               land_write_back;
   logic                               land_request;
   logic                               land_step;
+  logic                               land_take;
+  logic                               land_queue;
+  logic [5:0]                         land_wait_set;
 
   logic                               save_active;
   logic [1:0]                         save_step;
@@ -268,43 +275,67 @@ module iecc_check_cache (
   assign land_step = land_write_back || land_skip || (grant_vector[1] && (land_row_written == 4'd0));
   assign land_done = land_step && land_row;
 
+  // a fill beat that finds the landing register busy waits in the second entry, so S0 never waits for it
+  // the second entry moves up in the cycle after the register empties
+  assign land_take = !land_valid && (land_wait_valid || land_load);
+  assign land_queue = land_load && land_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       land_valid <= 1'b0;
       land_row <= 1'b0;
       land_have <= 1'b0;
+      land_wait_valid <= 1'b0;
     end else begin
       land_have <= grant_vector[1] && (land_row_written != 4'd0);
-      if (land_load) begin
+      if (land_take) begin
         land_valid <= 1'b1;
         land_row <= 1'b0;
       end else if (land_step) begin
         land_row <= !land_row;
         land_valid <= !land_row;
       end
+      land_wait_valid <= land_valid && (land_wait_valid || land_load);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (land_load) begin
-      land_set_held <= land_set;
-      land_slot_held <= land_slot;
-      land_beat_held <= land_beat;
+    if (land_take) begin
+      land_set_held <= land_wait_valid ? land_wait_set : land_set;
+      land_slot_held <= land_wait_valid ? land_wait_slot : land_slot;
+      land_beat_held <= land_wait_valid ? land_wait_beat : land_beat;
+    end
+    if (land_queue) begin
+      land_wait_set <= land_set;
+      land_wait_slot <= land_slot;
+      land_wait_beat <= land_beat;
     end
   end
 
   for (genvar g = 0; g < 1; g++) begin : g_land
-    logic gated_clk;
+    logic land_clk;
+    logic wait_clk;
 
-    iecc_clock_gate u_gate (
+    iecc_clock_gate u_land_gate (
       .clk         (clk),
-      .enable      (land_load),
+      .enable      (land_take),
       .test_enable (scan_en),
-      .gated_clk   (gated_clk)
+      .gated_clk   (land_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      land_data_held <= land_data;
+    iecc_clock_gate u_wait_gate (
+      .clk         (clk),
+      .enable      (land_queue),
+      .test_enable (scan_en),
+      .gated_clk   (wait_clk)
+    );
+
+    always_ff @(posedge land_clk) begin
+      land_data_held <= land_wait_valid ? land_wait_data : land_data;
+    end
+
+    always_ff @(posedge wait_clk) begin
+      land_wait_data <= land_data;
     end
   end
 

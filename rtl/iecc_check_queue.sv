@@ -17,10 +17,6 @@ module iecc_check_queue #(
   output logic                   free_valid,
   output logic [INDEX_WIDTH-1:0] free_index,
 
-  // release when the write enters the link command register
-  input  logic                   release_entry,
-  input  logic [INDEX_WIDTH-1:0] release_index,
-
   // hazard and user checks
   input  logic [26:0]            lookup_addr,
   output logic                   lookup_hit,
@@ -31,25 +27,50 @@ module iecc_check_queue #(
 
   // entry read by the merge stage
   input  logic [INDEX_WIDTH-1:0] read_index,
-  output logic [26:0]            read_addr,
   output logic [255:0]           read_wdata,
   output logic [31:0]            read_be,
-  output logic [7:0]             read_tag,
-  output logic [1:0]             read_port,
-  output logic                   read_ecc
+  output logic                   read_ecc,
+
+  // merged beat and its check bytes written back by the merge stage
+  input  logic                   merge_write,
+  input  logic [INDEX_WIDTH-1:0] merge_index,
+  input  logic [255:0]           merge_wdata,
+  input  logic [31:0]            merge_check,
+  input  logic [1:0]             merge_status,
+
+  // oldest merged write, released when it enters the link command register
+  output logic                   issue_valid,
+  output logic [26:0]            issue_addr,
+  output logic [255:0]           issue_wdata,
+  output logic [31:0]            issue_check,
+  output logic [7:0]             issue_tag,
+  output logic [1:0]             issue_port,
+  output logic [1:0]             issue_status,
+  output logic                   issue_ecc,
+  input  logic                   issue_taken
 );
 
-  logic [DEPTH-1:0]        entry_valid;
-  logic [DEPTH-1:0][26:0]  entry_addr;
-  logic [DEPTH-1:0][255:0] entry_wdata;
-  logic [DEPTH-1:0][31:0]  entry_be;
-  logic [DEPTH-1:0][7:0]   entry_tag;
-  logic [DEPTH-1:0][1:0]   entry_port;
-  logic [DEPTH-1:0]        entry_ecc;
-  logic [DEPTH-1:0]        entry_load;
-  logic [DEPTH-1:0]        addr_match;
-  logic [DEPTH-1:0]        set_match;
-  logic [DEPTH-1:0]        flush_match;
+  localparam int ORDER_BITS = $clog2(DEPTH);
+
+  logic [DEPTH-1:0]                  entry_valid;
+  logic [DEPTH-1:0][26:0]            entry_addr;
+  logic [DEPTH-1:0][255:0]           entry_wdata;
+  logic [DEPTH-1:0][31:0]            entry_be;
+  logic [DEPTH-1:0][7:0]             entry_tag;
+  logic [DEPTH-1:0][1:0]             entry_port;
+  logic [DEPTH-1:0][1:0]             entry_status;
+  logic [DEPTH-1:0]                  entry_ecc;
+  logic [DEPTH-1:0]                  entry_load;
+  logic [DEPTH-1:0]                  entry_merge;
+  logic [DEPTH-1:0]                  addr_match;
+  logic [DEPTH-1:0]                  set_match;
+  logic [DEPTH-1:0]                  flush_match;
+
+  logic [DEPTH-1:0][INDEX_WIDTH-1:0] order;
+  logic [ORDER_BITS-1:0]             order_head;
+  logic [ORDER_BITS-1:0]             order_tail;
+  logic [ORDER_BITS:0]               order_count;
+  logic [INDEX_WIDTH-1:0]            issue_index;
 
   // lowest free entry
   always_comb begin
@@ -70,39 +91,54 @@ module iecc_check_queue #(
       for (int i = 0; i < DEPTH; i++) begin
         if (allocate && (free_index == INDEX_WIDTH'(i))) begin
           entry_valid[i] <= 1'b1;
-        end else if (release_entry && (release_index == INDEX_WIDTH'(i))) begin
+        end else if (issue_taken && (issue_index == INDEX_WIDTH'(i))) begin
           entry_valid[i] <= 1'b0;
         end
       end
     end
   end
 
-  // entries load once, behind their own clock gate
+  // the request fields load once, the beat again when the merge stage writes it back
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic         gated_clk;
+    logic         request_clk;
+    logic         beat_clk;
     logic [26:0]  stored_addr;
     logic [255:0] stored_wdata;
     logic [31:0]  stored_be;
     logic [7:0]   stored_tag;
     logic [1:0]   stored_port;
+    logic [1:0]   stored_status;
     logic         stored_ecc;
 
     assign entry_load[i] = allocate && (free_index == INDEX_WIDTH'(i));
+    assign entry_merge[i] = merge_write && (merge_index == INDEX_WIDTH'(i));
 
-    iecc_clock_gate u_gate (
+    iecc_clock_gate u_request_gate (
       .clk         (clk),
       .enable      (entry_load[i]),
       .test_enable (scan_en),
-      .gated_clk   (gated_clk)
+      .gated_clk   (request_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
+    iecc_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (entry_load[i] || entry_merge[i]),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
       stored_addr <= allocate_addr;
-      stored_wdata <= allocate_wdata;
-      stored_be <= allocate_be;
       stored_tag <= allocate_tag;
       stored_port <= allocate_port;
       stored_ecc <= allocate_ecc;
+    end
+
+    // the byte enables are replaced by the check bytes of the merged beat
+    always_ff @(posedge beat_clk) begin
+      stored_wdata <= entry_merge[i] ? merge_wdata : allocate_wdata;
+      stored_be <= entry_merge[i] ? merge_check : allocate_be;
+      stored_status <= merge_status;
     end
 
     assign entry_addr[i] = stored_addr;
@@ -110,6 +146,7 @@ module iecc_check_queue #(
     assign entry_be[i] = stored_be;
     assign entry_tag[i] = stored_tag;
     assign entry_port[i] = stored_port;
+    assign entry_status[i] = stored_status;
     assign entry_ecc[i] = stored_ecc;
 
     assign addr_match[i] = entry_valid[i] && (entry_addr[i] == lookup_addr);
@@ -123,20 +160,61 @@ module iecc_check_queue #(
 
   // one-hot AND-OR select, balanced for the merge path
   always_comb begin
-    read_addr = '0;
     read_wdata = '0;
     read_be = '0;
-    read_tag = '0;
-    read_port = '0;
     read_ecc = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       if (read_index == INDEX_WIDTH'(i)) begin
-        read_addr = read_addr | entry_addr[i];
         read_wdata = read_wdata | entry_wdata[i];
         read_be = read_be | entry_be[i];
-        read_tag = read_tag | entry_tag[i];
-        read_port = read_port | entry_port[i];
         read_ecc = read_ecc | entry_ecc[i];
+      end
+    end
+  end
+
+  // merged entries leave in the order they were merged
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_head <= '0;
+      order_tail <= '0;
+      order_count <= '0;
+    end else begin
+      if (merge_write) begin
+        order_tail <= (order_tail == ORDER_BITS'(DEPTH - 1)) ? '0 : order_tail + 1'b1;
+      end
+      if (issue_taken) begin
+        order_head <= (order_head == ORDER_BITS'(DEPTH - 1)) ? '0 : order_head + 1'b1;
+      end
+      order_count <= order_count + {{ORDER_BITS{1'b0}}, merge_write} - {{ORDER_BITS{1'b0}}, issue_taken};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_write) begin
+      order[order_tail] <= merge_index;
+    end
+  end
+
+  assign issue_valid = order_count != '0;
+  assign issue_index = order[order_head];
+
+  always_comb begin
+    issue_addr = '0;
+    issue_wdata = '0;
+    issue_check = '0;
+    issue_tag = '0;
+    issue_port = '0;
+    issue_status = '0;
+    issue_ecc = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (issue_index == INDEX_WIDTH'(i)) begin
+        issue_addr = issue_addr | entry_addr[i];
+        issue_wdata = issue_wdata | entry_wdata[i];
+        issue_check = issue_check | entry_be[i];
+        issue_tag = issue_tag | entry_tag[i];
+        issue_port = issue_port | entry_port[i];
+        issue_status = issue_status | entry_status[i];
+        issue_ecc = issue_ecc | entry_ecc[i];
       end
     end
   end

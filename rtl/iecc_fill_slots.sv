@@ -29,6 +29,11 @@ module iecc_fill_slots #(
   input  logic [2:0]        written_slot,
   input  logic [3:0]        written_quarter,
 
+  // quarter of a partial write entering the merge table, kept by the landing writer of its pending line
+  input  logic              merge_written,
+  input  logic [5:0]        merge_written_set,
+  input  logic [3:0]        merge_written_quarter,
+
   // waiter leaves when its beat enters S1
   input  logic              waiter_remove,
   input  logic [2:0]        waiter_remove_slot,
@@ -92,6 +97,9 @@ module iecc_fill_slots #(
   logic [2:0]             remove_slot_q;
   logic [2:0]             written_slot_q;
   logic [3:0]             written_quarter_q;
+  logic                   merge_written_q;
+  logic [5:0]             merge_set_q;
+  logic [3:0]             merge_quarter_q;
 
   logic [SLOTS-1:0][2:0]        job_fifo;
   logic [SLOT_BITS-1:0]         job_head;
@@ -202,8 +210,10 @@ module iecc_fill_slots #(
       allocate_q <= 1'b0;
       add_q <= 1'b0;
       written_q <= 1'b0;
+      merge_written_q <= 1'b0;
       remove_q <= 1'b0;
     end else begin
+      merge_written_q <= merge_written;
       allocate_q <= allocate;
       add_q <= waiter_add;
       written_q <= written;
@@ -217,6 +227,8 @@ module iecc_fill_slots #(
     add_quarter_q <= waiter_add_quarter;
     written_slot_q <= written_slot;
     written_quarter_q <= written_quarter;
+    merge_set_q <= merge_written_set;
+    merge_quarter_q <= merge_written_quarter;
     remove_slot_q <= waiter_remove_slot;
   end
 
@@ -240,6 +252,9 @@ module iecc_fill_slots #(
       end
       if (written_q && (written_slot_q == 3'(j))) begin
         next_written_mask[written_quarter_q] = 1'b1;
+      end
+      if (merge_written_q && busy[j] && (set_slot[j] == merge_set_q)) begin
+        next_written_mask[merge_quarter_q] = 1'b1;
       end
       waiters[j] <= next_waiters;
       written_slot_mask[j] <= next_written_mask;

@@ -10,14 +10,14 @@ module iecc_interleaver (
   input  logic         data_push_write,
   input  logic [26:0]  data_push_addr,
   input  logic [255:0] data_push_wdata,
-  input  logic [26:0]  data_push_side,
+  input  logic [27:0]  data_push_side,
   output logic [1:0]   data_count,
 
   // write of a partial write from M
   input  logic         merge_ready,
   input  logic [26:0]  merge_addr,
   input  logic [255:0] merge_wdata,
-  input  logic [26:0]  merge_side,
+  input  logic [27:0]  merge_side,
   output logic         merge_taken,
 
   // write-back and fill jobs
@@ -57,14 +57,7 @@ module iecc_interleaver (
   // read tracker
   input  logic [5:0]   tracker_count,
   output logic         tracker_push,
-  output logic [26:0]  tracker_descriptor,
-
-  // write acknowledgements
-  input  logic         ack_pop,
-  output logic         ack_valid,
-  output logic [7:0]   ack_tag,
-  output logic [1:0]   ack_port,
-  output logic [1:0]   ack_status,
+  output logic [27:0]  tracker_descriptor,
 
   // undecoded reads still in the data buffer or the command register
   input  logic [9:0]   match_row_quarter,
@@ -88,12 +81,12 @@ module iecc_interleaver (
   logic [1:0]         data_write;
   logic [1:0][26:0]   data_addr;
   logic [1:0][255:0]  data_wdata;
-  logic [1:0][26:0]   data_side;
+  logic [1:0][27:0]   data_side;
   logic               data_head;
   logic               data_tail;
 
   // command register sideband
-  logic [26:0]        cmd_side;
+  logic [27:0]        cmd_side;
   logic               cmd_flush;
 
   // sequencer
@@ -114,18 +107,10 @@ module iecc_interleaver (
   logic [3:0]         waited_data;
   logic [3:0]         gap;
 
-  // acknowledge queue
-  logic [3:0][11:0]   ack_entry;
-  logic [1:0]         ack_head;
-  logic [1:0]         ack_tail;
-  logic [2:0]         ack_count;
-
   logic               accepted;
-  logic               holds_read;
-  logic               holds_ack;
+  logic               holds_tracked;
   logic               holds_check;
   logic               tracker_space;
-  logic               ack_space;
   logic               merge_ok;
   logic               buffer_ok;
   logic               buffer_blocked;
@@ -141,20 +126,19 @@ module iecc_interleaver (
   logic               load_buffer;
 
   assign accepted = pc_cmd_valid && pc_cmd_ready;
-  assign holds_read = pc_cmd_valid && !pc_cmd_write;
-  assign holds_ack = pc_cmd_valid && pc_cmd_write && !pc_cmd_check;
+  // every command but a check write takes a tracker entry when the link accepts it
+  assign holds_tracked = pc_cmd_valid && !(pc_cmd_write && pc_cmd_check);
   assign holds_check = pc_cmd_valid && pc_cmd_check;
-  assign tracker_space = ({1'b0, tracker_count} + {6'd0, holds_read}) < 7'd32;
-  assign ack_space = (ack_count + {2'd0, holds_ack}) < 3'd4;
+  assign tracker_space = ({1'b0, tracker_count} + {6'd0, holds_tracked}) < 7'd32;
 
   // sources of a data command, M first
-  assign merge_ok = merge_ready && ack_space;
+  assign merge_ok = merge_ready && tracker_space;
   // a read that waits for its line lets the check reads go first when one can be loaded now,
   // else it goes ahead and its beat may have to be held
   assign head_slot = data_side[data_head][22:20];
   assign buffer_blocked = !data_write[data_head] && data_side[data_head][25] && data_side[data_head][23]
                        && !slot_issued[head_slot][data_addr[data_head][3]] && check_ok;
-  assign buffer_ok = data_valid[data_head] && !buffer_blocked && (data_write[data_head] ? ack_space : tracker_space);
+  assign buffer_ok = data_valid[data_head] && !buffer_blocked && tracker_space;
   assign data_ok = merge_ok || buffer_ok;
 
   // check command, spaced by GAP and waiting for at most THRESHOLD data commands
@@ -197,7 +181,7 @@ module iecc_interleaver (
         pc_cmd_check <= 1'b1;
         pc_cmd_addr <= {3'd0, offer_write ? seq_victim_tag : seq_tag, seq_set, seq_beat};
         pc_cmd_wdata <= save_data;
-        cmd_side <= {1'b1, 1'b1, 2'b00, seq_slot, 9'd0, seq_beat, 10'd0};
+        cmd_side <= {1'b0, 1'b1, 1'b1, 2'b00, seq_slot, 9'd0, seq_beat, 10'd0};
         cmd_flush <= seq_flush;
       end else if (merge_ok) begin
         pc_cmd_write <= 1'b1;
@@ -218,7 +202,7 @@ module iecc_interleaver (
   end
 
   assign flush_command_pending = pc_cmd_valid && pc_cmd_check && cmd_flush;
-  assign tracker_push = accepted && !pc_cmd_write;
+  assign tracker_push = accepted && !(pc_cmd_write && pc_cmd_check);
   assign tracker_descriptor = cmd_side;
 
   always_ff @(posedge clk) begin
@@ -265,7 +249,7 @@ module iecc_interleaver (
     logic         stored_write;
     logic [26:0]  stored_addr;
     logic [255:0] stored_wdata;
-    logic [26:0]  stored_side;
+    logic [27:0]  stored_side;
 
     iecc_clock_gate u_gate (
       .clk         (clk),
@@ -362,33 +346,5 @@ module iecc_interleaver (
       seq_victim_tag <= flush_tag;
     end
   end
-
-  // acknowledge queue
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ack_head <= 2'd0;
-      ack_tail <= 2'd0;
-      ack_count <= 3'd0;
-    end else begin
-      if (accepted && pc_cmd_write && !pc_cmd_check) begin
-        ack_tail <= ack_tail + 2'd1;
-      end
-      if (ack_pop) begin
-        ack_head <= ack_head + 2'd1;
-      end
-      ack_count <= ack_count + {2'd0, accepted && pc_cmd_write && !pc_cmd_check} - {2'd0, ack_pop};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accepted && pc_cmd_write && !pc_cmd_check) begin
-      ack_entry[ack_tail] <= cmd_side[11:0];
-    end
-  end
-
-  assign ack_valid = ack_count != 3'd0;
-  assign ack_tag = ack_entry[ack_head][9:2];
-  assign ack_port = ack_entry[ack_head][1:0];
-  assign ack_status = ack_entry[ack_head][11:10];
 
 endmodule

@@ -1,17 +1,21 @@
 module iecc_read_tracker #(
   parameter int DEPTH = 32,
-  parameter int WIDTH = 27
+  parameter int WIDTH = 28
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
 
-  // push when the link accepts a read, pop when its beat is accepted
+  // push when the link accepts a read or a data write, pop when its beat or its return slot comes
   input  logic             push,
   input  logic [WIDTH-1:0] push_descriptor,
   input  logic             pop,
   output logic [WIDTH-1:0] head_descriptor,
   output logic [5:0]       count,
+
+  // the head is a write, now and in the next cycle
+  output logic             head_write,
+  output logic             head_write_next,
 
   // undecoded reads of one row and quarter
   input  logic [9:0]       match_row_quarter,
@@ -22,7 +26,10 @@ module iecc_read_tracker #(
   logic [DEPTH-1:0]            entry_valid;
   logic [DEPTH-1:0]            entry_match;
   logic [4:0]                  head;
+  logic [4:0]                  head_after;
   logic [4:0]                  tail;
+  logic                        stay_write;
+  logic                        after_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -30,16 +37,18 @@ module iecc_read_tracker #(
       tail <= '0;
       count <= '0;
       entry_valid <= '0;
+      head_write <= 1'b0;
     end else begin
       if (push) begin
         tail <= tail + 5'd1;
         entry_valid[tail] <= 1'b1;
       end
       if (pop) begin
-        head <= head + 5'd1;
+        head <= head_after;
         entry_valid[head] <= 1'b0;
       end
       count <= count + {5'd0, push} - {5'd0, pop};
+      head_write <= head_write_next;
     end
   end
 
@@ -66,5 +75,12 @@ module iecc_read_tracker #(
 
   assign head_descriptor = entry[head];
   assign match_hit = |entry_match;
+
+  // next head type, both candidates ready before the late pop selects one
+  assign head_after = head + 5'd1;
+  assign stay_write = (push && (tail == head)) ? push_descriptor[WIDTH-1] : (entry_valid[head] && entry[head][WIDTH-1]);
+  assign after_write = (push && (tail == head_after)) ? push_descriptor[WIDTH-1]
+                                                      : (entry_valid[head_after] && entry[head_after][WIDTH-1]);
+  assign head_write_next = pop ? after_write : stay_write;
 
 endmodule
