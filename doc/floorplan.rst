@@ -2,7 +2,7 @@
 Floorplan
 =========
 
-The block is a rectangle of 1.6 to 1 with its long edges north and south. The host ports enter on the north edge, the links on the south edge, and clock, reset and scan on the west edge. Each channel owns a column a quarter of the core wide, under its link pins. Its three SRAMs stand in the middle band of the column around a logic channel, and the bands above and below hold the port and link logic. The layout scripts in ``flow/`` derive every size below from the synthesized netlist and the settings in ``flow/settings.tcl``, so the figures here are those of the netlist of the first placement, at check-queue depth 8 (``runs/first_placement.rst``).
+The block is a rectangle of 1.6 to 1 with its long edges north and south. The host ports enter on the north edge, the links on the south edge, and clock, reset and scan on the west edge. Each channel owns a column a quarter of the core wide, under its link pins. Its three SRAMs stand in the middle band of the column around a logic channel, and the bands above and below hold the port and link logic. The layout scripts in ``flow/`` derive every size below from the synthesized netlist and the settings in ``flow/settings.tcl``, so the figures of the outline, columns, bands, pins and scan are those of the netlist at check-queue depth 8. The power grid section uses the placement of the netlist at depth 4 (``runs/first_placement.rst``), whose core is 349.92 x 218.16 um.
 
 Outline
 =======
@@ -55,7 +55,7 @@ A column is 93.42 um wide. The check-data SRAM stands flush with the column's we
    * - Column
      - 93.42
 
-The middle band counts as 90 um, the check-data SRAM's 84 um with a keep-out of 2.16 um above and below it, rounded up. The remaining 143.28 um are split 45 to 55 between the south and north bands, and the macros stand at the middle band's south end, next to the link registers and the decoder. The first placement used the planning outline's split of 53 to 47. Its congestion lay in the north band at the centre line, where both crossbars' arbiters and selects sit, while the south band had almost none, so the macros were moved 13 um south (``runs/first_placement.rst``).
+The middle band counts as 90 um, the check-data SRAM's 84 um with a keep-out of 2.16 um above and below it, rounded up. The remaining 143.28 um are split 45 to 55 between the south and north bands, and the macros stand at the middle band's south end, next to the link registers and the decoder. The first placement used the planning outline's split of 53 to 47. Its congestion lay in the north band at the centre line, where both crossbars' arbiters and selects sit, while the south band had almost none, so the macros were moved 13 um south.
 
 .. list-table:: Bands at depth 8
    :header-rows: 1
@@ -96,23 +96,23 @@ About 2,384 crossbar wires cross the centre line (four request buses of 328 bits
    * - Over the SRAM wall
      - 84.0
      - blocked
-     - 1,215
+     - 1,191
      - 85%
-     - 1,033
+     - 1,012
    * - South and north bands
      - 144.9
      - 3,019
-     - 2,097
+     - 2,054
      - 50%
-     - 2,558
+     - 2,537
    * - Total
      - 228.9
      -
      -
      -
-     - 3,591
+     - 3,549
 
-The crossing wires then need 66% of the tracks left for them at the centre boundary and 33% at an outer one. This is looser than the planning outline (80% and 40%), because the measured area made the core taller. Band heights and the place of the macros are moved from this start when the congestion map at global placement shows a need.
+The crossing wires then need 67% of the tracks left for them at the centre boundary and 34% at an outer one, with the M6 straps at 8.64 um (*Power grid*). This is looser than the planning outline (80% and 40%), because the measured area made the core taller. Band heights and the place of the macros are moved from this start when the congestion map at global placement shows a need.
 
 Pins
 ====
@@ -152,7 +152,7 @@ Pins keep two tracks between them on their layer, which gives 10.4 slots per um 
 Power grid
 ==========
 
-The grid has M1 and M2 rails on every row, vertical M5 and horizontal M6 straps over the whole core, and an M8 and M9 mesh. The M9 straps are the block's supply pins. The M5 straps also cross every SRAM, whose supply pins run along M4, and are joined to them there. The M8 straps lie exactly above every other pair of M6 straps and reach them through stacked vias, so no M7 straps take signal tracks.
+The grid has M1 and M2 rails on every row, vertical M5 and horizontal M6 straps over the whole core, and an M8 and M9 mesh. The M9 straps are the block's supply pins. An M8 strap lies exactly above every M6 strap and is joined to it along its whole length through stacked vias, so no M7 straps take signal tracks. The M5 straps also cross every SRAM, whose supply pins run along M4, and are joined to them there. Where a rail runs on for more than half the M5 pitch past its last strap, which happens beside the macro keep-outs, a short M5 strap is added at the rail ends.
 
 .. list-table:: Straps
    :header-rows: 1
@@ -160,31 +160,106 @@ The grid has M1 and M2 rails on every row, vertical M5 and horizontal M6 straps 
    * - Layer
      - Width (um)
      - Pitch of a VDD and VSS pair (um)
+     - First strap from the core edge (um)
      - Signal tracks taken
    * - M1, M2
      - 0.018
      - 0.54 (rows)
+     -
      - rails only
    * - M5
      - 0.12
      - 5.4
+     - 1.2
      - 8.3%
    * - M6
      - 0.288
-     - 10.8
-     - 7.4%
+     - 8.64
+     - 1.08
+     - 9.3%
    * - M8
      - 1.6
-     - 21.6
+     - 8.64
+     - 1.08
      - none (supply only)
    * - M9
      - 1.6
      - 21.6
+     - 5.4
      - none (supply only)
 
-A strap takes the tracks within its half width plus the spacing rule (0.04 um) and half a wire of its centre line. That is four to five M5 tracks and six M6 tracks a strap, so M5 and M6 each stay under the 10% that the routing budget allows. Over each check-data SRAM three M5 pairs reach the M4 supply pins, over each hold-buffer SRAM six, and over each tag SRAM two or three. The vias from M6 to M8 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, as the kit's spacing rules need.
+A strap takes the tracks within its half width plus the spacing rule (0.04 um) and half a wire of its centre line. That is four to five M5 tracks and six M6 tracks a strap, so M5 and M6 each stay under the 10% that the routing budget allows. The short M5 straps at rail ends add about 700 um of M5 to the 28,000 um of full-height straps. Over each check-data SRAM three M5 pairs reach the M4 supply pins, over each hold-buffer SRAM six, and over each tag SRAM two or three. The vias from M6 to M8 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, as the kit's spacing rules need.
 
-The placement step estimates the static IR drop at the slow corner with the default switching activity. The placement after the band change gave a worst drop of 4.2% on VDD and 4.6% on VSS in the densest logic of the north band, against the 3% target, so the strap pitches are not final.
+The M6 offset puts a VSS strap 1.08 um inside the south and north core edges and a VDD strap 5.4 um inside them. The rows at the north and south edges are then fed from no further than the straps inside the core are from each other.
+
+Drop and strap pitch
+--------------------
+
+The limit is 3% of the 0.63 V slow-corner supply on each rail (18.9 mV), counted from the M9 pins. The grid is designed to 2.5% (15.8 mV), which leaves margin for the sign-off analysis on extracted wiring. The figures below are estimates from the placement step's analysis at the slow corner with the default switching activity, and with 3 mW for each 256x128 and 64x256 SRAM and 1 mW for each 64x28 SRAM. Under that activity the logic draws 150 to 160 mW. Its densest 10.8 um square, in the north band at the centre line, draws 12.2 uW/um2 (19.4 uA/um2), about 4.6 times the mean. Much of that comes from the error-correction XOR trees, whose default activity is high.
+
+A strap of resistance ``r`` per um that collects a current ``i`` per um and is fed at points a pitch ``P`` apart drops ``i r P^2 / 8`` at its midpoint. Resistances are the platform's (M1 70.4, M2 46.2 and M5 19.3 ohm per um at minimum width, 17.2 ohm for a V2 or V3 cut and 11.8 ohm for a V4 or V5 cut) and, for M8, 8.4 ohm per um from its extraction rules, scaled to each strap's width. ``P6`` is the pitch at which one net's M6 straps meet M8.
+
+.. list-table:: Drop at the densest point, 19.4 uA/um2 (estimate)
+   :header-rows: 1
+
+   * - Level
+     - Current
+     - Fed every (um)
+     - M8 on every other M6 strap, ``P6`` = 21.6 (mV)
+     - M8 on every M6 strap, ``P6`` = 8.64 (mV)
+   * - M1 and M2 rails in parallel, 27.9 ohm/um
+     - 0.54 um of rows per rail
+     - 5.4 (M5 pitch)
+     - 1.1
+     - 1.1
+   * - V2 to V4 at each rail crossing, one cut each
+     - 0.54 x 5.4 um2
+     -
+     - 2.6
+     - 2.6
+   * - M5 straps, 3.9 ohm/um
+     - 5.4 um wide strip
+     - ``P6``
+     - 23.6
+     - 3.8
+   * - V5 at each M5 and M6 crossing, two cuts
+     - 5.4 x ``P6`` um2
+     -
+     - 13.3
+     - 5.3
+   * - M8 straps, 0.21 ohm/um
+     - ``P6`` wide strip
+     - 21.6 (M9 pitch)
+     - 5.1
+     - 2.1
+   * - Total
+     -
+     -
+     - 45.7 (7.3%)
+     - 14.9 (2.4%)
+
+The sum takes the densest square's current over the whole span of each strap, so it bounds the analysis from above. With M8 on every other M6 strap, M5 had to carry the current of a 21.6 um span to the nearest M6 strap with M8 above it, and most of the drop lay in the 0.12 um M5 straps and their vias to M6. M5 cannot be made wider or denser within the 10% track budget (the next allowed width is 0.216 um), so the fix lies above it. M8 now covers every M6 strap, and the M6 pitch is cut from 10.8 to 8.64 um, which takes 9.3% of the M6 tracks instead of 7.4%.
+
+.. list-table:: Worst drop in the placement step's analysis (estimate)
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - M6 at 10.8 um, M8 on every other M6 strap, macros at their Liberty power
+     - 5.18%
+     - 5.03%
+   * - The same, macros at 3, 3 and 1 mW
+     - 4.27%
+     - 5.03%
+   * - M8 on every M6 strap, M6 offset 1.08 um, short straps at rail ends
+     - 2.39% and 2.67% (two placements)
+     - 2.31% and 2.50%
+   * - The same with M6 and M8 at 8.64 um (the grid now)
+     - 1.82%
+     - 2.01%
+
+With M6 at 10.8 um the worst point was a cluster of XOR cells beside the west edge of channel 3's check-data SRAM, near the top of the middle band. With the grid now it lies in the south band just below the SRAMs of channels 0 and 2, and the north band at the centre line stays under 1.7%. The analysis feeds each net at its M9 pins, as the chip grid will. A list of sources at every crossing of an M9 and an M8 strap gave the same figures to four digits.
 
 Taps
 ====

@@ -19,12 +19,12 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch \
   -spacing [expr {$m5_strap_pitch / 2 - $m5_strap_width}] -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch \
-  -spacing [expr {$m6_strap_pitch / 2 - $m6_strap_width}] -offset 2.7
+  -spacing [expr {$m6_strap_pitch / 2 - $m6_strap_width}] -offset $m6_strap_offset
 
-# M8 straps lie over every other M6 pair, so M6 reaches M8 through stacked vias without M7 straps
-set m8_offset [expr {2.7 + $m6_strap_width / 2 - $m8_strap_width / 2}]
-add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch \
-  -spacing [expr {$m6_strap_pitch / 2 - $m8_strap_width}] -offset $m8_offset
+# an M8 strap covers every M6 strap and joins it along its length through stacked vias, so
+# the M5 straps only bridge half the M6 pitch and no M7 straps take signal tracks
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m6_strap_pitch \
+  -spacing [expr {$m6_strap_pitch / 2 - $m8_strap_width}] -offset $m6_strap_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \
   -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] -offset 5.4
 
@@ -39,7 +39,8 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
-pdngen -failed_via_report $::env(REPORT_DIR)/pdn_failed_vias.rpt
+# rails that run on past their last M5 strap beside a macro keep-out get a short strap there
+pdngen -feed_rail_ends -failed_via_report $::env(REPORT_DIR)/pdn_failed_vias.rpt
 
 check_grid $::env(REPORT_DIR)
 

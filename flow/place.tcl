@@ -57,7 +57,17 @@ global_route -allow_congestion -congestion_report_file $::env(REPORT_DIR)/conges
 # the platform gives M8 and M9 no resistance, which the analysis needs
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# the macros' Liberty power is replaced by the figures that the drop limit is set for
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_power $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+  }
+}
 report_power
+
+# the nets' M9 pins are the sources, as where the chip grid feeds the block
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -voltage_file $::env(REPORT_DIR)/ir_$net.csv
 }

@@ -5,6 +5,11 @@ set_thread_count $::env(THREADS)
 file mkdir $::env(REPORT_DIR)
 
 read_db $::env(INPUT_DB)
+
+# chains follow legal places, because a flip-flop that global placement left over a
+# macro is moved up to 25 um by legalization and would stretch its chain into the next region
+detailed_placement
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -104,9 +104,9 @@ set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_pitch 5.4
 set m6_strap_width 0.288
-set m6_strap_pitch 10.8
+set m6_strap_pitch 8.64
+set m6_strap_offset 1.08
 set m8_strap_width 1.6
-set m8_strap_pitch 21.6
 set m9_strap_width 1.6
 set m9_strap_pitch 21.6
 set m6_m8_cut_pitch 0.078
@@ -133,3 +133,6 @@ set routing_adjustment 0.25
 set place_density 0.62
 set setup_margin 10.0
 set slvt_limit 0.32
+
+# early IR drop, macro power in watts by master
+set macro_power {fakeram_256x128 3.0e-3 fakeram7_64x256 3.0e-3 fakeram7_64x28 1.0e-3}
