@@ -61,7 +61,7 @@ Responses leave in the order of the channel's link data commands. Every data com
      - link command register (``pc_cmd_*``)
      - presented to the link until accepted
    * - T
-     - read tracker, 32 descriptors of 28 bits
+     - read tracker, 40 descriptors of 28 bits
      - one descriptor per read or data write accepted by the link and not yet returned
    * - S0
      - link read buffer head (R0), 2 entries
@@ -141,7 +141,7 @@ The interleaver loads the link command register C from three sources:
 * the head of the data command buffer,
 * the check command offered by the sequencer.
 
-Every command except a check write needs a free tracker entry (tracker count plus a tracked command held in C below 32). The first two sources form the data command, with the merged write first. A merged write with ECC also needs a free merge-table entry, because its check bytes enter the table in the cycle it is loaded into C.
+Every command except a check write needs a free tracker entry (tracker count plus a tracked command held in C below 40). A data command also leaves room for every check read of a busy fill slot that has not been loaded yet, and for the two check reads of a slot allocated in the same cycle: it loads only while the tracker count, the tracked command in C and those check reads stay below 38. The first two sources form the data command, with the merged write first. A merged write with ECC also needs a free merge-table entry, because its check bytes enter the table in the cycle it is loaded into C.
 
 A check command is offered when its gap has elapsed. ``GAP`` counts cycles between the link's acceptances of check commands (0 counts as 1), so a check command is loaded into C at least ``GAP - 1`` cycles after the last acceptance, and behind a check command still waiting in C only if ``GAP`` is 1. A check read also needs a free tracker entry. A check command that can be loaded in this way is chosen when no data command can go, or when ``THRESHOLD`` data commands have been loaded while a check command waited with its gap elapsed. That count clears in every cycle in which no check command waits. ``pc_cmd_ready`` only enables C and the pointers of the sources, so the choice is made from registers.
 
@@ -158,7 +158,9 @@ A registered flag tells whether the head is a write, and ``pc_rd_ready`` is low 
 
 A write descriptor passes S0 and S1 like a beat with ECC off. S1 gives it its status from the descriptor, and R2 sends it with ``rdata`` zero. A full write always has status 0. A partial write has the status that M found for it.
 
-At one command per cycle a tracker entry is held for the link latency plus about two cycles, so the 32 entries cover a latency of 30 cycles. Check reads and writes count against the same 32 entries as data reads.
+At one command per cycle a tracker entry is held for the link latency plus about two cycles. The 40 entries cover a latency of 30 cycles with up to eight check reads reserved. Check reads and writes count against the same entries as data reads.
+
+The reservation breaks a deadlock that the pipeline model found. With merges held while a fill slot is unsaved, a partial write in M can wait for a merge entry, S1 then waits behind M and ``pc_rd_ready`` stays low. If data reads had filled the tracker meanwhile, the check read that would let the sequencer take and save the slot could never be loaded, and no beat would return to free an entry.
 
 Fill slots
 ==========
@@ -443,8 +445,8 @@ Size
      - 1,613
    * - data command buffer (2 x 310), link command register and sequencer
      - 993
-   * - read tracker (32 x 28), pointers and head flag
-     - 913
+   * - read tracker (40 x 28), pointers and head flag
+     - 1,139
    * - link read buffer (2 x 283) and return slot
      - 571
    * - S1 and M
@@ -454,9 +456,9 @@ Size
    * - starvation counter
      - 3
    * - total
-     - 10,624
+     - 10,850
 
-The check queue grows by 333 flip-flops per entry, and nothing else depends on the depth. Wide registers that load only on an event sit behind ``iecc_clock_gate`` (input buffer entries, X1, data command buffer entries, tracker entries, link read buffer entries, check-queue entries, hold descriptors, HS0, the save buffer in quarters, the landing register and its waiting entry, the row buffer, S1, M and R2).
+The figures come from the synthesized netlist with a 32-entry tracker. The tracker row is counted from the RTL after its depth went to 40, and the synthesis table below still shows the 32-entry channel. The check queue grows by 333 flip-flops per entry, and nothing else depends on the depth. Wide registers that load only on an event sit behind ``iecc_clock_gate`` (input buffer entries, X1, data command buffer entries, tracker entries, link read buffer entries, check-queue entries, hold descriptors, HS0, the save buffer in quarters, the landing register and its waiting entry, the row buffer, S1, M and R2).
 
 .. list-table:: Synthesis of the channel alone at the slow corner, with 50 ps of setup uncertainty added to the 28 ps of the clock
    :header-rows: 1

@@ -272,7 +272,7 @@ Pseudo-channel protocol
 
 Commands and read data are two valid/ready channels. Once ``pc{c}_cmd_valid`` is high, the block holds it and the command's fields stable until ``pc{c}_cmd_ready`` is high. The scheduler does the same with ``pc{c}_rd_valid`` and ``pc{c}_rd_data``. ``pc{c}_cmd_wdata`` is not defined for a read.
 
-Each read command returns one beat, and read data returns in command order, data and check reads alike. The link has no byte mask, so a write command replaces the whole beat. The scheduler executes commands to one address in the order it accepts them. At one beat per cycle the block keeps up to 32 reads outstanding on a link, so full rate needs read data within 30 cycles of the command's acceptance. A longer latency lowers the rate and never changes a result.
+Each read command returns one beat, and read data returns in command order, data and check reads alike. The link has no byte mask, so a write command replaces the whole beat. The scheduler executes commands to one address in the order it accepts them. The block keeps up to 40 commands in flight on a link, part of them reserved for the check reads of pending fills, so full rate needs read data within 30 cycles of the command's acceptance. A longer latency lowers the rate and never changes a result.
 
 ECC operation
 =============
@@ -294,7 +294,7 @@ Check cache
 
 Each channel caches 64 check lines in a direct-mapped cache, with set ``K[5:0]``. A check line is read from the link (a fill, two check reads) when a request needs one that is not cached, and a dirty victim is written back (two check writes) before it is replaced. A line becomes dirty when a write's check bytes are merged into it. A write-back of check line ``K`` is issued to the link before any later fill of ``K``. Check commands are spaced on the link as set by the channel's ``LINK_CONTROL`` register.
 
-A read whose check line is resident when its data returns from the link is answered within five cycles of the beat's acceptance on ``pc{c}_rd``: the response register is loaded no later than the fifth rising edge after the edge that accepts the beat, so the router samples ``noc{p}_rsp_valid`` by the sixth. This holds while the port has a response credit, no other source is granted the port, and no earlier response of the same channel waits for its own port. A response waits for its own port while the port has no response credit or while a source of higher priority is granted that port.
+A read whose check line is resident when its data returns from the link is answered within five cycles of the beat's acceptance on ``pc{c}_rd``: the response register is loaded no later than the fifth rising edge after the edge that accepts the beat, so the router samples ``noc{p}_rsp_valid`` by the sixth. This holds while the port has a response credit, no other source is granted the port, and no earlier response of the same channel waits for its own port. A response waits for its own port while the port has no response credit or while a source of higher priority is granted that port. Channels rank by index (channel 0 highest), then the configuration unit at port 0, and a status 3 that a port answers itself ranks lowest.
 
 Requests that meet
 ------------------

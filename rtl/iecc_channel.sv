@@ -51,6 +51,9 @@ module iecc_channel #(
   // descriptor of a link read or data write: write, check, ECC, partial write, wait, slot, row and quarter, tag, port
   // a write keeps its status in bits 11:10
   localparam int DESCRIPTOR_WIDTH = 28;
+  // one descriptor per data or check command in flight: 30 cycles of link latency at one
+  // command a cycle, plus room kept for the check reads of pending fills
+  localparam int TRACKER_DEPTH = 40;
 
   // input buffer
   logic [1:0]          input_valid;
@@ -107,6 +110,7 @@ module iecc_channel #(
   logic [7:0][5:0]     slot_set;
   logic [7:0]          slot_saved;
   logic                any_unsaved;
+  logic [3:0]          unissued_reads;
 
   logic                resident;
   logic                missing;
@@ -501,6 +505,7 @@ module iecc_channel #(
     .slot_set              (slot_set),
     .saved                 (slot_saved),
     .any_unsaved           (any_unsaved),
+    .unissued_reads        (unissued_reads),
     .job_valid             (job_valid),
     .job_slot              (job_slot),
     .job_set               (job_set),
@@ -593,7 +598,9 @@ module iecc_channel #(
   );
 
   // link commands
-  iecc_interleaver u_interleaver (
+  iecc_interleaver #(
+    .TRACKER_DEPTH (TRACKER_DEPTH)
+  ) u_interleaver (
     .clk                   (clk),
     .rst_n                 (rst_n),
     .scan_en               (scan_en),
@@ -637,6 +644,7 @@ module iecc_channel #(
     .job_owner             (job_owner),
     .job_is_flush          (job_is_flush),
     .tracker_count         (tracker_count),
+    .unissued_reads        (unissued_reads),
     .tracker_push          (tracker_push),
     .tracker_descriptor    (tracker_push_descriptor),
     .match_row_quarter     (x1_row_quarter),
@@ -651,7 +659,7 @@ module iecc_channel #(
   );
 
   iecc_read_tracker #(
-    .DEPTH (32),
+    .DEPTH (TRACKER_DEPTH),
     .WIDTH (DESCRIPTOR_WIDTH)
   ) u_read_tracker (
     .clk               (clk),

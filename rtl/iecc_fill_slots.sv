@@ -56,6 +56,7 @@ module iecc_fill_slots #(
   output logic [7:0][5:0]   slot_set,
   output logic [7:0]        saved,
   output logic              any_unsaved,
+  output logic [3:0]        unissued_reads,
 
   // write-back and fill jobs in allocation order
   output logic              job_valid,
@@ -139,6 +140,16 @@ module iecc_fill_slots #(
   end
   assign flush_busy = |flush_match;
   assign any_unsaved = |(busy & ~saved_slot);
+
+  // check reads still to be issued, for which the tracker keeps room
+  always_comb begin
+    unissued_reads = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      if (busy[j]) begin
+        unissued_reads = unissued_reads + 4'(!issued_slot[j][0]) + 4'(!issued_slot[j][1]);
+      end
+    end
+  end
 
   // the slot fields seen outside, for a slot index of three bits
   always_comb begin

@@ -1,4 +1,6 @@
-module iecc_interleaver (
+module iecc_interleaver #(
+  parameter int TRACKER_DEPTH = 40
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -56,6 +58,7 @@ module iecc_interleaver (
 
   // read tracker
   input  logic [5:0]   tracker_count,
+  input  logic [3:0]   unissued_reads,
   output logic         tracker_push,
   output logic [27:0]  tracker_descriptor,
 
@@ -111,6 +114,7 @@ module iecc_interleaver (
   logic               holds_tracked;
   logic               holds_check;
   logic               tracker_space;
+  logic               data_space;
   logic               merge_ok;
   logic               buffer_ok;
   logic               buffer_blocked;
@@ -129,16 +133,21 @@ module iecc_interleaver (
   // every command but a check write takes a tracker entry when the link accepts it
   assign holds_tracked = pc_cmd_valid && !(pc_cmd_write && pc_cmd_check);
   assign holds_check = pc_cmd_valid && pc_cmd_check;
-  assign tracker_space = ({1'b0, tracker_count} + {6'd0, holds_tracked}) < 7'd32;
+  assign tracker_space = ({1'b0, tracker_count} + {6'd0, holds_tracked}) < 7'(TRACKER_DEPTH);
+
+  // Data commands leave tracker room for every check read still to be issued, plus the two of a
+  // fill allocated in this cycle. Without it, reads that cannot return while M waits for an unsaved
+  // fill slot fill the tracker, and the check read that would save the slot never issues.
+  assign data_space = ({1'b0, tracker_count} + {6'd0, holds_tracked} + {3'd0, unissued_reads}) < 7'(TRACKER_DEPTH - 2);
 
   // sources of a data command, M first
-  assign merge_ok = merge_ready && tracker_space;
+  assign merge_ok = merge_ready && data_space;
   // a read that waits for its line lets the check reads go first when one can be loaded now,
   // else it goes ahead and its beat may have to be held
   assign head_slot = data_side[data_head][22:20];
   assign buffer_blocked = !data_write[data_head] && data_side[data_head][25] && data_side[data_head][23]
                        && !slot_issued[head_slot][data_addr[data_head][3]] && check_ok;
-  assign buffer_ok = data_valid[data_head] && !buffer_blocked && tracker_space;
+  assign buffer_ok = data_valid[data_head] && !buffer_blocked && data_space;
   assign data_ok = merge_ok || buffer_ok;
 
   // check command, spaced by GAP and waiting for at most THRESHOLD data commands

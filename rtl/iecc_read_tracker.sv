@@ -1,5 +1,5 @@
 module iecc_read_tracker #(
-  parameter int DEPTH = 32,
+  parameter int DEPTH = 40,
   parameter int WIDTH = 28
 ) (
   input  logic             clk,
@@ -25,9 +25,12 @@ module iecc_read_tracker #(
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [DEPTH-1:0]            entry_valid;
   logic [DEPTH-1:0]            entry_match;
-  logic [4:0]                  head;
-  logic [4:0]                  head_after;
-  logic [4:0]                  tail;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [POINTER_BITS-1:0]     head;
+  logic [POINTER_BITS-1:0]     head_after;
+  logic [POINTER_BITS-1:0]     tail;
+  logic [POINTER_BITS-1:0]     tail_after;
   logic                        stay_write;
   logic                        after_write;
 
@@ -40,7 +43,7 @@ module iecc_read_tracker #(
       head_write <= 1'b0;
     end else begin
       if (push) begin
-        tail <= tail + 5'd1;
+        tail <= tail_after;
         entry_valid[tail] <= 1'b1;
       end
       if (pop) begin
@@ -58,7 +61,7 @@ module iecc_read_tracker #(
 
     iecc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && (tail == 5'(i))),
+      .enable      (push && (tail == POINTER_BITS'(i))),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -77,7 +80,8 @@ module iecc_read_tracker #(
   assign match_hit = |entry_match;
 
   // next head type, both candidates ready before the late pop selects one
-  assign head_after = head + 5'd1;
+  assign head_after = (head == POINTER_BITS'(DEPTH - 1)) ? '0 : head + 1'b1;
+  assign tail_after = (tail == POINTER_BITS'(DEPTH - 1)) ? '0 : tail + 1'b1;
   assign stay_write = (push && (tail == head)) ? push_descriptor[WIDTH-1] : (entry_valid[head] && entry[head][WIDTH-1]);
   assign after_write = (push && (tail == head_after)) ? push_descriptor[WIDTH-1]
                                                       : (entry_valid[head_after] && entry[head_after][WIDTH-1]);
