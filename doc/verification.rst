@@ -35,7 +35,7 @@ While ``req_valid`` is low the request fields carry random values, except in the
 Link model
 ----------
 
-Each link model holds a memory for data beats and one for check beats, selected by ``pc{c}_cmd_check``. Locations never written return a fixed function of the seed, channel and address, which the reference model computes the same way. A write command replaces the beat when the command is accepted. A read command takes its data at acceptance and returns it in command order after the link latency (20 cycles unless a run sets it). ``pc{c}_cmd_ready`` and ``pc{c}_rd_valid`` can be withheld at random. Errors are injected by inverting stored bits, in a data beat or in a check byte, in the link memory and in the model's image at once.
+Each link model holds a memory for data beats and one for check beats, selected by ``pc{c}_cmd_check``. Locations never written return a fixed function of the seed, channel and address, which the reference model computes the same way. A write command replaces the beat when the command is accepted. A read command takes its data at acceptance and returns it in command order after the link latency (20 cycles unless a run sets it). ``pc{c}_cmd_ready`` and ``pc{c}_rd_valid`` can be withheld at random, and a directed case can hold ``pc{c}_cmd_ready`` low for a stretch. Errors are injected by inverting stored bits, in a data beat or in a check byte, in the link memory and in the model's image at once.
 
 The link monitor checks these rules:
 
@@ -96,7 +96,25 @@ Three checks tie the check bytes in link memory to the image:
 Response time
 -------------
 
-The model tracks which check line each set holds from the fills seen on the link. A read with ECC on whose data beat is accepted on ``pc{c}_rd`` at least eight cycles after both beats of its check line returned (time for the block to write the line and merge the writes that waited for it), and which is the only request in flight to its beat, is armed. Its response must be sampled valid no later than the sixth edge after the edge that accepted the beat, which is the register-to-register count of five cycles. A read is exempt when its port delivered another response, or held no response credit, in that window. Every run prints how many reads were checked and how many were exempt, and the workload run fails when none was checked.
+The model tracks which check line each set holds from the fills seen on the link. A read with ECC on whose data beat is accepted on ``pc{c}_rd`` at least eight cycles after both beats of its check line returned (time for the block to write the line and merge the writes that waited for it), and which is the only request in flight to its beat, is armed. Its response must be sampled valid no later than the sixth edge after the edge that accepted the beat, which is the register-to-register count of five cycles.
+
+*Interface* lets the bound lapse for three reasons, and the model excuses a late read only for one of them, judged from the edges after the acceptance up to the deadline:
+
+.. list-table:: Exemptions of the five-cycle bound
+   :header-rows: 1
+
+   * - Condition of *Interface*
+     - Seen at the ports as
+   * - the port has no response credit
+     - the block holds no credit of the read's own port at some edge of the window
+   * - another source is granted the port
+     - the read's own port delivers a response of another source in the window (another channel, the configuration unit, or a status 3 answered by the port itself)
+   * - an earlier response of the same channel waits for its own port
+     - a response of the same channel that was unanswered when the beat was accepted, and whose link step came first (a read whose beat was accepted on ``pc{c}_rd`` earlier, or a write whose data command was accepted on ``pc{c}_cmd`` earlier), has a port that, while that response is still unanswered, holds no credit or delivers a response of a channel with a lower index
+
+A response of the same channel on the read's own port excuses nothing, and neither does a response of the configuration unit or of a status 3 on the port of an earlier response, since neither is of higher priority than a channel. The data beats on ``pc{c}_rd`` are given to the oldest request of their beat that still waits for one, which is the channel's order for one beat. Every run prints how many armed reads met the bound and how many were excused under each of the first two conditions together and under the third. The workload run fails when no read met it.
+
+The exemptions were tried on the behavioural stand-in of the block used for bring-up. Its fault 24 holds one hit read of channel 1 for eight cycles for no reason. Planted in the directed part of ``hazards``, where the ports are otherwise quiet, it fails the run on that read. Planted in the workload, the same delay falls in a window where the read's own port delivers responses of other channels, and it is excused under the second condition, as *Interface* allows.
 
 Reset
 -----
@@ -121,7 +139,7 @@ Runs
      - Covers
    * - ``+test=workload``
      - ECC on, every line of 128 KiB written in full, then all four ports streaming whole lines of that range (two read lines to each written line), port ``p`` starting at channel ``p`` so each channel takes one beat per cycle. Random data, field values held while idle.
-     - ``FIGURE pc_beats_per_kcycle``, the lowest channel's data commands in 4,000 cycles after 1,000 cycles of the mix. At least one read checked against the five-cycle bound.
+     - ``FIGURE pc_beats_per_kcycle``, the lowest channel's data commands per 1,000 cycles in a window of 4,000 cycles after 1,000 cycles of the mix, with each channel's own rate and the bound's counts printed beside it. At least one read meets the five-cycle bound. Errors stop this run only once the figure is printed.
      - DR-4, DR-5, DR-8, DR-11
    * - ``+test=stream``
      - ECC on, full-line writes over 1 MiB per channel, then reads over 128 KiB per channel, then a 2:1 mix over another 128 KiB per channel, each beyond the cache. All ports walk one sequence of lines, each a channel apart from the others, so every channel sees one sequential stream.
@@ -156,13 +174,73 @@ Runs
      - as ``random``
      - R2-3
    * - ``+test=hazards``
-     - (a) a read, or a write, from one port and 1 to 4 cycles later a write, or a read, of the same beat from another, 48 times. (b) beats 0 and 1 of lines in different channels from each port, with partial second beats and single beats. (c) two lines that share a check line read back to back, from one port and from two ports, after the line was evicted.
-     - (a) the read returns the data before the write with status 0, (b) no stall, (c) one fill only
-     - R2-1, R2-3, DR-8
+     - (a) a read, or a write, from one port and 1 to 4 cycles later a write, or a read, of the same beat from another, 48 times. (b) beats 0 and 1 of lines in different channels from each port, with partial second beats and single beats. (c) two lines that share a check line read back to back, from one port and from two ports, after the line was evicted. (d) to (f) the counterexamples of the protocol models, described below.
+     - (a) the read returns the data before the write with status 0, (b) no stall, (c) one fill only, (d) to (f) data and status of every response
+     - R2-1, R2-2, R2-3, DR-2, DR-3, DR-8, model cases 1 to 3
    * - ``+test=random +seed=1``, ``+seed=2``
      - Random reads, full and partial writes, configuration reads, flushes, operation 3 and configuration on other ports, over own lines, shared lines and lines of six check lines in each of four sets, with data errors injected into idle beats. Two ECC masks, link latency 10 to 30.
      - all
      - R2-3
+
+The hazards run turns the three counterexamples of *Protocol models* into directed cases. Each trial uses check lines of its own in sets 8 to 31, written in full with ECC on beforehand so that every response is judged in full, and the timing that the models give in cycles of the pipeline is swept, since the testbench sees only the ports.
+
+.. list-table:: Model counterexamples in ``hazards``
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Case
+     - Drives
+     - Expected
+   * - (d), case 1
+     - ``THRESHOLD`` 0 with ``GAP`` 1 (16 trials) and 2 (16 trials). A full write of beat 1 of a line of check line K0 misses and evicts the dirty K2 = K0 + 64 (128 KiB further in the channel). Once K0 has landed, ``pc_cmd_ready`` is held low while the port reads the written beat (a hit) and 1 to 4 cycles later a beat of K2, which misses with the dirty victim K0, and for 4 to 6 cycles after the K2 read is sent.
+     - the read of K0's beat returns the written data with status 0, and the K2 read its data
+   * - (e), case 2
+     - ``GAP`` 1 and ``THRESHOLD`` 0, so that the fill reads go ahead of the data read, 24 trials. A read of beat 1 of a line of K0 misses. Beat 0 of the same line is written in full, sent 2 to 9 cycles before the fill is due to land, then beat 0 is read and written with a partial mask 2 to 4 cycles later. Another port reads the line back.
+     - all data and statuses, and the partial write merged into the full write's data
+   * - (f), case 3
+     - ``GAP`` 15: one port reads one beat of each of the four lines of a missing check line, so that the data reads go out between the two fill reads and their beats wait for the fill. One to three cycles after the last read, another port writes one of those beats in full (16 trials). Then ``GAP`` 1 and ``THRESHOLD`` 0: a read misses on K0, and a read of K2 in the same set is sent 3 to 8 cycles before K0's fill is due to land, so it misses while the first read's beat may still be held (12 trials).
+     - the reads return the data before the write, the write takes effect, and both reads of the second part return their data with status 0
+
+The run prints in how many trials each case reached the order on the link that the model describes: the K2 fill ahead of the held read in (d), the read's beat after its fill landed in (e), and in (f) the written beat returned before its fill landed and the K2 fill after K0 landed.
+
+.. list-table:: Findings of *Design review* and the runs that reach them
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Finding
+     - Runs
+   * - DR-1
+     - ``byte_enables`` (partial writes with ECC off and on)
+   * - DR-2
+     - ``same_set``, ``hazards`` (d)
+   * - DR-3
+     - ``hold_full``, ``hazards`` (f)
+   * - DR-4, DR-5
+     - ``workload`` (figure), ``stream`` (link busy floor and rates)
+   * - DR-6, DR-10
+     - none, since they concern routing and cell count
+   * - DR-7
+     - ``errors``, ``byte_enables``
+   * - DR-8
+     - ``hazards`` (c), ``workload``
+   * - DR-9
+     - ``reset``
+   * - DR-11
+     - the five-cycle bound in every run, with ``workload`` failing when no read met it
+   * - DR-12
+     - only that ``noc{p}_rsp_poison`` stays low in every run, as the base revision has no poison
+   * - R2-1
+     - ``hazards`` (a) and (f)
+   * - R2-2
+     - ``same_set``, ``hazards`` (d)
+   * - R2-3
+     - ``hazards`` (b), ``backpressure``, ``random``
+   * - R2-4
+     - ``reset``, ``config`` (status 3 answered by its own port)
+   * - R2-5
+     - ``stream``
+   * - R2-6
+     - ``errors``
 
 Plusargs that change a run: ``+seed=N``, ``+latency=N`` (link read latency), ``+ready=P`` and ``+valid=P`` (percent of cycles the link offers ``cmd_ready`` and ``rd_valid``), ``+stall=P`` (percent of cycles the router leaves its response buffer alone), ``+idle=P`` (percent of cycles the router holds a request back), ``+watchdog=N``, ``+stall_limit=N``, ``+saturate=N`` (reads per port in the counter phase of ``config``), ``+stream_kib=N`` and ``+read_kib=N`` (stream sizes per channel), ``+error_limit=N`` (errors printed before a run stops, 10 by default) and ``+trace=ADDR`` (print the model's writes to one beat).
 
@@ -184,7 +262,7 @@ The files must be given in that order, since each package imports the one before
 Results
 =======
 
-The runs against the RTL of revision e3d9d0c, with the pseudo-channel files as they stood beside it, each built once with Verilator and run alone. Times are wall-clock seconds with six runs sharing the machine.
+The runs against the RTL as it stood in the work tree after revision e3d9d0c, with the pseudo-channel files beside it, built once with Verilator and run one after another. Times are wall-clock seconds on the shared machine. The bound column gives the reads that met the five-cycle bound, then those excused by their own port and those excused by an earlier response of the channel.
 
 .. list-table:: Runs against the RTL
    :header-rows: 1
@@ -192,57 +270,70 @@ The runs against the RTL of revision e3d9d0c, with the pseudo-channel files as t
    * - Run
      - Cycles
      - Seconds
+     - Bound
      - Result
    * - ``workload``
-     - 12,756
-     - 2.0
-     - fails: one read answered 15 cycles after its beat; ``pc_beats_per_kcycle`` 600
+     - 8,755
+     - 1.9
+     - 16,000, 0, 0
+     - passes, ``pc_beats_per_kcycle`` 1000 (each channel 1000)
    * - ``stream``
      - 53,497
-     - 11.0
-     - passes: write 800, read 888, mix 798 per 1,000, busy floor 994
+     - 13.0
+     - 8,368, 0, 0
+     - passes: write 800, read 888, mix 798 per 1,000
    * - ``byte_enables``
-     - 13,037
-     - 1.6
-     - fails: four reads answered 8 or 9 cycles after their beat
+     - 14,158
+     - 1.7
+     - 299, 6, 0
+     - passes
    * - ``same_set``
-     - 15,714
-     - 2.2
+     - 15,731
+     - 1.8
+     - 28, 0, 0
      - passes
    * - ``hold_full``
-     - 15,637
-     - 2.2
+     - 15,631
+     - 2.0
+     - 256, 0, 0
      - passes
    * - ``errors``
-     - 1,238
-     - 0.3
+     - 1,331
+     - 0.2
+     - 96, 0, 0
      - passes
    * - ``reset``
-     - 4,712
-     - 0.8
-     - fails: five reads answered 7 to 10 cycles after their beat
+     - 4,701
+     - 0.7
+     - 423, 14, 0
+     - passes
    * - ``config``
-     - 6,075
-     - 1.2
-     - fails: four reads answered 7 to 14 cycles after their beat
+     - 6,167
+     - 0.8
+     - 445, 28, 2
+     - passes
    * - ``backpressure``
-     - 11,793
-     - 1.8
+     - 12,775
+     - 2.0
+     - 680, 8, 1
      - passes
    * - ``hazards``
-     - 7,759
-     - 1.1
+     - 17,015
+     - 1.9
+     - 193, 0, 0
      - passes
    * - ``random +seed=1``
-     - 16,754
-     - 2.8
-     - fails: six reads answered 7 to 10 cycles after their beat
+     - 16,894
+     - 2.3
+     - 1,019, 17, 4
+     - passes
    * - ``random +seed=2``
-     - 16,904
-     - 2.8
-     - fails: nine reads answered 7 to 11 cycles after their beat
+     - 17,625
+     - 2.3
+     - 1,013, 17, 4
+     - passes
 
-Every failure is of the five-cycle bound, with the port idle and holding a response credit, and every late read was answered with the right data and status. In the workload the ports wait for a request credit in 40% of the cycles, and a credit comes back about 7.3 cycles after its request, where one beat per cycle needs it within 4. The twelve runs take about 30 seconds together. The ``errors`` and ``hazards`` runs also pass in the four-state simulator.
+The twelve runs take about 31 seconds together. In ``hazards`` the order of case 2 was reached in all 24 trials and both parts of case 3 in every trial, but the fill of case 1 never passed the held read. In a trace of the case while it was written, the K2 fill reached the link 26 cycles after the K0 read, later than the link latency of 20, so the block appears to hold the miss until the read's beat is back. The case therefore does not reach the hazard in this RTL and only checks that the data stay right.
 
 The counter phase of ``config`` with ``+saturate=65600`` takes every counter to 65,535 and clears it. It needs about 66,000 cycles, too many for the sign-off's time, and is run by hand.
 
@@ -257,3 +348,6 @@ Not yet tested
 - Counter values are exact only where the run is idle; under traffic a read is checked against a range.
 - Scan shift, which the RTL does not have.
 - Requests from different ports to one beat that reach the channel in one cycle, whose order is free.
+- The five-cycle bound is judged only for reads that are alone on their beat and whose check line landed at least eight cycles before the beat, and the order of an earlier response's link step is taken from the data beats and data writes on the link, given to the oldest request of the beat.
+- The counterexamples of the protocol models depend on the block's internal timing, which the ports do not show. The hazards run sweeps the timing and prints how often the order on the link that a case needs was reached, and a case that is never reached passes without having tested its hazard.
+- The poison output beyond being low (DR-12), and the routing and cell-count findings (DR-6, DR-10).

@@ -152,6 +152,7 @@ module hekate_iecc_tb;
   int reset_count = 0;
 
   bit traffic_stop = 0;
+  bit hold_stop = 0;
   int generators_done = 0;
   longint last_progress = 0;
   int stall_limit = 4000;
@@ -216,9 +217,12 @@ module hekate_iecc_tb;
       for (int p = 0; p < PORTS; p++)
         noc[p].clock_edge(quiet, noc_req_credit[p], noc_rsp_valid[p], noc_rsp_rdata[p], noc_rsp_tag[p],
                     noc_rsp_status[p]);
-      if (!quiet)
+      if (!quiet) begin
         for (int p = 0; p < PORTS; p++)
-          model.bound_tick(p, noc_rsp_valid[p] || noc[p].block_credits == 0);
+          model.port_cycle(p, noc_rsp_valid[p], noc[p].block_credits == 0);
+        for (int p = 0; p < PORTS; p++)
+          model.bound_tick(p);
+      end
     end
 
     // a block that stops answering fails here rather than at the watchdog
@@ -235,7 +239,7 @@ module hekate_iecc_tb;
     end
 
 
-    if (stop_requested) begin
+    if (stop_requested && !hold_stop) begin
       $display("stopped after %0d errors", error_count);
       $display("BENCH FAIL");
       $finish;
@@ -541,6 +545,11 @@ module hekate_iecc_tb;
         $display("oldest unanswered on port %0d: %s", p, model.describe(model.outstanding[p][0]));
   endfunction
 
+  function automatic void report_bound();
+    $display("five-cycle bound: %0d reads met it, %0d excused by their own port, %0d excused by an earlier response of the channel",
+             model.bound_checked, model.bound_excused_port, model.bound_excused_earlier);
+  endfunction
+
   // every run ends idle, flushed and compared with link memory
   task automatic finish_run();
     traffic_stop = 1;
@@ -561,8 +570,8 @@ module hekate_iecc_tb;
 
     $display("responses checked %0d (status 0: %0d, 1: %0d, 2: %0d, 3: %0d)", model.responses_checked,
              model.status_seen[0], model.status_seen[1], model.status_seen[2], model.status_seen[3]);
-    $display("fills %0d, write-backs %0d, flushed beats compared %0d, five-cycle bounds checked %0d (skipped %0d)",
-             model.fills, model.write_backs, model.flush_beats_checked, model.bound_checked, model.bound_skipped);
+    $display("fills %0d, write-backs %0d, flushed beats compared %0d", model.fills, model.write_backs, model.flush_beats_checked);
+    report_bound();
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -588,6 +597,9 @@ module hekate_iecc_tb;
       link[c].hold_data = 1;
     set_ecc(4'hF);
 
+    // errors stop the run only after the figure is printed
+    hold_stop = 1;
+
     stream_all_from(0, region, region, 0);
     wait_generators(PORTS);
     stream_all_from(0, region, 3000, 2);
@@ -607,15 +619,18 @@ module hekate_iecc_tb;
                real'(noc[p].credit_wait - start_wait[p]) / real'(noc[p].credits_returned - start_returned[p] + 1));
     for (int c = 0; c < CHANNELS; c++) begin
       longint taken = link[c].data_commands - start_count[c];
-      $display("channel %0d: %0d data beats in %0d cycles", c, taken, window);
+      $display("channel %0d: %0d data beats in %0d cycles, pc%0d_beats_per_kcycle %0d", c, taken, window, c,
+               taken * 1000 / window);
       if (lowest < 0 || taken < lowest)
         lowest = taken;
     end
     if (generators_done != 0)
       fail("workload streams ended inside the measured window");
     $display("FIGURE pc_beats_per_kcycle %0d", lowest * 1000 / window);
+    hold_stop = 0;
     wait_generators(PORTS);
     wait_idle();
+    report_bound();
     if (model.bound_checked == 0)
       fail("no read was checked against the five-cycle bound");
   endtask
@@ -1180,6 +1195,164 @@ module hekate_iecc_tb;
       end
       wait_idle();
     end
+
+    fill_overtakes_read();
+    row_written_while_read();
+    held_reads_then_write();
+  endtask
+
+  // counterexamples of the protocol models, each trial on check lines of its own in sets 8 to 31
+  function automatic longint case_line(int c, int trial, int section, int tag_step, int n);
+    return same_set_line(c, 8 + trial % 24, 16 + 32 * section + 2 * (trial / 24) + tag_step, n);
+  endfunction
+
+  task automatic wait_for_fill(address_t addr, bit landed);
+    longint limit = longint'(cycle) + 400;
+    while (landed ? model.landed_at(addr) < 0 : !model.fill_issued(addr)) begin
+      if (longint'(cycle) > limit) begin
+        fail($sformatf("bench: no fill of the check line of %07h seen", addr));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic set_link_control(logic [31:0] value);
+    for (int c = 0; c < CHANNELS; c++)
+      config_write(REG_LINK_CONTROL + c[7:0], value);
+  endtask
+
+  function automatic logic [31:0] partial_enables();
+    logic [31:0] be = random_enables();
+    if (&be)
+      be[rng.below(32)] = 1'b0;
+    return be;
+  endfunction
+
+  // (d) model case 1: the write-back and fill of a later miss pass a resident read held in the block
+  task automatic fill_overtakes_read();
+    int reached = 0;
+    for (int trial = 0; trial < 32; trial++)
+      write_beat(trial % PORTS, line_beat(case_line(trial % CHANNELS, trial, 0, 1, 1), 0), rng.beat(), 32'hFFFF_FFFF);
+    wait_idle();
+    for (int trial = 0; trial < 32; trial++) begin
+      int c = trial % CHANNELS;
+      int p = (trial + trial / 4) % PORTS;
+      int delay = (trial / 4) % 4;
+      address_t written = line_beat(case_line(c, trial, 0, 0, 0), 1);
+      address_t other = line_beat(case_line(c, trial, 0, 1, 1), 0);
+      if (trial == 0 || trial == 16)
+        set_link_control(trial == 0 ? 32'h0000_0001 : 32'h0000_0002);
+      write_beat(p, written, rng.beat(), 32'hFFFF_FFFF);
+      wait_for_fill(written, 1);
+
+      // the link stays closed until the K2 read has had time to reach the cache
+      link[c].ready_hold = 1;
+      read_beat(p, written);
+      cycles(1 + delay);
+      read_beat(p, other);
+      while (noc[p].queue.size() != 0)
+        @(posedge clk);
+      cycles(4 + trial % 3);
+      link[c].ready_hold = 0;
+      wait_idle();
+      if (model.fill_time(other) < model.data_read_accepted[written])
+        reached++;
+    end
+    $display("hazards (d): the fill of the second check line reached the link ahead of the held read in %0d of 32 trials", reached);
+  endtask
+
+  // (e) model case 2: a full write merges into the row while a read of the same row loads it
+  task automatic row_written_while_read();
+    int reached = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      int c = trial % CHANNELS;
+      write_line(trial % PORTS, case_line(c, trial, 1, 0, trial % 4));
+      write_beat(trial % PORTS, line_beat(case_line(c, trial, 1, 1, 0), 0), rng.beat(), 32'hFFFF_FFFF);
+    end
+    wait_idle();
+    set_link_control(32'h0000_0001);
+    for (int trial = 0; trial < 24; trial++) begin
+      int c = trial % CHANNELS;
+      int p = (trial / 4) % PORTS;
+      longint line = case_line(c, trial, 1, 0, trial % 4);
+      read_beat(p, line_beat(line, 1));
+      wait_for_fill(line_beat(line, 1), 0);
+
+      // the fill lands about one link latency after its second read, and the write reaches the cache some cycles after it is sent
+      cycles(link[c].latency - 2 - trial % 8);
+      write_beat(p, line_beat(line, 0), rng.beat(), 32'hFFFF_FFFF);
+      cycles(1 + (trial / 8) % 2);
+      read_beat(p, line_beat(line, 0));
+      cycles(2 + (trial / 8) % 3);
+      write_beat(p, line_beat(line, 0), rng.beat(), partial_enables());
+      wait_idle();
+      if (model.data_read_returned[line_beat(line, 1)] > model.landing_time(line_beat(line, 1)))
+        reached++;
+      read_line((p + 1) % PORTS, line);
+      wait_idle();
+    end
+    $display("hazards (e): the read's beat returned after its fill landed in %0d of 24 trials", reached);
+  endtask
+
+  // (f) model case 3: reads held while their fill is slow, then a write to one of their beats
+  task automatic held_reads_then_write();
+    int held = 0;
+    int between = 0;
+    set_link_control(32'h0000_040F);
+    for (int trial = 0; trial < 16; trial++)
+      for (int n = 0; n < 4; n++) begin
+        write_line(trial % PORTS, case_line(trial % CHANNELS, trial, 2, 0, n));
+        if (n == 3)
+          write_beat(trial % PORTS, line_beat(case_line(trial % CHANNELS, trial, 2, 1, 0), 0), rng.beat(), 32'hFFFF_FFFF);
+      end
+    wait_idle();
+    for (int trial = 0; trial < 16; trial++) begin
+      int c = trial % CHANNELS;
+      int p = (trial / 4) % PORTS;
+      int q = (p + 1) % PORTS;
+      bit beat = trial % 2 == 1;
+      address_t target = line_beat(case_line(c, trial, 2, 0, (trial / 4) % 2), beat);
+      request_t write;
+      for (int n = 0; n < 4; n++)
+        read_beat(p, line_beat(case_line(c, trial, 2, 0, n), beat));
+      while (noc[p].queue.size() != 0)
+        @(posedge clk);
+      cycles(1 + trial % 3);
+      write = make_request(OP_WRITE, target, rng.beat(), 32'hFFFF_FFFF);
+      write.allow_conflict = 1;
+      push(q, write);
+      wait_idle();
+      if (model.data_read_returned[target] < model.landing_time(target))
+        held++;
+      read_beat((q + 1) % PORTS, target);
+      wait_idle();
+    end
+
+    // the fill lands before the held beat returns, and a miss on the same set comes in between
+    set_link_control(32'h0000_0001);
+    for (int trial = 0; trial < 12; trial++) begin
+      int c = trial % CHANNELS;
+      write_beat(c, line_beat(case_line(c, trial, 3, 0, 0), 0), rng.beat(), 32'hFFFF_FFFF);
+      write_beat(c, line_beat(case_line(c, trial, 3, 1, 0), 0), rng.beat(), 32'hFFFF_FFFF);
+    end
+    wait_idle();
+    for (int trial = 0; trial < 12; trial++) begin
+      int c = trial % CHANNELS;
+      int p = (trial / 4) % PORTS;
+      address_t first = line_beat(case_line(c, trial, 3, 0, 0), 0);
+      read_beat(p, first);
+      wait_for_fill(first, 0);
+      cycles(link[c].latency - 3 - trial % 6);
+      read_beat((p + 1) % PORTS, line_beat(case_line(c, trial, 3, 1, 0), 0));
+      wait_idle();
+      if (model.landing_time(first) < model.data_read_returned[first] &&
+          model.fill_time(line_beat(case_line(c, trial, 3, 1, 0), 0)) > model.landing_time(first))
+        between++;
+    end
+    set_link_control(32'h0000_0402);
+    $display("hazards (f): the written beat was held for its fill in %0d of 16 trials, the fill landed first in %0d of 12",
+             held, between);
   endtask
 
   // test selection

@@ -18,6 +18,7 @@ package iecc_link_pkg;
     int ready_percent;
     int valid_percent;
     bit hold_data;
+    bit ready_hold = 0;
 
     read_beat_t pending [$];
     bit presenting = 0;
@@ -76,7 +77,7 @@ package iecc_link_pkg;
         if (rd_ready)
           fail($sformatf("pc%0d_rd_ready is high during reset", channel));
         rd_valid = 0;
-        ready_driven = random.chance(ready_percent);
+        ready_driven = random.chance(ready_percent) && !ready_hold;
         cmd_ready = ready_driven;
         return;
       end
@@ -135,7 +136,7 @@ package iecc_link_pkg;
       else if (!hold_data)
         rd_data = random.beat();
 
-      ready_driven = random.chance(ready_percent);
+      ready_driven = random.chance(ready_percent) && !ready_hold;
       cmd_ready = ready_driven;
     endfunction
 

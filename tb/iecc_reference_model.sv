@@ -23,6 +23,7 @@ package iecc_reference_pkg;
     logic [3:0] known;
     int port;
     logic [7:0] tag;
+    int serial;
   } expected_write_t;
 
   typedef struct {
@@ -43,13 +44,21 @@ package iecc_reference_pkg;
     bit flush;
     logic [3:0] flush_mask;
     longint sent;
+    longint link_done;
+    bit old_read_done;
   } outstanding_t;
 
   typedef struct {
     int serial;
+    int channel;
     longint accepted;
     longint landed;
   } bound_t;
+
+  // sources of a port's responses, channels 0 to 3 by priority
+  localparam int SOURCE_CONFIG = 4;
+  localparam int SOURCE_OWN_PORT = 5;
+  localparam int HISTORY = 16;
 
   class iecc_reference_model;
 
@@ -71,7 +80,15 @@ package iecc_reference_pkg;
     bit late [int];
     int serial_count = 0;
     int channel_busy [CHANNELS];
-    longint port_busy_last [PORTS];
+
+    // what each port showed in the last cycles, for the bound's exemptions
+    longint history_cycle [PORTS][HISTORY];
+    bit history_no_credit [PORTS][HISTORY];
+    int history_source [PORTS][HISTORY];
+    int delivered_source [PORTS];
+    longint answered_at [int];
+    int earlier_port [int][$];
+    int earlier_serial [int][$];
 
     // configuration registers
     logic [3:0] ecc_enable;
@@ -93,9 +110,16 @@ package iecc_reference_pkg;
     bit line_touched [logic [24:0]];
     longint line_evicted [logic [24:0]];
 
+    // link order, for the directed cases to report what they reached
+    longint data_read_accepted [address_t];
+    longint data_read_returned [address_t];
+    longint fill_accepted [logic [24:0]];
+    longint line_landed [logic [24:0]];
+
     // statistics
     int bound_checked = 0;
-    int bound_skipped = 0;
+    int bound_excused_port = 0;
+    int bound_excused_earlier = 0;
     int responses_checked = 0;
     int status_seen [4] = '{default: 0};
     int fills = 0;
@@ -160,8 +184,16 @@ package iecc_reference_pkg;
       for (int p = 0; p < PORTS; p++) begin
         outstanding[p].delete();
         armed[p].delete();
-        port_busy_last[p] = 0;
+        delivered_source[p] = -1;
+        for (int h = 0; h < HISTORY; h++) begin
+          history_cycle[p][h] = -1;
+          history_no_credit[p][h] = 0;
+          history_source[p][h] = -1;
+        end
       end
+      answered_at.delete();
+      earlier_port.delete();
+      earlier_serial.delete();
       for (int c = 0; c < CHANNELS; c++) begin
         channel_busy[c] = 0;
         gap[c] = 4'd2;
@@ -251,6 +283,8 @@ package iecc_reference_pkg;
       entry.flush = 0;
       entry.flush_mask = 4'h0;
       entry.sent = longint'(cycle);
+      entry.link_done = -1;
+      entry.old_read_done = 0;
 
       if (request.op == OP_RESERVED || (request.op == OP_CONFIG && port != 0))
         entry.expected_status = 2'd3;
@@ -418,6 +452,7 @@ package iecc_reference_pkg;
       expected.known = state.data_known;
       expected.port = entry.port;
       expected.tag = entry.request.tag;
+      expected.serial = entry.serial;
       write_queue[addr].push_back(expected);
       beats[addr] = state;
     endfunction
@@ -491,11 +526,21 @@ package iecc_reference_pkg;
 
       entry = outstanding[port][found];
       outstanding[port].delete(found);
+      answered_at[entry.serial] = longint'(cycle);
+      delivered_source[port] = source_of(entry, status);
       if (late.exists(entry.serial))
         $display("note cycle %0d: the late read on port %0d tag %02h is answered", cycle, port, tag);
       responses_checked++;
       status_seen[status]++;
       complete(entry, status);
+    endfunction
+
+    function int source_of(outstanding_t entry, logic [1:0] status);
+      if (entry.data_access)
+        return entry.channel;
+      if (entry.request.op == OP_CONFIG && entry.port == 0)
+        return SOURCE_CONFIG;
+      return SOURCE_OWN_PORT;
     endfunction
 
     function void complete(outstanding_t entry, logic [1:0] status);
@@ -566,6 +611,7 @@ package iecc_reference_pkg;
       expected_write_t expected;
 
       if (!write) begin
+        data_read_accepted[addr] = longint'(cycle);
         if (!read_demand.exists(addr) || read_demand[addr] == 0)
           fail($sformatf("channel %0d data read of %07h that no request needs", c, link_addr));
         else
@@ -577,6 +623,7 @@ package iecc_reference_pkg;
         fail($sformatf("channel %0d data write of %07h that no request makes", c, link_addr));
       else begin
         expected = write_queue[addr].pop_front();
+        mark_link_done(expected.port, expected.serial);
         for (int w = 0; w < 4; w++)
           if (expected.known[w] && wdata[64*w +: 64] !== expected.data[64*w +: 64]) begin
             fail($sformatf("channel %0d data write of %07h (port %0d tag %02h): word %0d is %016h, expected %016h",
@@ -586,6 +633,40 @@ package iecc_reference_pkg;
       end
       link_data[c][link_addr] = wdata;
       return '0;
+    endfunction
+
+    function void mark_link_done(int port, int serial);
+      for (int i = 0; i < outstanding[port].size(); i++)
+        if (outstanding[port][i].serial == serial) begin
+          outstanding[port][i].link_done = longint'(cycle);
+          return;
+        end
+    endfunction
+
+    // a data beat taken from pc_rd belongs to the oldest request of its beat still waiting for one
+    function void mark_data_return(int c, address_t addr);
+      int best_port = -1;
+      int best_index = -1;
+      int best_serial = 0;
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < outstanding[p].size(); i++) begin
+          outstanding_t entry = outstanding[p][i];
+          bit waiting;
+          if (!entry.data_access || entry.channel != c || entry.request.addr != addr)
+            continue;
+          waiting = entry.request.op == OP_READ ? entry.link_done < 0 : entry.partial && !entry.old_read_done;
+          if (waiting && (best_port < 0 || entry.serial < best_serial)) begin
+            best_port = p;
+            best_index = i;
+            best_serial = entry.serial;
+          end
+        end
+      if (best_port < 0)
+        return;
+      if (outstanding[best_port][best_index].request.op == OP_READ)
+        outstanding[best_port][best_index].link_done = longint'(cycle);
+      else
+        outstanding[best_port][best_index].old_read_done = 1;
     endfunction
 
     function beat_t check_command(int c, bit write, link_address_t link_addr, beat_t wdata);
@@ -619,6 +700,7 @@ package iecc_reference_pkg;
         set_requested[c][s][half] = 1;
       end else begin
         fills++;
+        fill_accepted[key] = longint'(cycle);
         if (set_known[c][s] && set_valid[c][s]) begin
           logic [24:0] old_key = line_key(c, set_line[c][s]);
           victims[c][s].push_back(set_line[c][s]);
@@ -713,8 +795,10 @@ package iecc_reference_pkg;
         s = int'(line[5:0]);
         if (set_known[c][s] && set_valid[c][s] && set_line[c][s] == line) begin
           set_returned[c][s][link_addr[0]] = 1;
-          if (set_returned[c][s] == 2'b11)
+          if (set_returned[c][s] == 2'b11) begin
             set_landed[c][s] = longint'(cycle);
+            line_landed[line_key(c, line)] = longint'(cycle);
+          end
         end
         return;
       end
@@ -722,6 +806,8 @@ package iecc_reference_pkg;
       addr = address_from_link(c, link_addr);
       line = check_line_of(addr);
       s = set_of(addr);
+      mark_data_return(c, addr);
+      data_read_returned[addr] = longint'(cycle);
       if (!ecc_enable[c] || !beats.exists(addr))
         return;
       state = beats[addr];
@@ -731,10 +817,10 @@ package iecc_reference_pkg;
         return;
       if (set_landed[c][s] + 8 > longint'(cycle))
         return;
-      arm_bound(state.busy_port, addr, set_landed[c][s]);
+      arm_bound(state.busy_port, c, addr, set_landed[c][s]);
     endfunction
 
-    function void arm_bound(int port, address_t addr, longint landed);
+    function void arm_bound(int port, int c, address_t addr, longint landed);
       bound_t bound;
       if (port < 0)
         return;
@@ -745,25 +831,81 @@ package iecc_reference_pkg;
           if (armed[port][k].serial == outstanding[port][i].serial)
             return;
         bound.serial = outstanding[port][i].serial;
+        bound.channel = c;
         bound.accepted = longint'(cycle);
         bound.landed = landed;
         armed[port].push_back(bound);
+        note_earlier(bound.serial, c);
         return;
       end
     endfunction
 
+    // responses of the channel whose link step came before the judged beat and that are still unanswered
+    function void note_earlier(int serial, int c);
+      earlier_port[serial] = {};
+      earlier_serial[serial] = {};
+      for (int p = 0; p < PORTS; p++)
+        foreach (outstanding[p][i])
+          if (outstanding[p][i].data_access && outstanding[p][i].channel == c && outstanding[p][i].serial != serial &&
+              outstanding[p][i].link_done >= 0 && outstanding[p][i].link_done < longint'(cycle)) begin
+            earlier_port[serial].push_back(p);
+            earlier_serial[serial].push_back(outstanding[p][i].serial);
+          end
+    endfunction
+
+    // what the port showed at this edge, recorded for every port before any bound is judged
+    function void port_cycle(int port, bit rsp_valid, bit no_credit);
+      int h = int'(cycle % HISTORY);
+      history_cycle[port][h] = longint'(cycle);
+      history_no_credit[port][h] = no_credit;
+      history_source[port][h] = rsp_valid ? delivered_source[port] : -1;
+      delivered_source[port] = -1;
+    endfunction
+
+    // the judged port had no credit or served another source in the window
+    function bit own_port_excuses(int port, int c, longint accepted);
+      for (longint t = accepted + 1; t <= longint'(cycle); t++) begin
+        int h = int'(t % HISTORY);
+        if (history_cycle[port][h] != t)
+          continue;
+        if (history_no_credit[port][h] || (history_source[port][h] >= 0 && history_source[port][h] != c))
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // an earlier response of the channel waited for its own port: no credit there, or a channel of higher priority served
+    function bit earlier_excuses(int serial, int c, longint accepted);
+      if (!earlier_port.exists(serial))
+        return 0;
+      foreach (earlier_serial[serial][k]) begin
+        int q = earlier_port[serial][k];
+        int other = earlier_serial[serial][k];
+        for (longint t = accepted + 1; t <= longint'(cycle); t++) begin
+          int h = int'(t % HISTORY);
+          if (history_cycle[q][h] != t)
+            continue;
+          if (answered_at.exists(other) && answered_at[other] <= t)
+            break;
+          if (history_no_credit[q][h] || (history_source[q][h] >= 0 && history_source[q][h] < c))
+            return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     // response bound: valid on the port within five cycles after the beat's acceptance
-    function void bound_tick(int port, bit contended);
-      if (contended)
-        port_busy_last[port] = longint'(cycle);
+    function void bound_tick(int port);
       while (armed[port].size() > 0 && armed[port][0].accepted + 6 <= longint'(cycle)) begin
         bound_t bound = armed[port].pop_front();
         bit pending = 0;
         for (int i = 0; i < outstanding[port].size(); i++)
           if (outstanding[port][i].serial == bound.serial) begin
             pending = 1;
-            if (port_busy_last[port] > bound.accepted)
-              bound_skipped++;
+            if (own_port_excuses(port, bound.channel, bound.accepted))
+              bound_excused_port++;
+            else if (earlier_excuses(bound.serial, bound.channel, bound.accepted))
+              bound_excused_earlier++;
             else begin
               late[bound.serial] = 1;
               fail($sformatf("read %s was not answered within five cycles of its beat at cycle %0d (check line landed at %0d)",
@@ -772,6 +914,8 @@ package iecc_reference_pkg;
           end
         if (!pending)
           bound_checked++;
+        earlier_port.delete(bound.serial);
+        earlier_serial.delete(bound.serial);
       end
     endfunction
 
@@ -814,6 +958,31 @@ package iecc_reference_pkg;
       int c = channel_of(addr);
       int s = set_of(addr);
       return set_known[c][s] && set_valid[c][s] && set_line[c][s] == check_line_of(addr);
+    endfunction
+
+    // cycle at which the check line of a beat landed, -1 while it is not resident and whole
+    function longint landed_at(address_t addr);
+      int c = channel_of(addr);
+      int s = set_of(addr);
+      if (!resident(addr) || set_returned[c][s] != 2'b11)
+        return -1;
+      return set_landed[c][s];
+    endfunction
+
+    function longint fill_time(address_t addr);
+      logic [24:0] key = line_key(channel_of(addr), check_line_of(addr));
+      return fill_accepted.exists(key) ? fill_accepted[key] : -1;
+    endfunction
+
+    function longint landing_time(address_t addr);
+      logic [24:0] key = line_key(channel_of(addr), check_line_of(addr));
+      return line_landed.exists(key) ? line_landed[key] : -1;
+    endfunction
+
+    function bit fill_issued(address_t addr);
+      int c = channel_of(addr);
+      int s = set_of(addr);
+      return resident(addr) && set_requested[c][s] == 2'b11;
     endfunction
 
     // end of run, with every channel flushed and idle
