@@ -1,28 +1,45 @@
 -- one channel, cycle by cycle, ECC on
--- lines K0 and K2 share set 0, K1 sits in set 1; a line has two quarters
--- beats: 0 and 1 are the two quarters of K0, 2 is quarter 0 of K2, 3 is quarter 0 of K1
+-- configuration 0 explores every batch of three requests on the map below
+-- configuration 1 runs the merge-hold request sequence of doc/models.rst with every timing
+--
+-- map of configuration 0: set 0 holds K0 or K2, set 1 holds K1
+--   beat 0 is K0 check beat 0, beat 1 is K0 check beat 1, beat 2 is K2 check beat 0, beat 3 is K1 check beat 0
+--   every beat is quarter 0 of its row, quarter 1 of each row has no beat
+-- map of configuration 1: set 0 holds K0, set 1 holds K1 or K3
+--   beats 0, 1 and 2 are quarters 0, 1 and 2 of K0 check beat 0, beat 3 is K1 check beat 0
+-- a model row stands for the two SRAM rows of one check beat of a set
 
 const
-  REQUESTS: 3;
+  CONFIGURATION: 0;
+
+  REQUESTS: 3 + 3 * CONFIGURATION;
   BEATS: 4;
-  LINES: 3;
+  LINES: 4;
   SETS: 2;
+  CHECK_BEATS: 2;
+  QUARTERS: 2 + CONFIGURATION;
   SLOTS: 2;
-  HOLD_SLOTS: 2;
-  MERGE_ENTRIES: 2;
-  QUEUE_DEPTH: 1;
+  HOLD_SLOTS: 2 + CONFIGURATION;
+  MERGE_ENTRIES: 2 - CONFIGURATION;
+  QUEUE_DEPTH: 1 + CONFIGURATION;
   DATA_DEPTH: 2;
   INPUT_DEPTH: 2;
-  TRACKER_DEPTH: 3;
+  TRACKER_DEPTH: 2 - CONFIGURATION;
+  READ_BUFFER_DEPTH: 2;
   JOB_DEPTH: 2;
 
-  -- design switches, set to the design as specified
+  -- design switches, set to the design as built
   TAG_BYPASS: true;
   STALL_READ_IN_FLIGHT: true;
   STALL_SET_BUSY: true;
   STALL_HOLD_FULL: true;
-  WRITE_BLOCKED_WHILE_LOADING: false;
-  STALL_MISS_ON_UNISSUED_READ: false;
+  STALL_MISS_ON_UNISSUED_READ: true;
+  WRITE_BLOCKED_WHILE_LOADING: true;
+  HOLD_MERGES_UNTIL_SAVED: true;
+  KEEP_WRITTEN_QUARTERS: true;
+
+  -- proposed fix: data reads leave a tracker entry for every check read not yet issued
+  RESERVE_CHECK_READS: false;
 
 type
   id_t: 1..REQUESTS;
@@ -30,14 +47,17 @@ type
   beat_t: 0..BEATS-1;
   line_t: 0..LINES-1;
   set_t: 0..SETS-1;
-  quarter_t: 0..1;
+  cb_t: 0..CHECK_BEATS-1;
+  quarter_t: 0..QUARTERS-1;
   value_t: 0..REQUESTS;
   slot_t: 0..SLOTS-1;
+  merge_index_t: 0..MERGE_ENTRIES-1;
   operation_t: enum { READ, WRITE_FULL, WRITE_PART };
-  slot_state_t: enum { FREE, ISSUED, WRITING, LANDED };
-  step_t: enum { WB0_READ, WB0_OFFER, WB1_READ, WB1_OFFER, FILL0, FILL1 };
+  sequencer_t: enum { SEQ_IDLE, SEQ_FILL, SEQ_WRITE };
+  engine_t: enum { ENGINE_IDLE, ENGINE_READ, ENGINE_HAVE };
   command_t: enum { DATA_READ, DATA_WRITE, CHECK_READ, CHECK_WRITE };
   row_t: array [quarter_t] of value_t;
+  mask_t: array [quarter_t] of boolean;
 
   request_t: record
     operation: operation_t;
@@ -49,16 +69,26 @@ type
   end;
 
   slot_record_t: record
-    state: slot_state_t;
+    busy: boolean;
     set: set_t;
     line: line_t;
     victim: line_t;
-    write_back: boolean;
-    received: 0..2;
+    victim_dirty: boolean;
+    issued: array [cb_t] of boolean;
+    landed: array [cb_t] of boolean;
+    saved: boolean;
+    finished: boolean;
     waiters: 0..REQUESTS;
-    read_mask: array [quarter_t] of boolean;
-    written: array [quarter_t] of boolean;
-    buffer: row_t;
+    written: array [cb_t] of mask_t;
+    read: array [cb_t] of mask_t;
+  end;
+
+  -- slot update one cycle after X1 or S1 entry
+  late_t: record
+    valid: boolean;
+    slot: slot_t;
+    cb: cb_t;
+    quarter: quarter_t;
   end;
 
   -- read tracker and link read buffer entry
@@ -66,21 +96,31 @@ type
     check: boolean;
     id: id_t;
     slot: slot_t;
-    quarter: quarter_t;
-    value: value_t;
+    cb: cb_t;
+    data: value_t;
+    fill: row_t;
   end;
 
-  beat_stage_t: record
+  held_t: record
     valid: boolean;
     id: id_t;
-    value: value_t;
-    check: value_t;
+    data: value_t;
+  end;
+
+  s1_t: record
+    valid: boolean;
+    id: id_t;
+    data: value_t;
+    bypass: boolean;
+    bypass_check: value_t;
   end;
 
   merge_entry_t: record
+    valid: boolean;
     set: set_t;
-    line: line_t;
+    cb: cb_t;
     quarter: quarter_t;
+    line: line_t;
     check: value_t;
   end;
 
@@ -89,9 +129,9 @@ type
     kind: command_t;
     id: id_t;
     slot: slot_t;
-    quarter: quarter_t;
+    cb: cb_t;
     line: line_t;
-    check: value_t;
+    fill: row_t;
   end;
 
 var
@@ -103,7 +143,7 @@ var
 
   -- link side
   memory: array [beat_t] of value_t;
-  check_memory: array [line_t] of row_t;
+  check_memory: array [line_t] of array [cb_t] of row_t;
   last_write: array [beat_t] of id0_t;
   reference: array [beat_t] of value_t;
 
@@ -124,52 +164,79 @@ var
   buffer_set: set_t;
   buffer_tag: line_t;
 
-  -- check cache
-  rows: array [set_t] of row_t;
+  -- fill slots and sequencer
   slot: array [slot_t] of slot_record_t;
+  add_late: late_t;
+  written_late: late_t;
+  remove_late: late_t;
   jobs: array [0..JOB_DEPTH-1] of slot_t;
   job_count: 0..JOB_DEPTH;
-  step: step_t;
-  write_back_buffer: value_t;
-  merge_table: array [0..MERGE_ENTRIES-1] of merge_entry_t;
-  merge_count: 0..MERGE_ENTRIES;
-  engine_have: boolean;
-  engine_set: set_t;
-  engine_row: row_t;
-  rotate: 0..2;
+  seq_state: sequencer_t;
+  seq_beat: cb_t;
+  seq_slot: slot_t;
+
+  -- check-data SRAM and its clients
+  rows: array [set_t] of array [cb_t] of row_t;
+  sram_out: row_t;
   decode_q: boolean;
   decode_set: set_t;
-  sram_out: row_t;
+  decode_cb: cb_t;
   row_buffer_valid: boolean;
   row_buffer_set: set_t;
+  row_buffer_cb: cb_t;
   row_buffer: row_t;
+  merge_table: array [merge_index_t] of merge_entry_t;
+  engine_state: engine_t;
+  engine_set: set_t;
+  engine_cb: cb_t;
+  engine_data: row_t;
+  pick_index: merge_index_t;
+  pick_set: set_t;
+  pick_cb: cb_t;
+  pick_full: boolean;
+  land_valid: boolean;
+  land_slot: slot_t;
+  land_cb: cb_t;
+  land_data: row_t;
+  land_have: boolean;
+  save_active: boolean;
+  save_step: cb_t;
+  save_capture: boolean;
+  save_part: cb_t;
+  save_set: set_t;
+  save_ready: boolean;
+  save_buffer: array [cb_t] of row_t;
 
   -- issue
+  queue: array [0..QUEUE_DEPTH-1] of id0_t;
   data_buffer: array [0..DATA_DEPTH-1] of id_t;
   data_count: 0..DATA_DEPTH;
-  queue_valid: boolean;
-  queue_id: id_t;
   command: command_record_t;
   waited_data: 0..1;
 
   -- return
   tracker: array [0..TRACKER_DEPTH-1] of descriptor_t;
   tracker_count: 0..TRACKER_DEPTH;
-  read_buffer_valid: boolean;
-  read_buffer: descriptor_t;
-  hold: array [0..HOLD_SLOTS-1] of beat_stage_t;
+  read_buffer: array [0..READ_BUFFER_DEPTH-1] of descriptor_t;
+  read_count: 0..READ_BUFFER_DEPTH;
+  rd_ready: boolean;
+  hold: array [0..HOLD_SLOTS-1] of held_t;
   hold_count: 0..HOLD_SLOTS;
   hold_used: 0..HOLD_SLOTS;
-  hs0: beat_stage_t;
-  s1: beat_stage_t;
+  hold_turn: boolean;
+  hs0: held_t;
+  s1: s1_t;
   m_valid: boolean;
   m_id: id_t;
-  m_entered: boolean;
+  m_merged: boolean;
 
 -- address map
 
 function line_of(b: beat_t): line_t;
 begin
+  if CONFIGURATION = 1 then
+    if b = 3 then return 1; else return 0; endif;
+  endif;
   switch b
   case 0, 1: return 0;
   case 2: return 2;
@@ -177,14 +244,21 @@ begin
   endswitch;
 end;
 
+function cb_of(b: beat_t): cb_t;
+begin
+  if CONFIGURATION = 0 & b = 1 then return 1; endif;
+  return 0;
+end;
+
 function quarter_of(b: beat_t): quarter_t;
 begin
-  if b = 1 then return 1; else return 0; endif;
+  if CONFIGURATION = 1 & b < 3 then return b; endif;
+  return 0;
 end;
 
 function set_of(k: line_t): set_t;
 begin
-  if k = 1 then return 1; else return 0; endif;
+  return k % 2;
 end;
 
 function beat_set(b: beat_t): set_t;
@@ -192,58 +266,152 @@ begin
   return set_of(line_of(b));
 end;
 
+-- beat of a line quarter, or BEATS when no beat maps there
+function beat_at(k: line_t; c: cb_t; q: quarter_t): 0..BEATS;
+begin
+  for b: beat_t do
+    if line_of(b) = k & cb_of(b) = c & quarter_of(b) = q then return b; endif;
+  endfor;
+  return BEATS;
+end;
+
+-- the merge-hold sequence
+function scenario_operation(n: id_t): operation_t;
+begin
+  switch n
+  case 1, 3: return WRITE_PART;
+  case 2: return WRITE_FULL;
+  else return READ;
+  endswitch;
+end;
+
+function scenario_beat(n: id_t): beat_t;
+begin
+  switch n
+  case 1: return 0;
+  case 2: return 3;
+  case 3: return 1;
+  else return 2;
+  endswitch;
+end;
+
 -- tables
 
-function slot_pending(s: set_t): boolean;
+function slot_match(s: set_t): boolean;
 begin
-  for i: slot_t do
-    if slot[i].state != FREE & slot[i].set = s & (slot[i].state = ISSUED | slot[i].state = WRITING) then
-      return true;
-    endif;
+  for j: slot_t do
+    if slot[j].busy & slot[j].set = s then return true; endif;
   endfor;
   return false;
 end;
 
 function slot_of_set(s: set_t): slot_t;
 begin
-  for i: slot_t do
-    if slot[i].state != FREE & slot[i].set = s then return i; endif;
+  for j: slot_t do
+    if slot[j].busy & slot[j].set = s then return j; endif;
   endfor;
   error "no slot for the set";
 end;
 
-function slot_busy(s: set_t): boolean;
-begin
-  for i: slot_t do
-    if slot[i].state != FREE & slot[i].set = s then return true; endif;
-  endfor;
-  return false;
-end;
-
 function free_slot_exists(): boolean;
 begin
-  for i: slot_t do
-    if slot[i].state = FREE then return true; endif;
+  for j: slot_t do
+    if !slot[j].busy then return true; endif;
   endfor;
   return false;
 end;
 
 function free_slot(): slot_t;
 begin
-  for i: slot_t do
-    if slot[i].state = FREE then return i; endif;
+  for j: slot_t do
+    if !slot[j].busy then return j; endif;
   endfor;
   error "no free slot";
 end;
 
-function merge_has(s: set_t; q: quarter_t; whole_set: boolean): boolean;
+function any_unsaved(): boolean;
 begin
-  for e: 0..MERGE_ENTRIES-1 do
-    if e < merge_count & merge_table[e].set = s & (whole_set | merge_table[e].quarter = q) then
+  for j: slot_t do
+    if slot[j].busy & !slot[j].saved then return true; endif;
+  endfor;
+  return false;
+end;
+
+function unissued_check_reads(): 0..2*SLOTS;
+var n: 0..2*SLOTS;
+begin
+  n := 0;
+  for j: slot_t do
+    if slot[j].busy then
+      for c: cb_t do
+        if !slot[j].issued[c] then n := n + 1; endif;
+      endfor;
+    endif;
+  endfor;
+  return n;
+end;
+
+function merge_free(): 0..MERGE_ENTRIES;
+var n: 0..MERGE_ENTRIES;
+begin
+  n := 0;
+  for e: merge_index_t do
+    if !merge_table[e].valid then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function merge_hit(s: set_t; c: cb_t; q: quarter_t): boolean;
+begin
+  for e: merge_index_t do
+    if merge_table[e].valid & merge_table[e].set = s & merge_table[e].cb = c & merge_table[e].quarter = q then
       return true;
     endif;
   endfor;
   return false;
+end;
+
+function merge_set_used(s: set_t): boolean;
+begin
+  for e: merge_index_t do
+    if merge_table[e].valid & merge_table[e].set = s then return true; endif;
+  endfor;
+  return false;
+end;
+
+function merge_pick(): merge_index_t;
+begin
+  for e: merge_index_t do
+    if merge_table[e].valid then return e; endif;
+  endfor;
+  return 0;
+end;
+
+function merge_covers(s: set_t; c: cb_t): boolean;
+var covered: mask_t;
+begin
+  for q: quarter_t do covered[q] := false; endfor;
+  for e: merge_index_t do
+    if merge_table[e].valid & merge_table[e].set = s & merge_table[e].cb = c then
+      covered[merge_table[e].quarter] := true;
+    endif;
+  endfor;
+  return forall q: quarter_t do covered[q] endforall;
+end;
+
+function queue_free(): boolean;
+begin
+  return exists e: 0..QUEUE_DEPTH-1 do queue[e] = 0 endexists;
+end;
+
+function queue_hit(b: beat_t): boolean;
+begin
+  return exists e: 0..QUEUE_DEPTH-1 do queue[e] != 0 & request[queue[e]].beat = b endexists;
+end;
+
+function queue_set_used(s: set_t): boolean;
+begin
+  return exists e: 0..QUEUE_DEPTH-1 do queue[e] != 0 & beat_set(request[queue[e]].beat) = s endexists;
 end;
 
 function read_of(i: id_t): boolean;
@@ -251,47 +419,50 @@ begin
   return request[i].operation != WRITE_FULL;
 end;
 
--- a read of this set and quarter has not reached S1 yet
-function read_in_flight(s: set_t; q: quarter_t): boolean;
-var b: beat_t;
+function same_quarter(i: id_t; b: beat_t): boolean;
+var c: beat_t;
+begin
+  c := request[i].beat;
+  return beat_set(c) = beat_set(b) & cb_of(c) = cb_of(b) & quarter_of(c) = quarter_of(b);
+end;
+
+-- case A: a read of this row and quarter has not reached S1
+function read_in_flight(b: beat_t): boolean;
+var s: set_t;
 begin
   for e: 0..DATA_DEPTH-1 do
     if e < data_count then
-      b := request[data_buffer[e]].beat;
-      if read_of(data_buffer[e]) & beat_set(b) = s & quarter_of(b) = q then return true; endif;
+      if read_of(data_buffer[e]) & same_quarter(data_buffer[e], b) then return true; endif;
     endif;
   endfor;
   if command.valid & command.kind = DATA_READ then
-    b := request[command.id].beat;
-    if beat_set(b) = s & quarter_of(b) = q then return true; endif;
+    if same_quarter(command.id, b) then return true; endif;
   endif;
   for e: 0..TRACKER_DEPTH-1 do
-    if e < tracker_count & !tracker[e].check then
-      b := request[tracker[e].id].beat;
-      if beat_set(b) = s & quarter_of(b) = q then return true; endif;
+    if e < tracker_count then
+      if !tracker[e].check & same_quarter(tracker[e].id, b) then return true; endif;
     endif;
   endfor;
-  if read_buffer_valid & !read_buffer.check then
-    b := request[read_buffer.id].beat;
-    if beat_set(b) = s & quarter_of(b) = q then return true; endif;
-  endif;
-  for i: slot_t do
-    if slot[i].state != FREE & slot[i].set = s & slot[i].read_mask[q] then return true; endif;
+  for e: 0..READ_BUFFER_DEPTH-1 do
+    if e < read_count then
+      if !read_buffer[e].check & same_quarter(read_buffer[e].id, b) then return true; endif;
+    endif;
+  endfor;
+  s := beat_set(b);
+  for j: slot_t do
+    if slot[j].busy & slot[j].set = s & slot[j].read[cb_of(b)][quarter_of(b)] then return true; endif;
   endfor;
   return false;
 end;
 
--- a read of the set that the link has not accepted yet
-function set_read_unissued(s: set_t): boolean;
+-- case 1: a read of the set in the data command buffer
+function set_read_in_buffer(s: set_t): boolean;
 begin
   for e: 0..DATA_DEPTH-1 do
     if e < data_count then
       if read_of(data_buffer[e]) & beat_set(request[data_buffer[e]].beat) = s then return true; endif;
     endif;
   endfor;
-  if command.valid & command.kind = DATA_READ then
-    if beat_set(request[command.id].beat) = s then return true; endif;
-  endif;
   return false;
 end;
 
@@ -306,45 +477,6 @@ begin
   return known_tag;
 end;
 
--- X1 stalls, from registers at the start of the cycle
-function x1_stalls(fill_landing: boolean): boolean;
-var i: id_t; b: beat_t; k: line_t; s: set_t; q: quarter_t; o: operation_t;
-    match: boolean; pending: boolean; resident: boolean; free: 0..MERGE_ENTRIES;
-begin
-  i := x1_id;
-  b := request[i].beat;
-  o := request[i].operation;
-  k := line_of(b);
-  s := set_of(k);
-  q := quarter_of(b);
-  match := line_valid[s] & tag_seen() = k;
-  pending := slot_pending(s);
-  resident := match & !pending;
-
-  if queue_valid & request[queue_id].beat = b then return true; endif;
-  if merge_has(s, q, false) then return true; endif;
-  if STALL_READ_IN_FLIGHT & o != READ & read_in_flight(s, q) then return true; endif;
-  if !match then
-    if STALL_SET_BUSY & (slot_busy(s) | (queue_valid & beat_set(request[queue_id].beat) = s) | merge_has(s, 0, true) | (m_valid & beat_set(request[m_id].beat) = s)) then
-      return true;
-    endif;
-    if STALL_MISS_ON_UNISSUED_READ & set_read_unissued(s) then return true; endif;
-    if !free_slot_exists() | buffer_valid then return true; endif;
-  endif;
-  if o = WRITE_FULL & match & pending then
-    if slot[slot_of_set(s)].state = WRITING then return true; endif;
-  endif;
-  if o = WRITE_FULL & fill_landing then return true; endif;
-  if STALL_HOLD_FULL & o != WRITE_FULL & !resident & hold_used = HOLD_SLOTS then return true; endif;
-  if o = WRITE_FULL & resident then
-    free := MERGE_ENTRIES - merge_count;
-    if free = 0 | (m_valid & !m_entered & free < 2) then return true; endif;
-  endif;
-  if o = WRITE_PART & queue_valid then return true; endif;
-  if data_count = DATA_DEPTH then return true; endif;
-  return false;
-end;
-
 function effective_tag(s: set_t): line_t;
 begin
   if buffer_valid & buffer_set = s then return buffer_tag; endif;
@@ -354,13 +486,19 @@ end;
 function write_back_pending(k: line_t): boolean;
 begin
   for e: 0..JOB_DEPTH-1 do
-    if e < job_count & slot[jobs[e]].write_back & slot[jobs[e]].victim = k then
-      if e > 0 | step = WB0_READ | step = WB0_OFFER | step = WB1_READ | step = WB1_OFFER then
-        return true;
-      endif;
+    if e < job_count then
+      if slot[jobs[e]].victim_dirty & slot[jobs[e]].victim = k then return true; endif;
     endif;
   endfor;
+  if seq_state != SEQ_IDLE then
+    if slot[seq_slot].victim_dirty & slot[seq_slot].victim = k then return true; endif;
+  endif;
   return command.valid & command.kind = CHECK_WRITE & command.line = k;
+end;
+
+function hs0_slot(): slot_t;
+begin
+  return request[hs0.id].slot;
 end;
 
 -- responses
@@ -376,13 +514,6 @@ begin
   answered := answered + 1;
 end;
 
-procedure push_data(i: id_t);
-begin
-  assert data_count < DATA_DEPTH "data command buffer overflow";
-  data_buffer[data_count] := i;
-  data_count := data_count + 1;
-end;
-
 procedure push_tracker(d: descriptor_t);
 begin
   assert tracker_count < TRACKER_DEPTH "read tracker overflow";
@@ -390,14 +521,10 @@ begin
   tracker_count := tracker_count + 1;
 end;
 
-procedure release_slots();
+procedure clear_late(var l: late_t);
 begin
-  for i: slot_t do
-    if slot[i].state = LANDED & slot[i].waiters = 0 then
-      undefine slot[i];
-      slot[i].state := FREE;
-    endif;
-  endfor;
+  undefine l;
+  l.valid := false;
 end;
 
 procedure restart();
@@ -414,7 +541,9 @@ begin
     reference[b] := 0;
   endfor;
   for k: line_t do
-    for q: quarter_t do check_memory[k][q] := 0; endfor;
+    for c: cb_t do
+      for q: quarter_t do check_memory[k][c][q] := 0; endfor;
+    endfor;
   endfor;
   undefine input_buffer;
   input_count := 0;
@@ -424,73 +553,113 @@ begin
   undefine x1_from_read;
   undefine x1_sram_tag;
   undefine known_tag;
-  for t: set_t do tag_sram[t] := t; endfor;
   for s: set_t do
+    tag_sram[s] := s;
     line_valid[s] := false;
     line_dirty[s] := false;
   endfor;
+  for s: set_t do
+    for c: cb_t do
+      for q: quarter_t do rows[s][c][q] := 0; endfor;
+    endfor;
+  endfor;
+  -- the sequence starts with K3 cached dirty in set 1, equal to memory
+  if CONFIGURATION = 1 then
+    tag_sram[1] := 3;
+    line_valid[1] := true;
+    line_dirty[1] := true;
+  endif;
   buffer_valid := false;
   buffer_waited := false;
   undefine buffer_set;
   undefine buffer_tag;
-  undefine rows;
-  for i: slot_t do
-    undefine slot[i];
-    slot[i].state := FREE;
+  for j: slot_t do
+    undefine slot[j];
+    slot[j].busy := false;
   endfor;
+  clear_late(add_late);
+  clear_late(written_late);
+  clear_late(remove_late);
   undefine jobs;
   job_count := 0;
-  undefine step;
-  undefine write_back_buffer;
-  undefine merge_table;
-  merge_count := 0;
-  engine_have := false;
-  undefine engine_set;
-  undefine engine_row;
-  rotate := 0;
+  seq_state := SEQ_IDLE;
+  undefine seq_beat;
+  undefine seq_slot;
+  undefine sram_out;
   decode_q := false;
   undefine decode_set;
-  undefine sram_out;
+  undefine decode_cb;
   row_buffer_valid := false;
   undefine row_buffer_set;
+  undefine row_buffer_cb;
   undefine row_buffer;
+  for e: merge_index_t do
+    undefine merge_table[e];
+    merge_table[e].valid := false;
+  endfor;
+  engine_state := ENGINE_IDLE;
+  undefine engine_set;
+  undefine engine_cb;
+  undefine engine_data;
+  pick_index := 0;
+  undefine pick_set;
+  undefine pick_cb;
+  pick_full := false;
+  land_valid := false;
+  undefine land_slot;
+  undefine land_cb;
+  undefine land_data;
+  land_have := false;
+  save_active := false;
+  undefine save_step;
+  save_capture := false;
+  undefine save_part;
+  undefine save_set;
+  save_ready := false;
+  undefine save_buffer;
+  for e: 0..QUEUE_DEPTH-1 do queue[e] := 0; endfor;
   undefine data_buffer;
   data_count := 0;
-  queue_valid := false;
-  undefine queue_id;
   undefine command;
   command.valid := false;
   waited_data := 0;
   undefine tracker;
   tracker_count := 0;
-  read_buffer_valid := false;
   undefine read_buffer;
+  read_count := 0;
+  rd_ready := true;
   undefine hold;
   hold_count := 0;
   hold_used := 0;
+  hold_turn := false;
   undefine hs0;
   hs0.valid := false;
   undefine s1;
   s1.valid := false;
   m_valid := false;
   undefine m_id;
-  m_entered := false;
+  m_merged := false;
 end;
 
 function drained(): boolean;
 begin
   return sent = REQUESTS & answered = REQUESTS &
     !x1_valid & input_count = 0 & data_count = 0 & !command.valid & tracker_count = 0 &
-    !read_buffer_valid & hold_used = 0 & !hs0.valid & !s1.valid & !m_valid & !queue_valid &
-    merge_count = 0 & job_count = 0 & !engine_have &
-    (forall i: slot_t do slot[i].state = FREE endforall);
+    read_count = 0 & hold_used = 0 & !hs0.valid & !s1.valid & !m_valid & !hold_turn &
+    (forall e: 0..QUEUE_DEPTH-1 do queue[e] = 0 endforall) &
+    (forall e: merge_index_t do !merge_table[e].valid endforall) &
+    engine_state = ENGINE_IDLE & !land_valid & !land_have & !save_active & !save_capture & !save_ready &
+    job_count = 0 & seq_state = SEQ_IDLE &
+    !add_late.valid & !written_late.valid & !remove_late.valid &
+    (forall j: slot_t do !slot[j].busy endforall);
 end;
 
 -- requests, in the serial order of the channel's arbiter
 
 ruleset o: operation_t; b: beat_t do
   rule "send"
-    sent < REQUESTS
+    sent < REQUESTS &
+    (CONFIGURATION = 0 | (o = scenario_operation(sent + 1) & b = scenario_beat(sent + 1)))
   ==>
   begin
     sent := sent + 1;
@@ -500,11 +669,23 @@ ruleset o: operation_t; b: beat_t do
   end;
 end;
 
--- the batch is answered, so start again from an idle channel
+-- the batch is answered, so check the stored state and start again from an idle channel
 rule "drained"
   drained()
 ==>
+var k: line_t; s: set_t; c: cb_t; q: quarter_t;
 begin
+  for b: beat_t do
+    k := line_of(b);
+    s := set_of(k);
+    c := cb_of(b);
+    q := quarter_of(b);
+    if line_valid[s] & effective_tag(s) = k then
+      assert rows[s][c][q] = memory[b] "cached check bytes differ from memory at rest";
+    else
+      assert check_memory[k][c][q] = memory[b] "check memory differs from memory at rest";
+    endif;
+  endfor;
   restart();
 end;
 
@@ -514,54 +695,89 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
   rule "cycle"
     sent = REQUESTS & !drained() &
     (arrive -> (arrived < REQUESTS & input_count < INPUT_DEPTH)) &
-    (rd_valid -> tracker_count > 0) &
+    (rd_valid -> (tracker_count > 0 & rd_ready)) &
     (ready -> command.valid)
   ==>
   var
     accepted: boolean;
     taken: command_record_t;
     d: descriptor_t;
-    s0_kind: 0..3;
+    s0_valid: boolean;
     s0: descriptor_t;
+    s0_fill: boolean;
+    s0_wait: boolean;
+    s0_slot: slot_t;
     s0_set: set_t;
+    s0_cb: cb_t;
     s0_quarter: quarter_t;
-    s0_buffered: boolean;
-    s0_check: value_t;
-    hs0_enter: boolean;
-    hs0_buffered: boolean;
-    hs0_check: value_t;
+    s0_bypass: boolean;
+    s0_land_match: boolean;
+    s0_ready: boolean;
+    s0_land: boolean;
+    s0_advance: boolean;
+    s0_hold_write: boolean;
+    s0_pop: boolean;
+    s1_accept: boolean;
+    s1_leave: boolean;
+    hs0_advance: boolean;
     hold_read: boolean;
+    turn_next: boolean;
+    waiter_leave: boolean;
+    leave_slot: slot_t;
     decode_read: boolean;
-    decode_read_set: set_t;
-    wants_engine: boolean;
-    wants_landing: boolean;
-    wants_write_back: boolean;
-    landing_slot: slot_t;
+    read_set: set_t;
+    read_cb: cb_t;
+    buffered: boolean;
+    unsaved: boolean;
+    pick_ok: boolean;
+    merge_read_request: boolean;
+    merge_write_request: boolean;
+    land_written: mask_t;
+    land_none: boolean;
+    land_all: boolean;
+    land_set: set_t;
+    land_blocked: boolean;
+    land_request: boolean;
+    land_write_back: boolean;
+    land_step: boolean;
     grant: 0..3;
-    write_set: set_t;
     row_written: boolean;
+    written_set: set_t;
+    written_cb: cb_t;
+    next_out_valid: boolean;
+    next_out: row_t;
+    new_row: row_t;
     x1_done: boolean;
-    fill_landing: boolean;
-    m_ready: boolean;
-    d_ready: boolean;
-    offer: boolean;
-    offer_write: boolean;
+    full: boolean;
+    partial: boolean;
+    match: boolean;
+    busy_miss: boolean;
+    missing: boolean;
+    resident: boolean;
+    allocate_ok: boolean;
+    merge_ok: boolean;
+    line_ok: boolean;
+    m_merge: boolean;
+    n: slot_t;
+    wait_slot: slot_t;
+    victim_dirty: boolean;
+    stored: line_t;
+    job_direct: boolean;
+    job_valid: boolean;
+    job_slot: slot_t;
+    take_job: boolean;
     tracker_space: boolean;
+    data_space: boolean;
+    m_ready: boolean;
+    head: id_t;
+    head_blocked: boolean;
+    buffer_ok: boolean;
+    data_ok: boolean;
+    offer_valid: boolean;
+    offer_write: boolean;
+    check_ok: boolean;
     choose_check: boolean;
     load: boolean;
-    job: slot_t;
-    i: id_t;
-    b: beat_t;
-    k: line_t;
-    s: set_t;
-    q: quarter_t;
-    x1_set: set_t;
-    stored: line_t;
-    match: boolean;
-    pending: boolean;
-    resident: boolean;
-    victim_dirty: boolean;
-    n: slot_t;
     x0_set: set_t;
     reuse: boolean;
     x0_needs_read: boolean;
@@ -569,123 +785,236 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     do_x0_read: boolean;
     x0_move: boolean;
     x0_tag: line_t;
-    new_row: row_t;
-    keep: 0..MERGE_ENTRIES;
+    check: value_t;
+    i: id_t;
+    b: beat_t;
+    k: line_t;
+    s: set_t;
+    c: cb_t;
+    q: quarter_t;
+    x1_set: set_t;
+    free_index: merge_index_t;
+    release: boolean;
+    placed: boolean;
+    releasing: array [slot_t] of boolean;
   begin
     -- decisions from the registers at the start of the cycle
     accepted := ready & command.valid;
     undefine taken;
     if accepted then taken := command; endif;
 
-    s0_kind := 0;
-    undefine s0;
-    if read_buffer_valid then
-      s0 := read_buffer;
-      if s0.check then
-        s0_kind := 1;
-      elsif request[s0.id].wait & slot[request[s0.id].slot].state != LANDED then
-        s0_kind := 2;
-      else
-        s0_kind := 3;
-      endif;
-    endif;
-    fill_landing := s0_kind = 1;
-
-    s0_buffered := false;
-    undefine s0_set;
-    undefine s0_quarter;
-    if s0_kind = 3 then
-      s0_set := beat_set(request[s0.id].beat);
-      s0_quarter := quarter_of(request[s0.id].beat);
-      s0_buffered := (row_buffer_valid & row_buffer_set = s0_set) | (decode_q & decode_set = s0_set);
-    endif;
-
-    hs0_enter := hs0.valid & s0_kind != 3;
-    hs0_buffered := false;
-    if hs0_enter then
-      s := beat_set(request[hs0.id].beat);
-      hs0_buffered := (row_buffer_valid & row_buffer_set = s) | (decode_q & decode_set = s);
-    endif;
-
-    hold_read := false;
-    if hold_count > 0 & s0_kind != 2 & (!hs0.valid | hs0_enter) then
-      hold_read := slot[request[hold[0].id].slot].state = LANDED;
-    endif;
-
-    decode_read := (s0_kind = 3 & !s0_buffered) | (hs0_enter & !hs0_buffered);
-    undefine decode_read_set;
-    if s0_kind = 3 & !s0_buffered then
-      decode_read_set := s0_set;
-    elsif hs0_enter & !hs0_buffered then
-      decode_read_set := beat_set(request[hs0.id].beat);
-    endif;
-
-    -- rotating grant among the merge engine, the landing writer and the write-back reader
-    undefine landing_slot;
-    wants_landing := false;
+    -- release: both beats landed, job finished, no waiter and none on its way
     for j: slot_t do
-      if slot[j].state = WRITING & !wants_landing then
-        wants_landing := true;
-        landing_slot := j;
-      endif;
+      releasing[j] := slot[j].busy & slot[j].landed[0] & slot[j].landed[1] & slot[j].finished &
+        slot[j].waiters = 0 & !(add_late.valid & add_late.slot = j);
     endfor;
-    wants_engine := engine_have | merge_count > 0;
-    wants_write_back := job_count > 0;
-    if wants_write_back then
-      wants_write_back := step = WB0_READ | step = WB1_READ;
+
+    -- S1 and M
+    s1_leave := false;
+    if s1.valid then
+      s1_leave := request[s1.id].operation = READ | !m_valid;
     endif;
-    if WRITE_BLOCKED_WHILE_LOADING & decode_q then
-      if engine_have & engine_set = decode_set then wants_engine := false; endif;
-      if wants_landing then
-        if slot[landing_slot].set = decode_set then wants_landing := false; endif;
-      endif;
-    endif;
-    grant := 0;
-    if !decode_read then
-      for r: 0..2 do
-        if grant = 0 then
-          switch (rotate + r) % 3
-          case 0: if wants_engine then grant := 1; endif;
-          case 1: if wants_landing then grant := 2; endif;
-          case 2: if wants_write_back then grant := 3; endif;
-          endswitch;
+    s1_accept := !s1.valid | s1_leave;
+    m_merge := m_valid & !m_merged & merge_free() > 0;
+    m_ready := m_valid & m_merged;
+
+    -- S0 on the head of the link read buffer
+    s0_valid := read_count > 0;
+    undefine s0;
+    s0_fill := false;
+    s0_wait := false;
+    s0_bypass := false;
+    s0_land_match := false;
+    s0_ready := false;
+    undefine s0_slot;
+    undefine s0_set;
+    undefine s0_cb;
+    undefine s0_quarter;
+    if s0_valid then
+      s0 := read_buffer[0];
+      s0_fill := s0.check;
+      if !s0_fill then
+        b := request[s0.id].beat;
+        s0_set := beat_set(b);
+        s0_cb := cb_of(b);
+        s0_quarter := quarter_of(b);
+        s0_wait := request[s0.id].wait;
+        if s0_wait then
+          s0_slot := request[s0.id].slot;
+          s0_bypass := !slot[s0_slot].landed[s0_cb] & !slot[s0_slot].written[s0_cb][s0_quarter];
+          if land_valid then
+            s0_land_match := land_slot = s0_slot & land_cb = s0_cb;
+          endif;
         endif;
-      endfor;
+        s0_ready := !s0_bypass | s0_land_match;
+      endif;
     endif;
 
-    -- lookup
+    -- hold buffer, its turn and HS0
+    hs0_advance := hs0.valid & s1_accept;
+    hold_read := hold_turn & (!hs0.valid | hs0_advance);
+    turn_next := false;
+    if hold_count > 0 & !hold_turn then
+      turn_next := slot[request[hold[0].id].slot].landed[cb_of(request[hold[0].id].beat)];
+    endif;
+
+    s0_land := s0_valid & s0_fill & !land_valid;
+    s0_advance := s0_valid & !s0_fill & s0_ready & s1_accept & !hs0.valid;
+    s0_hold_write := s0_valid & !s0_fill & !s0_ready & !hold_read;
+    s0_pop := s0_land | s0_advance | s0_hold_write;
+
+    waiter_leave := hs0_advance | (s0_advance & s0_wait);
+    undefine leave_slot;
+    if hs0_advance then
+      leave_slot := hs0_slot();
+    elsif s0_advance & s0_wait then
+      leave_slot := s0_slot;
+    endif;
+
+    -- decode read, unless the row buffer or the row being loaded has the row
+    decode_read := false;
+    undefine read_set;
+    undefine read_cb;
+    if hs0_advance then
+      read_set := beat_set(request[hs0.id].beat);
+      read_cb := cb_of(request[hs0.id].beat);
+      decode_read := true;
+    elsif s0_advance & !s0_bypass then
+      read_set := s0_set;
+      read_cb := s0_cb;
+      decode_read := true;
+    endif;
+    if decode_read then
+      if decode_q then
+        buffered := decode_set = read_set & decode_cb = read_cb;
+      else
+        buffered := row_buffer_valid & row_buffer_set = read_set & row_buffer_cb = read_cb;
+      endif;
+      if buffered then decode_read := false; endif;
+    endif;
+
+    -- merge engine requests
+    unsaved := HOLD_MERGES_UNTIL_SAVED & any_unsaved();
+    pick_ok := merge_table[pick_index].valid & !unsaved & pick_full;
+    merge_read_request := engine_state = ENGINE_IDLE &
+      (exists e: merge_index_t do merge_table[e].valid endexists) & !unsaved & !pick_ok;
+    merge_write_request := engine_state = ENGINE_HAVE;
+    if WRITE_BLOCKED_WHILE_LOADING & merge_write_request & decode_q then
+      if decode_set = engine_set & decode_cb = engine_cb then merge_write_request := false; endif;
+    endif;
+
+    -- landing writer
+    undefine land_written;
+    undefine land_set;
+    land_none := false;
+    land_all := false;
+    land_blocked := false;
+    if land_valid then
+      land_set := slot[land_slot].set;
+      for x: quarter_t do
+        land_written[x] := KEEP_WRITTEN_QUARTERS & slot[land_slot].written[land_cb][x];
+      endfor;
+      land_none := forall x: quarter_t do !land_written[x] endforall;
+      land_all := forall x: quarter_t do land_written[x] endforall;
+      land_blocked := !slot[land_slot].saved;
+      if engine_state != ENGINE_IDLE then
+        if engine_set = land_set & engine_cb = land_cb then land_blocked := true; endif;
+      endif;
+      if WRITE_BLOCKED_WHILE_LOADING & land_none & decode_q then
+        if decode_set = land_set & decode_cb = land_cb then land_blocked := true; endif;
+      endif;
+    endif;
+    land_request := land_valid & !land_have & !land_all & !land_blocked;
+    land_write_back := land_have & !decode_read;
+
+    -- port: decode, landing write-back, save, landing, merge
+    grant := 0;
+    if !decode_read & !land_have then
+      if save_active then
+        grant := 1;
+      elsif land_request then
+        grant := 2;
+      elsif merge_read_request | merge_write_request then
+        grant := 3;
+      endif;
+    endif;
+    land_step := land_write_back | (land_valid & !land_have & land_all) | (grant = 2 & land_none);
+
+    -- X1 lookup and stalls
     x1_done := false;
-    undefine x1_set;
-    undefine stored;
+    full := false;
+    partial := false;
     match := false;
-    pending := false;
+    busy_miss := false;
+    missing := false;
     resident := false;
     victim_dirty := false;
+    undefine x1_set;
+    undefine stored;
     undefine n;
+    undefine wait_slot;
     if x1_valid then
-      x1_done := !x1_stalls(fill_landing);
       i := x1_id;
       b := request[i].beat;
       k := line_of(b);
       x1_set := set_of(k);
+      full := request[i].operation = WRITE_FULL;
+      partial := request[i].operation = WRITE_PART;
       stored := tag_seen();
-      match := line_valid[x1_set] & stored = k;
-      pending := slot_pending(x1_set);
-      resident := match & !pending;
-      victim_dirty := line_valid[x1_set] & line_dirty[x1_set];
-      if !match then
-        if free_slot_exists() then n := free_slot(); endif;
-      elsif pending then
+      match := slot_match(x1_set);
+      if match then
         n := slot_of_set(x1_set);
+        resident := slot[n].line = k & slot[n].landed[0] & slot[n].landed[1];
+        busy_miss := slot[n].line != k;
+        wait_slot := n;
+      else
+        resident := line_valid[x1_set] & stored = k;
+        missing := !resident;
+        if free_slot_exists() then wait_slot := free_slot(); endif;
+      endif;
+      victim_dirty := line_valid[x1_set] & line_dirty[x1_set];
+
+      allocate_ok := free_slot_exists() & !buffer_valid;
+      if STALL_SET_BUSY & (queue_set_used(x1_set) | merge_set_used(x1_set)) then allocate_ok := false; endif;
+      if STALL_MISS_ON_UNISSUED_READ & set_read_in_buffer(x1_set) then allocate_ok := false; endif;
+      if m_merge then merge_ok := merge_free() >= 2; else merge_ok := merge_free() >= 1; endif;
+      if busy_miss then
+        line_ok := !STALL_SET_BUSY;
+      elsif full then
+        line_ok := merge_ok & (!missing | allocate_ok);
+      else
+        line_ok := (!missing | allocate_ok) & (resident | !STALL_HOLD_FULL | hold_used < HOLD_SLOTS);
+      endif;
+
+      x1_done := data_count < DATA_DEPTH & !queue_hit(b) & (!partial | queue_free()) &
+        !merge_hit(x1_set, cb_of(b), quarter_of(b)) & line_ok & !(full & m_merge);
+      if STALL_READ_IN_FLIGHT & request[i].operation != READ & read_in_flight(b) then x1_done := false; endif;
+      if x1_done & busy_miss then
+        -- only with the set-busy stall off: the lookup takes the line as missing
+        missing := true;
+        resident := false;
+        if free_slot_exists() then wait_slot := free_slot(); else x1_done := false; endif;
       endif;
     endif;
 
+    -- job to the sequencer, an allocation with nothing queued goes straight there
+    job_direct := job_count = 0;
+    job_valid := !job_direct | (x1_done & missing);
+    undefine job_slot;
+    if !job_direct then
+      job_slot := jobs[0];
+    elsif job_valid then
+      job_slot := wait_slot;
+    endif;
+    take_job := seq_state = SEQ_IDLE & job_valid;
+
+    -- tag port
     reuse := false;
     x0_needs_read := false;
     undefine x0_set;
     if input_count > 0 then
       x0_set := beat_set(request[input_buffer[0]].beat);
-      reuse := x1_valid & x0_set = x1_set;
+      if x1_valid then reuse := x0_set = x1_set; endif;
       x0_needs_read := !reuse;
     endif;
     do_buffer_write := buffer_valid & (!x0_needs_read | buffer_waited);
@@ -694,29 +1023,36 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     undefine x0_tag;
     if do_x0_read then x0_tag := tag_sram[x0_set]; endif;
 
-    m_ready := m_valid & m_entered;
+    -- interleaver
     tracker_space := tracker_count < TRACKER_DEPTH;
     if command.valid & (command.kind = DATA_READ | command.kind = CHECK_READ) then
       tracker_space := tracker_count + 1 < TRACKER_DEPTH;
     endif;
-    d_ready := false;
+    data_space := tracker_space;
+    if RESERVE_CHECK_READS then
+      data_space := tracker_count + (command.valid & (command.kind = DATA_READ | command.kind = CHECK_READ) ? 1 : 0)
+        + unissued_check_reads() < TRACKER_DEPTH;
+    endif;
+    offer_write := seq_state = SEQ_WRITE;
+    offer_valid := (offer_write & save_ready) | seq_state = SEQ_FILL;
+    check_ok := offer_valid & gap & (offer_write | tracker_space);
+    head_blocked := false;
+    buffer_ok := false;
+    undefine head;
     if data_count > 0 then
-      d_ready := request[data_buffer[0]].operation = WRITE_FULL | tracker_space;
-    endif;
-    offer := false;
-    offer_write := false;
-    if job_count > 0 & gap then
-      switch step
-      case WB0_OFFER, WB1_OFFER:
-        offer := true;
-        offer_write := true;
-      case FILL0, FILL1:
-        offer := tracker_space;
+      head := data_buffer[0];
+      if request[head].operation = WRITE_FULL then
+        buffer_ok := true;
       else
-      endswitch;
+        if request[head].wait then
+          head_blocked := !slot[request[head].slot].issued[cb_of(request[head].beat)] & check_ok;
+        endif;
+        buffer_ok := !head_blocked & data_space;
+      endif;
     endif;
-    choose_check := offer & (!(m_ready | d_ready) | waited_data >= threshold);
-    load := (!command.valid | accepted) & (choose_check | m_ready | d_ready);
+    data_ok := m_ready | buffer_ok;
+    choose_check := check_ok & (!data_ok | waited_data >= threshold);
+    load := (!command.valid | accepted) & (choose_check | data_ok);
 
     -- link takes the command register
     if accepted then
@@ -725,7 +1061,7 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
         undefine d;
         d.check := false;
         d.id := taken.id;
-        d.value := memory[request[taken.id].beat];
+        d.data := memory[request[taken.id].beat];
         push_tracker(d);
       case DATA_WRITE:
         b := request[taken.id].beat;
@@ -734,107 +1070,101 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
         memory[b] := taken.id;
         answer(taken.id, 0, 0);
       case CHECK_WRITE:
-        check_memory[taken.line][taken.quarter] := taken.check;
+        check_memory[taken.line][taken.cb] := taken.fill;
       case CHECK_READ:
         assert !write_back_pending(taken.line) "fill read ahead of a write-back of its line";
         undefine d;
         d.check := true;
         d.slot := taken.slot;
-        d.quarter := taken.quarter;
-        d.value := check_memory[taken.line][taken.quarter];
+        d.cb := taken.cb;
+        d.fill := check_memory[taken.line][taken.cb];
         push_tracker(d);
       endswitch;
       undefine command;
       command.valid := false;
     endif;
 
-    -- S1: decode and answer, or pass the old beat of a partial write to M
-    if s1.valid then
+    -- S1 decodes and answers, or passes the old beat of a partial write to M
+    if s1_leave then
       i := s1.id;
-      if request[i].operation = READ then
-        answer(i, s1.value, s1.check);
+      q := quarter_of(request[i].beat);
+      if s1.bypass then
+        check := s1.bypass_check;
+      elsif decode_q then
+        check := sram_out[q];
       else
-        assert s1.check = s1.value "old beat decoded with check bytes of other data";
-        assert s1.value = request[i].expect_data "old beat differs from serial order";
-        assert !m_valid "M busy";
+        check := row_buffer[q];
+      endif;
+      if request[i].operation = READ then
+        answer(i, s1.data, check);
+      else
+        assert check = s1.data "old beat decoded with check bytes of other data";
+        assert s1.data = request[i].expect_data "old beat differs from serial order";
         m_valid := true;
         m_id := i;
-        m_entered := false;
+        m_merged := false;
       endif;
       undefine s1;
       s1.valid := false;
     endif;
 
-    -- S0 dispatch of the link read buffer head
-    switch s0_kind
-    case 1:
-      job := s0.slot;
-      assert slot[job].state = ISSUED "fill beat not expected";
-      if !slot[job].written[s0.quarter] then
-        slot[job].buffer[s0.quarter] := s0.value;
+    -- M enters its check bytes at the highest free entry
+    if m_merge then
+      free_index := 0;
+      for e: merge_index_t do
+        if !merge_table[e].valid then free_index := e; endif;
+      endfor;
+      b := request[m_id].beat;
+      assert !merge_hit(beat_set(b), cb_of(b), quarter_of(b)) "two merge entries for one quarter";
+      merge_table[free_index].valid := true;
+      merge_table[free_index].set := beat_set(b);
+      merge_table[free_index].cb := cb_of(b);
+      merge_table[free_index].quarter := quarter_of(b);
+      merge_table[free_index].line := line_of(b);
+      merge_table[free_index].check := m_id;
+      m_merged := true;
+    endif;
+
+    -- S0 dispatch
+    if s0_land then
+      assert slot[s0.slot].busy & slot[s0.slot].issued[s0.cb] & !slot[s0.slot].landed[s0.cb] "fill beat not expected";
+    endif;
+    if s0_advance then
+      s1.valid := true;
+      s1.id := s0.id;
+      s1.data := s0.data;
+      s1.bypass := s0_bypass;
+      if s0_bypass then
+        s1.bypass_check := land_data[s0_quarter];
+      else
+        undefine s1.bypass_check;
       endif;
-      slot[job].received := slot[job].received + 1;
-      if slot[job].received = 2 then
-        slot[job].state := WRITING;
-      endif;
-    case 2:
+    endif;
+    if s0_hold_write then
       assert hold_count < HOLD_SLOTS "hold buffer overflow";
       hold[hold_count].valid := true;
       hold[hold_count].id := s0.id;
-      hold[hold_count].value := s0.value;
-      undefine hold[hold_count].check;
+      hold[hold_count].data := s0.data;
       hold_count := hold_count + 1;
-    case 3:
-      i := s0.id;
-      if s0_buffered then
-        if decode_q & decode_set = s0_set then
-          s0_check := sram_out[s0_quarter];
-        else
-          s0_check := row_buffer[s0_quarter];
-        endif;
-      else
-        s0_check := rows[s0_set][s0_quarter];
-      endif;
-      s1.valid := true;
-      s1.id := i;
-      s1.value := s0.value;
-      s1.check := s0_check;
-      if request[i].wait then
-        hold_used := hold_used - 1;
-        slot[request[i].slot].waiters := slot[request[i].slot].waiters - 1;
-      endif;
-    else
-    endswitch;
-    if s0_kind != 0 then
-      undefine read_buffer;
-      read_buffer_valid := false;
+    endif;
+    if s0_pop then
+      for e: 0..READ_BUFFER_DEPTH-2 do
+        if e + 1 < read_count then read_buffer[e] := read_buffer[e+1]; endif;
+      endfor;
+      read_count := read_count - 1;
+      undefine read_buffer[read_count];
     endif;
 
-    -- held beat from HS0 into S1
-    if hs0_enter then
-      i := hs0.id;
-      s := beat_set(request[i].beat);
-      q := quarter_of(request[i].beat);
-      if hs0_buffered then
-        if decode_q & decode_set = s then
-          hs0_check := sram_out[q];
-        else
-          hs0_check := row_buffer[q];
-        endif;
-      else
-        hs0_check := rows[s][q];
-      endif;
+    -- HS0 into S1, ahead of S0
+    if hs0_advance then
       s1.valid := true;
-      s1.id := i;
-      s1.value := hs0.value;
-      s1.check := hs0_check;
-      hold_used := hold_used - 1;
-      slot[request[i].slot].waiters := slot[request[i].slot].waiters - 1;
+      s1.id := hs0.id;
+      s1.data := hs0.data;
+      s1.bypass := false;
+      undefine s1.bypass_check;
       undefine hs0;
       hs0.valid := false;
     endif;
-
-    -- hold head read into HS0
     if hold_read then
       hs0 := hold[0];
       for e: 0..HOLD_SLOTS-2 do
@@ -843,98 +1173,197 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       hold_count := hold_count - 1;
       undefine hold[hold_count];
     endif;
+    hold_turn := turn_next;
 
-    -- check-data SRAM, third group
+    -- check-data SRAM access of this cycle
+    next_out_valid := false;
+    undefine next_out;
     row_written := false;
-    undefine write_set;
+    undefine written_set;
+    undefine written_cb;
+    if decode_read then
+      next_out_valid := true;
+      next_out := rows[read_set][read_cb];
+    endif;
+    if land_write_back then
+      for x: quarter_t do
+        if land_written[x] then new_row[x] := sram_out[x]; else new_row[x] := land_data[x]; endif;
+      endfor;
+      rows[land_set][land_cb] := new_row;
+    endif;
+    if land_have | (land_request & land_none) then
+      row_written := true;
+      written_set := land_set;
+      written_cb := land_cb;
+    endif;
     switch grant
     case 1:
-      if engine_have then
-        new_row := engine_row;
-        for e: 0..MERGE_ENTRIES-1 do
-          if e < merge_count then
-            if merge_table[e].set = engine_set then
-              assert line_valid[engine_set] & effective_tag(engine_set) = merge_table[e].line
-                "merge into a row that no longer holds its line";
-              new_row[merge_table[e].quarter] := merge_table[e].check;
-            endif;
-          endif;
-        endfor;
-        rows[engine_set] := new_row;
-        row_written := true;
-        write_set := engine_set;
-        keep := 0;
-        for e: 0..MERGE_ENTRIES-1 do
-          if e < merge_count then
-            if merge_table[e].set != engine_set then
-              merge_table[keep] := merge_table[e];
-              keep := keep + 1;
-            endif;
-          endif;
-        endfor;
-        for e: 0..MERGE_ENTRIES-1 do
-          if e >= keep then undefine merge_table[e]; endif;
-        endfor;
-        merge_count := keep;
-        engine_have := false;
-        undefine engine_set;
-        undefine engine_row;
-      else
-        engine_have := true;
-        engine_set := merge_table[0].set;
-        engine_row := rows[merge_table[0].set];
-      endif;
-      rotate := 1;
+      next_out_valid := true;
+      next_out := rows[save_set][save_step];
     case 2:
-      assert !merge_has(slot[landing_slot].set, 0, true) "fill lands over merges of the old line";
-      rows[slot[landing_slot].set] := slot[landing_slot].buffer;
-      row_written := true;
-      write_set := slot[landing_slot].set;
-      slot[landing_slot].state := LANDED;
-      rotate := 2;
-    case 3:
-      job := jobs[0];
-      if step = WB0_READ then
-        write_back_buffer := rows[slot[job].set][0];
-        step := WB0_OFFER;
+      if land_none then
+        rows[land_set][land_cb] := land_data;
       else
-        write_back_buffer := rows[slot[job].set][1];
-        step := WB1_OFFER;
+        next_out_valid := true;
+        next_out := rows[land_set][land_cb];
       endif;
-      rotate := 0;
+    case 3:
+      if engine_state = ENGINE_IDLE then
+        s := merge_table[merge_pick()].set;
+        c := merge_table[merge_pick()].cb;
+        next_out_valid := true;
+        next_out := rows[s][c];
+      endif;
     else
     endswitch;
+    -- merge engine write, and every write request to the loaded row clears the row buffer
+    if grant = 3 & engine_state = ENGINE_HAVE then
+      for x: quarter_t do
+        if !isundefined(engine_data[x]) then new_row[x] := engine_data[x]; else undefine new_row[x]; endif;
+      endfor;
+      for e: merge_index_t do
+        if merge_table[e].valid & merge_table[e].set = engine_set & merge_table[e].cb = engine_cb then
+          assert line_valid[engine_set] & effective_tag(engine_set) = merge_table[e].line
+            "merge into a row that no longer holds its line";
+          new_row[merge_table[e].quarter] := merge_table[e].check;
+        endif;
+      endfor;
+      for x: quarter_t do
+        assert !isundefined(new_row[x]) "merge writes a quarter it never read";
+      endfor;
+      rows[engine_set][engine_cb] := new_row;
+      for e: merge_index_t do
+        if merge_table[e].valid & merge_table[e].set = engine_set & merge_table[e].cb = engine_cb then
+          undefine merge_table[e];
+          merge_table[e].valid := false;
+        endif;
+      endfor;
+    endif;
 
-    -- row buffer: a decode read is captured in the next cycle
+    -- row buffer load and clear
+    if decode_q | row_buffer_valid then
+      if decode_q then
+        s := decode_set;
+        c := decode_cb;
+      else
+        s := row_buffer_set;
+        c := row_buffer_cb;
+      endif;
+      if merge_write_request & engine_set = s & engine_cb = c then
+        row_written := true;
+        written_set := s;
+        written_cb := c;
+      endif;
+      release := false;
+      if row_written then
+        release := written_set = s & written_cb = c;
+      endif;
+      -- without the protection the load wins over a write in the same cycle
+      if WRITE_BLOCKED_WHILE_LOADING | !decode_q then
+        row_buffer_valid := !release;
+      else
+        row_buffer_valid := true;
+      endif;
+    endif;
     if decode_q then
       row_buffer := sram_out;
       row_buffer_set := decode_set;
-      row_buffer_valid := true;
-    elsif row_written & row_buffer_valid then
-      if row_buffer_set = write_set then
-        row_buffer_valid := false;
-        undefine row_buffer;
-        undefine row_buffer_set;
+      row_buffer_cb := decode_cb;
+    endif;
+    -- S1 keeps reading the row buffer while it stalls, valid or not
+    if !row_buffer_valid & !(s1.valid & !s1.bypass) then
+      undefine row_buffer;
+      undefine row_buffer_set;
+      undefine row_buffer_cb;
+    endif;
+
+    -- engine state
+    switch engine_state
+    case ENGINE_IDLE:
+      if grant = 3 then
+        engine_state := ENGINE_READ;
+        engine_set := merge_table[merge_pick()].set;
+        engine_cb := merge_table[merge_pick()].cb;
+      elsif pick_ok then
+        engine_state := ENGINE_HAVE;
+        engine_set := pick_set;
+        engine_cb := pick_cb;
+        undefine engine_data;
       endif;
+    case ENGINE_READ:
+      engine_state := ENGINE_HAVE;
+      engine_data := sram_out;
+    case ENGINE_HAVE:
+      if grant = 3 then
+        engine_state := ENGINE_IDLE;
+        undefine engine_set;
+        undefine engine_cb;
+        undefine engine_data;
+      endif;
+    endswitch;
+
+    -- save reader
+    if save_capture then
+      save_buffer[save_part] := sram_out;
+      if save_part = CHECK_BEATS - 1 then
+        slot[seq_slot].saved := true;
+        save_ready := true;
+      endif;
+    endif;
+    save_capture := grant = 1;
+    if grant = 1 then
+      save_part := save_step;
+      if save_step = CHECK_BEATS - 1 then
+        save_active := false;
+        undefine save_step;
+      else
+        save_step := save_step + 1;
+      endif;
+    else
+      undefine save_part;
+    endif;
+
+    -- landing register
+    if land_step then
+      slot[land_slot].landed[land_cb] := true;
+      land_valid := false;
+      undefine land_slot;
+      undefine land_cb;
+      undefine land_data;
+    endif;
+    land_have := grant = 2 & !land_none;
+    if s0_land then
+      land_valid := true;
+      land_slot := s0.slot;
+      land_cb := s0.cb;
+      land_data := s0.fill;
+    endif;
+
+    -- SRAM output register
+    if next_out_valid then
+      sram_out := next_out;
+    else
+      undefine sram_out;
     endif;
     decode_q := decode_read;
     if decode_read then
-      decode_set := decode_read_set;
-      sram_out := rows[decode_read_set];
+      decode_set := read_set;
+      decode_cb := read_cb;
     else
       undefine decode_set;
-      undefine sram_out;
+      undefine decode_cb;
     endif;
 
-    -- M enters the merged check bytes, then offers its write
-    if m_valid & !m_entered & merge_count < MERGE_ENTRIES then
-      b := request[m_id].beat;
-      merge_table[merge_count].set := beat_set(b);
-      merge_table[merge_count].line := line_of(b);
-      merge_table[merge_count].quarter := quarter_of(b);
-      merge_table[merge_count].check := m_id;
-      merge_count := merge_count + 1;
-      m_entered := true;
+    -- registered pick of the merge engine
+    pick_index := merge_pick();
+    if exists e: merge_index_t do merge_table[e].valid endexists then
+      pick_set := merge_table[merge_pick()].set;
+      pick_cb := merge_table[merge_pick()].cb;
+      pick_full := merge_covers(pick_set, pick_cb);
+    else
+      undefine pick_set;
+      undefine pick_cb;
+      pick_full := false;
     endif;
 
     -- interleaver loads the command register
@@ -942,83 +1371,81 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       undefine command;
       command.valid := true;
       if choose_check then
-        job := jobs[0];
-        command.slot := job;
+        command.slot := seq_slot;
+        command.cb := seq_beat;
         if offer_write then
           command.kind := CHECK_WRITE;
-          command.line := slot[job].victim;
-          command.check := write_back_buffer;
-          if step = WB0_OFFER then
-            command.quarter := 0;
-            step := WB1_READ;
-          else
-            command.quarter := 1;
-            step := FILL0;
+          command.line := slot[seq_slot].victim;
+          command.fill := save_buffer[seq_beat];
+          if seq_beat = 1 then
+            save_ready := false;
+            undefine save_buffer;
           endif;
-          undefine write_back_buffer;
         else
           command.kind := CHECK_READ;
-          command.line := slot[job].line;
-          if step = FILL0 then
-            command.quarter := 0;
-            step := FILL1;
+          command.line := slot[seq_slot].line;
+          slot[seq_slot].issued[seq_beat] := true;
+        endif;
+        if seq_beat = 1 then
+          if !offer_write & slot[seq_slot].victim_dirty then
+            seq_state := SEQ_WRITE;
+            seq_beat := 0;
           else
-            command.quarter := 1;
-            for e: 0..JOB_DEPTH-2 do
-              if e + 1 < job_count then jobs[e] := jobs[e+1]; endif;
-            endfor;
-            job_count := job_count - 1;
-            undefine jobs[job_count];
-            if job_count > 0 then
-              if slot[jobs[0]].write_back then step := WB0_READ; else step := FILL0; endif;
-            else
-              undefine step;
-            endif;
+            slot[seq_slot].finished := true;
+            seq_state := SEQ_IDLE;
+            undefine seq_beat;
+            undefine seq_slot;
           endif;
-        endif;
-      else
-        if offer & waited_data < threshold then
-          waited_data := waited_data + 1;
-        endif;
-        if m_ready then
-          command.kind := DATA_WRITE;
-          command.id := m_id;
-          m_valid := false;
-          undefine m_id;
-          m_entered := false;
-          queue_valid := false;
-          undefine queue_id;
         else
-          i := data_buffer[0];
-          command.id := i;
-          if request[i].operation = WRITE_FULL then
-            command.kind := DATA_WRITE;
-          else
-            command.kind := DATA_READ;
-          endif;
-          for e: 0..DATA_DEPTH-2 do
-            if e + 1 < data_count then data_buffer[e] := data_buffer[e+1]; endif;
-          endfor;
-          data_count := data_count - 1;
-          undefine data_buffer[data_count];
+          seq_beat := 1;
         endif;
+      elsif m_ready then
+        command.kind := DATA_WRITE;
+        command.id := m_id;
+        for e: 0..QUEUE_DEPTH-1 do
+          if queue[e] = m_id then queue[e] := 0; endif;
+        endfor;
+        m_valid := false;
+        undefine m_id;
+        m_merged := false;
+      else
+        command.id := head;
+        if request[head].operation = WRITE_FULL then
+          command.kind := DATA_WRITE;
+        else
+          command.kind := DATA_READ;
+        endif;
+        for e: 0..DATA_DEPTH-2 do
+          if e + 1 < data_count then data_buffer[e] := data_buffer[e+1]; endif;
+        endfor;
+        data_count := data_count - 1;
+        undefine data_buffer[data_count];
       endif;
     endif;
-
-    -- the count of data commands passing a check command clears only when the sequencer is idle
-    if job_count = 0 then
+    if !offer_valid then
       waited_data := 0;
+    elsif load & !choose_check & check_ok & waited_data < 1 then
+      waited_data := waited_data + 1;
     endif;
 
-    -- link returns one beat into the read buffer
-    if rd_valid & !read_buffer_valid then
-      read_buffer := tracker[0];
-      read_buffer_valid := true;
-      for e: 0..TRACKER_DEPTH-2 do
-        if e + 1 < tracker_count then tracker[e] := tracker[e+1]; endif;
-      endfor;
-      tracker_count := tracker_count - 1;
-      undefine tracker[tracker_count];
+    -- slot updates one cycle late
+    if add_late.valid then
+      slot[add_late.slot].waiters := slot[add_late.slot].waiters + 1;
+      slot[add_late.slot].read[add_late.cb][add_late.quarter] := true;
+    endif;
+    if written_late.valid then
+      slot[written_late.slot].written[written_late.cb][written_late.quarter] := true;
+    endif;
+    if remove_late.valid then
+      slot[remove_late.slot].waiters := slot[remove_late.slot].waiters - 1;
+    endif;
+    clear_late(add_late);
+    clear_late(written_late);
+    clear_late(remove_late);
+    if waiter_leave then
+      remove_late.valid := true;
+      remove_late.slot := leave_slot;
+      hold_used := hold_used - 1;
     endif;
 
     -- X1 completes: serial order, cache state, issue
@@ -1027,6 +1454,7 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       b := request[i].beat;
       k := line_of(b);
       s := x1_set;
+      c := cb_of(b);
       q := quarter_of(b);
 
       request[i].expect_data := reference[b];
@@ -1034,26 +1462,30 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
         reference[b] := i;
       endif;
 
-      if !match then
-        assert !(exists j: slot_t do slot[j].state != FREE & slot[j].line = k endexists) "line allocated twice";
-        slot[n].state := ISSUED;
+      if missing then
+        assert !(exists j: slot_t do slot[j].busy & slot[j].line = k endexists) "line allocated twice";
+        n := wait_slot;
+        undefine slot[n];
+        slot[n].busy := true;
         slot[n].set := s;
         slot[n].line := k;
-        slot[n].write_back := victim_dirty;
-        if victim_dirty then
-          slot[n].victim := stored;
-        endif;
-        slot[n].received := 0;
+        slot[n].victim_dirty := victim_dirty;
+        if victim_dirty then slot[n].victim := stored; endif;
+        slot[n].saved := !victim_dirty;
+        slot[n].finished := false;
         slot[n].waiters := 0;
-        for j: quarter_t do
-          slot[n].read_mask[j] := false;
-          slot[n].written[j] := false;
+        for x: cb_t do
+          slot[n].issued[x] := false;
+          slot[n].landed[x] := false;
+          for y: quarter_t do
+            slot[n].written[x][y] := false;
+            slot[n].read[x][y] := false;
+          endfor;
         endfor;
-        assert job_count < JOB_DEPTH "job FIFO overflow";
-        jobs[job_count] := n;
-        job_count := job_count + 1;
-        if job_count = 1 then
-          if victim_dirty then step := WB0_READ; else step := FILL0; endif;
+        if !(job_direct & take_job) then
+          assert job_count < JOB_DEPTH "job FIFO overflow";
+          jobs[job_count] := n;
+          job_count := job_count + 1;
         endif;
         buffer_valid := true;
         buffer_waited := false;
@@ -1062,46 +1494,80 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
         line_valid[s] := true;
         line_dirty[s] := false;
       endif;
-
-      switch request[i].operation
-      case READ, WRITE_PART:
-        request[i].wait := !resident;
-        if !resident then
-          request[i].slot := n;
-          slot[n].waiters := slot[n].waiters + 1;
-          slot[n].read_mask[q] := true;
-          hold_used := hold_used + 1;
-        endif;
-        if request[i].operation = WRITE_PART then
-          line_dirty[s] := true;
-          queue_valid := true;
-          queue_id := i;
-        endif;
-      case WRITE_FULL:
-        request[i].wait := false;
+      if request[i].operation != READ then
         line_dirty[s] := true;
-        if resident then
-          assert merge_count < MERGE_ENTRIES "merge table overflow";
-          merge_table[merge_count].set := s;
-          merge_table[merge_count].line := k;
-          merge_table[merge_count].quarter := q;
-          merge_table[merge_count].check := i;
-          merge_count := merge_count + 1;
-        else
-          slot[n].buffer[q] := i;
-          slot[n].written[q] := true;
+      endif;
+
+      request[i].wait := false;
+      if request[i].operation != WRITE_FULL & !resident then
+        request[i].wait := true;
+        request[i].slot := wait_slot;
+        add_late.valid := true;
+        add_late.slot := wait_slot;
+        add_late.cb := c;
+        add_late.quarter := q;
+        hold_used := hold_used + 1;
+      endif;
+      if full then
+        if !resident then
+          written_late.valid := true;
+          written_late.slot := wait_slot;
+          written_late.cb := c;
+          written_late.quarter := q;
         endif;
-      endswitch;
-      push_data(i);
+        placed := false;
+        free_index := 0;
+        for e: merge_index_t do
+          if !merge_table[e].valid & !placed then
+            free_index := e;
+            placed := true;
+          endif;
+        endfor;
+        assert placed "merge table overflow";
+        merge_table[free_index].valid := true;
+        merge_table[free_index].set := s;
+        merge_table[free_index].cb := c;
+        merge_table[free_index].quarter := q;
+        merge_table[free_index].line := k;
+        merge_table[free_index].check := i;
+      endif;
+      if partial then
+        placed := false;
+        for e: 0..QUEUE_DEPTH-1 do
+          if queue[e] = 0 & !placed then
+            queue[e] := i;
+            placed := true;
+          endif;
+        endfor;
+      endif;
+      assert data_count < DATA_DEPTH "data command buffer overflow";
+      data_buffer[data_count] := i;
+      data_count := data_count + 1;
+    endif;
+
+    -- sequencer takes the next job
+    if take_job then
+      seq_state := SEQ_FILL;
+      seq_beat := 0;
+      seq_slot := job_slot;
+      if !job_direct then
+        for e: 0..JOB_DEPTH-2 do
+          if e + 1 < job_count then jobs[e] := jobs[e+1]; endif;
+        endfor;
+        job_count := job_count - 1;
+        undefine jobs[job_count];
+      endif;
+      if slot[job_slot].victim_dirty then
+        assert !save_active & !save_ready "save buffer in use";
+        save_active := true;
+        save_step := 0;
+        save_set := slot[job_slot].set;
+      endif;
     endif;
 
     -- tag SRAM port and the stored tag of X1
-    if x1_valid & !x1_done then
-      known_tag := stored;
-    elsif x1_done & !match then
-      known_tag := k;
-    elsif x1_done then
-      known_tag := stored;
+    if x1_valid then
+      if x1_done & missing then known_tag := line_of(request[x1_id].beat); else known_tag := stored; endif;
     endif;
     if do_buffer_write then
       tag_sram[buffer_set] := buffer_tag;
@@ -1109,7 +1575,7 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       buffer_waited := false;
       undefine buffer_set;
       undefine buffer_tag;
-    elsif buffer_valid & !(x1_done & !match) then
+    elsif buffer_valid & !(x1_done & missing) then
       buffer_waited := true;
     endif;
     x1_first := false;
@@ -1137,6 +1603,19 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       undefine x1_from_read;
     endif;
 
+    -- link returns one beat, pc_rd_ready is registered
+    if rd_valid then
+      assert read_count < READ_BUFFER_DEPTH "link read buffer overflow";
+      read_buffer[read_count] := tracker[0];
+      read_count := read_count + 1;
+      for e: 0..TRACKER_DEPTH-1 do
+        if e + 1 < tracker_count then tracker[e] := tracker[e+1]; endif;
+      endfor;
+      tracker_count := tracker_count - 1;
+      undefine tracker[tracker_count];
+    endif;
+    rd_ready := read_count <= READ_BUFFER_DEPTH - 1 & !turn_next;
+
     -- a request arrives from the crossbar
     if arrive then
       arrived := arrived + 1;
@@ -1144,11 +1623,13 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       input_count := input_count + 1;
     endif;
 
-    release_slots();
+    for j: slot_t do
+      if releasing[j] then slot[j].busy := false; endif;
+    endfor;
   end;
 end;
 
--- start: every line written with ECC on, channel idle
+-- start: channel idle
 
 ruleset t: 0..1 do
   startstate
@@ -1162,14 +1643,16 @@ end;
 
 invariant "a line is held by one fill slot at most"
   forall i: slot_t do forall j: slot_t do
-    (i != j & slot[i].state != FREE & slot[j].state != FREE) -> slot[i].line != slot[j].line
+    (i != j & slot[i].busy & slot[j].busy) -> slot[i].line != slot[j].line
   endforall endforall;
 
 invariant "a clean cached line equals memory"
   forall s: set_t do
-    (line_valid[s] & !line_dirty[s] & !slot_busy(s) & !merge_has(s, 0, true)) ->
-      (rows[s][0] = check_memory[effective_tag(s)][0] & rows[s][1] = check_memory[effective_tag(s)][1])
+    (line_valid[s] & !line_dirty[s] & !slot_match(s) & !merge_set_used(s)) ->
+      forall c: cb_t do forall q: quarter_t do
+        rows[s][c][q] = check_memory[effective_tag(s)][c][q]
+      endforall endforall
   endforall;
 
-invariant "hold slots cover the held beats"
+invariant "hold slots covered the held beats"
   hold_count + (hs0.valid ? 1 : 0) <= hold_used;

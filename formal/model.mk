@@ -1,7 +1,7 @@
 # protocol models, run with rumur outside CI
 
 MODEL_DIR := $(BUILD)/model
-MODELS := check_messages channel_pipeline
+MODELS := check_messages channel_pipeline channel_deadlock
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
@@ -10,10 +10,10 @@ MODEL_CFLAGS := -std=c11 -O2 -mcx16
 # the pipeline model restarts from idle, so a repeated state there is a deadlock
 deadlock_check_messages := stuck
 deadlock_channel_pipeline := stuttering
+deadlock_channel_deadlock := stuttering
 
-# fixes proposed for the channel, applied before a bug is planted in the pipeline model
-MODEL_FIXES := -e 's/STALL_MISS_ON_UNISSUED_READ: false/STALL_MISS_ON_UNISSUED_READ: true/' \
-  -e 's/WRITE_BLOCKED_WHILE_LOADING: false/WRITE_BLOCKED_WHILE_LOADING: true/'
+# fix proposed for the channel, applied before a bug is planted in the pipeline model
+MODEL_FIXES := -e 's/RESERVE_CHECK_READS: false/RESERVE_CHECK_READS: true/'
 
 # each planted bug turns one switch off and must be caught
 MODEL_PLANTS := \
@@ -22,7 +22,11 @@ MODEL_PLANTS := \
   channel_pipeline:TAG_BYPASS \
   channel_pipeline:STALL_SET_BUSY \
   channel_pipeline:STALL_HOLD_FULL \
-  channel_pipeline:STALL_READ_IN_FLIGHT
+  channel_pipeline:STALL_READ_IN_FLIGHT \
+  channel_pipeline:STALL_MISS_ON_UNISSUED_READ \
+  channel_pipeline:WRITE_BLOCKED_WHILE_LOADING \
+  channel_pipeline:HOLD_MERGES_UNTIL_SAVED \
+  channel_pipeline:KEEP_WRITTEN_QUARTERS
 
 .PHONY: model model-planted $(MODELS:%=model-%)
 
@@ -30,6 +34,14 @@ model: $(MODELS:%=model-%)
 
 $(MODEL_DIR) $(MODEL_DIR)/planted:
 	mkdir -p $@
+
+# the merge-hold sequence is the pipeline model in its second configuration
+$(MODEL_DIR)/channel_deadlock.m: formal/channel_pipeline.m | $(MODEL_DIR)
+	sed 's/CONFIGURATION: 0;/CONFIGURATION: 1;/' $< > $@
+	grep -q 'CONFIGURATION: 1;' $@
+
+$(MODEL_DIR)/channel_deadlock.c: $(MODEL_DIR)/channel_deadlock.m
+	rumur --threads $(MODEL_THREADS) --deadlock-detection $(deadlock_channel_deadlock) --colour off --output $@ $<
 
 $(MODEL_DIR)/%.c: formal/%.m | $(MODEL_DIR)
 	rumur --threads $(MODEL_THREADS) --deadlock-detection $(deadlock_$*) --colour off --output $@ $<
