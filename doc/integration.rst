@@ -41,7 +41,7 @@ Requests
 
 The router sends a request only while it holds a request credit. Its credit counter starts at zero when it leaves reset, and after the block leaves reset each port issues five credits, one in each of five consecutive cycles. From then on a port returns one credit for each request that leaves its buffer.
 
-The block sizes its request buffer for a credit loop of five cycles, counted as follows.
+A port holds five requests, one in its edge register and four in its request buffer behind it, which covers a credit loop of five cycles, counted as follows.
 
 .. list-table:: Request credit loop
    :header-rows: 1
@@ -59,16 +59,16 @@ The block sizes its request buffer for a credit loop of five cycles, counted as 
    * - 4
      - the block's edge register holds the request
    * - 5
-     - the request takes the entry freed in cycle 0
+     - the request takes the place freed in cycle 0
 
-Five entries therefore carry one request per cycle. A router with a longer turnaround still works, but its port then carries at most five requests per loop, and every channel that the port feeds slows with it.
+Five places therefore carry one request per cycle. A router with a longer turnaround still works, but its port then carries at most five requests per loop, and every channel that the port feeds slows with it.
 
 Responses
 ---------
 
 Each port holds eight response credits after reset, the depth of the router's response buffer. The router returns one credit, as a one-cycle pulse on ``noc{p}_rsp_credit``, for each response it has taken from that buffer, and sends no credits at reset. At one response per cycle, the loop from a response leaving the block to its credit being counted again by the block must take at most eight cycles, or the port's response rate falls below one per cycle.
 
-Responses to one port come back in any order, also for one channel, so the router and the hosts match them by tag. Tags need not be unique.
+*Interface* leaves the order of responses free, also among responses to one port, so the router and the hosts match them by tag. Tags need not be unique. As built, each channel answers in the order of its data commands on the link, and a write is answered in the cycle in which a read's beat would have returned. A write's response therefore waits for the data of every read accepted on the link before it, up to about one link read latency after its command. Only a read held for its check line and a partial write leave out of that order.
 
 Link and command scheduler
 ==========================
@@ -83,14 +83,14 @@ Commands and read latency
 
 Each read command returns one beat, and read data returns in command order, data and check reads alike. The scheduler executes commands to one address in the order it accepts them, and since the link has no byte mask, a write command replaces the whole beat.
 
-At one beat per cycle the block keeps up to 32 reads outstanding on a link, so full rate needs read data within 30 cycles of the command's acceptance. A longer latency lowers the rate and never changes a result. The block accepts read data whenever ``pc{c}_rd_ready`` is high and drops it only during reset.
+The block keeps up to 40 commands in flight on a link, counting data reads, data writes and check reads, and part of them is kept for the check reads of pending fills. Full rate therefore needs read data within 30 cycles of the command's acceptance. A longer latency lowers the rate and never changes a result. At a latency of 30 cycles a 2:1 mix of reads and full writes over a range larger than the cache kept the link busy in only 970 of 1,000 cycles in the channel's own test (*Channel*, Rate), so a latency of 20 cycles or less is the one measured at full rate. The block accepts read data whenever ``pc{c}_rd_ready`` is high and drops it only during reset.
 
 Check traffic
 -------------
 
 Commands with ``pc{c}_cmd_check`` high address the bank group reserved for check lines. Their beat address is ``{3'b000, K, b}``, which spans 2^24 beats of 32 bytes, 512 MiB per pseudo-channel. Data commands address 2^27 beats, 4 GiB per pseudo-channel. Each pseudo-channel therefore needs 512 MiB in its reserved group beside its 4 GiB of data, and the scheduler maps the two spaces so that they never overlap.
 
-The link carries one command per cycle, data and check commands together. Its rate of 33.9 GB/s holds one data beat per cycle only while the check lines in use are resident in the block (32 KiB of data per channel). A stream over a larger range runs at about 889 data beats per 1,000 cycles for reads and 800 for a 2:1 mix of reads and writes, which is a limit of the link as specified and not of the block.
+The link carries one command per cycle, data and check commands together. Its rate of 33.9 GB/s holds one data beat per cycle only while the check lines in use are resident in the block (32 KiB of data per channel). A stream over a larger range is bounded at 889 data beats per 1,000 cycles for reads and 800 for full writes and for a 2:1 mix of reads and writes, which is a limit of the link as specified and not of the block. The testbench's stream run measured 888, 800 and 798 at a link latency of 20 cycles (*Verification*, Results).
 
 Reset
 =====
@@ -140,7 +140,7 @@ The error counters ``CORRECTED_c`` and ``UNCORRECTABLE_c`` saturate at 65,535, a
 Clock, test and power
 =====================
 
-``clk`` enters at the middle of the west edge. The chip supplies ``core_clk`` at 943 ps (1.06 GHz) in functional mode and the scan shift clock at 10 ns in scan mode on the same pin, and no other clock. The block's own tree starts at the pin, and its insertion delay is given in the timing model for the chip's clock tree to balance against the router and the scheduler. ``scan_en`` must be low in functional mode. The block has 16 scan chains between ``scan_in`` and ``scan_out``, stitched by location in the layout, each about 3,500 flip-flops long at a check-queue depth of 8 (estimate until the chains are stitched).
+``clk`` enters at the middle of the west edge. The chip supplies ``core_clk`` at 943 ps (1.06 GHz) in functional mode and the scan shift clock at 10 ns in scan mode on the same pin, and no other clock. The block's own tree starts at the pin, and its insertion delay is given in the timing model for the chip's clock tree to balance against the router and the scheduler. ``scan_en`` must be low in functional mode. The block has 16 scan chains between ``scan_in`` and ``scan_out``, stitched by location in the layout, each about 2,800 flip-flops long at the check-queue depth of 4 (2,774 or 2,775 in the first placement of the trial netlist, ``runs/first_placement.rst``).
 
 M8 and M9 carry only power. The block's supply pins are its M9 straps, 1.6 um wide at a pitch of 21.6 um for each net, running north to south over the whole block. The chip grid must connect to every M9 strap along its length. The block's static drop of at most 3% per rail is counted from its M9 pins, so the chip must budget its own drop down to those pins separately.
 

@@ -2,7 +2,7 @@
 Specification
 =============
 
-Hekate-IECC is an inline ECC engine between four credit-based NoC host ports and four HBM3E pseudo-channel links. Every 32-byte beat that passes through it is protected by four (72,64) SEC-DED codes, and the check bytes of eight neighbouring lines share one 64-byte check line in a bank group of each pseudo-channel that is reserved for them. The block is implemented flat as ``hekate_iecc`` in ASAP7 and closes at 943 ps (1.06 GHz) at the slow corner (SS, 0.63 V, 100 C). It was planned at about 50,000 cells and 12 SRAM macros, and its first complete RTL synthesizes to about 142,000 cells at a check-queue depth of 8 (see Flip-flop inventory). One accelerator carries 64 instances, so every square micron is paid for 64 times.
+Hekate-IECC is an inline ECC engine between four credit-based NoC host ports and four HBM3E pseudo-channel links. Every 32-byte beat that passes through it is protected by four (72,64) SEC-DED codes, and the check bytes of eight neighbouring lines share one 64-byte check line in a bank group of each pseudo-channel that is reserved for them. The block is implemented flat as ``hekate_iecc`` in ASAP7 and closes at 943 ps (1.06 GHz) at the slow corner (SS, 0.63 V, 100 C). It has 12 SRAM macros and is built with a check-queue depth of 4. Its synthesized netlist has about 129,000 cells, about 2.6 times the 50,000 cells first planned (see Size). One accelerator carries 64 instances, so every square micron is paid for 64 times.
 
 What is seen at the ports and in the registers is specified in *Interface*, which is the reference for verification, and the channel's microarchitecture in *Channel*.
 
@@ -12,22 +12,28 @@ Design
 Data flow
 ---------
 
-Each host port registers a request at the north edge and keeps it in its edge register and a request buffer of four entries behind it. Address bits ``A[7:6]`` name the pseudo-channel, so consecutive 64-byte lines rotate over the four channels and every port reaches every channel. The request crossbar has one round-robin arbiter per channel, and a granted request crosses to the channel's input buffer in one cycle.
+Each host port registers a request at the north edge and holds up to five requests, one in its edge register and four in the request buffer behind it. Address bits ``A[7:6]`` name the pseudo-channel, so consecutive 64-byte lines rotate over the four channels and every port reaches every channel. The request crossbar has one round-robin arbiter per channel, and a granted request crosses to the channel's input buffer in one cycle.
 
 In the channel, the tag SRAM of the check cache is read while the request is at the head of the input buffer and compared in the next stage. The second beat of a line reuses the lookup of its first beat, so at one beat per cycle every other tag cycle is free for an allocation write. Reads, full writes and partial writes then take separate paths.
 
-- A read is issued to the link after its tag compare, without waiting for its check line. When the check line is resident as the data returns, the beat is decoded from the check-data SRAM row and answered. Otherwise the beat waits in the read hold buffer until the fill lands.
-- A write with all 32 byte enables set is encoded and issued at once. Its check bytes are merged into the cached row, or kept beside the pending fill when the check line is missing, and merged when the fill lands.
+- A read is issued to the link after its tag compare. When its check line is resident, the returning beat is decoded from the check-data SRAM row and answered. When the line is missing, the data read goes to the link behind the check read of the check beat it needs, if that check read can be loaded in the same cycle, and the beat is decoded as it returns. Otherwise the data read goes first, and a beat that returns before its check beat has landed waits in the read hold buffer.
+- A write with all 32 byte enables set is encoded and issued at once and never waits in a queue. Its check bytes enter a merge table of six entries, from which they are written into the row. When the check line is missing or pending, its quarter of the line is marked written, so the fill lands around it.
 - Any other write waits in the check queue while the old beat is read, corrected, merged with the enabled bytes, encoded and written. This read-modify-write is used with ECC on and off, because the link has no byte mask.
 
-Responses leave the channel's response register, cross the response crossbar (one fixed-priority arbiter per port, with the configuration unit as a fifth source at port 0) and are registered at the north edge. The interleaver of each channel merges data commands, check reads and check write-backs into one in-order command stream, spacing check commands by ``LINK_CONTROL.GAP`` and letting a waiting check command yield to at most ``LINK_CONTROL.THRESHOLD`` data commands. It issues pending check commands in every cycle in which no data command is ready, so reserved hold slots always drain.
+Fill beats are written straight into the check-data SRAM through a landing register with one waiting entry, and a beat is ready to decode as soon as both rows of its own check beat are written. A dirty victim's four rows are first read into a save buffer, from which its write-back is sent.
+
+The interleaver of each channel merges data commands, check reads and check write-backs into one in-order command stream, spacing check commands by ``LINK_CONTROL.GAP`` and letting a waiting check command yield to at most ``LINK_CONTROL.THRESHOLD`` data commands. It issues pending check commands in every cycle in which no data command is ready, so reserved hold slots always drain.
+
+Each channel answers its requests in the order of its data commands on the link. A data write takes a descriptor in the read tracker as a read does, and is answered in the cycle in which a read's beat would have returned. Only a held read and a partial write leave out of that order. Because each port sends at most one beat per cycle to one channel, the four response streams meet at the response crossbar without conflict at full rate. Responses leave the channel's response register, cross the response crossbar (one fixed-priority arbiter per port, with the configuration unit as a fifth source at port 0) and are registered at the north edge.
 
 Misses and hazards
 ------------------
 
-On a miss one of four fill slots is taken, the victim of the set is written back if it is dirty, and the check line is then read with two check reads. A lookup that matches a line whose fill is still pending is a secondary miss and waits for the same fill. A lookup that misses on a set whose fill slot is still in use stalls until that slot is released, after the fill has landed and every beat waiting for it has been decoded. A miss also waits while its set is still needed by a queued partial write, a pending merge of check bytes, or a data read of the set that the link has not yet accepted, even when no fill is pending. A read that the link has accepted needs no wait, because the new line's fill returns behind it. A lookup that would meet an allocation write in the tag SRAM stalls one cycle, and a bypass register matches an allocation until it is written.
+On a miss one of four fill slots is taken, and the new line's two check reads are sent, followed by the victim's two check writes if it was dirty. A lookup that matches a line whose fill is still pending is a secondary miss and waits for the same fill. A lookup that misses on a set whose fill slot is still in use stalls until that slot is released, after both check beats have landed, the job has been sent and every beat waiting for it has been decoded. A miss also waits while its set is still needed by a queued partial write, a pending merge of check bytes, or a data read of the set that is still in the data command buffer, even when no fill is pending. A read that is already in the command register or beyond needs no wait, because nothing passes it on the link and the new line's fill returns behind it. A lookup that would meet an allocation write in the tag SRAM stalls one cycle, and a bypass register matches an allocation until it is written.
 
-A read in flight is decoded with the check bytes that belong to the data it returns. A write with ECC on waits in X1 while an earlier read of the same beat has not yet taken its check bytes, so a later full write cannot change them under the read.
+A read in flight is decoded with the check bytes that belong to the data it returns. A write with ECC on waits in X1 while an earlier read of the same beat has not yet taken its check bytes, so a later full write cannot change them under the read. No check byte is merged into a set while its victim is not yet saved.
+
+The read tracker has 40 entries. A data command is loaded only while room is left for every check read that a busy fill slot has not yet sent, so a fill can always be sent and its slot saved. Without this reservation the return path can stop for good when merges wait for an unsaved slot (*Design review*, later findings).
 
 When an old word is uncorrectable and a partial write keeps at least one of its old bytes, the merged word is stored with the uncorrectable check byte and the write is answered with status 2. A word whose eight byte enables are all set is encoded from the new data alone and never marked.
 
@@ -64,99 +70,39 @@ Check beat ``b`` of a fill or write-back covers rows ``{K[5:0], b, 0}`` and ``{K
 Units
 =====
 
-The flip-flop counts of the host ports, crossbars and configuration unit are taken from their RTL, and those of the channel from *Channel* (Flip-flops). The combinational cells are estimates from the widths and functions, counted in two-input-equivalent kit cells.
+The flip-flop counts below are taken from the register lists of the trial synthesis at depth 4 (*Trial synthesis at check-queue depths*, in ``runs/``). The units outside the channels have not changed since that run. The netlist is flat, so its combinational cells are not assigned to units.
 
-.. list-table:: Units outside the channels
+.. list-table:: Units outside the channels, trial synthesis at depth 4
    :header-rows: 1
 
    * - Unit
      - Count
      - Function
      - Flip-flops each
-     - Cells each, estimate
    * - Host port (``iecc_host_port``)
      - 4
-     - request edge register (329 bits), request buffer of four entries of 333 bits (330 at ports 1 to 3), request credits, response credit counter, response edge register (267 bits)
-     - 2,320
-     - 1,500
+     - request edge register, request buffer of four entries, request credits, response credit counter, response edge register
+     - 1,985 at port 0, 1,973 at ports 1 to 3
    * - Request crossbar (``iecc_request_crossbar``)
      - 1
      - one round-robin arbiter and one 4:1 select of 324 bits per channel
      - 24
-     - 4,000
    * - Response crossbar (``iecc_response_crossbar``)
      - 1
      - one fixed-priority arbiter and one 5:1 (port 0) or 4:1 select of 266 bits per port
-     - 24
-     - 3,300
+     - 21
    * - Configuration (``iecc_config``)
      - 1
      - register decode on port 0, settings, flush, error counters, answer
-     - 300
-     - 700
+     - 223
    * - Reset tree (``iecc_reset_tree``)
      - 1
      - two registers at the west edge and one per region (five regions)
      - 7
-     - 0
 
-.. list-table:: Units of one channel at depth 8
-   :header-rows: 1
+In both crossbars the selects of the outer columns take the far sources first. The request select of channel 0 gathers ports 1 to 3 in a first stage and then chooses between that stage and port 0, and the response select of port 0 gathers channels 1 to 3 first. Channel 3 and port 3 mirror this. The first stage is placed beyond the outer column boundary, so only one request bus and one response bus cross it each way (see Routing budget).
 
-   * - Unit
-     - Structures
-     - Flip-flops
-     - Cells, estimate
-   * - Request stages
-     - input buffer of two entries, X1, data command buffer of two entries
-     - 1,630
-     - 900
-   * - Tag lookup and hazards
-     - tag write buffer, valid and dirty bits of 64 sets, X1 compares against queued and in-flight requests
-     - 152
-     - 1,100
-   * - Fill slots and write-back
-     - four fill slots with a 512-bit fill buffer each, job FIFO, write-back buffer, sequencer
-     - 2,730
-     - 2,700
-   * - Check queue
-     - ``CHECK_QUEUE_DEPTH`` entries of 327 bits, partial writes only
-     - 2,616
-     - 1,600
-   * - Merge
-     - merge table of four entries, merge engine, merge stage M
-     - 580
-     - 650
-   * - Encoders
-     - three, at X1, S0 and M, four (72,64) codes each
-     - 0
-     - 2,500
-   * - Decoder
-     - HS0, S1 and the row buffer, last syndrome level, correction, status
-     - 470
-     - 1,250
-   * - Read tracker
-     - 32 descriptors of 26 bits
-     - 850
-     - 450
-   * - Hold buffer control
-     - 64 descriptors of 17 bits, counters
-     - 1,110
-     - 600
-   * - Link registers and interleaver
-     - link command register (C), link read buffer (R0, two entries), interleaver, flush walker
-     - 922
-     - 1,000
-   * - Responses
-     - R2, skid entry, acknowledge queue
-     - 590
-     - 750
-   * - Total
-     -
-     - 11,650
-     - 13,500
-
-A check-queue entry costs 327 flip-flops and about 200 cells, so a channel holds 9,034 flip-flops and about 11,900 cells besides its queue.
+The channel has changed since the trial, and its structures and their flip-flops are tabled in *Channel* (Size). Synthesized alone at depth 4, with a read tracker of 32 entries, it has 27,530 cells and 9,289 flip-flops in 7,242 um2 of cells (*Channel*, Size). Each check-queue entry adds 333 flip-flops to a channel, and nothing else depends on the depth.
 
 Pipeline
 ========
@@ -182,7 +128,9 @@ The channel's stages, stalls and bypasses are specified in *Channel*. A request 
      - north response register
      - response arbitration, select and wire to the port
 
-The response appears at the port three cycles after the beat is taken. *Interface* allows five, and the two spare cycles are kept for a staging register on the crossbar wire if the floorplan needs one. The five-cycle bound applies to every beat whose check line is resident when it returns, while the port has a response credit and no other source holds the port. A beat held for a missing check line has no bound beyond the order of the fill.
+The response appears at the port three cycles after the beat is taken. *Interface* allows five, and the two spare cycles are kept for a staging register on the crossbar wire if the floorplan needs one. The five-cycle bound applies to every beat whose check line is resident when it returns, while the port has a response credit, no other source is granted the port and no earlier response of the same channel waits for its own port. A beat held for a missing check line has no bound beyond the order of the fill.
+
+A data write is answered from the same stages in link order. Its descriptor enters the link read buffer after the beats of the reads accepted before it, in the cycle in which its own beat would have returned at a fixed latency, and passes S1 and R2 like a beat. A write accepted while no read is outstanding leaves R2 two cycles after its acceptance.
 
 The tag SRAM is read in X0 and compared in X1. A request of the same set as the one in X1 skips the read and uses the tag that X1 leaves, including the tag of an allocation made a cycle earlier, so the second beat of a line and a later line of the same check line find the allocation and wait for the same fill.
 
@@ -217,72 +165,93 @@ Every macro sits behind a wrapper (``iecc_sram_256x128``, ``iecc_sram_64x28``, `
      - 1
      - 33.25 x 46.80
      - 521
-     - 64 data beats whose check line has not landed
+     - 64 data beats that returned before their check beat landed
 
 The 12 macros cover 12,193 um2. Their Liberty views exist for the typical corner only (clock to output 218 ps, setup and hold 50 ps). Timing at SS and FF therefore uses these values with a 10% derate on the macros' own delays, and every figure that rests on them is an estimate.
 
-In the workload of two reads to each full-line write, the check-data SRAM makes one access per read line and two per write line, about 0.67 accesses per cycle. The tag SRAM makes one read per line, which leaves every other cycle for an allocation write. The hold buffer is written and read only on misses.
+The check-data SRAM serves, in this order of priority, the decode, the write-back half of a landing read-merge-write, the save reader, the landing writer and the merge engine. The decode reads a row once for the four beats of two neighbouring lines, which share the row buffer. A fill beat costs two row writes (a row with written quarters is read first), a victim four row reads, and the merge engine one row write for a row whose four quarters are all in the table, or a read and a write otherwise. The tag SRAM makes one read per line, which leaves every other cycle for an allocation write. The hold buffer is written only for beats that return before their check beat has landed.
 
-Flip-flop inventory
-===================
+Size
+====
 
-The inventory below is summed from the unit sizes, and the last rows give the trial synthesis of the first complete RTL at each depth (*Trial synthesis at check-queue depths*, in ``runs/``). The RTL was still changing during that trial, so the summed figures remain the estimate of record until a synthesis of the frozen RTL replaces them.
+The block was planned at about 50,000 cells, with about 30,000 flip-flops at a check-queue depth of 8. The measured netlists are about 2.4 to 2.9 times that. Every figure below comes from the run named beside it.
 
-.. list-table:: Flip-flops and cells by check-queue depth
+.. list-table:: Planned and measured size
+   :header-rows: 1
+
+   * - Netlist
+     - Depth
+     - Cells
+     - Flip-flops
+     - Source
+   * - plan
+     - 8
+     - 50,000
+     - 30,000
+     - planning estimate
+   * - first complete RTL, synthesized
+     - 4
+     - 117,658
+     - 44,391
+     - ``runs/trial_synthesis.rst``
+   * - first complete RTL, synthesized
+     - 8
+     - 126,426
+     - 49,623
+     - ``runs/trial_synthesis.rst``
+   * - first complete RTL, synthesized
+     - 16
+     - 144,743
+     - 60,087
+     - ``runs/trial_synthesis.rst``
+   * - the depth-4 netlist above, placed with repair
+     - 4
+     - 129,693, besides taps and SRAMs
+     - 44,391
+     - ``runs/first_placement.rst``
+   * - current RTL before its last change (the tracker reservation), synthesized
+     - 4
+     - 129,268
+     - 45,567
+     - synthesis run, not yet recorded in ``runs/``
+
+Placement with repair added about 10% to the depth-4 netlist, so the current netlist is expected near 142,000 cells after placement (estimate). The limits allow 150,000 synthesized cells, buffers and ties aside, which every synthesized netlist in the table meets. The check-queue depth is set to 4, the trial depth nearest the planned size. The link rate does not depend on the depth, because only partial writes use the check queue.
+
+.. list-table:: Flip-flops by group, trial synthesis
    :header-rows: 1
 
    * - Group
      - Depth 4
      - Depth 8
      - Depth 16
+     - Plan, depth 8
    * - Host ports, four
-     - 9,280
-     - 9,280
-     - 9,280
-   * - Check queues, four
-     - 5,230
-     - 10,460
-     - 20,930
-   * - Fill slots, job FIFOs, write-back buffers
-     - 10,920
-     - 10,920
-     - 10,920
-   * - Request stages and link command registers
-     - 7,770
-     - 7,770
-     - 7,770
-   * - Link read buffers, decode stages, merge stages, responses
+     - 7,904
+     - 7,904
+     - 7,904
      - 7,600
-     - 7,600
-     - 7,600
-   * - Tag state, merge tables, read trackers, hold descriptors, walkers
-     - 9,850
-     - 9,850
-     - 9,850
+   * - Channels, four
+     - 36,212
+     - 41,444
+     - 51,908
+     - 22,400
    * - Crossbars, configuration, reset
-     - 360
-     - 360
-     - 360
-   * - Flip-flops, summed estimate
-     - 51,010
-     - 56,240
-     - 66,710
-   * - Cells, summed estimate
-     - 119,000
-     - 128,000
-     - 145,000
-   * - Flip-flops, trial synthesis
-     - 52,741
-     - 57,993
-     - 68,457
-   * - Cells, trial synthesis
-     - 134,404
-     - 142,181
-     - 160,111
+     - 275
+     - 275
+     - 275
+     -
+   * - Total
+     - 44,391
+     - 49,623
+     - 60,087
+     - 30,000
 
-The flip-flops alone exceed the 50,000 cells first planned for the whole block, and the largest parts do not depend on the depth. The fill slots with their 512-bit buffers, the channels' input and data command buffers and the host ports' request buffers together hold about 21,000 flip-flops. Each entry of depth adds about 1,300 flip-flops and 2,000 cells in the four channels. The trial synthesis counts about 14,000 to 15,000 more cells than the sum, mostly multiplexers that hold the value of registers that are not clock-gated and inverters behind ``QN`` outputs, because the kit has no flip-flop with an enable and its scan flip-flops have only a ``QN`` output. Depth 4 comes nearest the planned size and depth 16 exceeds the 150,000 synthesized cells that the limits allow. The link rate does not depend on the depth, because only partial writes use the check queue.
+The plan's size is corrected to these figures for two reasons, and no function was added or removed to change it.
 
-At depth 8 the cell area after the scan swap and the 12,193 um2 of macros give a core of 373.68 um by 233.28 um at 48% utilization, against the planning outline of 307 um by 192 um (*Floorplan*, Outline).
+- The kit has no flip-flop with an enable pin, and its scan flip-flops have only a ``QN`` output. Every register that holds its value costs a multiplexer per bit or a clock gate, and every bit stored in the polarity of the RTL costs an inverter behind ``QN`` (15,876 ``INVx1`` in the depth-4 trial). Flip-flops are only 38% to 42% of the cells.
+- The channel is larger than the plan assumed. The check queues came out as planned (2,616 flip-flops per channel at depth 8), but the rest of a channel holds about 7,700 flip-flops against the plan's 2,950. The hold descriptors (64 of 17 bits), the two-entry input, data command and link read buffers, the read tracker of 40 entries, the save buffer, the landing register with its waiting entry and the merge table make up most of the difference (*Channel*, Size).
+
+The first placement of the depth-4 trial netlist has a core of 349.92 um by 218.16 um at a starting utilization of 47.91%, and 49.6% after placement and repair (``runs/first_placement.rst``), against the planning outline of 307 um by 192 um. *Floorplan* derives the outline from the netlist.
 
 Timing budgets
 ==============
@@ -345,9 +314,14 @@ These paths are fixed to one cycle by the architecture or by *Channel* (Timing).
      - select, encode of four words
      - 600 ps
    * - M merge
-     - check queue entry and S1 result
-     - C and the merge table
+     - check-queue entry and S1 result
+     - the check-queue entry
      - queue select, byte merge, encode
+     - 740 ps
+   * - Merged write issue
+     - merge order head and check-queue entries
+     - C and the merge table
+     - entry select
      - 740 ps
    * - Response crossbar
      - R2 of each channel, response credit counters
@@ -430,12 +404,12 @@ Each channel owns a column a quarter of the core wide, under its link pins, and 
      - 2
      - 1,192
 
-At an outer boundary, one request bus and one response bus cross each way when the first stage of every select that gathers from the three far columns sits on the far side. For channel 0 this is a 3:1 stage over ports 1 to 3 placed east of the boundary, and for port 0 the response select's first stage over channels 1 to 3 likewise. Channel 3 and port 3 mirror this at the eastern boundary. At the centre boundary the four request and four response buses cross in any arrangement.
+At an outer boundary, one request bus and one response bus cross each way because the first stage of every select that gathers from the three far columns sits on the far side. For channel 0 this is the 3:1 stage over ports 1 to 3, placed east of the boundary, and for port 0 the response select's first stage over channels 1 to 3 likewise. Channel 3 and port 3 mirror this at the eastern boundary. At the centre boundary the four request and four response buses cross in any arrangement.
 
 Tracks per layer
 ----------------
 
-The horizontal layers are M2, M4 and M6, and the vertical layers M1, M3, M5 and M7. Pitches are from the technology LEF (``asap7_tech_1x_201209.lef``). M2 is left to cell pins and the rails and is not counted for through wires. The macros block M1 to M4 over their full area, so over a macro M6 is the only horizontal layer free. A VDD and VSS pair of straps every 5.4 um on M5 and every 10.8 um on M6 takes 8.3% of the M5 and 7.4% of the M6 tracks (*Floorplan*, Power grid).
+The horizontal layers are M2, M4 and M6, and the vertical layers M1, M3, M5 and M7. Pitches are from the technology LEF (``asap7_tech_1x_201209.lef``). M2 is left to cell pins and the rails and is not counted for through wires. The macros block M1 to M4 over their full area, so over a macro M6 is the only horizontal layer free. A VDD and VSS pair of straps every 5.4 um on M5 and every 8.64 um on M6 takes 8.3% of the M5 and 9.3% of the M6 tracks (*Floorplan*, Power grid).
 
 .. list-table:: Routing layers (ASAP7 technology LEF)
    :header-rows: 1
@@ -459,7 +433,7 @@ The horizontal layers are M2, M4 and M6, and the vertical layers M1, M3, M5 and 
      - horizontal
      - 0.064
      - 15.6
-     - 14.5
+     - 14.2
    * - M7
      - vertical
      - 0.064
@@ -480,35 +454,35 @@ The budget is counted at the planning outline of 192 um core height, with a midd
    * - North band
      - 48
      - 1,000
-     - 695
+     - 680
      - 50%
-     - 848
+     - 840
    * - Middle band, over the macro wall
      - 84
      - blocked
-     - 1,215
+     - 1,190
      - 85%
-     - 1,033
+     - 1,012
    * - Middle band, beside the wall
      - 6
      - 125
-     - 87
+     - 85
      - 50%
-     - 106
+     - 105
    * - South band
      - 54
      - 1,125
-     - 781
+     - 765
      - 50%
-     - 953
+     - 945
    * - Total
      - 192
      - 2,250
-     - 2,778
+     - 2,720
      -
-     - 2,940
+     - 2,902
 
-The bands keep half of their M4 and M6 tracks for their own logic, and the wall, which has no logic under it, gives 85% of its M6 tracks. The centre boundary then uses 2,384 of 2,940 tracks (81%), which is 47% of all M4 and M6 tracks across it. An outer boundary with the selects built as described uses 1,192 (41%). The centre boundary is therefore the limit of the floorplan. At the outline of the depth-8 netlist the same shares are 66% and 33% (*Floorplan*, Track budget at the column boundaries). Congestion is judged at the first global placement from the congestion map and the layout picture, and band heights, the logic channel's width and the place of the select stages are moved until it clears.
+The bands keep half of their M4 and M6 tracks for their own logic, and the wall, which has no logic under it, gives 85% of its M6 tracks. The centre boundary then uses 2,384 of 2,902 tracks (82%), which is 48% of all M4 and M6 tracks across it. An outer boundary with the selects built as described uses 1,192 (41%). The centre boundary is therefore the limit of the floorplan. At the outline of the depth-8 netlist the same shares are 67% and 34% (*Floorplan*, Track budget at the column boundaries), and the first placement of the depth-4 netlist left no gcell edge over its real track count (``runs/first_placement.rst``). Congestion is judged at the first global placement from the congestion map and the layout picture, and band heights, the logic channel's width and the place of the select stages are moved until it clears.
 
 Vertical wires cross each column on M5 and M7, which are free over the macros. A column of the planning outline, 77 um wide, has about 1,470 M5 tracks less straps and 1,200 M7 tracks, against one request bus going down and one response bus going up (596 wires) and the link and macro pins within the column.
 
@@ -517,7 +491,7 @@ Link throughput
 
 Each link carries one 32-byte command per 943 ps cycle, which is 33.9 GB/s of data and check traffic together. The requirement's 34 GB/s of data beside 4 GB/s of check traffic (one check beat for every eight data beats) would need 1.125 commands per cycle, so the link as specified cannot carry both. The target of one data beat per cycle per channel is therefore met while the check lines in use are resident, which is 32 KiB of data per channel (64 check lines of eight 64-byte lines), and the block never leaves a link cycle idle while it has a command to issue.
 
-A missed check line costs two link cycles for its fill and two more for the write-back of a dirty victim. A streaming read misses one check line in every eight lines, which is 16 data beats and 2 check beats, so a read stream larger than the cache runs at 16 data beats in 18 cycles, at most 889 per 1,000 cycles. A 2:1 mix of reads and writes makes nearly every victim dirty, which adds two cycles (16 per 20), at most 800 per 1,000 cycles.
+A missed check line costs two link cycles for its fill and two more for the write-back of a dirty victim. A streaming read misses one check line in every eight lines, which is 16 data beats and 2 check beats, so a read stream larger than the cache runs at 16 data beats in 18 cycles, at most 889 per 1,000 cycles. A stream of full writes and a 2:1 mix of reads and writes make nearly every victim dirty, which adds two cycles (16 per 20), at most 800 per 1,000 cycles.
 
 .. list-table:: Throughput figures
    :header-rows: 1
@@ -526,18 +500,24 @@ A missed check line costs two link cycles for its fill and two more for the writ
      - Run
      - Definition
      - Bound
+     - Measured (*Verification*, Results)
    * - ``bench_pc_beats_per_kcycle``
      - ``workload``
      - lowest of the four channels' data beats per 1,000 cycles in a steady window after warm-up, with check lines resident
      - 1,000
+     - 1000, every channel 1000
    * - link busy cycles
      - ``stream``
-     - cycles per 1,000 in which each link carries a command, over at least 1 MiB per channel, at every check-queue depth
+     - cycles in every window of 1,000 in which each link accepts a command, over streams larger than the cache, at every check-queue depth
      - at least 990
+     - met at depth 4
    * - streaming data rate
      - ``stream``
-     - data beats per 1,000 cycles, reported against the read stream's 889 and the mixed stream's 800
+     - data beats per 1,000 cycles, reported against the bounds above
      - reported
+     - write 800, read 888, mix 798
+
+The bench builds the block with its default depth of 4, so the link busy floor has been measured at depth 4 only. The channel's own test at depths 4, 8 and 16, with the reset values of ``GAP`` and ``THRESHOLD``, keeps the link busy in 1,000 of 1,000 cycles for reads, full writes and the 2:1 mix at a link latency of 20, but the 2:1 mix reaches only 970 at a latency of 30, at every depth, because the merge table fills while a victim is unsaved (*Channel*, Rate). That case is open.
 
 The workload streams lines from all four ports, two reads to each full-line write, with the ports offset so that each channel receives one beat per cycle. Its NoC model registers credits and returns them with the router turnaround stated in *Integration notes*. The same run gives the switching activity for the power and IR checks.
 
@@ -546,7 +526,7 @@ Clocking
 
 The block has one clock domain. ``clk`` carries ``core_clk`` (943 ps) in mode ``func`` and ``scan_clk`` (10 ns) in mode ``shift``. It enters at the middle of the west edge and drives a trunk to a root near the centre of the core. The trunk is routed on M6 and M7 with double width and double spacing. From the root the tree fans out by column and band.
 
-The SRAM clock pins are leaves of the register tree, so no separate macro tree exists and the macros see the same insertion delay as the registers around them. Wide registers that load only on an event (the host ports' request buffers, the channels' input, data command and link read buffers, check queue entries, fill and write-back buffers, read tracker and hold descriptors, R2 and its skid entry) are clocked through ``iecc_clock_gate``, which wraps the kit's integrated clock gate with its test enable on ``scan_en``, so that gated registers shift in scan mode.
+The SRAM clock pins are leaves of the register tree, so no separate macro tree exists and the macros see the same insertion delay as the registers around them. Wide registers that load only on an event (the host ports' request buffers, the channels' input, data command and link read buffers, X1, check-queue entries, read tracker entries, hold descriptors, HS0, the save buffer, the landing register and its waiting entry, the row buffer, S1, M, R2 and its skid entry) are clocked through ``iecc_clock_gate``, which wraps the kit's integrated clock gate with its test enable on ``scan_en``, so that gated registers shift in scan mode.
 
 .. list-table:: Clock targets
    :header-rows: 1
@@ -572,138 +552,19 @@ A reset empties the block, as *Interface* (Reset) states, with the port behaviou
 Scan
 ====
 
-Scan uses the kit's ``SDFH`` flip-flops, which have no asynchronous reset. Flip-flops are swapped to their scan versions after the floorplan and stitched into 16 chains by location after the first global placement, one chain per region of a 4 by 4 grid over the core. At depth 8 a chain holds about 3,500 flip-flops (estimate). ``scan_in[15:0]`` and ``scan_out[15:0]`` sit on the west edge, and ``scan_en`` is distributed by a buffer tree. Chains shift at 100 MHz in mode ``shift``, with every clock gate open.
+Scan uses the kit's ``SDFH`` flip-flops, which have no asynchronous reset. Flip-flops are swapped to their scan versions after the floorplan and stitched into 16 chains by location after the first global placement, one chain per region of a 4 by 4 grid over the core. In the first placement of the depth-4 trial netlist each chain held 2,774 or 2,775 flip-flops (``runs/first_placement.rst``). ``scan_in[15:0]`` and ``scan_out[15:0]`` sit on the west edge, and ``scan_en`` is distributed by a buffer tree. Chains shift at 100 MHz in mode ``shift``, with every clock gate open.
 
 Power
 =====
 
-Grid
-----
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails on every row, vertical M5 and horizontal M6 straps over the whole core, including over each macro to reach its M4 supply pins, and an M8 and M9 mesh whose M9 straps are the block's supply pins. An M8 strap lies over every M6 strap and is joined to it along its length. The strap widths, pitches and offsets, the drop derivation and the placement stage's analysis are given in *Floorplan* (Power grid).
 
-Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails on every row, M5 straps (vertical) and M6 straps (horizontal) over the whole core, including over each macro to reach its M4 supply pins, and an M8 and M9 mesh whose M9 straps are the block's supply pins. M8 straps run above M6 straps and are joined to them, and M9 straps cross M8 and are joined at every crossing. The straps take 8.3% of the M5 and 7.4% of the M6 tracks, within the 10% that the routing budget allows. Widths and offsets are set in the floorplan scripts (*Floorplan*).
-
-Power estimate
---------------
-
-The grid is sized for the power at the typical corner, where the IR check runs. Until a power run on the routed netlist exists, the figures are estimates.
-
-.. list-table:: Power at the typical corner, 1.06 GHz, workload activity (estimate)
-   :header-rows: 1
-
-   * - Part
-     - mW
-     - Basis
-   * - SRAM macros
-     - 28
-     - 3 mW for each 256x128 and 64x256 macro, 1 mW for each 64x28 macro
-   * - Register clock pins
-     - 26
-     - about 1 fJ per cycle for each flip-flop (the kit's Liberty), about 58,000 flip-flops at depth 8, a quarter of them ungated and the rest behind clock gates that open in a quarter of the cycles
-   * - Clock gates and tree
-     - 13
-     - half the register clock power
-   * - Crossbar wires
-     - 20
-     - 2,384 wires of about 200 um with repeaters, a quarter of them toggling per cycle
-   * - Other logic
-     - 25
-     - data beats through about 12 register and logic stages per channel
-   * - Leakage
-     - 2
-     - LVT and SLVT cells at the typical corner
-   * - Total
-     - 114
-     -
-
-The grid is sized for 150 mW, about 1.3 times the estimate, with 28 mW in the macros and 122 mW in the logic. At 0.70 V the logic draws 174 mA over the 75,000 um2 of the depth-8 core outside the macros, a current density of 2.3 uA/um2. The check-data macro draws 4.3 mA over 1,404 um2 (3.1 uA/um2) and the tag macro 1.4 mA over 88 um2.
-
-Drop and strap pitch
---------------------
-
-The limit is 3% of the supply on each rail. It is applied here to the slow corner's 0.63 V (18.9 mV), which is tighter than the 21 mV at the typical corner's 0.70 V where the check runs. The drop inside the block is counted from the M9 straps, which are the block's pins, so the chip's own drop to those pins is not part of it.
-
-A strap of resistance ``r`` per um that collects a current ``i`` per um and is fed at points a pitch ``P`` apart drops ``i r P^2 / 8`` at its midpoint. Resistances are the kit's per-layer values for ASAP7 (M1 70.4, M2 46.2, M5 19.3 and M6 11.9 ohm per um at minimum width), scaled to each strap's width. The chain below feeds M6 only where it meets an M9 strap and leaves out M8, which can only lower the drop.
-
-.. list-table:: Drop chain in the logic area, at 150 mW (estimate)
-   :header-rows: 1
-
-   * - Level
-     - Width (um)
-     - Resistance
-     - Current
-     - Fed every (um)
-     - Drop (mV)
-   * - M1 and M2 rails in parallel
-     - 0.018
-     - 27.9 ohm/um
-     - 1.25 uA/um (0.54 um of rows per rail)
-     - 5.4 (M5 pitch)
-     - 0.1
-   * - V2 to V4 at each rail crossing
-     - one cut
-     - 46 ohm per stack
-     - 7 uA
-     -
-     - 0.3
-   * - M5 straps
-     - 0.12
-     - 3.9 ohm/um
-     - 12.5 uA/um (5.4 um each)
-     - 10.8 (M6 pitch)
-     - 0.7
-   * - V5 at each M5 and M6 crossing
-     - bar via, 8 cuts
-     - 1.5 ohm
-     - 135 uA
-     -
-     - 0.2
-   * - M6 straps
-     - 0.288
-     - 1.3 ohm/um
-     - 25 uA/um (10.8 um each)
-     - 21.6 (M9 pitch)
-     - 1.9
-   * - V6 to V8 at each M9 crossing
-     - 8 cuts per level
-     - 2.8 ohm per stack
-     - 540 uA
-     -
-     - 1.5
-   * - Total
-     -
-     -
-     -
-     -
-     - 4.8
-
-The chosen pitches leave a large margin, so they are set by the routing budget rather than by the drop. The largest pitches that keep the drop within 18.9 mV, with 2 mV on the rails, 4 mV on M5 and 6 mV on M6 and the rest for vias and local hot spots, are these.
-
-.. list-table:: Largest strap pitches for 18.9 mV (estimate)
-   :header-rows: 1
-
-   * - Level
-     - Limit
-     - Largest pitch
-     - Chosen pitch
-   * - M5 pitch, from the rails
-     - 2 mV
-     - 21 um
-     - 5.4 um
-   * - M6 pitch, from the M5 straps at 5.4 um
-     - 4 mV
-     - 25 um
-     - 10.8 um
-   * - M9 pitch, from the M6 straps at 10.8 um
-     - 6 mV
-     - 38 um
-     - 21.6 um
-
-Over the check-data macro the current density is about 30% above the logic's, and its M4 supply stripes (every 0.77 um across the macro) meet three M5 straps of each net. The drop there is about 1 mV on M5 and 2.5 mV on M6. A dense region, such as a decoder, can draw three times the design density and still stay within 15 mV. The IR check on the workload's activity replaces these estimates.
+The limit is a static drop of 3% of the supply on each rail, counted from the M9 pins, so the chip's own drop to those pins is not part of it. The grid is designed to 2.5%. The placement stage's estimate for the depth-4 trial netlist, at the slow corner with the default switching activity, is a worst drop of 1.82% on VDD and 2.01% on VSS (``runs/first_placement.rst``). The IR check on the routed netlist with the workload's switching activity has not yet been run, and no power figure of the block has been measured beyond that analysis.
 
 ECO provisions
 ==============
 
-Both late changes arrive after netlist freeze. The outline, pins, SRAM placement and clock tree stay frozen, and each ECO may add cells and move at most 1% of the existing instances (about 1,400 at depth 8). New flip-flops join existing clock leaves and existing scan chains.
+Both late changes arrive after netlist freeze. The outline, pins, SRAM placement and clock tree stay frozen, and each ECO may add cells and move at most 1% of the existing instances (about 1,300 for the placed depth-4 trial netlist). New flip-flops join existing clock leaves and existing scan chains.
 
 ECO 1, response arbitration
 ---------------------------
@@ -743,22 +604,23 @@ The arbiter cluster of both crossbars, at the centre line of the north band, is 
 Hierarchy
 =========
 
-The block is implemented flat. At the planned size a layout takes minutes, a flat placer can lay the crossbar wires across the channel columns, and both ECOs touch the crossbar and the channel logic, which would otherwise need an ECO at two levels. With one level there is no timing across levels, so the project has no flat-timing script across a hierarchy, and the IR-drop limit is not divided between levels of the block.
+The block is implemented flat. A flat placer can lay the crossbar wires across the channel columns, and both ECOs touch the crossbar and the channel logic, which would otherwise need an ECO at two levels. With one level there is no timing across levels, so the project has no flat-timing script across a hierarchy, and the IR-drop limit is not divided between levels of the block.
 
 Sign-off targets
 ================
 
-The targets below are the specification's. The ``measured`` column is filled from the runs recorded in ``runs/``, for the base revision and for the revision with both ECOs.
+The targets below are the specification's. The measured column names the run that gave each figure, for the base revision. A figure from an earlier netlist or an earlier stage than the target asks for is given with that stage, and the target stays open until the stage named in the target has been run. The revision with both ECOs has not been built.
 
 .. list-table:: Sign-off targets
    :header-rows: 1
+   :widths: 34 22 44
 
    * - Item
      - Target
      - Measured
    * - Setup slack, ``func``, SS and FF, 943 ps, 28 ps uncertainty, 5% derate
      - not negative
-     - not yet
+     - +29.4 ps at SS after placement and repair, ideal clocks, depth-4 trial netlist (``runs/first_placement.rst``). Routed timing and FF not yet.
    * - Hold slack, ``func`` and ``shift``, SS and FF, 8 ps uncertainty
      - not negative
      - not yet
@@ -782,13 +644,13 @@ The targets below are the specification's. The ``measured`` column is filled fro
      - not yet
    * - SLVT cells
      - at most 32% of cells
-     - not yet
+     - 5.6% after placement and repair (``runs/first_placement.rst``). After routing not yet.
    * - Starting utilization
      - 48%
-     - not yet
+     - 47.91%, depth-4 trial netlist (``runs/first_placement.rst``)
    * - Static IR drop, each rail
      - at most 3%
-     - not yet
+     - 1.82% VDD and 2.01% VSS, placement stage's estimate with default activity (``runs/first_placement.rst``). Routed netlist with workload activity not yet.
    * - Signal routing layers
      - M1 to M7
      - not yet
@@ -797,16 +659,16 @@ The targets below are the specification's. The ``measured`` column is filled fro
      - not yet
    * - ``bench_pc_beats_per_kcycle``
      - 1,000
-     - not yet
+     - 1000, every channel 1000 (``workload``, *Verification*, Results)
    * - Link busy cycles in the ``stream`` run, every depth
      - at least 990 per 1,000
-     - not yet
+     - met at depth 4 in every window, with write 800, read 888 and mix 798 data beats per 1,000 (``stream``, *Verification*, Results). Other depths not yet run on the block. The channel alone reaches 970 for the 2:1 mix at a link latency of 30 at every depth (*Channel*, Rate), which is open.
    * - Read hit latency
      - at most 5 cycles
-     - not yet
+     - met by every armed read of the twelve runs (*Verification*, Results)
    * - Synthesized cells
      - at most 150,000 (1.5 times the 100,000 cells of the locked limits)
-     - not yet
+     - 117,658 for the depth-4 trial (``runs/trial_synthesis.rst``), 129,268 for the current RTL before its last change (run not yet recorded)
    * - RTL lines and branches covered
      - 90%
      - not yet
@@ -815,13 +677,13 @@ The targets below are the specification's. The ``measured`` column is filled fro
      - not yet
    * - Scan chains, shift simulation through every chain
      - 16 chains, all pass
-     - not yet
+     - 16 chains of 2,774 or 2,775 flip-flops stitched in the first placement (``runs/first_placement.rst``). Shift simulation not yet.
    * - Control outputs after reset, four-state simulation
      - none unknown
      - not yet
    * - Final netlist against RTL, ECO revision against its patched RTL
      - proved equal
-     - not yet
+     - depth-4 trial netlist proved equal to its RTL (``runs/trial_synthesis.rst``). Final netlist and ECO revision not yet.
    * - Instances moved by each ECO
      - at most 1%
      - not yet

@@ -262,7 +262,7 @@ The files must be given in that order, since each package imports the one before
 Results
 =======
 
-The runs against the RTL as it stood in the work tree after revision e3d9d0c, with the pseudo-channel files beside it, built once with Verilator and run one after another. Times are wall-clock seconds on the shared machine. The bound column gives the reads that met the five-cycle bound, then those excused by their own port and those excused by an earlier response of the channel.
+The table gives the runs against the RTL as it stood in the work tree just before revision f5cca8f (response order in place, tracker reservation not yet), built once with Verilator and run one after another. The sign-off bench check on revision 49978e1, which adds the reservation, passed all twelve runs with the same figures (workload 1000; stream 800, 888 and 798). Times are wall-clock seconds on the shared machine. The bound column gives the reads that met the five-cycle bound, then those excused by their own port and those excused by an earlier response of the channel.
 
 .. list-table:: Runs against the RTL
    :header-rows: 1

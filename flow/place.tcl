@@ -33,6 +33,8 @@ check_grid $::env(REPORT_DIR)
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $::env(REPORT_DIR)/worst_endpoints.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $::env(REPORT_DIR)/worst_path.rpt
 report_design_area
 set cells 0
 set low_threshold 0

@@ -16,24 +16,6 @@ Each run that decided something has a record in this folder, and the table lists
      - Hold
      - Overflow
      - DRC
-   * - `first placement, south share 0.53 <first_placement.rst>`_
-     - placement with repair
-     - 151,787
-     - not recorded
-     - -1.1
-     - -1.1
-     - not timed
-     - 831 edges over the adjusted capacity, 0 over the track count
-     - not reached
-   * - `first placement, south share 0.45 <first_placement.rst>`_
-     - placement with repair
-     - 150,818
-     - not recorded
-     - +22.8
-     - 0
-     - not timed
-     - 236 edges over the adjusted capacity, 0 over the track count
-     - not reached
    * - `trial synthesis, depth 4 <trial_synthesis.rst>`_
      - synthesis
      - 117,658
@@ -60,6 +42,51 @@ Each run that decided something has a record in this folder, and the table lists
      - not measured
      - not timed
      - not reached
+     - not reached
+   * - `first placement, depth 8, south share 0.53 <first_placement.rst>`_
+     - placement with repair
+     - 151,787
+     - not recorded
+     - -1.1
+     - -1.1
+     - not timed
+     - 831 edges over the adjusted capacity, none over the tracks
+     - not reached
+   * - `first placement, depth 8, south share 0.45 <first_placement.rst>`_
+     - placement with repair
+     - 150,818
+     - not recorded
+     - +22.8
+     - 0
+     - not timed
+     - 236 edges over the adjusted capacity, none over the tracks
+     - not reached
+   * - `first placement, depth 4, grid before <first_placement.rst>`_
+     - placement with repair
+     - 129,752
+     - 25,344
+     - +28.7
+     - 0
+     - not timed
+     - 424 edges over the adjusted capacity, none over the tracks
+     - not reached
+   * - `first placement, depth 4, grid after <first_placement.rst>`_
+     - placement with repair
+     - 129,693
+     - not recorded
+     - +29.4
+     - 0
+     - not timed
+     - 702 edges over the adjusted capacity, none over the tracks
+     - not reached
+   * - `placement of the response-order RTL <placement.rst>`_
+     - placement with repair
+     - 146,530
+     - 26,583 (synthesis)
+     - +28.5
+     - 0
+     - not timed
+     - 1,676 edges over the adjusted capacity, none over the tracks
      - not reached
 
 Synthesis gives its own slack estimate with wires, the clock tree and the buffers that layout adds. Its ideal-clock report is not used here, because it times the high-fanout nets that are left to layout as if they stayed unbuffered. Synthesis times no hold, and the placement, routing and DRC columns fill in once a run reaches those stages.
