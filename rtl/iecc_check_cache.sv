@@ -246,11 +246,15 @@ module iecc_check_cache (
     assign merge_same_row[i] = merge_valid[i] && (merge_row_quarter[i][9:2] == engine_row);
   end
 
+  // each quarter is matched by compare instead of a write at a variable offset, because
+  // synthesis makes that write a shift by a negative amount, which lost quarters 1 to 3 in simulation
   always_comb begin
     engine_merged = engine_data;
     for (int i = 0; i < MERGE_ENTRIES; i++) begin
-      if (merge_same_row[i]) begin
-        engine_merged[32 * merge_row_quarter[i][1:0] +: 32] = merge_check[i];
+      for (int q = 0; q < 4; q++) begin
+        if (merge_same_row[i] && (merge_row_quarter[i][1:0] == 2'(q))) begin
+          engine_merged[32 * q +: 32] = merge_check[i];
+        end
       end
     end
   end
