@@ -160,7 +160,7 @@ A write descriptor passes S0 and S1 like a beat with ECC off. S1 gives it its st
 
 At one command per cycle a tracker entry is held for the link latency plus about two cycles. The 40 entries cover a latency of 30 cycles with up to eight check reads reserved. Check reads and writes count against the same entries as data reads.
 
-The reservation breaks a deadlock that the pipeline model found. With merges held while a fill slot is unsaved, a partial write in M can wait for a merge entry, S1 then waits behind M and ``pc_rd_ready`` stays low. If data reads had filled the tracker meanwhile, the check read that would let the sequencer take and save the slot could never be loaded, and no beat would return to free an entry.
+The reservation keeps a fill from being held back by the data reads behind it, so that beats of a missing line are held as briefly as possible. It was added against a deadlock that the pipeline model found in an earlier version, in which a partial write in M could wait for a merge entry while a fill slot was unsaved, S1 waited behind M and the tracker filled with reads. M now finishes in one cycle and S1 never waits for it, and the model reports no deadlock with the reservation turned off (see *Protocol models*).
 
 Fill slots
 ==========

@@ -4,7 +4,7 @@ Protocol models
 
 The check cache, the read-modify-write of the check queue and the in-order link returns of a channel are checked with two Murphi models in ``formal/``. ``check_messages.m`` follows the messages between the channel's parts and the link with free timing. ``channel_pipeline.m`` follows one channel cycle by cycle, with the stages, tables, stalls and bypasses of ``doc/channel.rst`` and ``rtl/iecc_channel.sv``. Both are explored exhaustively by rumur.
 
-``make model`` translates each model with rumur, compiles the checker with ``-O2 -mcx16`` and runs it with four threads in ``build/model/``. The pipeline model runs twice: in configuration 0 over every batch of three requests, and in configuration 1 (``channel_deadlock``) over one fixed sequence of six requests with every timing. A run fails when the model reports an error, runs past 300 s, or ends without its summary. ``make model-planted`` turns off one stall or bypass at a time and fails unless every such run reports an error. Neither target runs in CI.
+``make model`` translates each model with rumur, compiles the checker with ``-O2 -mcx16`` and runs it with four threads in ``build/model/``. The pipeline model runs in three configurations: 0 (``channel_pipeline``) over every batch of three requests, 1 (``channel_deadlock``) over one fixed sequence of six requests with every timing, and 2 (``channel_row``) over every batch of three requests to two beats that share a check row. A run fails when the model reports an error, runs past 300 s, or ends without its summary. ``make model-planted`` turns off one stall, bypass or reservation at a time and fails unless every such run reports an error within 300 s. Neither target runs in CI.
 
 Common abstraction
 ==================
@@ -18,60 +18,79 @@ The serial order of a channel is the order in which lookups complete. At that po
 
    * - Item
      - Message model
-     - Pipeline model, configuration 0
-     - Pipeline model, configuration 1
+     - Pipeline, configuration 0
+     - Pipeline, configuration 1
+     - Pipeline, configuration 2
    * - requests per run
      - 3, from two ports
      - 3, in arbiter order, any operation and beat
      - 6, the fixed sequence of the merge-hold case
+     - 3, in arbiter order, any operation and beat
    * - beats
      - 4
      - 4
      - 4
+     - 2
    * - check lines
      - K0 and K2 in set 0, K1 in set 1
      - K0 and K2 in set 0, K1 in set 1
      - K0 in set 0, K1 and K3 in set 1
+     - K0 in set 0
    * - quarters
      - 2 (beats 0 and 1 of K0)
      - one per beat, beats 0 and 1 in check beats 0 and 1 of K0
      - beats 0 to 2 in check beat 0 of K0
+     - beats 0 and 1 in check beat 0 of K0
    * - quarters per model row
      - not modelled
-     - 2
+     - 1
      - 3
+     - 2
    * - fill slots
      - one per set (pending bit)
      - 2
      - 2
+     - 2
    * - hold slots
      - 1
-     - 2
+     - 1
      - 3
+     - 2
    * - check queue
      - 2 entries, partial writes and writes waiting for a fill
      - 1 entry
      - 2 entries
+     - 1 entry
    * - merge table
      - none (merge in one step)
      - 2 entries
      - 1 entry
+     - 2 entries
    * - data command buffer, link read buffer
      - unbounded within the run
      - 2 and 2 entries
      - 2 and 2 entries
+     - 2 and 2 entries
    * - read tracker
      - unbounded within the run
-     - 2 entries
-     - 1 entry
+     - 5 entries
+     - 3 entries
+     - 5 entries
+   * - ``THRESHOLD``
+     - any interleaving
+     - 0
+     - 0
+     - 0
    * - operations
      - read, full write, partial write
      - read, full write, partial write
      - as in the sequence
+     - read, full write, partial write
    * - start
      - beat 0 uncorrectable or none
      - every set invalid
      - K3 cached dirty in set 1
+     - every set invalid
 
 Message model
 =============
@@ -107,7 +126,7 @@ ECC off, flush, reset, configuration, response credits, single-bit errors, the i
 Pipeline model
 ==============
 
-The model has one rule for a clock cycle. In each cycle the router may deliver the next request into the two-entry input buffer, the link may accept the command register, the link may return the next tracked read while ``pc_rd_ready`` is high, and the check-command gap may be elapsed. ``THRESHOLD`` is 0 or 1, chosen at the start. All decisions in a cycle are taken from the registers at its start, as in the RTL.
+The model has one rule for a clock cycle. In each cycle the router may deliver the next request into the two-entry input buffer, the link may accept the command register, the link may return the next tracked read while ``pc_rd_ready`` is high, and the check-command gap may be elapsed. All decisions in a cycle are taken from the registers at its start, as in the RTL.
 
 A model row stands for the two SRAM rows of one check beat of a set, so the rows of a victim and of the line that replaces it are the same model rows. Quarter positions without a beat keep the value 0 and are never written by a merge.
 
@@ -116,10 +135,12 @@ Modelled structures:
 - X0 and X1 with the tag SRAM, its single port, the tag write buffer and its bypass, the stored tag and the reuse of X1's tag, and the valid and dirty bits.
 - The fill slots with busy, issued and landed bits per check beat, saved and finished bits, waiter count, and written and read masks per quarter. Waiter, written and read updates and waiter removals take effect one cycle late, and the release waits for a waiter addition on its way.
 - The job FIFO with the direct hand-over of an allocation, and the sequencer with fill reads first and the victim's check writes after them, from the save buffer.
-- The check-data SRAM port with its fixed priority (decode, landing write-back, save, landing, merge), the SRAM output register, the row buffer, the landing register with its read-merge-write for rows with written quarters, the save reader, the merge table with its lowest-entry pick, the registered full-row test, and the merge engine. Merges wait while any slot is unsaved.
-- The check queue and M, which enters its check bytes in the merge table before its write is loaded.
-- The data command buffer, the command register and the interleaver with the link-order preference of a waiting read, the check-command offer, the gap and the count of data commands that pass a waiting check command.
-- The read tracker, the two-entry link read buffer and the registered ``pc_rd_ready``, S0 with its landing-register bypass, the hold FIFO with its reservation count, the hold turn, HS0 and S1.
+- The check-data SRAM port with its fixed priority (decode, landing write-back, save, landing, merge), the SRAM output register, the row buffer, the landing register and its waiting entry with the read-merge-write for rows with written quarters, the save reader, the merge table with its lowest-entry pick, the registered full-row test, and the merge engine. Merges wait while any slot is unsaved.
+- The check queue, M, which writes the merged write back into its entry in one cycle, and the merge order. The oldest merged write is loaded into C when a merge entry is free, enters its check bytes in the highest free merge entry in that cycle, and marks its quarter written in a busy slot of its set one cycle later.
+- The data command buffer, the command register and the interleaver with the merged write first, the link-order preference of a waiting read, the check-command offer, the gap and the tracker reservation of data commands.
+- The read tracker with data reads, full and merged writes and check reads, the two-entry link read buffer, the registered return slot and ``pc_rd_ready``, S0 with its bypass from the landing register and its waiting entry, the hold FIFO with its reservation count, the hold turn, HS0 and S1. A write at the tracker head takes the return slot, in which ``pc_rd_ready`` is low, and passes S0 and S1 without data.
+
+Data commands load only while the tracker count, a tracked command in C and the unissued check reads of the busy slots stay below the tracker depth less two, which is the RTL's rule. The two spare entries are the check reads of one fill, so the margin is the same in the model as in the channel, and it sets the smallest useful tracker. With four entries a data read could not be loaded before both check reads of its fill were loaded and one had returned, and no beat would ever be held. Five entries let a read go ahead of both check reads of its fill. Three entries is the smallest tracker in which data commands load at all.
 
 The stalls of X1 are those of the RTL. Each of the following is a switch in the model, set to the design as built.
 
@@ -143,38 +164,51 @@ The stalls of X1 are those of the RTL. Each of the following is a switch in the 
    * - ``HOLD_MERGES_UNTIL_SAVED``
      - the merge engine starts no row while a slot is unsaved
    * - ``KEEP_WRITTEN_QUARTERS``
-     - the landing writer keeps quarters written by full writes
+     - the landing writer keeps quarters written by full and merged writes
    * - ``RESERVE_CHECK_READS``
-     - off as built, the fix proposed for case 4
+     - data commands leave tracker room for every unissued check read and two more (case 4)
 
 Properties
 ----------
 
 - Ownership: no line is held by two fill slots, a clean cached line equals the check memory, no fill read reaches the link while a write-back of its line is still to be sent, a merge writes only into rows whose set holds its line, and a merge never writes a quarter it has not read or been given.
 - Data: every decoded beat, read or old beat of a partial write, is decoded with the check bytes of the data it carries, and its value is that of the serial order. When a batch has drained, the check bytes of every beat, in the rows if its line is cached and in the check memory otherwise, equal the data in memory.
-- Order: data writes to one beat reach the link in serial order. Requests enter X1 in arrival order.
-- Deadlock: a batch that drains starts again from idle, so any state that cannot change for any choice of the link and the router is reported (rumur's stuttering check). Out-of-range counters and overflows (hold buffer, queues, tracker, link read buffer, merge table) are errors.
+- Order: data writes to one beat reach the link in serial order. Requests enter X1 in arrival order. Every request is answered exactly once.
+- Deadlock: a batch that drains starts again from idle, so any state that cannot change for any choice of the link and the router is reported (rumur's stuttering check). Out-of-range counters and overflows (hold buffer, queues, merge order, tracker, link read buffer, merge table) are errors.
 
 Decisions
 ---------
 
-The response register, its skid entry and the acknowledge queue are left out. A read is answered in S1, a write when the link accepts it, and S1 stalls only for M.
+R2 and its skid entry are left out, and ``rsp_ready`` is taken as always high. Every response is given in S1, a read with its decoded beat and a write when its descriptor passes, so S1 never stalls. The order of the responses is not compared with the order of the link commands.
+
+``THRESHOLD`` is fixed at 0. The gap is a free choice in each cycle, and a data command that ``THRESHOLD`` 1 lets pass a waiting check command is the command that ``THRESHOLD`` 0 loads in a cycle whose gap has not elapsed. The count of passing commands has no other effect, so no behaviour is lost.
 
 The starvation guard of the check-data SRAM is left out. It only lowers ``pc_rd_ready``, which the link already may do in any cycle, and a starved client is a livelock that the stuttering check does not report.
 
-The check-command gap is a free choice in each cycle. The model therefore allows gaps longer than ``GAP`` 15 allows, and a deadlock found with a long gap has to be checked against the real counter (see case 4).
+The check-command gap is a free choice in each cycle. The model therefore allows gaps longer than ``GAP`` 15 allows, and a deadlock found with a long gap has to be checked against the real counter.
 
 The waiter count and the masks of a slot are cleared at its allocation. The RTL clears them one cycle later, so a stale read mask can stall a write one cycle longer there.
 
 Left out
 --------
 
-ECC off, flush and its walker, reset, configuration, ``GAP`` as a counter, ``THRESHOLD`` above 1, the response side, the starvation guard, more than two fill slots, more than three requests in configuration 0, and any request sequence other than the fixed one in configuration 1. Single-bit errors are not modelled. A check beat has one model row, so the two rows of a beat, the four-step save of 512 bits and the eight quarters per beat are reduced to one row, two steps and two or three quarters.
+Every configuration leaves out ECC off, flush and its walker, reset, configuration, ``GAP`` as a counter, ``THRESHOLD`` above 0 (see above), R2, the starvation guard, more than two fill slots and single-bit errors. A check beat has one model row, so the two rows of a beat, the four-step save of 512 bits and the eight quarters per beat are reduced to one row, two steps and at most three quarters.
+
+Configuration 0 was cut to finish within the limit. Against the channel it leaves out the following.
+
+- Batches of more than three requests.
+- More than one quarter in a row. Every merge entry therefore fills its row, the merge engine writes without reading, the landing writer skips a written row instead of merging it, and no row holds the check bytes of two beats. Configuration 2 and configuration 1 have these.
+- More than one hold slot. At most one beat is reserved or held at a time, so a held beat never waits behind another and a second read that is not resident stalls at X1. Configuration 1 has three.
+- More than five tracker entries, so at most five commands are in flight.
+
+Runs outside ``make`` took 328 s (11,667,130 states) with two quarters and two hold slots, and 281 s (10,004,780 states) with one quarter and two hold slots, so both cuts are needed to leave a margin below 300 s.
+
+Configuration 1 runs one request sequence and leaves out every other. Configuration 2 leaves out lines other than K0, the second check beat and the second set, so it never has two fills at once, a victim or a fill of another line.
 
 Results
 =======
 
-.. list-table:: Model runs (4 threads)
+.. list-table:: Model runs with ``make model`` (4 threads)
    :header-rows: 1
 
    * - Run
@@ -184,33 +218,31 @@ Results
      - Time
      - Result
    * - ``check_messages``
-     - as specified, run with the first version and not changed since
+     - as specified
      - 5,438,479
      - 12,452,804
-     - 43 s
+     - 37 s and 34 s
      - no error
    * - ``channel_pipeline``
      - 0, design as built
-     - 14,103,481
-     - 75,465,626
-     - 365 s
-     - no error, but past the limit of 300 s, so ``make model`` reports a time-out
+     - 8,406,492
+     - 44,817,926
+     - 222 s and 287 s
+     - no error
    * - ``channel_deadlock``
      - 1, design as built
-     - 17,542 to 90,591
-     - 79,642 to 459,414
-     - 1 to 3 s
-     - error, deadlock (case 4)
-   * - ``channel_deadlock``
-     - 1, with ``RESERVE_CHECK_READS``
-     - 95,906
-     - 679,702
-     - 3 s
+     - 43,837
+     - 303,502
+     - 2 s and 2 s
+     - no error
+   * - ``channel_row``
+     - 2, design as built
+     - 644,159
+     - 3,350,636
+     - 16 s and 17 s
      - no error
 
-States are counted before the first error, and the counts vary a little from run to run because the threads explore in different orders. The run of configuration 0 with a three-entry tracker reached 11,000,000 states in 300 s without an error and did not finish. The model's tracker has two entries in configuration 0 for that reason. Configuration 0 with ``RESERVE_CHECK_READS`` has not been run to the end.
-
-``make model`` fails today: the pipeline model in configuration 0 runs past 300 s, and configuration 1 reports the deadlock of case 4. The message model was not run again, because neither it nor its results changed.
+Times are wall-clock times of two runs of ``make model`` on the shared machine at a load of 14 to 17. The state counts were the same in both, and the times vary with the load. ``make model`` passed both times, but configuration 0 came within 13 s of the limit in the second run, so a busier machine can make it time out. The message model was run again unchanged and gave the same counts as before.
 
 Counterexamples
 ===============
@@ -220,46 +252,20 @@ Each case is written as a test for the testbench. Cycles count from the first re
 Case 4, merges held by an unsaved slot block the return path
 ------------------------------------------------------------
 
-Merges wait while any fill slot is unsaved, and a slot is saved only after the sequencer has taken its job. If the job ahead of it cannot issue a check read because the read tracker is full, the merge table stays full. M then cannot enter the check bytes of its partial write, S1 keeps the next old beat, S0 stops, the link read buffer fills, ``pc_rd_ready`` stays low and the tracker never drains. The check read waits for the tracker, so nothing moves again.
+In the previous version M entered the check bytes of a partial write in the merge table itself, and S1 waited for M. Merges wait while any fill slot is unsaved, and a slot is saved only after the sequencer has taken its job. With the tracker full of data reads, the check read of the job ahead could not be loaded, the merge table stayed full, S1 kept the next old beat, the link read buffer filled and ``pc_rd_ready`` stayed low, so no tracker entry was ever freed. Configuration 1 showed it with one tracker entry and one merge entry.
 
-The model shows it with one tracker entry and one merge entry, ``THRESHOLD`` 0 and the gap held off after the first check read.
+In the design as built M finishes in one cycle, and a merged write waits for its merge entry in the check queue, where it holds back no returning beat. S1 never waits, a write descriptor leaves in its return slot, and the tracker drains whenever the link returns beats. Configuration 1 with ``RESERVE_CHECK_READS`` turned off reports no error in 3,096,362 states (123 s, three tracker entries, run outside ``make``). The case is therefore closed by the one-cycle M, and the reservation is not needed to break it. The planted run that turns the reservation off is missed for that reason (see below).
 
-.. list-table:: Trace of configuration 1 (K3 cached dirty in set 1)
-   :header-rows: 1
-
-   * - Cycle
-     - Event
-   * - 2 to 3
-     - partial write P1 to beat 0 of K0 misses, takes slot 0 with a clean victim, and the sequencer takes the job at once
-   * - 6
-     - full write W to beat 3 of K1 misses, takes slot 1 with the dirty victim K3 and enters the merge table (now full); the job waits behind slot 0, and slot 1 is unsaved
-   * - 6 to 7
-     - P1's old beat returns before its check beat and is held; the check read of K0 beat 0 is loaded, and the gap is then not elapsed for the rest of the trace
-   * - 7 to 9
-     - partial write P2 to beat 1 of K0 and read R1 of beat 2 of K0 join slot 0; W's data write is accepted
-   * - 9 to 11
-     - check beat 0 of K0 returns, is loaded into L and lands
-   * - 12 to 14
-     - P2's old beat is decoded from the rows; a hold turn moves P1 through HS0 into S1; P2 enters M and finds no free merge entry
-   * - 14 to 18
-     - reads R1 and R2 of beat 2 return into the link read buffer; R1 waits in S0 behind P1 in S1, and ``pc_rd_ready`` goes low
-   * - 19 to 20
-     - read R3 of beat 2 fills the tracker; the check read of K0 beat 1 cannot be loaded, slot 1 is never taken or saved, and no rule changes the state
-
-With 32 tracker entries the same stop needs 32 reads in flight that have not returned, with the sequencer's check read unloaded. The partial writes need not wait for a fill in the channel, so the following test uses a resident line. It was written from the model and has not been run on the RTL.
+The test below stays as a regression test. It was written from the model of the previous version and has not been run on the RTL.
 
 #. Set ``THRESHOLD`` to 15 (any value of at least 4 will do) and ``GAP`` to 2. With ECC on, make line V of set 2 cached and dirty (full write and fill), and line E of set 3 cached (read and fill). Leave ``rsp_ready`` high.
 #. From cycle 0 hold ``pc_rd_valid`` low and keep ``pc_cmd_ready`` high.
-#. Send partial writes P1 and P2 to two beats of E, then 30 reads of other beats of E. The link accepts the 32 reads, so the tracker is full.
-#. Send a full write to a line of set 1 (miss, clean victim). Its slot's job goes to the sequencer, and its check reads wait for the tracker.
-#. Send six full writes to six beats of one line A of set 2. The first misses and takes a slot with the dirty victim V, which stays unsaved behind the first job. All six enter the merge table, which is then full.
+#. Send partial writes P1 and P2 to two beats of E, then reads of other beats of E until the link accepts no more commands.
+#. Send a full write to a line of set 1 (miss, clean victim). Its slot's job goes to the sequencer.
+#. Send six full writes to six beats of one line A of set 2. The first misses and takes a slot with the dirty victim V, which stays unsaved behind the first job.
 #. Keep sending reads of E, so that D holds a read in every cycle.
-#. Raise ``pc_rd_valid`` for four beats. P1's old beat enters M and finds no free merge entry, P2's old beat stays in S1, and the next two beats fill the link read buffer. Each returned beat frees a tracker entry, which the waiting reads take, because fewer than ``THRESHOLD`` of them have passed the check read.
-#. Expected: all requests are answered. With the design as built ``pc_rd_ready`` stays low, no check command is sent again, and the test ends by its time-out with P1, P2 and every later request unanswered.
-
-With ``THRESHOLD`` 0 the first freed entry goes to the check read and the stop does not form in this way, because 32 reads cannot be accepted between two check reads that are at most 15 cycles apart.
-
-Proposed fix: a data read is loaded only while the tracker keeps one entry for every check read that a busy slot has not issued yet (``tracker_count + holds_read + unissued < 32``, where ``unissued`` counts the clear issued bits of the busy slots, at most 8). Every job can then send its check reads, so every slot is taken and saved in turn, the merges resume and the return path drains. The cost is a sum of eight bits and an adder on the data-read ready, and fewer reads in flight only while fills are pending. The model with this fix (``RESERVE_CHECK_READS``) reports no error for the sequence. A second fix, holding only the merge entries of a set whose slot is unsaved and keeping one entry free for M, would also close the case but touches the merge engine and X1.
+#. Raise ``pc_rd_valid`` and keep it high.
+#. Expected: every request is answered.
 
 Case 1 and case 2 of the first version
 --------------------------------------
@@ -275,7 +281,7 @@ Case 3, a held read whose fill lands first, is covered by the fill slot's waiter
 Planted bugs
 ============
 
-``make model-planted`` applies the fix of case 4 to the pipeline model in configuration 0 and then turns off one switch per run. A run passes only if the checker reports an error.
+``make model-planted`` turns off one switch per run, in the configuration named, and a run passes only if the checker reports an error within 300 s.
 
 .. list-table:: Planted bugs
    :header-rows: 1
@@ -284,47 +290,67 @@ Planted bugs
      - Switch turned off
      - Hazard
      - Error reported
+     - States
    * - message
      - ``WAIT_ON_ANY_BEAT`` (wait only for queued writes)
      - read in flight against a later full write
      - beat decoded with check bytes of other data
+     - 16,829
    * - message
      - ``STALL_LINE_IN_USE``
      - eviction under use, miss on a pending set
      - deadlock (in other runs a read return for a line that is no longer cached)
-   * - pipeline
+     - 42,480
+   * - pipeline 0
      - ``TAG_BYPASS``
      - tag SRAM written and read in one cycle (DR-8)
-     - merge into a row that no longer holds its line
-   * - pipeline
+     - old beat decoded with check bytes of other data (in other runs a merge into a row that no longer holds its line)
+     - 127,544
+   * - pipeline 0
      - ``STALL_SET_BUSY``
      - miss on a pending or used set (DR-2, case B)
-     - fill read ahead of a write-back of its line
-   * - pipeline
+     - cached check bytes differ from memory at rest
+     - 88,210
+   * - pipeline 0
      - ``STALL_HOLD_FULL``
      - hold slots and fills (DR-3)
      - hold slot count beyond its range
-   * - pipeline
+     - 2,282
+   * - pipeline 0
      - ``STALL_READ_IN_FLIGHT``
      - read in flight against a later write (case A)
      - beat decoded with check bytes of other data
-   * - pipeline
+     - 109,818
+   * - pipeline 0
      - ``STALL_MISS_ON_UNISSUED_READ``
      - fill overtakes a read in D (case 1)
-     - beat decoded with check bytes of other data (12 s)
-   * - pipeline
-     - ``WRITE_BLOCKED_WHILE_LOADING``
-     - row buffer loads a row being written (case 2)
-     - none, missed: no error in 8,423,673 states (241 s)
-   * - pipeline
+     - beat decoded with check bytes of other data (28 s)
+     - 1,281,554
+   * - pipeline 0
      - ``HOLD_MERGES_UNTIL_SAVED``
      - new check bytes written over an unsaved victim
-     - check memory differs from memory at rest (34 s)
-   * - pipeline
+     - check memory differs from memory at rest (25 s)
+     - 1,071,432
+   * - pipeline 0
      - ``KEEP_WRITTEN_QUARTERS``
      - fill lands over a written quarter
      - cached check bytes differ from memory at rest
+     - 96,733
+   * - pipeline 2
+     - ``WRITE_BLOCKED_WHILE_LOADING``
+     - row buffer loads a row being written (case 2)
+     - old beat decoded with check bytes of other data
+     - 96,574
+   * - pipeline 1
+     - ``RESERVE_CHECK_READS``
+     - data commands fill the tracker ahead of pending check reads (case 4)
+     - none, missed: no error (122 s)
+     - 3,096,362
 
-``make model-planted`` fails today, because the row-buffer protection is missed. Configuration 0 has no two beats in one model row, and the hazard then needs a cached line before the batch, which takes a fourth request. The first version caught it with beats 0 and 1 of K0 in one row. Giving configuration 0 a second quarter with a beat, or a start with a cached line, should catch it again, and either costs states that the 300 s limit does not leave.
+Runs take under 3 s unless a time is given. The threads explore in a different order in every run, so the counts and, for some switches, the first error found differ from run to run.
+
+``make model-planted`` fails, because the run without ``RESERVE_CHECK_READS`` is missed. Configuration 1 with the reservation off is explored to the end without an error, as case 4 explains, so turning the reservation off is no longer a fault that the model can show. The run stays in the list until the reservation is given a case of its own or is taken out of the design.
+
+The row-buffer protection is caught in configuration 2, where beats 0 and 1 share a row, from a cold start. The trace has the sequence of case 2: a read of beat 0 that misses, a full write of beat 1 and a partial write of beat 1, whose old beat is then decoded with check bytes of other data.
 
 Secondary misses (DR-11) have no switch of their own and no planted run. In both models a lookup that matches a pending line reserves a hold slot and waits for the fill.

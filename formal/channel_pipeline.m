@@ -1,32 +1,37 @@
 -- one channel, cycle by cycle, ECC on
 -- configuration 0 explores every batch of three requests on the map below
 -- configuration 1 runs the merge-hold request sequence of doc/models.rst with every timing
+-- configuration 2 explores batches of three requests on two beats that share a check row
 --
 -- map of configuration 0: set 0 holds K0 or K2, set 1 holds K1
 --   beat 0 is K0 check beat 0, beat 1 is K0 check beat 1, beat 2 is K2 check beat 0, beat 3 is K1 check beat 0
---   every beat is quarter 0 of its row, quarter 1 of each row has no beat
+--   a model row has one quarter, the one of its beat
 -- map of configuration 1: set 0 holds K0, set 1 holds K1 or K3
 --   beats 0, 1 and 2 are quarters 0, 1 and 2 of K0 check beat 0, beat 3 is K1 check beat 0
+-- map of configuration 2: beats 0 and 1 are quarters 0 and 1 of K0 check beat 0
 -- a model row stands for the two SRAM rows of one check beat of a set
 
 const
   CONFIGURATION: 0;
 
-  REQUESTS: 3 + 3 * CONFIGURATION;
-  BEATS: 4;
+  REQUESTS: (CONFIGURATION = 1 ? 6 : 3);
+  BEATS: (CONFIGURATION = 2 ? 2 : 4);
   LINES: 4;
   SETS: 2;
   CHECK_BEATS: 2;
-  QUARTERS: 2 + CONFIGURATION;
+  QUARTERS: (CONFIGURATION = 1 ? 3 : (CONFIGURATION = 2 ? 2 : 1));
   SLOTS: 2;
-  HOLD_SLOTS: 2 + CONFIGURATION;
-  MERGE_ENTRIES: 2 - CONFIGURATION;
-  QUEUE_DEPTH: 1 + CONFIGURATION;
+  HOLD_SLOTS: (CONFIGURATION = 1 ? 3 : (CONFIGURATION = 2 ? 2 : 1));
+  MERGE_ENTRIES: (CONFIGURATION = 1 ? 1 : 2);
+  QUEUE_DEPTH: (CONFIGURATION = 1 ? 2 : 1);
   DATA_DEPTH: 2;
   INPUT_DEPTH: 2;
-  TRACKER_DEPTH: 2 - CONFIGURATION;
+  TRACKER_DEPTH: (CONFIGURATION = 1 ? 3 : 5);
   READ_BUFFER_DEPTH: 2;
   JOB_DEPTH: 2;
+
+  -- the gap is a free choice in every cycle, so THRESHOLD 0 already allows every load that 1 allows
+  THRESHOLD: 0;
 
   -- design switches, set to the design as built
   TAG_BYPASS: true;
@@ -37,9 +42,7 @@ const
   WRITE_BLOCKED_WHILE_LOADING: true;
   HOLD_MERGES_UNTIL_SAVED: true;
   KEEP_WRITTEN_QUARTERS: true;
-
-  -- proposed fix: data reads leave a tracker entry for every check read not yet issued
-  RESERVE_CHECK_READS: false;
+  RESERVE_CHECK_READS: true;
 
 type
   id_t: 1..REQUESTS;
@@ -91,9 +94,18 @@ type
     quarter: quarter_t;
   end;
 
+  -- written mark of a merged write, applied to the busy slot of its set one cycle late
+  mark_t: record
+    valid: boolean;
+    set: set_t;
+    cb: cb_t;
+    quarter: quarter_t;
+  end;
+
   -- read tracker and link read buffer entry
   descriptor_t: record
     check: boolean;
+    write: boolean;
     id: id_t;
     slot: slot_t;
     cb: cb_t;
@@ -109,6 +121,7 @@ type
 
   s1_t: record
     valid: boolean;
+    write: boolean;
     id: id_t;
     data: value_t;
     bypass: boolean;
@@ -139,7 +152,6 @@ var
   sent: id0_t;
   arrived: id0_t;
   answered: id0_t;
-  threshold: 0..1;
 
   -- link side
   memory: array [beat_t] of value_t;
@@ -169,6 +181,7 @@ var
   add_late: late_t;
   written_late: late_t;
   remove_late: late_t;
+  merged_late: mark_t;
   jobs: array [0..JOB_DEPTH-1] of slot_t;
   job_count: 0..JOB_DEPTH;
   seq_state: sequencer_t;
@@ -199,6 +212,10 @@ var
   land_cb: cb_t;
   land_data: row_t;
   land_have: boolean;
+  land_wait_valid: boolean;
+  land_wait_slot: slot_t;
+  land_wait_cb: cb_t;
+  land_wait_data: row_t;
   save_active: boolean;
   save_step: cb_t;
   save_capture: boolean;
@@ -209,6 +226,8 @@ var
 
   -- issue
   queue: array [0..QUEUE_DEPTH-1] of id0_t;
+  order: array [0..QUEUE_DEPTH-1] of id_t;
+  order_count: 0..QUEUE_DEPTH;
   data_buffer: array [0..DATA_DEPTH-1] of id_t;
   data_count: 0..DATA_DEPTH;
   command: command_record_t;
@@ -219,7 +238,7 @@ var
   tracker_count: 0..TRACKER_DEPTH;
   read_buffer: array [0..READ_BUFFER_DEPTH-1] of descriptor_t;
   read_count: 0..READ_BUFFER_DEPTH;
-  rd_ready: boolean;
+  rd_slot: boolean;
   hold: array [0..HOLD_SLOTS-1] of held_t;
   hold_count: 0..HOLD_SLOTS;
   hold_used: 0..HOLD_SLOTS;
@@ -228,7 +247,6 @@ var
   s1: s1_t;
   m_valid: boolean;
   m_id: id_t;
-  m_merged: boolean;
 
 -- address map
 
@@ -237,6 +255,7 @@ begin
   if CONFIGURATION = 1 then
     if b = 3 then return 1; else return 0; endif;
   endif;
+  if CONFIGURATION = 2 then return 0; endif;
   switch b
   case 0, 1: return 0;
   case 2: return 2;
@@ -253,6 +272,7 @@ end;
 function quarter_of(b: beat_t): quarter_t;
 begin
   if CONFIGURATION = 1 & b < 3 then return b; endif;
+  if CONFIGURATION = 2 then return b; endif;
   return 0;
 end;
 
@@ -440,12 +460,12 @@ begin
   endif;
   for e: 0..TRACKER_DEPTH-1 do
     if e < tracker_count then
-      if !tracker[e].check & same_quarter(tracker[e].id, b) then return true; endif;
+      if !tracker[e].check & !tracker[e].write & same_quarter(tracker[e].id, b) then return true; endif;
     endif;
   endfor;
   for e: 0..READ_BUFFER_DEPTH-1 do
     if e < read_count then
-      if !read_buffer[e].check & same_quarter(read_buffer[e].id, b) then return true; endif;
+      if !read_buffer[e].check & !read_buffer[e].write & same_quarter(read_buffer[e].id, b) then return true; endif;
     endif;
   endfor;
   s := beat_set(b);
@@ -494,6 +514,11 @@ begin
     if slot[seq_slot].victim_dirty & slot[seq_slot].victim = k then return true; endif;
   endif;
   return command.valid & command.kind = CHECK_WRITE & command.line = k;
+end;
+
+function head_write(): boolean;
+begin
+  return tracker_count > 0 & tracker[0].write;
 end;
 
 function hs0_slot(): slot_t;
@@ -580,6 +605,8 @@ begin
   clear_late(add_late);
   clear_late(written_late);
   clear_late(remove_late);
+  undefine merged_late;
+  merged_late.valid := false;
   undefine jobs;
   job_count := 0;
   seq_state := SEQ_IDLE;
@@ -610,6 +637,10 @@ begin
   undefine land_cb;
   undefine land_data;
   land_have := false;
+  land_wait_valid := false;
+  undefine land_wait_slot;
+  undefine land_wait_cb;
+  undefine land_wait_data;
   save_active := false;
   undefine save_step;
   save_capture := false;
@@ -618,6 +649,8 @@ begin
   save_ready := false;
   undefine save_buffer;
   for e: 0..QUEUE_DEPTH-1 do queue[e] := 0; endfor;
+  undefine order;
+  order_count := 0;
   undefine data_buffer;
   data_count := 0;
   undefine command;
@@ -627,7 +660,7 @@ begin
   tracker_count := 0;
   undefine read_buffer;
   read_count := 0;
-  rd_ready := true;
+  rd_slot := true;
   undefine hold;
   hold_count := 0;
   hold_used := 0;
@@ -638,7 +671,6 @@ begin
   s1.valid := false;
   m_valid := false;
   undefine m_id;
-  m_merged := false;
 end;
 
 function drained(): boolean;
@@ -646,11 +678,11 @@ begin
   return sent = REQUESTS & answered = REQUESTS &
     !x1_valid & input_count = 0 & data_count = 0 & !command.valid & tracker_count = 0 &
     read_count = 0 & hold_used = 0 & !hs0.valid & !s1.valid & !m_valid & !hold_turn &
-    (forall e: 0..QUEUE_DEPTH-1 do queue[e] = 0 endforall) &
+    (forall e: 0..QUEUE_DEPTH-1 do queue[e] = 0 endforall) & order_count = 0 &
     (forall e: merge_index_t do !merge_table[e].valid endforall) &
-    engine_state = ENGINE_IDLE & !land_valid & !land_have & !save_active & !save_capture & !save_ready &
+    engine_state = ENGINE_IDLE & !land_valid & !land_have & !land_wait_valid & !save_active & !save_capture & !save_ready &
     job_count = 0 & seq_state = SEQ_IDLE &
-    !add_late.valid & !written_late.valid & !remove_late.valid &
+    !add_late.valid & !written_late.valid & !remove_late.valid & !merged_late.valid &
     (forall j: slot_t do !slot[j].busy endforall);
 end;
 
@@ -659,7 +691,7 @@ end;
 ruleset o: operation_t; b: beat_t do
   rule "send"
     sent < REQUESTS &
-    (CONFIGURATION = 0 | (o = scenario_operation(sent + 1) & b = scenario_beat(sent + 1)))
+    (CONFIGURATION != 1 | (o = scenario_operation(sent + 1) & b = scenario_beat(sent + 1)))
   ==>
   begin
     sent := sent + 1;
@@ -695,7 +727,7 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
   rule "cycle"
     sent = REQUESTS & !drained() &
     (arrive -> (arrived < REQUESTS & input_count < INPUT_DEPTH)) &
-    (rd_valid -> (tracker_count > 0 & rd_ready)) &
+    (rd_valid -> (tracker_count > 0 & rd_slot & !head_write())) &
     (ready -> command.valid)
   ==>
   var
@@ -705,6 +737,15 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     s0_valid: boolean;
     s0: descriptor_t;
     s0_fill: boolean;
+    s0_write: boolean;
+    s0_wait_match: boolean;
+    land_take: boolean;
+    land_queue: boolean;
+    land_was: boolean;
+    write_leave: boolean;
+    tracked: boolean;
+    merged_ok: boolean;
+    merge_ready: boolean;
     s0_wait: boolean;
     s0_slot: slot_t;
     s0_set: set_t;
@@ -757,7 +798,6 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     allocate_ok: boolean;
     merge_ok: boolean;
     line_ok: boolean;
-    m_merge: boolean;
     n: slot_t;
     wait_slot: slot_t;
     victim_dirty: boolean;
@@ -768,7 +808,6 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     take_job: boolean;
     tracker_space: boolean;
     data_space: boolean;
-    m_ready: boolean;
     head: id_t;
     head_blocked: boolean;
     buffer_ok: boolean;
@@ -810,21 +849,19 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     endfor;
 
     -- S1 and M
-    s1_leave := false;
-    if s1.valid then
-      s1_leave := request[s1.id].operation = READ | !m_valid;
-    endif;
+    s1_leave := s1.valid;
     s1_accept := !s1.valid | s1_leave;
-    m_merge := m_valid & !m_merged & merge_free() > 0;
-    m_ready := m_valid & m_merged;
+    merge_ready := order_count > 0 & merge_free() > 0;
 
     -- S0 on the head of the link read buffer
     s0_valid := read_count > 0;
     undefine s0;
     s0_fill := false;
+    s0_write := false;
     s0_wait := false;
     s0_bypass := false;
     s0_land_match := false;
+    s0_wait_match := false;
     s0_ready := false;
     undefine s0_slot;
     undefine s0_set;
@@ -833,7 +870,10 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     if s0_valid then
       s0 := read_buffer[0];
       s0_fill := s0.check;
-      if !s0_fill then
+      s0_write := s0.write;
+      if s0_write then
+        s0_ready := true;
+      elsif !s0_fill then
         b := request[s0.id].beat;
         s0_set := beat_set(b);
         s0_cb := cb_of(b);
@@ -845,8 +885,11 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
           if land_valid then
             s0_land_match := land_slot = s0_slot & land_cb = s0_cb;
           endif;
+          if land_wait_valid then
+            s0_wait_match := land_wait_slot = s0_slot & land_wait_cb = s0_cb;
+          endif;
         endif;
-        s0_ready := !s0_bypass | s0_land_match;
+        s0_ready := !s0_bypass | s0_land_match | s0_wait_match;
       endif;
     endif;
 
@@ -858,7 +901,10 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       turn_next := slot[request[hold[0].id].slot].landed[cb_of(request[hold[0].id].beat)];
     endif;
 
-    s0_land := s0_valid & s0_fill & !land_valid;
+    s0_land := s0_valid & s0_fill & !land_wait_valid;
+    land_was := land_valid;
+    land_take := !land_valid & (land_wait_valid | s0_land);
+    land_queue := s0_land & land_valid;
     s0_advance := s0_valid & !s0_fill & s0_ready & s1_accept & !hs0.valid;
     s0_hold_write := s0_valid & !s0_fill & !s0_ready & !hold_read;
     s0_pop := s0_land | s0_advance | s0_hold_write;
@@ -879,7 +925,7 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       read_set := beat_set(request[hs0.id].beat);
       read_cb := cb_of(request[hs0.id].beat);
       decode_read := true;
-    elsif s0_advance & !s0_bypass then
+    elsif s0_advance & !s0_write & !s0_bypass then
       read_set := s0_set;
       read_cb := s0_cb;
       decode_read := true;
@@ -977,17 +1023,18 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       allocate_ok := free_slot_exists() & !buffer_valid;
       if STALL_SET_BUSY & (queue_set_used(x1_set) | merge_set_used(x1_set)) then allocate_ok := false; endif;
       if STALL_MISS_ON_UNISSUED_READ & set_read_in_buffer(x1_set) then allocate_ok := false; endif;
-      if m_merge then merge_ok := merge_free() >= 2; else merge_ok := merge_free() >= 1; endif;
-      if busy_miss then
-        line_ok := !STALL_SET_BUSY;
+      if order_count > 0 then merge_ok := merge_free() >= 2; else merge_ok := merge_free() >= 1; endif;
+      -- with the set-busy stall off a miss on a busy set allocates like any other miss
+      if busy_miss & STALL_SET_BUSY then
+        line_ok := false;
       elsif full then
-        line_ok := merge_ok & (!missing | allocate_ok);
+        line_ok := merge_ok & (!(missing | busy_miss) | allocate_ok);
       else
-        line_ok := (!missing | allocate_ok) & (resident | !STALL_HOLD_FULL | hold_used < HOLD_SLOTS);
+        line_ok := (!(missing | busy_miss) | allocate_ok) & (resident | !STALL_HOLD_FULL | hold_used < HOLD_SLOTS);
       endif;
 
       x1_done := data_count < DATA_DEPTH & !queue_hit(b) & (!partial | queue_free()) &
-        !merge_hit(x1_set, cb_of(b), quarter_of(b)) & line_ok & !(full & m_merge);
+        !merge_hit(x1_set, cb_of(b), quarter_of(b)) & line_ok & !(full & m_valid);
       if STALL_READ_IN_FLIGHT & request[i].operation != READ & read_in_flight(b) then x1_done := false; endif;
       if x1_done & busy_miss then
         -- only with the set-busy stall off: the lookup takes the line as missing
@@ -1024,14 +1071,12 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     if do_x0_read then x0_tag := tag_sram[x0_set]; endif;
 
     -- interleaver
-    tracker_space := tracker_count < TRACKER_DEPTH;
-    if command.valid & (command.kind = DATA_READ | command.kind = CHECK_READ) then
-      tracker_space := tracker_count + 1 < TRACKER_DEPTH;
-    endif;
+    tracked := command.valid & command.kind != CHECK_WRITE;
+    tracker_space := tracker_count + (tracked ? 1 : 0) < TRACKER_DEPTH;
     data_space := tracker_space;
+    -- two more entries stay free for the check reads of a slot allocated in this cycle
     if RESERVE_CHECK_READS then
-      data_space := tracker_count + (command.valid & (command.kind = DATA_READ | command.kind = CHECK_READ) ? 1 : 0)
-        + unissued_check_reads() < TRACKER_DEPTH;
+      data_space := tracker_count + (tracked ? 1 : 0) + unissued_check_reads() < TRACKER_DEPTH - CHECK_BEATS;
     endif;
     offer_write := seq_state = SEQ_WRITE;
     offer_valid := (offer_write & save_ready) | seq_state = SEQ_FILL;
@@ -1042,7 +1087,7 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     if data_count > 0 then
       head := data_buffer[0];
       if request[head].operation = WRITE_FULL then
-        buffer_ok := true;
+        buffer_ok := data_space;
       else
         if request[head].wait then
           head_blocked := !slot[request[head].slot].issued[cb_of(request[head].beat)] & check_ok;
@@ -1050,8 +1095,9 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
         buffer_ok := !head_blocked & data_space;
       endif;
     endif;
-    data_ok := m_ready | buffer_ok;
-    choose_check := check_ok & (!data_ok | waited_data >= threshold);
+    merged_ok := merge_ready & data_space;
+    data_ok := merged_ok | buffer_ok;
+    choose_check := check_ok & (!data_ok | waited_data >= THRESHOLD);
     load := (!command.valid | accepted) & (choose_check | data_ok);
 
     -- link takes the command register
@@ -1060,6 +1106,7 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       case DATA_READ:
         undefine d;
         d.check := false;
+        d.write := false;
         d.id := taken.id;
         d.data := memory[request[taken.id].beat];
         push_tracker(d);
@@ -1068,13 +1115,19 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
         assert taken.id > last_write[b] "writes to one beat out of serial order";
         last_write[b] := taken.id;
         memory[b] := taken.id;
-        answer(taken.id, 0, 0);
+        undefine d;
+        d.check := false;
+        d.write := true;
+        d.id := taken.id;
+        d.data := 0;
+        push_tracker(d);
       case CHECK_WRITE:
         check_memory[taken.line][taken.cb] := taken.fill;
       case CHECK_READ:
         assert !write_back_pending(taken.line) "fill read ahead of a write-back of its line";
         undefine d;
         d.check := true;
+        d.write := false;
         d.slot := taken.slot;
         d.cb := taken.cb;
         d.fill := check_memory[taken.line][taken.cb];
@@ -1084,45 +1137,40 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       command.valid := false;
     endif;
 
+    -- M writes the merged beat back into its queue entry and joins the merge order
+    if m_valid then
+      assert order_count < QUEUE_DEPTH "merge order overflow";
+      order[order_count] := m_id;
+      order_count := order_count + 1;
+      m_valid := false;
+      undefine m_id;
+    endif;
+
     -- S1 decodes and answers, or passes the old beat of a partial write to M
     if s1_leave then
       i := s1.id;
-      q := quarter_of(request[i].beat);
-      if s1.bypass then
-        check := s1.bypass_check;
-      elsif decode_q then
-        check := sram_out[q];
+      if s1.write then
+        answer(i, 0, 0);
       else
-        check := row_buffer[q];
-      endif;
-      if request[i].operation = READ then
-        answer(i, s1.data, check);
-      else
-        assert check = s1.data "old beat decoded with check bytes of other data";
-        assert s1.data = request[i].expect_data "old beat differs from serial order";
-        m_valid := true;
-        m_id := i;
-        m_merged := false;
+        q := quarter_of(request[i].beat);
+        if s1.bypass then
+          check := s1.bypass_check;
+        elsif decode_q then
+          check := sram_out[q];
+        else
+          check := row_buffer[q];
+        endif;
+        if request[i].operation = READ then
+          answer(i, s1.data, check);
+        else
+          assert check = s1.data "old beat decoded with check bytes of other data";
+          assert s1.data = request[i].expect_data "old beat differs from serial order";
+          m_valid := true;
+          m_id := i;
+        endif;
       endif;
       undefine s1;
       s1.valid := false;
-    endif;
-
-    -- M enters its check bytes at the highest free entry
-    if m_merge then
-      free_index := 0;
-      for e: merge_index_t do
-        if !merge_table[e].valid then free_index := e; endif;
-      endfor;
-      b := request[m_id].beat;
-      assert !merge_hit(beat_set(b), cb_of(b), quarter_of(b)) "two merge entries for one quarter";
-      merge_table[free_index].valid := true;
-      merge_table[free_index].set := beat_set(b);
-      merge_table[free_index].cb := cb_of(b);
-      merge_table[free_index].quarter := quarter_of(b);
-      merge_table[free_index].line := line_of(b);
-      merge_table[free_index].check := m_id;
-      m_merged := true;
     endif;
 
     -- S0 dispatch
@@ -1131,11 +1179,14 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     endif;
     if s0_advance then
       s1.valid := true;
+      s1.write := s0_write;
       s1.id := s0.id;
       s1.data := s0.data;
       s1.bypass := s0_bypass;
-      if s0_bypass then
+      if s0_bypass & s0_land_match then
         s1.bypass_check := land_data[s0_quarter];
+      elsif s0_bypass then
+        s1.bypass_check := land_wait_data[s0_quarter];
       else
         undefine s1.bypass_check;
       endif;
@@ -1158,6 +1209,7 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     -- HS0 into S1, ahead of S0
     if hs0_advance then
       s1.valid := true;
+      s1.write := false;
       s1.id := hs0.id;
       s1.data := hs0.data;
       s1.bypass := false;
@@ -1167,7 +1219,7 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     endif;
     if hold_read then
       hs0 := hold[0];
-      for e: 0..HOLD_SLOTS-2 do
+      for e: 0..HOLD_SLOTS-1 do
         if e + 1 < hold_count then hold[e] := hold[e+1]; endif;
       endfor;
       hold_count := hold_count - 1;
@@ -1332,11 +1384,28 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       undefine land_data;
     endif;
     land_have := grant = 2 & !land_none;
-    if s0_land then
+    -- the waiting entry moves up in the cycle after L empties
+    if land_take & land_wait_valid then
+      land_valid := true;
+      land_slot := land_wait_slot;
+      land_cb := land_wait_cb;
+      land_data := land_wait_data;
+    elsif land_take then
       land_valid := true;
       land_slot := s0.slot;
       land_cb := s0.cb;
       land_data := s0.fill;
+    endif;
+    if land_queue then
+      land_wait_slot := s0.slot;
+      land_wait_cb := s0.cb;
+      land_wait_data := s0.fill;
+    endif;
+    land_wait_valid := land_was & (land_wait_valid | s0_land);
+    if !land_wait_valid then
+      undefine land_wait_slot;
+      undefine land_wait_cb;
+      undefine land_wait_data;
     endif;
 
     -- SRAM output register
@@ -1364,6 +1433,17 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       undefine pick_set;
       undefine pick_cb;
       pick_full := false;
+    endif;
+
+    -- written mark of a merged write loaded in the previous cycle
+    if merged_late.valid then
+      for j: slot_t do
+        if slot[j].busy & slot[j].set = merged_late.set then
+          slot[j].written[merged_late.cb][merged_late.quarter] := true;
+        endif;
+      endfor;
+      undefine merged_late;
+      merged_late.valid := false;
     endif;
 
     -- interleaver loads the command register
@@ -1399,15 +1479,35 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
         else
           seq_beat := 1;
         endif;
-      elsif m_ready then
+      elsif merged_ok then
+        -- the merged write enters its check bytes at the highest free merge entry
+        i := order[0];
         command.kind := DATA_WRITE;
-        command.id := m_id;
+        command.id := i;
         for e: 0..QUEUE_DEPTH-1 do
-          if queue[e] = m_id then queue[e] := 0; endif;
+          if e + 1 < order_count then order[e] := order[e+1]; endif;
         endfor;
-        m_valid := false;
-        undefine m_id;
-        m_merged := false;
+        order_count := order_count - 1;
+        undefine order[order_count];
+        for e: 0..QUEUE_DEPTH-1 do
+          if queue[e] = i then queue[e] := 0; endif;
+        endfor;
+        b := request[i].beat;
+        assert !merge_hit(beat_set(b), cb_of(b), quarter_of(b)) "two merge entries for one quarter";
+        free_index := 0;
+        for e: merge_index_t do
+          if !merge_table[e].valid then free_index := e; endif;
+        endfor;
+        merge_table[free_index].valid := true;
+        merge_table[free_index].set := beat_set(b);
+        merge_table[free_index].cb := cb_of(b);
+        merge_table[free_index].quarter := quarter_of(b);
+        merge_table[free_index].line := line_of(b);
+        merge_table[free_index].check := i;
+        merged_late.valid := true;
+        merged_late.set := beat_set(b);
+        merged_late.cb := cb_of(b);
+        merged_late.quarter := quarter_of(b);
       else
         command.id := head;
         if request[head].operation = WRITE_FULL then
@@ -1603,8 +1703,9 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       undefine x1_from_read;
     endif;
 
-    -- link returns one beat, pc_rd_ready is registered
-    if rd_valid then
+    -- link returns one beat, or a write at the tracker head takes the return slot
+    write_leave := rd_slot & head_write();
+    if rd_valid | write_leave then
       assert read_count < READ_BUFFER_DEPTH "link read buffer overflow";
       read_buffer[read_count] := tracker[0];
       read_count := read_count + 1;
@@ -1614,7 +1715,7 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       tracker_count := tracker_count - 1;
       undefine tracker[tracker_count];
     endif;
-    rd_ready := read_count <= READ_BUFFER_DEPTH - 1 & !turn_next;
+    rd_slot := read_count <= READ_BUFFER_DEPTH - 1 & !turn_next;
 
     -- a request arrives from the crossbar
     if arrive then
@@ -1631,12 +1732,9 @@ end;
 
 -- start: channel idle
 
-ruleset t: 0..1 do
-  startstate
-  begin
-    threshold := t;
-    restart();
-  end;
+startstate
+begin
+  restart();
 end;
 
 -- properties

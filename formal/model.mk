@@ -1,7 +1,7 @@
 # protocol models, run with rumur outside CI
 
 MODEL_DIR := $(BUILD)/model
-MODELS := check_messages channel_pipeline channel_deadlock
+MODELS := check_messages channel_pipeline channel_deadlock channel_row
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
@@ -11,9 +11,12 @@ MODEL_CFLAGS := -std=c11 -O2 -mcx16
 deadlock_check_messages := stuck
 deadlock_channel_pipeline := stuttering
 deadlock_channel_deadlock := stuttering
+deadlock_channel_row := stuttering
 
-# fix proposed for the channel, applied before a bug is planted in the pipeline model
-MODEL_FIXES := -e 's/RESERVE_CHECK_READS: false/RESERVE_CHECK_READS: true/'
+# the merge-hold sequence and the shared-row batches are the pipeline model in its other configurations
+CONFIGURED_MODELS := channel_deadlock channel_row
+configuration_channel_deadlock := 1
+configuration_channel_row := 2
 
 # each planted bug turns one switch off and must be caught
 MODEL_PLANTS := \
@@ -24,26 +27,27 @@ MODEL_PLANTS := \
   channel_pipeline:STALL_HOLD_FULL \
   channel_pipeline:STALL_READ_IN_FLIGHT \
   channel_pipeline:STALL_MISS_ON_UNISSUED_READ \
-  channel_pipeline:WRITE_BLOCKED_WHILE_LOADING \
   channel_pipeline:HOLD_MERGES_UNTIL_SAVED \
-  channel_pipeline:KEEP_WRITTEN_QUARTERS
+  channel_pipeline:KEEP_WRITTEN_QUARTERS \
+  channel_row:WRITE_BLOCKED_WHILE_LOADING \
+  channel_deadlock:RESERVE_CHECK_READS
 
 .PHONY: model model-planted $(MODELS:%=model-%)
+.PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c
 
 model: $(MODELS:%=model-%)
 
 $(MODEL_DIR) $(MODEL_DIR)/planted:
 	mkdir -p $@
 
-# the merge-hold sequence is the pipeline model in its second configuration
-$(MODEL_DIR)/channel_deadlock.m: formal/channel_pipeline.m | $(MODEL_DIR)
-	sed 's/CONFIGURATION: 0;/CONFIGURATION: 1;/' $< > $@
-	grep -q 'CONFIGURATION: 1;' $@
+$(MODEL_DIR)/%.m: formal/%.m | $(MODEL_DIR)
+	cp $< $@
 
-$(MODEL_DIR)/channel_deadlock.c: $(MODEL_DIR)/channel_deadlock.m
-	rumur --threads $(MODEL_THREADS) --deadlock-detection $(deadlock_channel_deadlock) --colour off --output $@ $<
+$(CONFIGURED_MODELS:%=$(MODEL_DIR)/%.m): $(MODEL_DIR)/%.m: formal/channel_pipeline.m | $(MODEL_DIR)
+	sed 's/CONFIGURATION: 0;/CONFIGURATION: $(configuration_$*);/' $< > $@
+	grep -q 'CONFIGURATION: $(configuration_$*);' $@
 
-$(MODEL_DIR)/%.c: formal/%.m | $(MODEL_DIR)
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 	rumur --threads $(MODEL_THREADS) --deadlock-detection $(deadlock_$*) --colour off --output $@ $<
 
 $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
@@ -63,23 +67,23 @@ $(MODELS:%=model-%): model-%: $(MODEL_DIR)/%.bin
 	fi
 
 # every planted bug must give an error, not a pass or a time-out
-model-planted: | $(MODEL_DIR)/planted
+model-planted: $(MODELS:%=$(MODEL_DIR)/%.m) | $(MODEL_DIR)/planted
 	@failed=0; \
 	for plant in $(MODEL_PLANTS); do \
 	  name=$${plant%%:*}; switch=$${plant#*:}; \
 	  base=$(MODEL_DIR)/planted/$$name-$$switch; \
-	  sed $(MODEL_FIXES) formal/$$name.m > $$base.fixed.m; \
-	  sed "s/$$switch: true/$$switch: false/" $$base.fixed.m > $$base.m; \
-	  if cmp -s $$base.fixed.m $$base.m; then echo "$$switch not found in formal/$$name.m"; failed=1; continue; fi; \
+	  sed "s/$$switch: true/$$switch: false/" $(MODEL_DIR)/$$name.m > $$base.m; \
+	  if cmp -s $(MODEL_DIR)/$$name.m $$base.m; then echo "$$switch not found in $$name"; failed=1; continue; fi; \
 	  mode=stuttering; [ $$name = check_messages ] && mode=stuck; \
 	  rumur --threads $(MODEL_THREADS) --deadlock-detection $$mode --colour off --output $$base.c $$base.m \
 	    && $(CC) $(MODEL_CFLAGS) -o $$base.bin $$base.c -lpthread || { failed=1; continue; }; \
-	  status=0; timeout $(MODEL_TIMEOUT) $$base.bin > $$base.log 2>&1 || status=$$?; \
+	  status=0; /usr/bin/time -f "%e" -o $$base.time timeout $(MODEL_TIMEOUT) $$base.bin > $$base.log 2>&1 || status=$$?; \
 	  found=$$(grep -A2 "error trace for" $$base.log | tail -1 | sed 's/^[[:space:]]*//'); \
+	  states=$$(grep -E "states, .* rules fired" $$base.log | tail -1 | sed 's/^[[:space:]]*//'); \
 	  if [ $$status -eq 1 ] && grep -q "error(s) found" $$base.log; then \
-	    echo "caught $$name $$switch: $$found"; \
+	    echo "caught $$name $$switch: $$found ($$states)"; \
 	  else \
-	    echo "missed $$name $$switch (exit $$status)"; failed=1; \
+	    echo "missed $$name $$switch (exit $$status, $$states)"; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed

@@ -136,8 +136,7 @@ module iecc_interleaver #(
   assign tracker_space = ({1'b0, tracker_count} + {6'd0, holds_tracked}) < 7'(TRACKER_DEPTH);
 
   // Data commands leave tracker room for every check read still to be issued, plus the two of a
-  // fill allocated in this cycle. Without it, reads that cannot return while M waits for an unsaved
-  // fill slot fill the tracker, and the check read that would save the slot never issues.
+  // fill allocated in this cycle, so that a fill is never held back by the data reads behind it.
   assign data_space = ({1'b0, tracker_count} + {6'd0, holds_tracked} + {3'd0, unissued_reads}) < 7'(TRACKER_DEPTH - 2);
 
   // sources of a data command, M first
