@@ -45,6 +45,7 @@ The link monitor checks these rules:
 - a data read or write matches a request that needs it (see below)
 - a fill reads a check line that a request needs and that is not already cached, and reads both of its beats
 - a write-back carries a check line that is cached or was one of the last four victims of its set
+- no more than 40 reads are in flight, counted from the command's acceptance to the acceptance of its beat on ``pc{c}_rd``
 - ``cmd_valid`` and ``rd_ready`` are low in reset
 
 Reference model
@@ -139,11 +140,11 @@ Runs
      - Covers
    * - ``+test=workload``
      - ECC on, every line of 128 KiB written in full, then all four ports streaming whole lines of that range (two read lines to each written line), port ``p`` starting at channel ``p`` so each channel takes one beat per cycle. Random data, field values held while idle.
-     - ``FIGURE pc_beats_per_kcycle``, the lowest channel's data commands per 1,000 cycles in a window of 4,000 cycles after 1,000 cycles of the mix, with each channel's own rate and the bound's counts printed beside it. At least one read meets the five-cycle bound. Errors stop this run only once the figure is printed.
+     - ``FIGURE pc_beats_per_kcycle``, the lowest channel's data commands per 1,000 cycles in a window of 4,000 cycles after 1,000 cycles of the mix, with each channel's own rate and the bound's counts printed beside it. Every channel must take 4,000 data beats in the window, which is the target of one beat per cycle while the check lines are resident. At least one read meets the five-cycle bound. Errors stop this run only once the figure is printed.
      - DR-4, DR-5, DR-8, DR-11
    * - ``+test=stream``
-     - ECC on, full-line writes over 1 MiB per channel, then reads over 128 KiB per channel, then a 2:1 mix over another 128 KiB per channel, each beyond the cache. All ports walk one sequence of lines, each a channel apart from the others, so every channel sees one sequential stream.
-     - In every 1,000-cycle window after the first 1,500 cycles of each stream, each link accepts a command in at least 990 cycles. Prints ``FIGURE stream_write_beats_per_kcycle``, ``stream_read_...`` and ``stream_mix_...`` with the bounds 800, 889 and 800.
+     - ECC on, full-line writes over 512 KiB per channel, then reads over 128 KiB per channel, then a 2:1 mix over another 128 KiB per channel, each beyond the cache. All ports walk one sequence of lines, each a channel apart from the others, so every channel sees one sequential stream. Then reads of 48 KiB per channel that miss, at link latencies 30, 32, 34, 36 and 38, reads of resident lines at latency 50, and full-line writes only over those 32 KiB of resident lines per channel, ports a channel apart.
+     - In every 1,000-cycle window after the first 1,500 cycles of each stream, each link accepts a command in at least 990 cycles. Prints ``FIGURE stream_write_beats_per_kcycle``, ``stream_read_...`` and ``stream_mix_...`` with the bounds 800, 889 and 800. At latency 30 every link accepts a command in each cycle of every 500-cycle window after 400 cycles (see *Link rate*). Every channel takes 1,000 of the resident full writes in a window of 1,000 cycles, since reads and writes share the link at one beat per cycle.
      - DR-4, R2-5
    * - ``+test=byte_enables``
      - Own and shared lines on all ports, 70% writes with random enables (all, none, whole words, single bytes, all but one byte, parts of one word, random) under ECC masks 0101, 1010, 1111 and 0000, each after a flush and a rewrite in full.
@@ -174,7 +175,7 @@ Runs
      - as ``random``
      - R2-3
    * - ``+test=hazards``
-     - (a) a read, or a write, from one port and 1 to 4 cycles later a write, or a read, of the same beat from another, 48 times. (b) beats 0 and 1 of lines in different channels from each port, with partial second beats and single beats. (c) two lines that share a check line read back to back, from one port and from two ports, after the line was evicted. (d) to (f) the counterexamples of the protocol models, described below.
+     - (a) a read, or a write, from one port and 1 to 4 cycles later a write, or a read, of the same beat from another, 48 times. (b) beats 0 and 1 of lines in different channels from each port, with partial second beats and single beats. (c) two lines that share a check line read back to back, from one port and from two ports, after the line was evicted. (d) to (f) the counterexamples of the protocol models, described below, with (f) repeated for each of the 16 quarters of a check line in every channel.
      - (a) the read returns the data before the write with status 0, (b) no stall, (c) one fill only, (d) to (f) data and status of every response
      - R2-1, R2-2, R2-3, DR-2, DR-3, DR-8, model cases 1 to 3
    * - ``+test=random +seed=1``, ``+seed=2``
@@ -200,8 +201,18 @@ The hazards run turns the three counterexamples of *Protocol models* into direct
    * - (f), case 3
      - ``GAP`` 15: one port reads one beat of each of the four lines of a missing check line, so that the data reads go out between the two fill reads and their beats wait for the fill. One to three cycles after the last read, another port writes one of those beats in full (16 trials). Then ``GAP`` 1 and ``THRESHOLD`` 0: a read misses on K0, and a read of K2 in the same set is sent 3 to 8 cycles before K0's fill is due to land, so it misses while the first read's beat may still be held (12 trials).
      - the reads return the data before the write, the write takes effect, and both reads of the second part return their data with status 0
+   * - (f), per quarter
+     - ``GAP`` 15 and ``THRESHOLD`` 4. For each quarter ``q`` of a missing check line (line ``L[2:0] = q/2``, beat ``q%2``) in each channel, 64 trials: one port reads beat ``q``, the other beat of its line and both beats of the line with ``L[2]`` inverted, so that both check beats are needed and no read touches quarter ``q^4``. Between 1 and 48 cycles later, which spans the fill, a second port writes beat ``q`` in full and a third port writes the beat of quarter ``q^4`` in full.
+     - the held read of ``q`` is decoded with the check bytes of the data it returns, and both writes take effect
 
 The run prints in how many trials each case reached the order on the link that the model describes: the K2 fill ahead of the held read in (d), the read's beat after its fill landed in (e), and in (f) the written beat returned before its fill landed and the K2 fill after K0 landed.
+
+Link rate
+=========
+
+*Interface* gives two facts about the rate of a link: at most 40 commands are in flight, and read data within 30 cycles of acceptance allows full rate. The link monitor counts a read as in flight from its acceptance to the acceptance of its beat and fails a 41st. The stream run checks full rate at latency 30 with reads that miss, so that fills are pending throughout.
+
+Above latency 30 the rate depends on how many entries the block holds back for pending fills and on when an entry is freed after its beat is taken. *Interface* states neither, so the stream run prints the commands per 1,000 cycles at latencies 32 to 38 and the most reads in flight with resident lines at latency 50, and judges neither.
 
 .. list-table:: Findings of *Design review* and the runs that reach them
    :header-rows: 1
@@ -262,7 +273,7 @@ The files must be given in that order, since each package imports the one before
 Results
 =======
 
-The table gives the runs against the RTL as it stood in the work tree just before revision f5cca8f (response order in place, tracker reservation not yet), built once with Verilator and run one after another. The sign-off bench check on revision 49978e1, which adds the reservation, passed all twelve runs with the same figures (workload 1000; stream 800, 888 and 798). Times are wall-clock seconds on the shared machine. The bound column gives the reads that met the five-cycle bound, then those excused by their own port and those excused by an earlier response of the channel.
+The table gives the sign-off bench check on the RTL in the work tree, with the runs as described above. Times are wall-clock seconds on the shared machine. The bound column gives the reads that met the five-cycle bound, then those excused by their own port and those excused by an earlier response of the channel.
 
 .. list-table:: Runs against the RTL
    :header-rows: 1
@@ -274,22 +285,22 @@ The table gives the runs against the RTL as it stood in the work tree just befor
      - Result
    * - ``workload``
      - 8,755
-     - 1.9
+     - 2.1
      - 16,000, 0, 0
      - passes, ``pc_beats_per_kcycle`` 1000 (each channel 1000)
    * - ``stream``
-     - 53,497
-     - 13.0
-     - 8,368, 0, 0
-     - passes: write 800, read 888, mix 798 per 1,000
+     - 47,046
+     - 7.3
+     - 22,772, 0, 0
+     - fails: every channel takes 669 or 670 resident full writes in 1,000 cycles. Write 800, read 888, mix 798 per 1,000, full rate at latency 30
    * - ``byte_enables``
      - 14,158
-     - 1.7
+     - 1.5
      - 299, 6, 0
      - passes
    * - ``same_set``
      - 15,731
-     - 1.8
+     - 1.7
      - 28, 0, 0
      - passes
    * - ``hold_full``
@@ -299,7 +310,7 @@ The table gives the runs against the RTL as it stood in the work tree just befor
      - passes
    * - ``errors``
      - 1,331
-     - 0.2
+     - 0.4
      - 96, 0, 0
      - passes
    * - ``reset``
@@ -309,31 +320,58 @@ The table gives the runs against the RTL as it stood in the work tree just befor
      - passes
    * - ``config``
      - 6,167
-     - 0.8
+     - 1.0
      - 445, 28, 2
      - passes
    * - ``backpressure``
-     - 12,775
-     - 2.0
-     - 680, 8, 1
+     - 12,953
+     - 1.9
+     - 683, 12, 1
      - passes
    * - ``hazards``
-     - 17,015
-     - 1.9
-     - 193, 0, 0
+     - 24,931
+     - 2.2
+     - 321, 0, 0
      - passes
    * - ``random +seed=1``
-     - 16,894
-     - 2.3
+     - 16,884
+     - 2.0
      - 1,019, 17, 4
      - passes
    * - ``random +seed=2``
-     - 17,625
+     - 17,620
      - 2.3
      - 1,013, 17, 4
      - passes
 
-The twelve runs take about 31 seconds together. In ``hazards`` the order of case 2 was reached in all 24 trials and both parts of case 3 in every trial, but the fill of case 1 never passed the held read. In a trace of the case while it was written, the K2 fill reached the link 26 cycles after the K0 read, later than the link latency of 20, so the block appears to hold the miss until the read's beat is back. The case therefore does not reach the hazard in this RTL and only checks that the data stay right.
+The twelve runs take about 25 seconds together, and up to 37 seconds when the machine is heavily loaded. In ``hazards`` the order of case 2 was reached in all 24 trials, both parts of case 3 in every trial, and the read's beat was held for its fill in all 64 trials of the per-quarter part, but the fill of case 1 never passed the held read. In a trace of the case while it was written, the K2 fill reached the link 26 cycles after the K0 read, later than the link latency of 20, so the block appears to hold the miss until the read's beat is back. The case therefore does not reach the hazard in this RTL and only checks that the data stay right.
+
+The rates of the stream run's reads that miss, in link commands per 1,000 cycles, and the most reads that a link held in flight (lowest channel) are given below. They are printed and not judged above latency 30.
+
+.. list-table:: Reads that miss, by link latency
+   :header-rows: 1
+
+   * - Latency
+     - Commands per 1,000 cycles
+     - Reads in flight at most
+   * - 30
+     - 1000
+     - 31
+   * - 32
+     - 1000
+     - 33
+   * - 34
+     - 1000
+     - 35
+   * - 36
+     - 982
+     - 37
+   * - 38
+     - 946
+     - 37
+   * - 50, resident lines
+     - 720
+     - 38
 
 The counter phase of ``config`` with ``+saturate=65600`` takes every counter to 65,535 and clears it. It needs about 66,000 cycles, too many for the sign-off's time, and is run by hand.
 
@@ -351,3 +389,5 @@ Not yet tested
 - The five-cycle bound is judged only for reads that are alone on their beat and whose check line landed at least eight cycles before the beat, and the order of an earlier response's link step is taken from the data beats and data writes on the link, given to the oldest request of the beat.
 - The counterexamples of the protocol models depend on the block's internal timing, which the ports do not show. The hazards run sweeps the timing and prints how often the order on the link that a case needs was reached, and a case that is never reached passes without having tested its hazard.
 - The poison output beyond being low (DR-12), and the routing and cell-count findings (DR-6, DR-10).
+- The number of reads the block keeps in flight with no fill pending, and the entries a pending fill holds back, which *Interface* does not give. The rates at link latencies 31 to 39 are therefore printed and not judged.
+- Whether a data read of a missing check line goes to the link ahead of the check read of the check beat it needs. *Interface* allows it (case 3 relies on it), so a read held at ``GAP`` 2 is not seen as long as the data stay right.

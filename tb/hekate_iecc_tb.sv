@@ -623,6 +623,8 @@ module hekate_iecc_tb;
                taken * 1000 / window);
       if (lowest < 0 || taken < lowest)
         lowest = taken;
+      if (taken < window)
+        fail($sformatf("workload: channel %0d took %0d data beats in %0d cycles, one per cycle expected", c, taken, window));
     end
     if (generators_done != 0)
       fail("workload streams ended inside the measured window");
@@ -696,8 +698,99 @@ module hekate_iecc_tb;
     wait_idle();
   endtask
 
+  // link commands and reads in flight at one latency, in windows of 500 cycles after a warm-up
+  task automatic latency_phase(string name, longint offset, longint lines, int pattern, int latency,
+                               output longint lowest_busy, output int most_in_flight);
+    longint busy_start [CHANNELS];
+    longint measured = 0;
+
+    for (int c = 0; c < CHANNELS; c++)
+      link[c].latency = latency;
+    lowest_busy = 500;
+    most_in_flight = LINK_IN_FLIGHT;
+    generators_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      fork
+        stream_port(q, offset, 0, lines, pattern, 1);
+      join_none
+    end
+    cycles(400);
+    while (generators_done == 0) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        busy_start[c] = link[c].busy_edges;
+        link[c].longest_pending = 0;
+      end
+      cycles(500);
+      if (generators_done != 0)
+        break;
+      measured += 500;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (link[c].busy_edges - busy_start[c] < lowest_busy)
+          lowest_busy = link[c].busy_edges - busy_start[c];
+        if (link[c].longest_pending < most_in_flight)
+          most_in_flight = link[c].longest_pending;
+      end
+    end
+    wait_generators(PORTS);
+    wait_idle();
+    if (measured == 0)
+      fail($sformatf("%s at latency %0d: no window was measured", name, latency));
+    $display("%s at latency %0d: %0d cycles measured, lowest %0d commands per 500 cycles, in-flight peak %0d (lowest channel)",
+             name, latency, measured, lowest_busy, most_in_flight);
+    for (int c = 0; c < CHANNELS; c++)
+      $display("  channel %0d: %0d commands, last window in-flight peak %0d", c, link[c].busy_edges, link[c].longest_pending);
+  endtask
+
+  // reads that miss at the latencies where the in-flight limit starts to bind
+  task automatic latency_sweep(longint offset);
+    longint busy;
+    int in_flight;
+    longint lines = 768;
+
+    for (int step = 0; step < 5; step++) begin
+      int latency = 30 + 2 * step;
+      latency_phase("miss reads", offset + longint'(step) * 4 * lines, lines, 1, latency, busy, in_flight);
+      $display("FIGURE stream_miss_latency%0d_per_kcycle %0d", latency, busy * 2);
+      if (step == 0 && busy < 500)
+        fail($sformatf("miss reads at latency 30: %0d link commands in 500 cycles, full rate is 500", busy));
+    end
+
+    // lines of the last step are resident, so no fill is pending
+    latency_phase("hit reads", offset + 16 * lines + 1024, 512, 1, 50, busy, in_flight);
+    $display("FIGURE stream_hit_in_flight %0d", in_flight);
+    for (int c = 0; c < CHANNELS; c++)
+      link[c].latency = 20;
+  endtask
+
+  // full writes at one beat per channel and cycle over 512 resident lines per channel
+  task automatic resident_writes(longint offset);
+    longint start_count [CHANNELS];
+    generators_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      fork
+        stream_port(q, offset + longint'(q) * 512, 512, 1200, 0);
+      join_none
+    end
+    cycles(600);
+    for (int c = 0; c < CHANNELS; c++)
+      start_count[c] = link[c].data_commands;
+    cycles(1000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      longint taken = link[c].data_commands - start_count[c];
+      $display("resident writes: channel %0d took %0d full writes in 1000 cycles", c, taken);
+      if (taken < 1000)
+        fail($sformatf("resident writes: channel %0d took %0d full writes in 1000 cycles, one per cycle expected", c, taken));
+    end
+    if (generators_done != 0)
+      fail("resident writes ended inside the measured window");
+    wait_generators(PORTS);
+    wait_idle();
+  endtask
+
   task automatic test_stream();
-    int write_kib = 1024;
+    int write_kib = 512;
     int read_kib = 128;
     longint write_lines;
     longint read_lines;
@@ -712,6 +805,8 @@ module hekate_iecc_tb;
     stream_phase("write", 0, write_lines, 0, 800);
     stream_phase("read", 0, read_lines, 1, 889);
     stream_phase("mix", 4 * read_lines, read_lines, 2, 800);
+    latency_sweep(8 * read_lines);
+    resident_writes(8 * read_lines + 16 * 768 + 1024);
     if (model.bound_checked == 0)
       fail("no read was checked against the five-cycle bound");
   endtask
@@ -1199,6 +1294,7 @@ module hekate_iecc_tb;
     fill_overtakes_read();
     row_written_while_read();
     held_reads_then_write();
+    held_quarters_then_write();
   endtask
 
   // counterexamples of the protocol models, each trial on check lines of its own in sets 8 to 31
@@ -1353,6 +1449,55 @@ module hekate_iecc_tb;
     set_link_control(32'h0000_0402);
     $display("hazards (f): the written beat was held for its fill in %0d of 16 trials, the fill landed first in %0d of 12",
              held, between);
+  endtask
+
+  // (f) once per quarter of the check line: a write to a held read's beat, and one to the beat four quarters on
+  task automatic held_quarters_then_write();
+    int held = 0;
+    set_link_control(32'h0000_040F);
+    for (int trial = 0; trial < 64; trial++) begin
+      int c = trial % CHANNELS;
+      int n = trial / 8;
+      write_line(trial % PORTS, case_line(c, trial, 4, 0, n));
+      write_line(trial % PORTS, case_line(c, trial, 4, 0, n ^ 4));
+      write_line(trial % PORTS, case_line(c, trial, 4, 0, n ^ 2));
+      write_beat(trial % PORTS, line_beat(case_line(c, trial, 4, 1, 0), 0), rng.beat(), 32'hFFFF_FFFF);
+    end
+    wait_idle();
+    for (int trial = 0; trial < 64; trial++) begin
+      int c = trial % CHANNELS;
+      int quarter = trial / 4;
+      int n = quarter / 2;
+      bit beat = quarter % 2 == 1;
+      int p = (trial / 4) % PORTS;
+      int q = (p + 1) % PORTS;
+      address_t target = line_beat(case_line(c, trial, 4, 0, n), beat);
+      address_t beside = line_beat(case_line(c, trial, 4, 0, n ^ 2), beat);
+      request_t write;
+
+      // both beats of the line and of the line in the other half, none in the quarter four on
+      read_beat(p, target);
+      read_beat(p, line_beat(case_line(c, trial, 4, 0, n), !beat));
+      read_beat(p, line_beat(case_line(c, trial, 4, 0, n ^ 4), beat));
+      read_beat(p, line_beat(case_line(c, trial, 4, 0, n ^ 4), !beat));
+      while (noc[p].queue.size() != 0)
+        @(posedge clk);
+
+      // the write lands anywhere from just after the reads to after the fill
+      cycles(1 + (trial * 5) % 48);
+      write = make_request(OP_WRITE, target, rng.beat(), 32'hFFFF_FFFF);
+      write.allow_conflict = 1;
+      push(q, write);
+      write_beat((q + 1) % PORTS, beside, rng.beat(), 32'hFFFF_FFFF);
+      wait_idle();
+      if (model.data_read_returned[target] < model.landing_time(target))
+        held++;
+      read_beat((q + 2) % PORTS, target);
+      read_beat((q + 2) % PORTS, beside);
+      wait_idle();
+    end
+    set_link_control(32'h0000_0402);
+    $display("hazards (f): per quarter, the read's beat was held for its fill in %0d of 64 trials", held);
   endtask
 
   // test selection

@@ -5,6 +5,7 @@ package iecc_bench_pkg;
   localparam int REQUEST_CREDITS = 5;
   localparam int RESPONSE_CREDITS = 8;
   localparam int CACHE_SETS = 64;
+  localparam int LINK_IN_FLIGHT = 40;
 
   typedef logic [255:0] beat_t;
   typedef logic [28:0] address_t;

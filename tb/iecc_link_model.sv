@@ -114,6 +114,8 @@ package iecc_link_pkg;
           pending.push_back(beat);
           if (pending.size() > longest_pending)
             longest_pending = pending.size();
+          if (pending.size() > LINK_IN_FLIGHT)
+            fail($sformatf("pc%0d has %0d reads in flight, more than %0d", channel, pending.size(), LINK_IN_FLIGHT));
         end
       end
       waiting = cmd_valid && !ready_driven;
