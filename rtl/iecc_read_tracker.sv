@@ -76,15 +76,40 @@ module iecc_read_tracker #(
     assign entry_match[i] = entry_valid[i] && !entry[i][26] && entry[i][25] && (entry[i][19:10] == match_row_quarter);
   end
 
-  assign head_descriptor = entry[head];
   assign match_hit = |entry_match;
+
+  // The head entries are selected by compare, so that pointer codes past the last entry
+  // read zero. An index read leaves them undefined when DEPTH is no power of 2, and the
+  // netlist then cannot be proved equal to the RTL from power-up.
+  logic [WIDTH-1:0] head_entry;
+  logic             head_valid;
+  logic [WIDTH-1:0] after_entry;
+  logic             after_valid;
+
+  always_comb begin
+    head_entry = '0;
+    head_valid = 1'b0;
+    after_entry = '0;
+    after_valid = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (head == POINTER_BITS'(i)) begin
+        head_entry = entry[i];
+        head_valid = entry_valid[i];
+      end
+      if (head_after == POINTER_BITS'(i)) begin
+        after_entry = entry[i];
+        after_valid = entry_valid[i];
+      end
+    end
+  end
+
+  assign head_descriptor = head_entry;
 
   // next head type, both candidates ready before the late pop selects one
   assign head_after = (head == POINTER_BITS'(DEPTH - 1)) ? '0 : head + 1'b1;
   assign tail_after = (tail == POINTER_BITS'(DEPTH - 1)) ? '0 : tail + 1'b1;
-  assign stay_write = (push && (tail == head)) ? push_descriptor[WIDTH-1] : (entry_valid[head] && entry[head][WIDTH-1]);
-  assign after_write = (push && (tail == head_after)) ? push_descriptor[WIDTH-1]
-                                                      : (entry_valid[head_after] && entry[head_after][WIDTH-1]);
+  assign stay_write = (push && (tail == head)) ? push_descriptor[WIDTH-1] : (head_valid && head_entry[WIDTH-1]);
+  assign after_write = (push && (tail == head_after)) ? push_descriptor[WIDTH-1] : (after_valid && after_entry[WIDTH-1]);
   assign head_write_next = pop ? after_write : stay_write;
 
 endmodule
