@@ -52,6 +52,11 @@ endef
 # equivalence
 # eqcheck refuses a path through a link and inputs in its working folder, so it runs
 # in the real folder with its inputs one folder below
+# Three keys of the job narrow the claim. scan_en is held low because the proof covers
+# functional mode only. coarse_cells is set because the reference holds gatesyn's word
+# cells, whose controls are then not judged for their form. Mode replace asks that every
+# power-up of the netlist act as some power-up of the RTL. No reset is named, so the
+# proof holds from any power-up and not only after rst_n.
 define equivalence_job
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
