@@ -125,6 +125,11 @@ stage_name = $(subst $(space),_,$(wordlist 2,9,$(subst _, ,$(1))))
 FLOORPLAN_STAGES := $(foreach stage,$(STAGES),$(if $(filter floorplan macros taps pdn scan_swap,$(call stage_name,$(stage))),$(stage)))
 LAST_FLOORPLAN_STAGE := $(lastword $(FLOORPLAN_STAGES))
 LAST_STAGE := $(lastword $(STAGES))
+stage_named = $(firstword $(foreach stage,$(STAGES),$(if $(filter $(1),$(call stage_name,$(stage))),$(stage))))
+PLACE_STAGE := $(call stage_named,place)
+CTS_STAGE := $(call stage_named,cts)
+ROUTE_STAGE := $(call stage_named,route)
+FINISH_STAGE := $(call stage_named,finish)
 FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(call stage_script,$(stage))) flow/picture.tcl,$(wildcard flow/*.tcl))
 
 # the first stage reads the netlist, every later one the database before it
@@ -143,14 +148,21 @@ endef
 stage_pairs := $(join $(STAGES),$(addprefix :,$(wordlist 1,$(words $(STAGES)),none $(STAGES))))
 $(foreach pair,$(stage_pairs),$(eval $(call stage_rules,$(firstword $(subst :, ,$(pair))),$(filter-out none,$(lastword $(subst :, ,$(pair)))))))
 
+# detailed routing may take more threads than the other stages
+ROUTE_THREADS ?= $(THREADS)
+$(if $(ROUTE_STAGE),$(eval $(FLOW_DIR)/$(ROUTE_STAGE).sig $(FLOW_DIR)/$(ROUTE_STAGE).odb: override private THREADS = $(ROUTE_THREADS)))
+
 floorplan: $(if $(LAST_FLOORPLAN_STAGE),$(FLOW_DIR)/$(LAST_FLOORPLAN_STAGE).odb,no-stages)
-place: $(if $(LAST_STAGE),$(FLOW_DIR)/$(LAST_STAGE).odb,no-stages)
+place: $(if $(PLACE_STAGE),$(FLOW_DIR)/$(PLACE_STAGE).odb,no-stages)
+cts: $(if $(CTS_STAGE),$(FLOW_DIR)/$(CTS_STAGE).odb,no-stages)
+route: $(if $(ROUTE_STAGE),$(FLOW_DIR)/$(ROUTE_STAGE).odb,no-stages)
+final: $(if $(FINISH_STAGE),$(FLOW_DIR)/$(FINISH_STAGE).odb,no-stages)
 
 no-stages:
 	@echo "flow/settings.tcl lists no layout stages"; exit 1
 
-# netlists of the last layout stage, or of the stage named by EXPORT_STAGE
-EXPORT_STAGE ?= $(LAST_STAGE)
+# netlists of the placement stage, or of the stage named by EXPORT_STAGE
+EXPORT_STAGE ?= $(PLACE_STAGE)
 EXPORT := $(FLOW_DIR)/export/$(EXPORT_STAGE)
 
 $(EXPORT).sig: FORCE $(FLOW_DIR)/$(EXPORT_STAGE).odb
@@ -190,14 +202,15 @@ $(EQUIVALENCE_DIR)/synth/verdict.txt: $(EQUIVALENCE_DIR)/synth/inputs.sig
 	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
 	$(call prove_equivalence,$(@D),$@)
 
-# picture of the last layout stage, drawn by flow/picture.tcl from its DEF
-PICTURE := $(BUILD)/picture/$(LAST_STAGE).png
+# picture of the placement stage, or of the stage named by PICTURE_STAGE, drawn by flow/picture.tcl from its DEF
+PICTURE_STAGE ?= $(PLACE_STAGE)
+PICTURE := $(BUILD)/picture/$(PICTURE_STAGE).png
 
 picture: $(PICTURE)
 
-$(PICTURE): $(FLOW_DIR)/$(LAST_STAGE).odb flow/picture.tcl | $(BUILD)/picture
-	@echo "== picture of $(LAST_STAGE)"
-	DEF_FILE=$(FLOW_DIR)/$(LAST_STAGE).def IMAGE_FILE=$@ \
+$(PICTURE): $(FLOW_DIR)/$(PICTURE_STAGE).odb flow/picture.tcl | $(BUILD)/picture
+	@echo "== picture of $(PICTURE_STAGE)"
+	DEF_FILE=$(FLOW_DIR)/$(PICTURE_STAGE).def IMAGE_FILE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -20 $(@D)/picture.log; exit 1; }
 
@@ -255,8 +268,26 @@ bench-depths: $(CELL_MODELS)
 	  ( $(call bench_run,$(BENCH_DIR)/depth$$depth/files.f,$$(cat $(BENCH_DIR)/stream.txt),$(BENCH_DIR)/depth$$depth/stream.log) ) || failed=1; \
 	done; exit $$failed
 
-# later stages
-cts route final gds signoff:
+# GDS of the final stage merged with the kit's cell layouts, the SRAMs having
+# none and staying black boxes
+GDS_FILE := $(FLOW_DIR)/$(DESIGN).gds
+LAYOUT_FLAVOURS := L SL R
+GDS_LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(LAYOUT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+CELL_GDS_FILES := $(foreach vt,$(LAYOUT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+gds: $(GDS_FILE)
+
+$(GDS_FILE): $(if $(FINISH_STAGE),$(FLOW_DIR)/$(FINISH_STAGE).odb,no-stages) flow/gds.py
+	@echo "== GDS of $(FINISH_STAGE)"
+	DEF_FILE=$(FLOW_DIR)/$(FINISH_STAGE).def GDS_FILE=$@ LEF_FILES="$(GDS_LEF_FILES)" CELL_GDS_FILES="$(CELL_GDS_FILES)" \
+	  LAYER_TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt BLACK_BOXES="$(MACROS)" \
+	  $(PYTHON_EXE) flow/gds.py > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/gds.log
+
+signoff:
 	@echo "$@: not yet built"; exit 1
 
 clean:

@@ -313,3 +313,40 @@ The layout scripts stop with an error on an unconstrained endpoint, a constraint
      - signal and pin layers within M1 to M7, supply wiring on M8 and M9 only
 
 The script reads the DEF of the placement stage, because cells of a global placement may still stand in a keep-out. A bad case in ``tests/cases/check_floorplan`` (a small DEF and netlist) fails it on utilization, keep-out, macro orientation, pin sides and order, a chain that ends on the reset register at the west edge, and fifteen missing chains. Its output is kept beside it as ``expected.txt``. The aspect, layer, balance and region rules have no bad case yet.
+
+Clock tree
+==========
+
+``clk`` enters at the middle of the west edge and drives a single tree over all registers, clock gates and SRAMs. The tree builder starts at the port and carries the clock east through two buffers to a root buffer near the die centre, from which the tree branches. The trunk nets, from the port up to the root's output net, are routed with the rule ``clock_trunk`` at double width and double spacing on every layer. The rest of the tree has no non-default rule. Clock nets that reach no register or macro pin are routed on M4 to M7.
+
+The builder estimates clock wires with the resistance and capacitance of M5 (19.3 ohm/um), since the platform's default for clock wires (51.4 ohm/um) prices the tree as if it lay on the lower layers. It uses the LVT buffers ``BUFx4``, ``BUFx8``, ``BUFx12f`` and ``BUFx16f`` with a ``BUFx16f`` at the root, and it is bounded to 40 ps of skew at the slow corner. Within that bound the builder keeps a reserve for what legalization and routing add, so the tree itself is balanced more tightly.
+
+The SRAMs' clock pins are taken off their nets before the build, because the builder otherwise gives macros a tree of their own, whose arrival is set apart from the registers. After the build every SRAM gets its own ``BUFx8`` beside its clock pin, fed from the input net of the nearest leaf buffer of its clock's tree. An SRAM clock pin loads 25 fF, and hung directly on a leaf net it came up to 60 ps after the registers. With its own buffer, channel 1's tag SRAM is still the latest clock pin of the block. The 573 clock gates (``iecc_clock_gate``, one ``ICGx2`` each) have subtrees of their own, which the builder balances against the ungated registers. A gate therefore stands well before the registers behind it, and OpenSTA's skew report counts the gates' clock pins as registers, so the skew of the tree is read from the register arrivals below.
+
+Once the tree is built, ``::clock_tree_built`` is set and the functional constraints are read again. The port budgets then count from the mean clock arrival at the registers (signoff's ``at_mean_arrival``), at each corner. Setup is repaired at the slow corner and hold at the fast corner (FF, 0.77 V, 0 C) with a margin of 10 ps, both corners being loaded in one session. The SRAMs have typical views only, which serve both corners. ``scan_en`` stays under case analysis, as in placement. The scan inputs keep their hold checks under it, so hold repair covers the shift paths as well.
+
+.. list-table:: Clock tree at the end of the tree stage (estimated wires)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Clock buffers (leaf buffers)
+     - 2,309 (1,939), plus 12 SRAM buffers
+   * - Levels from the root to a register
+     - 8 to 11
+   * - Clock wire
+     - 113,675 um
+   * - Root buffer
+     - at (167.9, 117.0) um, 16.1 um from the die centre
+   * - Clock gates with a buffered subtree
+     - 568 of 573 (5 drive their registers directly)
+   * - Skew of the tree, as built and without derates
+     - 33.2 ps (latency 345.3 to 378.5 ps)
+   * - Register arrival at SS, midway between early and late
+     - 325.4 to 368.8 ps, mean 343.4 ps, spread 43.4 ps
+   * - Register arrival at FF
+     - 192.2 to 220.9 ps, mean 206.9 ps, spread 28.7 ps
+   * - Largest slew at a register clock pin
+     - 45.6 ps
+   * - Hold buffers added in the tree stage
+     - 19,234

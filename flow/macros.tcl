@@ -62,8 +62,10 @@ for {set column 0} {$column < 4} {incr column} {
     -location [list $check_x($column) $band_bottom] -orientation MY -exact
   place_macro -macro_name [[lindex $hold_macros $column] getName] \
     -location [list $hold_x $band_bottom] -orientation R0 -exact
+  # the tag SRAM's lowest pin lies on its bottom edge, so a gap of one step keeps its
+  # wire clear of the hold-buffer SRAM below
   place_macro -macro_name [[lindex $tag_macros $column] getName] \
-    -location [list $hold_x [expr {$band_bottom + $hold_height}]] -orientation R0 -exact
+    -location [list $hold_x [expr {$band_bottom + $macro_y_step * ceil(($hold_height + $macro_halo) / $macro_y_step)}]] -orientation R0 -exact
 }
 
 # legal: inside the core, on the grid, no overlap

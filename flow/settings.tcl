@@ -1,13 +1,17 @@
 # stage order, each stage a script of this folder writing build/flow/<n>_<stage>.odb
 set flow_stages {
-  1_floorplan    floorplan.tcl
-  2_macros       macros.tcl
-  3_taps         taps.tcl
-  4_pdn          pdn.tcl
-  5_scan_swap    scan_swap.tcl
-  6_global_place global_place.tcl
-  7_scan_stitch  scan_stitch.tcl
-  8_place        place.tcl
+  1_floorplan     floorplan.tcl
+  2_macros        macros.tcl
+  3_taps          taps.tcl
+  4_pdn           pdn.tcl
+  5_scan_swap     scan_swap.tcl
+  6_global_place  global_place.tcl
+  7_scan_stitch   scan_stitch.tcl
+  8_place         place.tcl
+  9_cts           cts.tcl
+  10_global_route global_route.tcl
+  11_route        route.tcl
+  12_finish       finish.tcl
 }
 
 # environment read by the stages
@@ -20,6 +24,10 @@ set flow_inputs {
   global_place {INPUT_DB SDC_FILE OUTPUT_DB OUTPUT_DEF REPORT_DIR THREADS}
   scan_stitch  {INPUT_DB OUTPUT_DB OUTPUT_DEF REPORT_DIR THREADS}
   place        {INPUT_DB SDC_FILE OUTPUT_DB OUTPUT_DEF REPORT_DIR THREADS}
+  cts          {INPUT_DB SDC_FILE OUTPUT_DB OUTPUT_DEF REPORT_DIR THREADS}
+  global_route {INPUT_DB SDC_FILE OUTPUT_DB OUTPUT_DEF REPORT_DIR THREADS}
+  route        {INPUT_DB SDC_FILE OUTPUT_DB OUTPUT_DEF REPORT_DIR THREADS}
+  finish       {INPUT_DB SDC_FILE OUTPUT_DB OUTPUT_DEF REPORT_DIR THREADS}
 }
 
 # platform
@@ -136,3 +144,45 @@ set slvt_limit 0.32
 
 # early IR drop, macro power in watts by master
 set macro_power {fakeram_256x128 3.0e-3 fakeram7_64x256 3.0e-3 fakeram7_64x28 1.0e-3}
+
+# fast corner for hold, 0.77 V and 0 C; the SRAMs have their typical view only
+set fast_liberty_files {}
+foreach flavour $threshold_flavours {
+  set vt ${flavour}VT
+  lappend fast_liberty_files \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+foreach master $macro_masters {
+  lappend fast_liberty_files $platform_dir/lib/NLDM/$master.lib
+}
+
+# clock tree
+set clock_port clk
+set macro_clock_pin clk
+set clock_gate_master ICGx2_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_trunk_rule clock_trunk
+set hold_margin 10
+
+# global route
+set route_layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+set route_overflow_limit 500
+set congestion_tile 20.0
+
+# detailed route
+set route_entry_slack -20.0
+set route_time_limit 4500
+
+# fill, one set a flavour, since a gap takes the filler of its neighbours' flavour
+set fill_cells {}
+foreach flavour $threshold_flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

@@ -88,5 +88,23 @@ Each run that decided something has a record in this folder, and the table lists
      - not timed
      - 1,676 edges over the adjusted capacity, none over the tracks
      - not reached
+   * - `first route, tag SRAMs on the hold buffers <first_route.rst>`_
+     - detailed route
+     - 146,530 placed
+     - not recorded
+     - +23.1 after the tree
+     - 0
+     - +10.0 (FF, flow timing)
+     - 303 tracks over the reserved capacity, none over the tracks
+     - 4 (M4 spacing at the tag SRAM pins)
+   * - `first route, tag SRAMs 2.88 um higher <first_route.rst>`_
+     - fill and GDS
+     - 146,530 placed
+     - not recorded
+     - +32.6 extracted
+     - 0
+     - +3.1 (FF, flow timing)
+     - 485 tracks over the reserved capacity, none over the tracks
+     - 0 (router)
 
 Synthesis gives its own slack estimate with wires, the clock tree and the buffers that layout adds. Its ideal-clock report is not used here, because it times the high-fanout nets that are left to layout as if they stayed unbuffered. Synthesis times no hold, and the placement, routing and DRC columns fill in once a run reaches those stages.

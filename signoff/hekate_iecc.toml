@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/hekate_iecc.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/12_finish.def"
+gds = "build/flow/hekate_iecc.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,48 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/checks.tcl
+set_thread_count $::env(THREADS)
+file mkdir $::env(REPORT_DIR)
+
+define_corners slow fast
+foreach liberty $liberty_files {
+  read_liberty -corner slow $liberty
+}
+foreach liberty $fast_liberty_files {
+  read_liberty -corner fast $liberty
+}
+read_db $::env(INPUT_DB)
+# constraints as after the tree
+set scan_en_free 0
+set clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# a route that misses setup by far would only be repaired and routed again
+estimate_parasitics -global_routing
+set setup_slack [sta::worst_slack -max]
+utl::report [format "setup slack on the global routes: %.1f ps" $setup_slack]
+if {$setup_slack < $route_entry_slack} {
+  utl::error FLW 90 [format "setup slack %.1f ps is under %.1f ps, not worth a detailed route" $setup_slack $route_entry_slack]
+}
+
+lassign [split $signal_layers -] bottom_layer top_layer
+set start [clock seconds]
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_time_limit $route_time_limit -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
+utl::report [format "detailed route took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+
+# a route left with violations is kept for a look, and the stage fails
+set violations [finish_route]
+utl::report "$violations routing violations"
+if {$violations > 0} {
+  write_db $::env(REPORT_DIR)/unfinished.odb
+  write_def $::env(REPORT_DIR)/unfinished.def
+  utl::error FLW 91 "$violations routing violations remain, see $::env(REPORT_DIR)/route_drc.rpt"
+}
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
