@@ -244,7 +244,7 @@ A configuration request on ports 1 to 3 gets status 3 and has no other effect. A
 Responses
 ---------
 
-The block sends at most one response beat per cycle on each port, and only while it holds a response credit. Its counter resets to eight, the depth of the router's response buffer, and the router returns one credit as a one-cycle pulse on ``noc{p}_rsp_credit`` for each response it has taken from that buffer. The router sends no credits at reset.
+The block sends at most one response beat per cycle on each port, and only while it holds a response credit. Its counter resets to eight, the depth of the router's response buffer, and the router returns one credit as a one-cycle pulse on ``noc{p}_rsp_credit`` for each response it has taken from that buffer. The credit input is registered at the edge, so a credit pulse sampled at one rising edge can carry a response that the block presents from the second rising edge after it. The router sends no credits at reset.
 
 The order of responses is free, also among responses to one port, so a host matches them by tag. The block does not require tags to be unique.
 
