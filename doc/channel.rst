@@ -236,7 +236,9 @@ The landing writer writes the two rows of the fill beat in L. A row without writ
 
 The save reader reads the four rows of a victim or flushed line into the 512-bit save buffer as soon as the sequencer takes the job. Until a slot is saved the merge engine starts no row and the landing writer leaves the slot's rows alone, so no new check byte can overwrite a victim before it is saved.
 
-The merge table has six entries of a check row, a quarter and four check bytes. The merge engine takes the lowest entry, reads its row, captures it, and writes it back with the quarters of every entry that has the same row at the time of the write. Those entries are then removed. A row whose four quarters are all in the table is written without the read, so a stream of full writes costs one SRAM write per row.
+The merge table has six entries. Each holds a check row, a mask of the quarters written and the check bytes of those quarters (128 bits). A full write in X1 joins the entry of its row if there is one, and takes the lowest free entry otherwise. A merged write from the check queue always takes the highest free entry, so a row can have two entries. An entry whose four quarters are written goes first, and it is written to its row without a read. Any other entry is read, captured and written back with the quarters of every entry of that row at the time of the write, and those entries are then removed. An entry that a write joins in the cycle of its write-back keeps only the new quarter.
+
+Such a read-merge-write starts only when an entry has had no write for six cycles, when no entry is free, or when X1 holds a request to one of its quarters. The entries are taken in turn from the one after the entry read last, so an old entry never waits behind newer ones and never holds up a miss on its set for long. Full writes that stream through several rows at once (four ports, each writing its own lines) therefore complete every row in one entry, and each row costs one SRAM write. With one entry per quarter, six entries could not hold four rows in progress, and nearly every row took a read-merge-write of three cycles, which limited such a stream to between one and two thirds of a write per cycle.
 
 If a client after the decode has lost the port to a decode for four cycles, ``pc_rd_ready`` is held low and no hold turn is set until it is served. The link read buffer then empties, so the port is free for at least one cycle.
 
@@ -280,7 +282,7 @@ X1 completes only when every condition of its kind holds. Otherwise it stays and
      - resources of an allocation
    * - ECC on read or partial write that is not resident, and 64 hold slots are reserved
      - no hold slot (DR-3)
-   * - ECC on full write, and no merge entry is free (two needed while a merged write waits in the check queue), or M uses the encoder in this cycle
+   * - ECC on full write, and no merge entry has its row and none is free (two needed while a merged write waits in the check queue), or M uses the encoder in this cycle
      - merge table full, shared encoder
    * - partial write, and the check queue is full
      - no queue entry
@@ -371,6 +373,8 @@ Timing
      - check-queue entry select, byte merge, encode, into the check-queue entry
    * - merged write issue
      - order head, check-queue entry select, into C and the merge table
+   * - merge table join
+     - X1 row compared with the six entries, entry select, X1 completion, into the clock gates of the quarters
    * - tracker head
      - ``pc_rd_valid``, selection between the write bits of the head and the next entry, into ``pc_rd_ready``
    * - hold turn
@@ -383,7 +387,7 @@ The encoder of the returning beat is placed before S1 so that only one XOR level
 Rate
 ====
 
-A smoke test of the channel alone ran at every ``CHECK_QUEUE_DEPTH`` of 4, 8 and 16 and link latencies of 20 and 30 cycles. It also checks that every response leaves in the order of the data commands, held beats excepted. The streams run over 4,096 lines, more than the cache holds, with the reset values of ``GAP`` (2) and ``THRESHOLD`` (4). Link busy is the least number of commands accepted in a window of 1,000 cycles after the first.
+A smoke test of the channel alone ran at every ``CHECK_QUEUE_DEPTH`` of 4, 8 and 16 and link latencies of 20 and 30 cycles. It also checks that every response leaves in the order of the data commands, held beats excepted. The streams run over 4,096 lines, more than the cache holds, with the reset values of ``GAP`` (2) and ``THRESHOLD`` (4). The resident write streams write 512 lines, whose check lines fill the cache, six times over after a read of every line. They send one beat per cycle, once in line order and once as four streams of 128 lines interleaved beat by beat, as the request crossbar delivers them when every port writes. Link busy is the least number of commands accepted in a window of 1,000 cycles after the first.
 
 .. list-table:: Link busy per 1,000 cycles
    :header-rows: 1
@@ -406,7 +410,17 @@ A smoke test of the channel alone ran at every ``CHECK_QUEUE_DEPTH`` of 4, 8 and
    * - reads and full writes 2:1
      - 2, 4
      - 1,000
-     - 970
+     - 1,000
+     - 0
+   * - resident full writes, line order
+     - 2, 4
+     - 1,000
+     - 1,000
+     - 0
+   * - resident full writes, four interleaved streams
+     - 2, 4
+     - 1,000
+     - 1,000
      - 0
    * - reads that miss
      - 15, 15
@@ -421,7 +435,7 @@ A smoke test of the channel alone ran at every ``CHECK_QUEUE_DEPTH`` of 4, 8 and
 
 The last two rows are streams of 2,048 lines that start from an idle channel. With ``GAP`` 15 a check line of 16 data reads needs two check reads 15 cycles apart, so about 600 commands in 1,000 cycles is the limit. Most beats then return before their check beat and are held, and each held beat costs one link-return cycle in its hold turn. With ``GAP`` 1 and ``THRESHOLD`` 0 the two fill beats of a line return back to back, and the second waits in the waiting entry of L.
 
-The mixed stream at a latency of 30 falls short of the 990 that the test requires, at every depth. The merge table then fills in bursts, while a slot is still unsaved, and X1 stalls on it. The decode takes about 17 % more check-data SRAM reads than before the waiting entry was added, which leaves fewer cycles to the merge engine. A merge table of eight entries did not help (962).
+Before the merge table took whole rows, the interleaved resident writes reached 333 per 1,000 cycles, and every stall of X1 was for a free merge entry. The mixed stream at a latency of 30 reached 970. An entry of a high index then waited behind newer entries of lower index for hundreds of cycles, and a later miss on its set stalled X1. Taking the partial rows in turn removed those stalls.
 
 Size
 ====
@@ -441,8 +455,8 @@ Size
      - 2,674
    * - hold descriptors (64 x 17), pointers, HS0, reservation count and turn
      - 1,134
-   * - merge table (6 x 42), merge engine, save buffer, landing register, its waiting entry and row buffer
-     - 1,613
+   * - merge table (6 x 145), merge engine, save buffer, landing register, its waiting entry and row buffer
+     - 2,222
    * - data command buffer (2 x 310), link command register and sequencer
      - 993
    * - read tracker (40 x 28), pointers and head flag
@@ -456,9 +470,9 @@ Size
    * - starvation counter
      - 3
    * - total
-     - 10,850
+     - 11,459
 
-The figures come from the synthesized netlist with a 32-entry tracker. The tracker row is counted from the RTL after its depth went to 40, and the synthesis table below still shows the 32-entry channel. The check queue grows by 333 flip-flops per entry, and nothing else depends on the depth. Wide registers that load only on an event sit behind ``iecc_clock_gate`` (input buffer entries, X1, data command buffer entries, tracker entries, link read buffer entries, check-queue entries, hold descriptors, HS0, the save buffer in quarters, the landing register and its waiting entry, the row buffer, S1, M and R2).
+The figures come from the synthesized netlist with a 32-entry tracker. The tracker row is counted from the RTL after its depth went to 40, and the merge table row after its entries went to whole rows. In the synthesis table below, depth 4 is the present channel, while depths 8 and 16 still show the channel with a 32-entry tracker and one merge entry per quarter. The check queue grows by 333 flip-flops per entry, and nothing else depends on the depth. Wide registers that load only on an event sit behind ``iecc_clock_gate`` (input buffer entries, X1, data command buffer entries, tracker entries, link read buffer entries, check-queue entries, hold descriptors, HS0, the merge table in quarters, the save buffer in quarters, the landing register and its waiting entry, the row buffer, S1, M and R2).
 
 .. list-table:: Synthesis of the channel alone at the slow corner, with 50 ps of setup uncertainty added to the 28 ps of the clock
    :header-rows: 1
@@ -469,10 +483,10 @@ The figures come from the synthesized netlist with a 32-entry tracker. The track
      - Area (um2)
      - Slack at 943 ps
    * - 4
-     - 27,530
-     - 9,289
-     - 7,242
-     - 8 ps
+     - 29,716
+     - 10,118
+     - 7,599
+     - 5 ps
    * - 8
      - 31,399
      - 10,624
@@ -484,4 +498,4 @@ The figures come from the synthesized netlist with a 32-entry tracker. The track
      - 9,284
      - 10 ps
 
-The macros are counted as black boxes. Synthesis sizes the logic until the estimated slack is near zero, so the margin of 50 ps is set through the uncertainty. Most of the growth over the depth comes from the second read port of the check queue (issue of merged writes) and the write-back of merged beats into its entries. The latest paths at depths 8 and 16 end at a check-queue entry's clock gate and at C from the merge order head. Slack is the synthesis estimate of the layout. These figures rest on the typical-only SRAM models and are estimates.
+The macros are counted as black boxes. Synthesis sizes the logic until the estimated slack is near zero, so the margin of 50 ps is set through the uncertainty. Most of the growth over the depth comes from the second read port of the check queue (issue of merged writes) and the write-back of merged beats into its entries. The latest paths at depths 8 and 16 end at a check-queue entry's clock gate and at C from the merge order head. At depth 4 the latest path runs from the X1 address to the clock gate of a merge-table quarter. Slack is the synthesis estimate of the layout. These figures rest on the typical-only SRAM models and are estimates.

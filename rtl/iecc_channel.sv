@@ -148,6 +148,7 @@ module iecc_channel #(
 
   // check cache
   logic                merge_hit;
+  logic                merge_row_hit;
   logic                merge_set_used;
   logic                merge_flush_used;
   logic [3:0]          merge_free_count;
@@ -524,8 +525,8 @@ module iecc_channel #(
   assign missing = !slot_match && !(line_valid && tag_equal);
 
   assign allocate_ok = slot_free && !write_buffer_full && !queue_set_used && !merge_set_used && !issue_set_hit;
-  // a merged write in the queue may enter the merge table in the same cycle
-  assign merge_ok = issue_valid ? (merge_free_count >= 4'd2) : (merge_free_count >= 4'd1);
+  // a write joins the entry of its row, else it needs a free entry, two while a merged write may take one
+  assign merge_ok = merge_row_hit || (issue_valid ? (merge_free_count >= 4'd2) : (merge_free_count >= 4'd1));
   assign walker_block = walker_active && (flush_set == x1_set);
   assign case_a = x1_write && (tracker_hit || issue_hit || r0_hit || slot_read_hit);
 
@@ -860,6 +861,8 @@ module iecc_channel #(
     .merge_free_count     (merge_free_count),
     .lookup_row_quarter   (x1_row_quarter),
     .lookup_merge_hit     (merge_hit),
+    .lookup_row_merging   (merge_row_hit),
+    .merge_urgent         (x1_valid && x1_ecc && merge_hit),
     .lookup_set_merging   (merge_set_used),
     .flush_set            (flush_set),
     .flush_set_merging    (merge_flush_used),

@@ -19,6 +19,8 @@ module iecc_check_cache (
   output logic [3:0]   merge_free_count,
   input  logic [9:0]   lookup_row_quarter,
   output logic         lookup_merge_hit,
+  output logic         lookup_row_merging,
+  input  logic         merge_urgent,
   output logic         lookup_set_merging,
   input  logic [5:0]   flush_set,
   output logic         flush_set_merging,
@@ -58,6 +60,7 @@ module iecc_check_cache (
 
   localparam int MERGE_ENTRIES = 6;
   localparam int MERGE_BITS = $clog2(MERGE_ENTRIES);
+  localparam logic [3:0] MERGE_AGED = 4'd6;
 
   localparam logic [1:0] ENGINE_IDLE = 2'd0;
   localparam logic [1:0] ENGINE_READ = 2'd1;
@@ -78,18 +81,28 @@ module iecc_check_cache (
   logic                               row_written;
 
   logic [MERGE_ENTRIES-1:0]           merge_valid;
-  logic [MERGE_ENTRIES-1:0][9:0]      merge_row_quarter;
-  logic [MERGE_ENTRIES-1:0][31:0]     merge_check;
+  logic [MERGE_ENTRIES-1:0][7:0]      merge_row;
+  logic [MERGE_ENTRIES-1:0][3:0]      merge_mask;
+  logic [MERGE_ENTRIES-1:0][3:0]      merge_age;
+  logic [MERGE_ENTRIES-1:0][3:0][31:0] merge_check;
   logic [MERGE_BITS-1:0]              x1_slot;
   logic [MERGE_BITS-1:0]              m_slot;
-  logic [MERGE_BITS-1:0]              merge_pick;
-  logic [MERGE_BITS-1:0]              pick_index;
-  logic [7:0]                         pick_row;
-  logic                               pick_full;
-  logic                               pick_ok;
-  logic [7:0]                         merge_pick_row;
-  logic [3:0]                         merge_cover;
-  logic                               merge_full_row;
+  logic [MERGE_BITS-1:0]              x1_row_slot;
+  logic                               x1_row_found;
+  logic                               x1_join;
+  logic [MERGE_BITS-1:0]              x1_entry;
+  logic [MERGE_ENTRIES-1:0]           merge_retire;
+  logic [MERGE_ENTRIES-1:0]           merge_full;
+  logic [MERGE_ENTRIES-1:0]           merge_aged;
+  logic                               full_any;
+  logic [7:0]                         full_row;
+  logic                               aged_any;
+  logic [MERGE_ENTRIES-1:0]           rmw_candidate;
+  logic [MERGE_ENTRIES-1:0]           rmw_after;
+  logic [MERGE_BITS-1:0]              rmw_index;
+  logic [MERGE_BITS-1:0]              rmw_next;
+  logic [7:0]                         rmw_row;
+  logic                               rmw_due;
   logic [MERGE_ENTRIES-1:0]           merge_same_row;
 
   logic [1:0]                         engine_state;
@@ -167,14 +180,21 @@ module iecc_check_cache (
     end
   end
 
-  // merge table: X1 takes the lowest free entry and M the highest
+  // merge table: one entry per check row, X1 joins the entry of its row or takes the lowest free
+  // entry, M always takes the highest free entry
   always_comb begin
     x1_slot = '0;
     m_slot = '0;
+    x1_row_slot = '0;
+    x1_row_found = 1'b0;
     merge_free_count = 4'd0;
     for (int i = MERGE_ENTRIES - 1; i >= 0; i--) begin
       if (!merge_valid[i]) begin
         x1_slot = MERGE_BITS'(i);
+      end
+      if (merge_valid[i] && (merge_row[i] == x1_merge_row_quarter[9:2])) begin
+        x1_row_slot = MERGE_BITS'(i);
+        x1_row_found = 1'b1;
       end
     end
     for (int i = 0; i < MERGE_ENTRIES; i++) begin
@@ -185,65 +205,83 @@ module iecc_check_cache (
     end
   end
 
+  assign x1_join = x1_merge && x1_row_found;
+  assign x1_entry = x1_row_found ? x1_row_slot : x1_slot;
+  assign lookup_row_merging = x1_row_found;
+
   always_comb begin
     lookup_merge_hit = 1'b0;
     lookup_set_merging = 1'b0;
     flush_set_merging = 1'b0;
     for (int i = 0; i < MERGE_ENTRIES; i++) begin
-      if (merge_valid[i] && (merge_row_quarter[i] == lookup_row_quarter)) begin
+      if (merge_valid[i] && (merge_row[i] == lookup_row_quarter[9:2]) && merge_mask[i][lookup_row_quarter[1:0]]) begin
         lookup_merge_hit = 1'b1;
       end
-      if (merge_valid[i] && (merge_row_quarter[i][9:4] == lookup_row_quarter[9:4])) begin
+      if (merge_valid[i] && (merge_row[i][7:2] == lookup_row_quarter[9:4])) begin
         lookup_set_merging = 1'b1;
       end
-      if (merge_valid[i] && (merge_row_quarter[i][9:4] == flush_set)) begin
+      if (merge_valid[i] && (merge_row[i][7:2] == flush_set)) begin
         flush_set_merging = 1'b1;
       end
     end
   end
 
-  // the lowest valid entry goes first; the entries are independent, so their order does not matter
+  // a row whose four quarters are all in one entry is written without a read, and goes first
+  // a partial row is read and merged only once it has had no write for six cycles, the table is
+  // full or X1 waits for its quarter,
+  // so that writes streaming into several rows at once can complete their rows first
+  for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_merge_state
+    assign merge_full[i] = merge_valid[i] && (&merge_mask[i]);
+    assign merge_aged[i] = merge_valid[i] && (merge_age[i] == MERGE_AGED);
+  end
+
   always_comb begin
-    merge_pick = '0;
+    full_any = 1'b0;
+    full_row = merge_row[0];
     for (int k = MERGE_ENTRIES - 1; k >= 0; k--) begin
-      if (merge_valid[k]) begin
-        merge_pick = MERGE_BITS'(k);
+      if (merge_full[k]) begin
+        full_any = 1'b1;
+        full_row = merge_row[k];
       end
     end
   end
 
-  // a row whose four quarters are all in the table is written without a read
-  // the test is registered and counts in the next cycle while the entry it found is still there
-  assign merge_pick_row = merge_row_quarter[merge_pick][9:2];
+  // partial rows are read in turn from the entry after the last one read, so that no entry
+  // waits behind newer ones and holds up a miss on its set
+  assign aged_any = |merge_aged;
+  assign rmw_due = aged_any || (merge_free_count == 4'd0) || merge_urgent;
+  assign rmw_candidate = aged_any ? merge_aged : merge_valid;
+
+  for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_after
+    assign rmw_after[i] = rmw_candidate[i] && (MERGE_BITS'(i) >= rmw_next);
+  end
 
   always_comb begin
-    merge_cover = 4'd0;
-    for (int i = 0; i < MERGE_ENTRIES; i++) begin
-      if (merge_valid[i] && (merge_row_quarter[i][9:2] == merge_pick_row)) begin
-        merge_cover[merge_row_quarter[i][1:0]] = 1'b1;
+    rmw_index = '0;
+    for (int k = MERGE_ENTRIES - 1; k >= 0; k--) begin
+      if (rmw_candidate[k]) begin
+        rmw_index = MERGE_BITS'(k);
+      end
+    end
+    for (int k = MERGE_ENTRIES - 1; k >= 0; k--) begin
+      if (rmw_after[k]) begin
+        rmw_index = MERGE_BITS'(k);
       end
     end
   end
 
-  assign merge_full_row = &merge_cover;
+  assign rmw_row = merge_row[rmw_index];
 
   always_ff @(posedge clk) begin
-    pick_index <= merge_pick;
-    pick_row <= merge_pick_row;
-    pick_full <= merge_full_row;
-  end
-
-  always_comb begin
-    pick_ok = 1'b0;
-    for (int i = 0; i < MERGE_ENTRIES; i++) begin
-      if (pick_index == MERGE_BITS'(i)) begin
-        pick_ok = merge_valid[i] && !merge_hold && pick_full;
-      end
+    if (!rst_n) begin
+      rmw_next <= '0;
+    end else if (merge_read_request && grant_vector[2]) begin
+      rmw_next <= (rmw_index == MERGE_BITS'(MERGE_ENTRIES - 1)) ? '0 : rmw_index + MERGE_BITS'(1);
     end
   end
 
   for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_same_row
-    assign merge_same_row[i] = merge_valid[i] && (merge_row_quarter[i][9:2] == engine_row);
+    assign merge_same_row[i] = merge_valid[i] && (merge_row[i] == engine_row);
   end
 
   // each quarter is matched by compare instead of a write at a variable offset, because
@@ -252,8 +290,8 @@ module iecc_check_cache (
     engine_merged = engine_data;
     for (int i = 0; i < MERGE_ENTRIES; i++) begin
       for (int q = 0; q < 4; q++) begin
-        if (merge_same_row[i] && (merge_row_quarter[i][1:0] == 2'(q))) begin
-          engine_merged[32 * q +: 32] = merge_check[i];
+        if (merge_same_row[i] && merge_mask[i][q]) begin
+          engine_merged[32 * q +: 32] = merge_check[i][q];
         end
       end
     end
@@ -345,7 +383,7 @@ module iecc_check_cache (
 
   // port: decodes first, then the landing write-back, saves, landing and merges
   assign save_request = save_active;
-  assign merge_read_request = (engine_state == ENGINE_IDLE) && (|merge_valid) && !merge_hold && !pick_ok;
+  assign merge_read_request = (engine_state == ENGINE_IDLE) && (|merge_valid) && !merge_hold && !full_any && rmw_due;
   assign merge_write_request = (engine_state == ENGINE_HAVE) && !(decode_q && (decode_row_q == engine_row));
 
   always_comb begin
@@ -388,7 +426,7 @@ module iecc_check_cache (
       sram_address = land_address;
     end else if (grant_vector[2]) begin
       sram_write = merge_write_request;
-      sram_address = (engine_state == ENGINE_IDLE) ? merge_pick_row : engine_row;
+      sram_address = (engine_state == ENGINE_IDLE) ? rmw_row : engine_row;
     end
   end
 
@@ -408,10 +446,10 @@ module iecc_check_cache (
     end else begin
       case (engine_state)
         ENGINE_IDLE: begin
-          if (grant_vector[2]) begin
-            engine_state <= ENGINE_READ;
-          end else if (pick_ok) begin
+          if (full_any && !merge_hold) begin
             engine_state <= ENGINE_HAVE;
+          end else if (grant_vector[2]) begin
+            engine_state <= ENGINE_READ;
           end
         end
         ENGINE_READ: begin
@@ -428,7 +466,7 @@ module iecc_check_cache (
 
   always_ff @(posedge clk) begin
     if (engine_state == ENGINE_IDLE) begin
-      engine_row <= pick_ok ? pick_row : merge_pick_row;
+      engine_row <= full_any ? full_row : rmw_row;
     end
   end
 
@@ -447,17 +485,20 @@ module iecc_check_cache (
     end
   end
 
+  // an entry written back in the cycle X1 joins it stays, holding only the new quarter
+  assign merge_retire = ((engine_state == ENGINE_HAVE) && grant_vector[2]) ? merge_same_row : '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_valid <= '0;
     end else begin
       for (int i = 0; i < MERGE_ENTRIES; i++) begin
-        if ((engine_state == ENGINE_HAVE) && grant_vector[2] && merge_same_row[i]) begin
+        if (merge_retire[i]) begin
           merge_valid[i] <= 1'b0;
         end
       end
       if (x1_merge) begin
-        merge_valid[x1_slot] <= 1'b1;
+        merge_valid[x1_entry] <= 1'b1;
       end
       if (m_merge) begin
         merge_valid[m_slot] <= 1'b1;
@@ -465,14 +506,58 @@ module iecc_check_cache (
     end
   end
 
+  // row, quarter mask and age of each entry, matched by compare like the quarters below
   always_ff @(posedge clk) begin
-    if (x1_merge) begin
-      merge_row_quarter[x1_slot] <= x1_merge_row_quarter;
-      merge_check[x1_slot] <= x1_merge_check;
+    for (int i = 0; i < MERGE_ENTRIES; i++) begin
+      if (merge_age[i] != MERGE_AGED) begin
+        merge_age[i] <= merge_age[i] + 4'd1;
+      end
+      if (merge_retire[i]) begin
+        merge_mask[i] <= 4'd0;
+      end
+      if (x1_merge && (x1_entry == MERGE_BITS'(i))) begin
+        merge_row[i] <= x1_merge_row_quarter[9:2];
+        merge_age[i] <= 4'd0;
+        for (int q = 0; q < 4; q++) begin
+          if (x1_merge_row_quarter[1:0] == 2'(q)) begin
+            merge_mask[i][q] <= 1'b1;
+          end else if (!x1_join || merge_retire[i]) begin
+            merge_mask[i][q] <= 1'b0;
+          end
+        end
+      end
+      if (m_merge && (m_slot == MERGE_BITS'(i))) begin
+        merge_row[i] <= m_merge_row_quarter[9:2];
+        merge_age[i] <= 4'd0;
+        for (int q = 0; q < 4; q++) begin
+          merge_mask[i][q] <= m_merge_row_quarter[1:0] == 2'(q);
+        end
+      end
     end
-    if (m_merge) begin
-      merge_row_quarter[m_slot] <= m_merge_row_quarter;
-      merge_check[m_slot] <= m_merge_check;
+  end
+
+  for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_merge_entry
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      logic        x1_load;
+      logic        m_load;
+      logic        gated_clk;
+      logic [31:0] stored;
+
+      assign x1_load = x1_merge && (x1_entry == MERGE_BITS'(i)) && (x1_merge_row_quarter[1:0] == 2'(q));
+      assign m_load = m_merge && (m_slot == MERGE_BITS'(i)) && (m_merge_row_quarter[1:0] == 2'(q));
+
+      iecc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (x1_load || m_load),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        stored <= x1_load ? x1_merge_check : m_merge_check;
+      end
+
+      assign merge_check[i][q] = stored;
     end
   end
 
