@@ -42,7 +42,7 @@ First plan
      - serious
      - No fix within the link as specified. The rate of one data beat per cycle is measured with resident check lines, and streams larger than the cache keep the link busy in at least 990 of 1,000 cycles and report their rate against 889 (reads) and 800 (writes and the 2:1 mix).
      - ``workload`` (``pc_beats_per_kcycle`` 1000), ``stream`` (write 800, read 888, mix 798, at depth 4)
-     - open: the channel's own test keeps the link busy in only 970 of 1,000 cycles for the 2:1 mix at a link latency of 30 (*Channel*, Rate)
+     - closed: with whole rows in the merge table the 2:1 mix keeps the link busy in 1,000 of 1,000 cycles at a link latency of 30 in the channel's test (*Channel*, Rate); it measured 970 before
    * - DR-5
      - A credit returns after five cycles (registered credit, one cycle of router logic, registered request), so four credits carry 0.8 beats per cycle and cap every channel at 800 per 1,000.
      - serious

@@ -83,7 +83,7 @@ Commands and read latency
 
 Each read command returns one beat, and read data returns in command order, data and check reads alike. The scheduler executes commands to one address in the order it accepts them, and since the link has no byte mask, a write command replaces the whole beat.
 
-The block keeps up to 40 commands in flight on a link, counting data reads, data writes and check reads, and part of them is kept for the check reads of pending fills. Full rate therefore needs read data within 30 cycles of the command's acceptance. A longer latency lowers the rate and never changes a result. At a latency of 30 cycles a 2:1 mix of reads and full writes over a range larger than the cache kept the link busy in only 970 of 1,000 cycles in the channel's own test (*Channel*, Rate), so a latency of 20 cycles or less is the one measured at full rate. The block accepts read data whenever ``pc{c}_rd_ready`` is high and drops it only during reset.
+The block keeps up to 40 commands in flight on a link, counting data reads, data writes and check reads, and part of them is kept for the check reads of pending fills. Full rate therefore needs read data within 30 cycles of the command's acceptance. A longer latency lowers the rate and never changes a result. The channel's test keeps the link busy in every cycle at latencies of 20 and 30 for reads, full writes and a 2:1 mix over a range larger than the cache (*Channel*, Rate), and the bench's stream run measures missing reads at latencies of 30 to 38. The block accepts read data whenever ``pc{c}_rd_ready`` is high and drops it only during reset.
 
 Check traffic
 -------------

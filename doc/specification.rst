@@ -517,7 +517,7 @@ A missed check line costs two link cycles for its fill and two more for the writ
      - reported
      - write 800, read 888, mix 798
 
-The bench builds the block with its default depth of 4, so the link busy floor has been measured at depth 4 only. The channel's own test at depths 4, 8 and 16, with the reset values of ``GAP`` and ``THRESHOLD``, keeps the link busy in 1,000 of 1,000 cycles for reads, full writes and the 2:1 mix at a link latency of 20, but the 2:1 mix reaches only 970 at a latency of 30, at every depth, because the merge table fills while a victim is unsaved (*Channel*, Rate). That case is open.
+The bench builds the block with its default depth of 4, so the link busy floor has been measured at depth 4 only. The channel's own test at depths 4, 8 and 16, with the reset values of ``GAP`` and ``THRESHOLD``, keeps the link busy in 1,000 of 1,000 cycles for reads, full writes and the 2:1 mix at link latencies of 20 and 30 (*Channel*, Rate). The 2:1 mix reached only 970 at a latency of 30 until the merge table took whole rows.
 
 The workload streams lines from all four ports, two reads to each full-line write, with the ports offset so that each channel receives one beat per cycle. Its NoC model registers credits and returns them with the router turnaround stated in *Integration notes*. The same run gives the switching activity for the power and IR checks.
 
@@ -662,7 +662,7 @@ The targets below are the specification's. The measured column names the run tha
      - 1000, every channel 1000 (``workload``, *Verification*, Results)
    * - Link busy cycles in the ``stream`` run, every depth
      - at least 990 per 1,000
-     - met at depth 4 in every window, with write 800, read 888 and mix 798 data beats per 1,000 (``stream``, *Verification*, Results). Other depths not yet run on the block. The channel alone reaches 970 for the 2:1 mix at a link latency of 30 at every depth (*Channel*, Rate), which is open.
+     - met at depth 4 in every window, with write 800, read 888 and mix 798 data beats per 1,000 (``stream``, *Verification*, Results). Other depths not yet run on the block. The channel alone keeps the link busy in every cycle for the 2:1 mix at a link latency of 30 at every depth (*Channel*, Rate).
    * - Read hit latency
      - at most 5 cycles
      - met by every armed read of the twelve runs (*Verification*, Results)
