@@ -99,7 +99,9 @@ Response time
 
 The model tracks which check line each set holds from the fills seen on the link. A read with ECC on whose data beat is accepted on ``pc{c}_rd`` at least eight cycles after both beats of its check line returned (time for the block to write the line and merge the writes that waited for it), and which is the only request in flight to its beat, is armed. Its response must be sampled valid no later than the sixth edge after the edge that accepted the beat, which is the register-to-register count of five cycles.
 
-*Interface* lets the bound lapse for three reasons, and the model excuses a late read only for one of them, judged from the edges after the acceptance up to the deadline:
+The window is made of the five edges after the acceptance at which the response register can be loaded, and a response that the router samples at one edge was loaded at the edge before. For each edge of the window the model keeps the block's own count of each port's response credits as the block can use it for a response loaded at that edge: eight after reset, less every response loaded at an earlier edge, plus every credit pulse sampled two or more edges before. The block registers the credit input, so a pulse sampled at edge t counts from a response loaded at edge t+2 (*Interface*, Responses). Counting the pulse at once would show a credit that the block cannot yet use.
+
+*Interface* lets the bound lapse for three reasons, and the model excuses a late read only for one of them at an edge of the window:
 
 .. list-table:: Exemptions of the five-cycle bound
    :header-rows: 1
@@ -107,15 +109,15 @@ The model tracks which check line each set holds from the fills seen on the link
    * - Condition of *Interface*
      - Seen at the ports as
    * - the port has no response credit
-     - the block holds no credit of the read's own port at some edge of the window
+     - the block's count for the read's own port is zero at an edge of the window
    * - another source is granted the port
-     - the read's own port delivers a response of another source in the window (another channel, the configuration unit, or a status 3 answered by the port itself)
+     - the read's own port loads a response of another source at an edge of the window (another channel, the configuration unit, or a status 3 answered by the port itself)
    * - an earlier response of the same channel waits for its own port
-     - a response of the same channel that was unanswered when the beat was accepted, and whose link step came first (a read whose beat was accepted on ``pc{c}_rd`` earlier, or a write whose data command was accepted on ``pc{c}_cmd`` earlier), has a port that, while that response is still unanswered, holds no credit or delivers a response of a channel with a lower index
+     - a response of the same channel that was unanswered when the beat was accepted, and whose link step came first (a read whose beat was accepted on ``pc{c}_rd`` at an earlier edge, the edge just before included, or a write whose data command was accepted on ``pc{c}_cmd`` earlier), has a port whose count is zero, or which loads a response of a channel with a lower index, at an edge of the window before that response is loaded
 
-A response of the same channel on the read's own port excuses nothing, and neither does a response of the configuration unit or of a status 3 on the port of an earlier response, since neither is of higher priority than a channel. The data beats on ``pc{c}_rd`` are given to the oldest request of their beat that still waits for one, which is the channel's order for one beat. Every run prints how many armed reads met the bound and how many were excused under each of the first two conditions together and under the third. The workload run fails when no read met it.
+A response of the same channel on the read's own port excuses nothing, and neither does a response of the configuration unit or of a status 3 on the port of an earlier response, since neither is of higher priority than a channel. The data beats on ``pc{c}_rd`` are given to the oldest request of their beat that still waits for one, which is the channel's order for one beat. Every run prints how many armed reads met the bound and how many were excused under each of the first two conditions together and under the third. The workload run fails when no read met it. A late read is printed with the earlier responses of its channel, the fill of their check lines, and the count and loaded source of every port involved at the edges around it.
 
-The exemptions were tried on the behavioural stand-in of the block used for bring-up. Its fault 24 holds one hit read of channel 1 for eight cycles for no reason. Planted in the directed part of ``hazards``, where the ports are otherwise quiet, it fails the run on that read. Planted in the workload, the same delay falls in a window where the read's own port delivers responses of other channels, and it is excused under the second condition, as *Interface* allows.
+The exemptions were tried on the behavioural stand-in of the block used for bring-up. Its fault 24 holds one hit read of channel 1 for eight cycles for no reason. Planted in the directed part of ``hazards``, where the ports are otherwise quiet, it fails the run on that read. Planted in the workload, the same delay falls in a window where the read's own port loads responses of other channels, and it is excused under the second condition, as *Interface* allows. Fault 10 holds the responses of every port in 12 of 16 cycles although credits are there, and it fails the workload on the bound.
 
 Reset
 -----
@@ -273,7 +275,7 @@ The files must be given in that order, since each package imports the one before
 Results
 =======
 
-The table gives the sign-off bench check on the RTL in the work tree, with the runs as described above. Times are wall-clock seconds on the shared machine. The bound column gives the reads that met the five-cycle bound, then those excused by their own port and those excused by an earlier response of the channel.
+The table gives the sign-off bench check on the RTL of revision 8e77a02, with the testbench of the work tree and the runs as described above. Seconds are the simulator's wall-clock time of each run on the shared machine. The bound column gives the reads that met the five-cycle bound, then those excused by their own port and those excused by an earlier response of the channel.
 
 .. list-table:: Runs against the RTL
    :header-rows: 1
@@ -284,67 +286,107 @@ The table gives the sign-off bench check on the RTL in the work tree, with the r
      - Bound
      - Result
    * - ``workload``
-     - 8,755
-     - 2.1
+     - 8,184
+     - 1.2
      - 16,000, 0, 0
      - passes, ``pc_beats_per_kcycle`` 1000 (each channel 1000)
    * - ``stream``
-     - 47,046
-     - 7.3
+     - 45,858
+     - 5.9
      - 22,772, 0, 0
-     - fails: every channel takes 669 or 670 resident full writes in 1,000 cycles. Write 800, read 888, mix 798 per 1,000, full rate at latency 30
+     - passes, every channel takes 1,000 resident full writes in 1,000 cycles. Write 800, read 888, mix 800 per 1,000, full rate at latency 30
    * - ``byte_enables``
-     - 14,158
-     - 1.5
-     - 299, 6, 0
+     - 14,932
+     - 1.2
+     - 317, 1, 0
      - passes
    * - ``same_set``
-     - 15,731
-     - 1.7
-     - 28, 0, 0
+     - 16,515
+     - 1.2
+     - 21, 0, 0
      - passes
    * - ``hold_full``
-     - 15,631
-     - 2.0
+     - 15,629
+     - 1.1
      - 256, 0, 0
      - passes
    * - ``errors``
-     - 1,331
-     - 0.4
+     - 1,334
+     - 0.1
      - 96, 0, 0
      - passes
    * - ``reset``
-     - 4,701
-     - 0.7
-     - 423, 14, 0
+     - 4,765
+     - 0.4
+     - 402, 26, 2
      - passes
    * - ``config``
-     - 6,167
-     - 1.0
-     - 445, 28, 2
+     - 6,184
+     - 0.6
+     - 440, 25, 1
      - passes
    * - ``backpressure``
-     - 12,953
-     - 1.9
-     - 683, 12, 1
+     - 15,033
+     - 1.1
+     - 659, 9, 1
      - passes
    * - ``hazards``
-     - 24,931
-     - 2.2
-     - 321, 0, 0
+     - 24,932
+     - 1.7
+     - 315, 0, 0
      - passes
    * - ``random +seed=1``
-     - 16,884
-     - 2.0
-     - 1,019, 17, 4
+     - 17,155
+     - 1.4
+     - 1,018, 10, 1
      - passes
    * - ``random +seed=2``
-     - 17,620
-     - 2.3
-     - 1,013, 17, 4
-     - passes
+     - 17,268
+     - 1.5
+     - 991, 26, 3
+     - fails at cycle 6028, see below
 
-The twelve runs take about 25 seconds together, and up to 37 seconds when the machine is heavily loaded. In ``hazards`` the order of case 2 was reached in all 24 trials, both parts of case 3 in every trial, and the read's beat was held for its fill in all 64 trials of the per-quarter part, but the fill of case 1 never passed the held read. In a trace of the case while it was written, the K2 fill reached the link 26 cycles after the K0 read, later than the link latency of 20, so the block appears to hold the miss until the read's beat is back. The case therefore does not reach the hazard in this RTL and only checks that the data stay right.
+Before the credit count followed the registered credit input, ``reset`` failed on two reads of port 2 (tags 21 and 22) that were one cycle past the bound. Channel 0 then held earlier reads for port 1 (tags 39 and 3a, accepted one edge before), and port 1 had no credit that the block could use yet. The run now passes, with two reads excused under the third condition.
+
+The read that fails in ``random +seed=2`` is a hit of channel 2 for port 0 (tag de), whose check line landed at cycle 133. Its beat was accepted at edge 6022 and its response was sampled at 6029, one edge late. Every port held seven or more usable credits at every edge from 6019 to 6028, and no other channel loaded a response on port 0, so none of the three conditions holds. The only earlier response of channel 2 still unanswered was a read for port 2 (tag 40), whose beat was accepted at 6015 before its check line had landed. That line was filled at 6000 and landed at 6020, and the read was answered at 6037. It waited for its check line and not for its port, which *Interface* does not count as an exemption.
+
+.. list-table:: Ports around the late read of ``random +seed=2`` (usable credits, and the channel whose response was loaded)
+   :header-rows: 1
+
+   * - Edge
+     - Port 0
+     - Port 2
+     - Port 3
+   * - 6019
+     - 8
+     - 8
+     - 8, channel 2
+   * - 6020
+     - 8, channel 2
+     - 8
+     - 7
+   * - 6021
+     - 7
+     - 8, channel 2
+     - 7
+   * - 6022
+     - 7
+     - 7
+     - 7, channel 2
+   * - 6023
+     - 7
+     - 7
+     - 7
+   * - 6024
+     - 8
+     - 7
+     - 7
+   * - 6025 to 6028
+     - 8
+     - 8
+     - 7 to 8
+
+The twelve runs take about 17 seconds of simulation together, and the check with its build took 137 seconds. In ``hazards`` the order of case 2 was reached in all 24 trials, both parts of case 3 in every trial, and the read's beat was held for its fill in all 64 trials of the per-quarter part, but the fill of case 1 never passed the held read. In a trace of the case while it was written, the K2 fill reached the link 26 cycles after the K0 read, later than the link latency of 20, so the block appears to hold the miss until the read's beat is back. The case therefore does not reach the hazard in this RTL and only checks that the data stay right.
 
 The rates of the stream run's reads that miss, in link commands per 1,000 cycles, and the most reads that a link held in flight (lowest channel) are given below. They are printed and not judged above latency 30.
 

@@ -219,7 +219,7 @@ module hekate_iecc_tb;
                     noc_rsp_status[p]);
       if (!quiet) begin
         for (int p = 0; p < PORTS; p++)
-          model.port_cycle(p, noc_rsp_valid[p], noc[p].block_credits == 0);
+          model.port_cycle(p, noc_rsp_valid[p], noc[p].usable_credits());
         for (int p = 0; p < PORTS; p++)
           model.bound_tick(p);
       end

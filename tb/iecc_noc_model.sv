@@ -23,6 +23,7 @@ package iecc_noc_pkg;
     int buffered;
     int block_credits;
     bit credit_driven;
+    bit credit_sampled [2];
     int stall_percent;
 
     // reset release
@@ -70,6 +71,7 @@ package iecc_noc_pkg;
       buffered = 0;
       block_credits = RESPONSE_CREDITS;
       credit_driven = 0;
+      credit_sampled = '{0, 0};
       next_tag = 0;
       for (int t = 0; t < 256; t++)
         tag_used[t] = 0;
@@ -136,6 +138,8 @@ package iecc_noc_pkg;
         block_credits++;
       if (block_credits == 0)
         credits_low_edges++;
+      credit_sampled[1] = credit_sampled[0];
+      credit_sampled[0] = credit_driven;
 
       credit_driven = 0;
       if (buffered > 0 && !random.chance(stall_percent)) begin
@@ -198,6 +202,11 @@ package iecc_noc_pkg;
         credits++;
       if (credits > REQUEST_CREDITS)
         fail($sformatf("noc%0d holds %0d request credits, more than %0d", port, credits, REQUEST_CREDITS));
+    endfunction
+
+    // the block registers the credit input, so a pulse sampled at edge t carries a response loaded at t+2 at the earliest
+    function int usable_credits();
+      return block_credits - int'(credit_sampled[0]) - int'(credit_sampled[1]);
     endfunction
 
     function int unanswered();

@@ -78,12 +78,13 @@ package iecc_reference_pkg;
     outstanding_t outstanding [PORTS][$];
     bound_t armed [PORTS][$];
     bit late [int];
+    bit watched [int];
     int serial_count = 0;
     int channel_busy [CHANNELS];
 
     // what each port showed in the last cycles, for the bound's exemptions
     longint history_cycle [PORTS][HISTORY];
-    bit history_no_credit [PORTS][HISTORY];
+    int history_credits [PORTS][HISTORY];
     int history_source [PORTS][HISTORY];
     int delivered_source [PORTS];
     longint answered_at [int];
@@ -187,7 +188,7 @@ package iecc_reference_pkg;
         delivered_source[p] = -1;
         for (int h = 0; h < HISTORY; h++) begin
           history_cycle[p][h] = -1;
-          history_no_credit[p][h] = 0;
+          history_credits[p][h] = 0;
           history_source[p][h] = -1;
         end
       end
@@ -530,6 +531,8 @@ package iecc_reference_pkg;
       delivered_source[port] = source_of(entry, status);
       if (late.exists(entry.serial))
         $display("note cycle %0d: the late read on port %0d tag %02h is answered", cycle, port, tag);
+      if (watched.exists(entry.serial))
+        $display("note cycle %0d: the earlier response on port %0d tag %02h is answered", cycle, port, tag);
       responses_checked++;
       status_seen[status]++;
       complete(entry, status);
@@ -854,44 +857,96 @@ package iecc_reference_pkg;
     endfunction
 
     // what the port showed at this edge, recorded for every port before any bound is judged
-    function void port_cycle(int port, bit rsp_valid, bit no_credit);
+    // credits are the block's count for a response loaded at this edge, and rsp_valid was loaded at the edge before
+    function void port_cycle(int port, bit rsp_valid, int credits);
       int h = int'(cycle % HISTORY);
       history_cycle[port][h] = longint'(cycle);
-      history_no_credit[port][h] = no_credit;
+      history_credits[port][h] = credits;
       history_source[port][h] = rsp_valid ? delivered_source[port] : -1;
       delivered_source[port] = -1;
     endfunction
 
-    // the judged port had no credit or served another source in the window
+    // whether a response may be loaded at edge t: the block's own credit count then, and the source it loaded
+    function bit port_seen(int port, longint t, output bit no_credit, output int source);
+      int h = int'(t % HISTORY);
+      int next = int'((t + 1) % HISTORY);
+      if (history_cycle[port][h] != t || history_cycle[port][next] != t + 1)
+        return 0;
+      no_credit = history_credits[port][h] <= 0;
+      source = history_source[port][next];
+      return 1;
+    endfunction
+
+    // the judged port had no credit or loaded another source at an edge of the window
     function bit own_port_excuses(int port, int c, longint accepted);
-      for (longint t = accepted + 1; t <= longint'(cycle); t++) begin
-        int h = int'(t % HISTORY);
-        if (history_cycle[port][h] != t)
+      for (longint t = accepted + 1; t <= accepted + 5; t++) begin
+        bit no_credit;
+        int source;
+        if (!port_seen(port, t, no_credit, source))
           continue;
-        if (history_no_credit[port][h] || (history_source[port][h] >= 0 && history_source[port][h] != c))
+        if (no_credit || (source >= 0 && source != c))
           return 1;
       end
       return 0;
     endfunction
 
-    // an earlier response of the channel waited for its own port: no credit there, or a channel of higher priority served
+    // an earlier response of the channel waited for its own port: no credit there, or a channel of higher priority loaded
     function bit earlier_excuses(int serial, int c, longint accepted);
       if (!earlier_port.exists(serial))
         return 0;
       foreach (earlier_serial[serial][k]) begin
         int q = earlier_port[serial][k];
         int other = earlier_serial[serial][k];
-        for (longint t = accepted + 1; t <= longint'(cycle); t++) begin
-          int h = int'(t % HISTORY);
-          if (history_cycle[q][h] != t)
-            continue;
-          if (answered_at.exists(other) && answered_at[other] <= t)
+        for (longint t = accepted + 1; t <= accepted + 5; t++) begin
+          bit no_credit;
+          int source;
+          if (answered_at.exists(other) && answered_at[other] <= t + 1)
             break;
-          if (history_no_credit[q][h] || (history_source[q][h] >= 0 && history_source[q][h] < c))
+          if (!port_seen(q, t, no_credit, source))
+            continue;
+          if (no_credit || (source >= 0 && source < c))
             return 1;
         end
       end
       return 0;
+    endfunction
+
+    function longint link_step_of(int port, int serial);
+      foreach (outstanding[port][i])
+        if (outstanding[port][i].serial == serial)
+          return outstanding[port][i].link_done;
+      return -1;
+    endfunction
+
+    function string describe_serial(int port, int serial);
+      foreach (outstanding[port][i])
+        if (outstanding[port][i].serial == serial) begin
+          watched[serial] = 1;
+          return $sformatf("%s, check line filled at %0d and landed at %0d", describe(outstanding[port][i]),
+                           fill_time(outstanding[port][i].request.addr), landing_time(outstanding[port][i].request.addr));
+        end
+      return $sformatf("port %0d, answered", port);
+    endfunction
+
+    // credits and sources around a late read, on its own port and the ports of earlier responses
+    function void show_ports(int port, int serial, longint accepted);
+      int ports [$] = '{port};
+      if (earlier_port.exists(serial))
+        foreach (earlier_serial[serial][k]) begin
+          $display("  earlier response %0d, link step at %0d, answered at %0d: %s", earlier_serial[serial][k],
+                   link_step_of(earlier_port[serial][k], earlier_serial[serial][k]),
+                   answered_at.exists(earlier_serial[serial][k]) ? answered_at[earlier_serial[serial][k]] : -1,
+                   describe_serial(earlier_port[serial][k], earlier_serial[serial][k]));
+          if (!(earlier_port[serial][k] inside {ports}))
+            ports.push_back(earlier_port[serial][k]);
+        end
+      foreach (ports[k])
+        for (longint t = accepted - 3; t <= longint'(cycle); t++) begin
+          int h = int'(t % HISTORY);
+          if (t >= 0 && history_cycle[ports[k]][h] == t)
+            $display("  port %0d edge %0d: %0d credits for a response loaded here, response of source %0d seen",
+                     ports[k], t, history_credits[ports[k]][h], history_source[ports[k]][h]);
+        end
     endfunction
 
     // response bound: valid on the port within five cycles after the beat's acceptance
@@ -910,6 +965,7 @@ package iecc_reference_pkg;
               late[bound.serial] = 1;
               fail($sformatf("read %s was not answered within five cycles of its beat at cycle %0d (check line landed at %0d)",
                              describe(outstanding[port][i]), bound.accepted, bound.landed));
+              show_ports(port, bound.serial, bound.accepted);
             end
           end
         if (!pending)
