@@ -87,6 +87,8 @@ Responses leave in the order of the channel's link data commands. Every data com
 
 A read whose check line is resident when it returns goes from R0 to ``rsp_valid`` in two cycles. The beat is registered in R0 at its acceptance. In the next cycle S0 reads the check row (or takes it from the row buffer), recomputes the four check bytes of the beat and loads S1. In the cycle after, S1 forms the syndrome, corrects the beat and loads R2. This holds whenever S1 can take a beat in the cycle of the acceptance and in the next, and R2 and its skid entry are free in the cycle after. The decode has the first claim on the check-data SRAM, and a held beat is only read in a cycle in which ``pc_rd_ready`` is low, so HS0 can hold a beat in the cycle after an acceptance only if S1 could not take it in the cycle of the acceptance. The assertion ``p_resident_two_cycles`` in the channel states the bound. It applies to every beat that S0 can decode at once (ECC off, line resident, check beat landed or quarter written, or check beat in L) and that is not the old beat of a partial write.
 
+Such a beat can also find one older entry ahead of it in the link read buffer. A fill beat, a write descriptor, a decodable beat and a beat written into the hold buffer each leave S0 in one cycle, except that a hold write waits one cycle while HR reads. Hold turns are never in consecutive cycles, and no turn falls in the cycle of an acceptance. A resident beat whose response is not held back by ``rsp_ready`` therefore loads R2 by the fourth edge after its acceptance.
+
 Operations
 ==========
 
@@ -310,9 +312,15 @@ X0 stalls while X1 stays, and for one cycle when the tag SRAM is given to the ta
      - HR does not read in this cycle (it is written into the hold buffer)
      - waits
 
-S1 takes a beat when it is empty or its beat leaves (to R2 through an empty skid, or to M, which takes one every cycle). ``pc_rd_ready`` for the next cycle is high when the link read buffer will hold at most one entry after this cycle, the starvation guard does not lower it, the next cycle is not a hold turn and the tracker head will not be a write.
+S1 takes a beat when it is empty or its beat leaves (to R2 through an empty skid, or to M, which takes one every cycle). ``pc_rd_ready`` for the next cycle is high when the link read buffer will hold at most one entry after this cycle, the starvation guard does not lower it, the next cycle is not a hold turn, the tracker head will not be a write, and a check read at the head will find the landing path free as described below.
 
-The waiting entry moves into L in the cycle after L has written its second row. A fill beat therefore leaves S0 at once unless two fill beats are already waiting to land, and a read behind it is not delayed.
+The waiting entry moves into L in the cycle after L has written its second row. While S0 decodes in every cycle, L can wait several cycles for the check-data SRAM, and a third fill beat would then wait in S0 with resident reads behind it. A check beat is therefore taken from the link only when the check beat before it is sure to go straight into L. This holds when all of the following are true in the cycle before ``pc_rd_ready`` is raised:
+
+* the waiting entry of L is empty,
+* every check beat in the link read buffer is loaded into an empty L in this cycle,
+* a check beat accepted at this edge finds L empty and not being loaded.
+
+The waiting entry is then empty whenever a fill beat reaches S0, so a fill beat leaves S0 in one cycle and a read behind it loses at most that cycle. The two fill beats of a line can still be taken back to back when L is idle. The tracker supplies the check bit of its next head for this test, as it does the write bit.
 
 Bypasses
 ========
@@ -376,7 +384,7 @@ Timing
    * - merge table join
      - X1 row compared with the six entries, entry select, X1 completion, into the clock gates of the quarters
    * - tracker head
-     - ``pc_rd_valid``, selection between the write bits of the head and the next entry, into ``pc_rd_ready``
+     - ``pc_rd_valid``, selection between the write and check bits of the head and the next entry, landing state, into ``pc_rd_ready``
    * - hold turn
      - head descriptor select, landed bit of its slot and beat, into the turn register and ``pc_rd_ready``
    * - link ready
@@ -424,9 +432,9 @@ A smoke test of the channel alone ran at every ``CHECK_QUEUE_DEPTH`` of 4, 8 and
      - 0
    * - reads that miss
      - 15, 15
-     - 567
-     - 567
-     - 3,392 to 3,397 of 4,096
+     - 594
+     - 591
+     - 3,079 to 3,098 of 4,096
    * - reads that miss
      - 1, 0
      - 1,000

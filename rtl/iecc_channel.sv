@@ -200,6 +200,7 @@ module iecc_channel #(
   logic                tracker_pop;
   logic                head_write;
   logic                head_write_next;
+  logic                head_check_next;
 
   // link read buffer and S0
   logic [1:0]          r0_valid;
@@ -214,6 +215,8 @@ module iecc_channel #(
   logic                rd_slot_next;
   logic                r0_hit;
   logic [1:0]          r0_count_next;
+  logic [1:0]          r0_check_stays;
+  logic                check_ahead;
   logic                s0_valid;
   logic [255:0]        s0_data;
   logic [DESCRIPTOR_WIDTH-1:0] s0_descriptor;
@@ -673,6 +676,7 @@ module iecc_channel #(
     .count             (tracker_count),
     .head_write        (head_write),
     .head_write_next   (head_write_next),
+    .head_check_next   (head_check_next),
     .match_row_quarter (x1_row_quarter),
     .match_hit         (tracker_hit)
   );
@@ -684,6 +688,14 @@ module iecc_channel #(
   assign r0_push = read_accept || write_leave;
   assign tracker_pop = r0_push;
   assign rd_slot_next = (r0_count_next <= 2'd1) && !force_bubble && !hold_turn_next;
+
+  // a check beat is taken only when the check beat before it is sure to go straight into L,
+  // so the waiting entry is free whenever a check beat reaches S0 and no beat behind it stalls
+  for (genvar i = 0; i < 2; i++) begin : g_r0_check
+    assign r0_check_stays[i] = r0_valid[i] && r0_descriptor[i][26] && !(s0_land && !land_valid && (r0_head == i[0]));
+  end
+
+  assign check_ahead = land_wait_valid || (|r0_check_stays) || (read_accept && tracker_head[26] && (land_valid || s0_land));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -702,7 +714,7 @@ module iecc_channel #(
         r0_head <= !r0_head;
       end
       rd_slot <= rd_slot_next;
-      pc_rd_ready <= rd_slot_next && !head_write_next;
+      pc_rd_ready <= rd_slot_next && !head_write_next && !(head_check_next && check_ahead);
     end
   end
 

@@ -13,9 +13,10 @@ module iecc_read_tracker #(
   output logic [WIDTH-1:0] head_descriptor,
   output logic [5:0]       count,
 
-  // the head is a write, now and in the next cycle
+  // the head is a write, now and in the next cycle, or a check read in the next cycle
   output logic             head_write,
   output logic             head_write_next,
+  output logic             head_check_next,
 
   // undecoded reads of one row and quarter
   input  logic [9:0]       match_row_quarter,
@@ -33,6 +34,8 @@ module iecc_read_tracker #(
   logic [POINTER_BITS-1:0]     tail_after;
   logic                        stay_write;
   logic                        after_write;
+  logic                        stay_check;
+  logic                        after_check;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,5 +114,8 @@ module iecc_read_tracker #(
   assign stay_write = (push && (tail == head)) ? push_descriptor[WIDTH-1] : (head_valid && head_entry[WIDTH-1]);
   assign after_write = (push && (tail == head_after)) ? push_descriptor[WIDTH-1] : (after_valid && after_entry[WIDTH-1]);
   assign head_write_next = pop ? after_write : stay_write;
+  assign stay_check = (push && (tail == head)) ? push_descriptor[26] : (head_valid && head_entry[26]);
+  assign after_check = (push && (tail == head_after)) ? push_descriptor[26] : (after_valid && after_entry[26]);
+  assign head_check_next = pop ? after_check : stay_check;
 
 endmodule
