@@ -417,6 +417,29 @@ The rates of the stream run's reads that miss, in link commands per 1,000 cycles
 
 The counter phase of ``config`` with ``+saturate=65600`` takes every counter to 65,535 and clears it. It needs about 66,000 cycles, too many for the sign-off's time, and is run by hand.
 
+Mutants
+=======
+
+The sign-off mutation check on revision 87e89f3 caught 28 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 85% and 70%. Four survived, and each is described here by what it changes at the ports.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no run sees it
+   * - 2 and 24 (all modules)
+     - a fill slot's unissued check read is counted when it is issued, or an idle slot's reads are counted
+     - the block keeps one command fewer in flight in some states; the stream run's rates at latencies 30 to 38 are the same with either mutant, because a sequential stream does not reach those states
+   * - 98 (control)
+     - one bit of the quarter that a write compares with the reads waiting for a fill is stuck
+     - the per-quarter hazards case holds the read in every trial, but the writes' timing did not make the wrong quarter change a response
+   * - 108 (control)
+     - a write-back is counted as the fill's check read of its slot
+     - a data read may then go ahead of its check read and be held; results stay right and the stream rates do not move
+
+A better test for each needs a figure that *Interface* does not give (the commands in flight with a fill pending, or the order of a data read against its check read), or timing that the ports do not show.
+
 Not yet tested
 ==============
 
