@@ -106,5 +106,14 @@ Each run that decided something has a record in this folder, and the table lists
      - +3.1 (FF, flow timing)
      - 485 tracks over the reserved capacity, none over the tracks
      - 0 (router)
+   * - `placement of the final RTL in CI <ci_placement.rst>`_
+     - placement with repair
+     - 151,932
+     - 27,763 (synthesis, with scan)
+     - +32.1
+     - 0
+     - not timed
+     - 654 edges over the adjusted capacity, none over the tracks
+     - not reached
 
 Synthesis gives its own slack estimate with wires, the clock tree and the buffers that layout adds. Its ideal-clock report is not used here, because it times the high-fanout nets that are left to layout as if they stayed unbuffered. Synthesis times no hold, and the placement, routing and DRC columns fill in once a run reaches those stages.
