@@ -101,7 +101,7 @@ synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.sig: FORCE
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
-	$(call write_signature,$@,$(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))) tools/synth.tcl tools/flow.mk $(SDC_SOURCES),\
+	$(call write_signature,$@,$(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))) tools/synth.tcl tools/synthesis.mk $(SDC_SOURCES),\
 	  "depth $(CHECK_QUEUE_DEPTH)" "defines $(RTL_DEFINES)" "thresholds $(THRESHOLDS)" "dont_use $(DONT_USE_CELLS)" "sdc $(SDC_FILE)" "$(SYNTHESIS_VERSION)")
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sig
@@ -135,7 +135,7 @@ FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(call stage_script,$(stage
 # the first stage reads the netlist, every later one the database before it
 define stage_rules
 $(FLOW_DIR)/$(1).sig: FORCE $(if $(2),$(FLOW_DIR)/$(2).odb,$(NETLIST))
-	$$(call write_signature,$$@,$(if $(2),$(FLOW_DIR)/$(2).odb,$(NETLIST)) $(call stage_script,$(1)) $$(FLOW_SHARED) $$(SDC_SOURCES) tools/flow.mk,\
+	$$(call write_signature,$$@,$(if $(2),$(FLOW_DIR)/$(2).odb,$(NETLIST)) $(call stage_script,$(1)) $$(FLOW_SHARED) $$(SDC_SOURCES) tools/layout.mk,\
 	  "threads $$(THREADS)" "sdc $$(SDC_FILE)" "$$(LAYOUT_VERSION)")
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sig
@@ -166,7 +166,7 @@ EXPORT_STAGE ?= $(PLACE_STAGE)
 EXPORT := $(FLOW_DIR)/export/$(EXPORT_STAGE)
 
 $(EXPORT).sig: FORCE $(FLOW_DIR)/$(EXPORT_STAGE).odb
-	$(call write_signature,$@,$(FLOW_DIR)/$(EXPORT_STAGE).odb tools/export.tcl tools/flow.mk,"$(LAYOUT_VERSION)")
+	$(call write_signature,$@,$(FLOW_DIR)/$(EXPORT_STAGE).odb tools/export.tcl tools/layout.mk,"$(LAYOUT_VERSION)")
 
 $(EXPORT).v $(EXPORT)_without_scan.v &: $(EXPORT).sig
 	@echo "== netlist of $(EXPORT_STAGE)"
@@ -176,7 +176,7 @@ $(EXPORT).v $(EXPORT)_without_scan.v &: $(EXPORT).sig
 equivalence: $(EQUIVALENCE_DIR)/flow/verdict.txt
 
 $(EQUIVALENCE_DIR)/flow/inputs.sig: FORCE $(EXPORT)_without_scan.v $(NETLIST)
-	$(call write_signature,$@,$(EXPORT)_without_scan.v $(synth_rtl) $(SYNTH_DIR)/stages/hints.lec tools/flow.mk,\
+	$(call write_signature,$@,$(EXPORT)_without_scan.v $(synth_rtl) $(SYNTH_DIR)/stages/hints.lec tools/synthesis.mk tools/equivalence.mk,\
 	  "defines $(RTL_DEFINES)" "budget $(EQUIVALENCE_BUDGET)" "$(SYNTHESIS_VERSION)" "$(EQUIVALENCE_VERSION)")
 
 $(EQUIVALENCE_DIR)/flow/verdict.txt: $(EQUIVALENCE_DIR)/flow/inputs.sig
@@ -191,7 +191,7 @@ $(EQUIVALENCE_DIR)/flow/verdict.txt: $(EQUIVALENCE_DIR)/flow/inputs.sig
 equivalence-synth: $(EQUIVALENCE_DIR)/synth/verdict.txt
 
 $(EQUIVALENCE_DIR)/synth/inputs.sig: FORCE $(NETLIST)
-	$(call write_signature,$@,$(NETLIST) $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/stages/hints.lec tools/flow.mk,\
+	$(call write_signature,$@,$(NETLIST) $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/stages/hints.lec tools/equivalence.mk,\
 	  "budget $(EQUIVALENCE_BUDGET)" "$(EQUIVALENCE_VERSION)")
 
 $(EQUIVALENCE_DIR)/synth/verdict.txt: $(EQUIVALENCE_DIR)/synth/inputs.sig
@@ -267,6 +267,119 @@ bench-depths: $(CELL_MODELS)
 	  $(call bench_list,$(RTL_INCLUDES),$(addprefix $(BENCH_DIR)/depth$$depth/rtl/,$(notdir $(RTL_FILES))),$(BENCH_DIR)/depth$$depth/files.f); \
 	  ( $(call bench_run,$(BENCH_DIR)/depth$$depth/files.f,$$(cat $(BENCH_DIR)/stream.txt),$(BENCH_DIR)/depth$$depth/stream.log) ) || failed=1; \
 	done; exit $$failed
+
+# scan shift and reset checks
+.PHONY: scan-shift scan-shift-planted xcheck xcheck-planted xcheck-netlist
+
+SCAN_DIR := $(BUILD)/scan
+XCHECK_DIR := $(BUILD)/xcheck
+SCAN_NETLIST ?= $(FLOW_DIR)/export/$(FINISH_STAGE).v
+SCAN_REPORT ?= $(FLOW_DIR)/reports/$(call stage_named,scan_stitch)/scan_chains.txt
+XCHECK_PLUSARGS ?=
+CELL_FLAVOURS := L SL R
+KIT_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+FLAVOUR_MODELS := $(CELL_FLAVOURS:%=$(SCAN_DIR)/cells_%.v)
+NETLIST_MODELS := $(FLAVOUR_MODELS) $(SIM_MODELS)
+RTL_MODELS := $(SCAN_DIR)/cells_L.v $(SIM_MODELS)
+
+# the kit models the R cells only, and the three renamed copies can be read
+# together because the kit guards its primitives with defines
+$(SCAN_DIR)/cells_%.v: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_MODELS) > $@
+
+# file list: include folders, then sources
+define check_list
+mkdir -p $(dir $(3)) && printf '%s\n' $(addprefix +incdir+,$(1)) $(2) > $(3)
+endef
+
+# one run: file list, models, top, plusargs, log and the word of its last line
+# A run passes when the simulator exits 0 and the log ends in that word and PASS.
+define check_run
+start=$$(date +%s); $(call simulate_check,$(1),$(2),$(3),$(4),$(5)); status=$$?; \
+  seconds=$$(( $$(date +%s) - start )); tail -25 $(5); \
+  if [ $$status -eq 0 ] && tail -1 $(5) | grep -q '^$(6) PASS'; then echo "pass  $(3) in $$seconds s, $(5)"; \
+  else echo "FAIL  $(3) (exit $$status, $$seconds s, $(5))"; exit 1; fi
+endef
+
+# a run on planted faults passes when the simulator exits nonzero and the log,
+# reduced by the command $(7), gives the verdicts in $(6)
+define planted_run
+$(call simulate_check,$(1),$(2),$(3),$(4),$(5)); status=$$?; \
+  { $(7); } < $(5) > $(5:.log=.verdicts); \
+  if [ $$status -ne 0 ] && diff -u $(6) $(5:.log=.verdicts); then \
+    cat $(5:.log=.verdicts); echo "pass  $(3) fails as expected, $(5)"; \
+  else echo "FAIL  $(3) on planted faults (exit $$status, $(5))"; exit 1; fi
+endef
+
+# a bad case of a script passes when the script exits nonzero with the expected output
+define script_case
+$(1) > $(2) 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] && diff -u $(3) $(2); then echo "pass  $(firstword $(1)) fails as expected"; \
+  else echo "FAIL  $(firstword $(1)) on $(3) (exit $$status)"; exit 1; fi
+endef
+
+scan_inputs = @test -f $(SCAN_NETLIST) || { echo "no netlist $(SCAN_NETLIST)"; exit 1; }; \
+  test -f $(SCAN_REPORT) || { echo "no stitch report $(SCAN_REPORT)"; exit 1; }
+
+scan-shift: $(FLAVOUR_MODELS)
+	@echo "== scan shift on $(SCAN_NETLIST)"
+	$(scan_inputs)
+	scripts/scan_chain_lengths $(SCAN_REPORT) $(SCAN_DIR)/scan_chains.svh
+	scripts/check_cell_models $(SCAN_NETLIST) $(NETLIST_MODELS)
+	@$(call check_list,$(SCAN_DIR) tb,$(SCAN_NETLIST) tb/scan_shift_tb.sv,$(SCAN_DIR)/shift.f)
+	@$(call check_run,$(SCAN_DIR)/shift.f,$(NETLIST_MODELS),scan_shift_tb,,$(SCAN_DIR)/shift.log,SCAN)
+
+# faults: the loads of scan_in[3] and scan_in[4] swapped, the scan input of the
+# last flip-flop of chain 9 tied low, and chain 0 one shorter in the report
+SCAN_PLANTED_DIR := $(SCAN_DIR)/planted
+scan_verdicts = sed -n -E -e 's/^chain +([0-9]+) .* pass$$/chain \1 pass/p' \
+  -e 's/^chain +([0-9]+) .* FAIL, (scan_out\[[0-9]+\] repeats (no scan input|scan_in\[[0-9]+\])).*/chain \1 FAIL, \2/p' -e '/^SCAN /p'
+
+scan-shift-planted: $(FLAVOUR_MODELS)
+	@echo "== scan checks on bad inputs"
+	$(scan_inputs)
+	@mkdir -p $(SCAN_PLANTED_DIR)
+	@$(call script_case,scripts/scan_chain_lengths tests/cases/scan_chain_lengths/scan_chains.txt $(SCAN_PLANTED_DIR)/unused.svh,\
+	  $(SCAN_PLANTED_DIR)/scan_chain_lengths.txt,tests/cases/scan_chain_lengths/expected.txt)
+	@$(call script_case,scripts/check_cell_models tests/cases/check_cell_models/netlist.v $(NETLIST_MODELS),\
+	  $(SCAN_PLANTED_DIR)/check_cell_models.txt,tests/cases/check_cell_models/expected.txt)
+	scripts/plant_scan_faults $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_PLANTED_DIR)/netlist.v
+	awk '$$1 == "0" { $$2 -= 1 } { print }' $(SCAN_REPORT) > $(SCAN_PLANTED_DIR)/scan_chains.txt
+	scripts/scan_chain_lengths $(SCAN_PLANTED_DIR)/scan_chains.txt $(SCAN_PLANTED_DIR)/scan_chains.svh
+	@$(call check_list,$(SCAN_PLANTED_DIR) tb,$(SCAN_PLANTED_DIR)/netlist.v tb/scan_shift_tb.sv,$(SCAN_PLANTED_DIR)/shift.f)
+	@$(call planted_run,$(SCAN_PLANTED_DIR)/shift.f,$(NETLIST_MODELS),scan_shift_tb,,$(SCAN_PLANTED_DIR)/shift.log,\
+	  tests/cases/scan_shift_planted/expected.txt,$(scan_verdicts))
+
+xcheck_files = $(RTL_DEFINES:%=+define+%) $(1) tb/reset_x_tb.sv
+
+xcheck: $(SCAN_DIR)/cells_L.v
+	@echo "== reset from X on the RTL"
+	@$(call check_list,$(RTL_INCLUDES) tb,$(call xcheck_files,$(RTL_FILES)),$(XCHECK_DIR)/rtl.f)
+	@$(call check_run,$(XCHECK_DIR)/rtl.f,$(RTL_MODELS),reset_x_tb,+period_ns=$(PERIOD_NS) $(XCHECK_PLUSARGS),$(XCHECK_DIR)/rtl.log,XCHECK)
+
+# the same bench on a layout netlist with the kit's cell models
+xcheck-netlist: $(FLAVOUR_MODELS)
+	@echo "== reset from X on $(SCAN_NETLIST)"
+	$(scan_inputs)
+	scripts/check_cell_models $(SCAN_NETLIST) $(NETLIST_MODELS)
+	@$(call check_list,tb,$(SCAN_NETLIST) tb/reset_x_tb.sv,$(XCHECK_DIR)/netlist.f)
+	@$(call check_run,$(XCHECK_DIR)/netlist.f,$(NETLIST_MODELS),reset_x_tb,+period_ns=$(PERIOD_NS) $(XCHECK_PLUSARGS),$(XCHECK_DIR)/netlist.log,XCHECK)
+
+# fault: the request credits that a host port owes after reset left without a reset value
+XCHECK_PLANTED_DIR := $(XCHECK_DIR)/planted
+xcheck_verdicts = sed -n -E -e 's/^FAIL  edge [0-9]+: (.*)$$/\1/p' -e 's/^(XCHECK FAIL).*/\1/p' | LC_ALL=C sort -u
+
+xcheck-planted: $(SCAN_DIR)/cells_L.v
+	@echo "== reset from X on the RTL with a register left without reset"
+	rm -rf $(XCHECK_PLANTED_DIR)/rtl && mkdir -p $(XCHECK_PLANTED_DIR)/rtl && cp $(RTL_FILES) $(XCHECK_PLANTED_DIR)/rtl/
+	sed -i "s/credits_owed <= 3'(CREDITS);/credits_owed <= credits_owed;/" $(XCHECK_PLANTED_DIR)/rtl/iecc_host_port.sv
+	@grep -q "credits_owed <= credits_owed;" $(XCHECK_PLANTED_DIR)/rtl/iecc_host_port.sv || { echo "fault not planted"; exit 1; }
+	@$(call check_list,$(RTL_INCLUDES) tb,$(call xcheck_files,$(addprefix $(XCHECK_PLANTED_DIR)/rtl/,$(notdir $(RTL_FILES)))),\
+	  $(XCHECK_PLANTED_DIR)/rtl.f)
+	@$(call planted_run,$(XCHECK_PLANTED_DIR)/rtl.f,$(RTL_MODELS),reset_x_tb,+period_ns=$(PERIOD_NS),$(XCHECK_PLANTED_DIR)/rtl.log,\
+	  tests/cases/xcheck_planted/expected.txt,$(xcheck_verdicts))
 
 # GDS of the final stage merged with the kit's cell layouts, the SRAMs having
 # none and staying black boxes
