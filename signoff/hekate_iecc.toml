@@ -87,3 +87,10 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [power]
 workload = "test=workload"
+
+# a channel restarts its flush walk on a flush_start during a flush, but the
+# configuration unit takes no access while a flush is pending in any channel
+[[coverage.exclude]]
+module = "iecc_channel"
+text = ["flush_start && (flush_state != FLUSH_IDLE)", "flush_again"]
+reason = "a channel sees flush_start only in FLUSH_IDLE, since the configuration unit takes no access while any channel's flush is pending, so the restart of a walk (flush_again) is unreachable from the ports"
