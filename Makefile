@@ -72,7 +72,7 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 include tools/flow.mk
 
 .PHONY: all synth trial floorplan place equivalence equivalence-synth model bench bench-depths picture \
-  cts route final gds signoff clean no-stages FORCE
+  cts route final gds signoff floorplan-final clean no-stages FORCE
 
 all: place equivalence picture
 
@@ -400,8 +400,70 @@ $(GDS_FILE): $(if $(FINISH_STAGE),$(FLOW_DIR)/$(FINISH_STAGE).odb,no-stages) flo
 	  $(PYTHON_EXE) flow/gds.py > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/logs/gds.log
 
-signoff:
-	@echo "$@: not yet built"; exit 1
+# sign-off: the command on the routed block, then the project's own checks, each
+# run whatever the others gave
+SIGNOFF_CORES ?= 2
+SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
+FINAL_DEF := $(FLOW_DIR)/$(FINISH_STAGE).def
+FINAL_NETLIST := $(FLOW_DIR)/export/$(FINISH_STAGE).v
+OWN_CHECKS := floorplan-final check-layout check-clocks scan-shift xcheck xcheck-netlist
+
+signoff: $(GDS_FILE)
+	$(MAKE) --no-print-directory EXPORT_STAGE=$(FINISH_STAGE) $(FINAL_NETLIST)
+	@echo "== sign-off of $(FINISH_STAGE)"
+	@mkdir -p $(BUILD)/own
+	@failed=""; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) > $(BUILD)/own/signoff.log 2>&1 || failed="signoff"; \
+	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +(fail|note)' $(BUILD)/own/signoff.log; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(BUILD)/own/$$check.log 2>&1 && echo "pass  $$check" \
+	    || { echo "FAIL  $$check ($(BUILD)/own/$$check.log)"; tail -5 $(BUILD)/own/$$check.log; failed="$$failed $$check"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off and own checks: failed$$failed"; exit 1; fi; \
+	echo "sign-off and own checks: all passed"
+
+floorplan-final: $(FLOW_DIR)/$(FINISH_STAGE).odb $(NETLIST)
+	scripts/check_floorplan $(FINAL_DEF) $(NETLIST)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/picture
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/picture $(BUILD)/scan $(BUILD)/xcheck $(BUILD)/own $(BUILD)/signoff $(BUILD)/checks
+
+# layout checks on the routed design, and their bad cases
+.PHONY: check-layout check-clocks test-checks
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_DEF ?= $(FLOW_DIR)/$(LAST_STAGE).def
+CHECK_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+
+check-layout:
+	@echo "== layout checks on $(CHECK_DEF)"
+	@mkdir -p $(CHECKS_DIR)
+	@scripts/check_layout $(CHECK_DEF) > $(CHECKS_DIR)/layout.txt 2>&1; status=$$?; cat $(CHECKS_DIR)/layout.txt; exit $$status
+
+check-clocks:
+	@echo "== clock skew and insertion delay on $(CHECK_DEF)"
+	@mkdir -p $(CHECKS_DIR)/clocks
+	@scripts/check_clocks --def $(CHECK_DEF) --spef $(CHECK_SPEF_DIR) --out $(CHECKS_DIR)/clocks > $(CHECKS_DIR)/clocks.txt 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/clocks.txt; exit $$status
+
+# each case must fail with exactly the output kept beside it
+CHECK_CASES := floorplan layout layout_syntax clocks clocks_inputs
+check_case_floorplan := scripts/check_floorplan tests/cases/check_floorplan/bad_floorplan.def tests/cases/check_floorplan/bad_floorplan.v
+check_case_layout := scripts/check_layout tests/cases/check_layout/bad_layout.def
+check_case_layout_syntax := scripts/check_layout tests/cases/check_layout/bad_syntax.def
+check_case_clocks := scripts/check_clocks --tables tests/cases/check_clocks/SS.tsv tests/cases/check_clocks/FF.tsv
+check_case_clocks_inputs := scripts/check_clocks --def tests/cases/check_layout/bad_layout.def --spef tests/cases/check_clocks \
+  --out $(CHECKS_DIR)/cases/clocks_inputs
+check_expected_floorplan := tests/cases/check_floorplan/expected.txt
+check_expected_layout := tests/cases/check_layout/expected.txt
+check_expected_layout_syntax := tests/cases/check_layout/expected_syntax.txt
+check_expected_clocks := tests/cases/check_clocks/expected.txt
+check_expected_clocks_inputs := tests/cases/check_clocks/expected_inputs.txt
+
+test-checks:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@failed=0; $(foreach case,$(CHECK_CASES), \
+	  $(check_case_$(case)) > $(CHECKS_DIR)/cases/$(case).txt 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && diff -u $(check_expected_$(case)) $(CHECKS_DIR)/cases/$(case).txt; then echo "pass  $(case) fails as expected"; \
+	  else echo "FAIL  $(case) (exit $$status, $(CHECKS_DIR)/cases/$(case).txt)"; failed=1; fi;) \
+	exit $$failed
