@@ -1,10 +1,16 @@
 include = "signoff/hekate_iecc.limits.toml"
 design = "design.json"
+# about 180,000 cells after the tree and hold repair
+patience = 4
+
+# the build folder can be moved with -D build=PATH, to judge a copy of a run
+[vars]
+build = "build"
 
 [files]
-synth = "build/synth/hekate_iecc.v"
-def = "build/flow/12_finish.def"
-gds = "build/flow/hekate_iecc.gds"
+synth = "$build/synth/hekate_iecc.v"
+def = "$build/flow/12_finish.def"
+gds = "$build/flow/hekate_iecc.gds"
 
 [[mode]]
 name = "func"
@@ -94,3 +100,8 @@ workload = "test=workload"
 module = "iecc_channel"
 text = ["flush_start && (flush_state != FLUSH_IDLE)", "flush_again"]
 reason = "a channel sees flush_start only in FLUSH_IDLE, since the configuration unit takes no access while any channel's flush is pending, so the restart of a walk (flush_again) is unreachable from the ports"
+
+[[allow]]
+what = "constant_output"
+names = ["noc0_rsp_poison", "noc1_rsp_poison", "noc2_rsp_poison", "noc3_rsp_poison"]
+reason = "the response's poison bit is tied low in the base revision; the poison ECO drives it"
