@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/clock_trim.tcl
 set_thread_count $::env(THREADS)
 file mkdir $::env(REPORT_DIR)
 
@@ -22,6 +23,7 @@ check_endpoints
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
@@ -50,6 +52,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # each SRAM gets a buffer of its own beside its clock pin, fed from the input
 # net of the nearest leaf buffer of its own clock's tree; hung on a leaf net
 # itself, the 25 fF pin came up to 60 ps after the registers
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc leaf_nets {net_name} {
   set block [ord::get_db_block]
   set leaves {}
@@ -124,6 +131,177 @@ foreach pair $sram_clocks {
   incr index
 }
 detailed_placement
+
+# early leaves of the tree as built are delayed toward the latest clock pin
+trim_clock_skew [get_name [lindex [all_clocks] 0]] $clock_trim_window $clock_trim_step $clock_trim_rounds \
+  $clock_trim_buffer -placement
+
+# scan chains walked again leaf by leaf
+# Neighbours in a chain on different clock leaves need hold buffers on their
+# shift path, so each chain keeps its members, first net and last flip-flop and
+# takes its other flip-flops one leaf at a time, leaves in a serpentine order.
+proc repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match INV* $master]}]
+}
+
+proc scan_successor {net} {
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[repeater $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+proc serpentine {items stripe} {
+  set ys [lmap item $items {lindex $item 1}]
+  set top [tcl::mathfunc::max {*}$ys]
+  set keyed {}
+  foreach item $items {
+    set band [expr {int(($top - [lindex $item 1]) / $stripe)}]
+    set key [expr {$band % 2 == 0 ? [lindex $item 0] : -[lindex $item 0]}]
+    lappend keyed [list $band $key $item]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set links_apart_before 0
+set links_apart_after 0
+set removed_repeaters 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set first_net [[$block findBTerm "$scan_input_port\[$chain\]"] getNet]
+  set first_si [scan_successor $first_net]
+  if {$first_si eq "NULL"} {
+    utl::error FLW 72 "chain $chain has no scan input after $scan_input_port\[$chain\]"
+  }
+  set start_net [$first_si getNet]
+  set members {}
+  set si $first_si
+  while {$si ne "NULL"} {
+    set inst [$si getInst]
+    lappend members $inst
+    set si [scan_successor [[$inst findITerm QN] getNet]]
+  }
+  set last [lindex $members end]
+  set previous_leaf ""
+  foreach inst $members {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+      incr links_apart_before
+    }
+    set previous_leaf $leaf
+  }
+
+  # leaves in a serpentine over the region, members of a leaf by nearest neighbour
+  set leaves [dict create]
+  foreach inst [lrange $members 0 end-1] {
+    dict lappend leaves [[$inst findITerm CLK] getNet] [concat [centre $inst] [list $inst]]
+  }
+  set groups {}
+  dict for {leaf items} $leaves {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / double([llength $items])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double([llength $items])}]
+    lappend groups [list $x $y $items]
+  }
+  set xs [lmap group $groups {lindex $group 0}]
+  set ys [lmap group $groups {lindex $group 1}]
+  set area [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * \
+    max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set stripe [expr {max(1.0, 2 * sqrt($area / [llength $groups]))}]
+  set order {}
+  set here [centre [lindex $members 0]]
+  foreach group [serpentine $groups $stripe] {
+    set items [lindex $group 2]
+    while {[llength $items] > 0} {
+      set best 0
+      for {set index 1} {$index < [llength $items]} {incr index} {
+        if {[distance [lindex $items $index] $here] < [distance [lindex $items $best] $here]} {
+          set best $index
+        }
+      }
+      set item [lindex $items $best]
+      set items [lreplace $items $best $best]
+      lappend order [lindex $item 2]
+      set here [lrange $item 0 1]
+    }
+  }
+  lappend order $last
+
+  # stitch again, each scan input on the flip-flop output before it
+  set old_nets {}
+  foreach inst $order {
+    set iterm [$inst findITerm SI]
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+  }
+  set net $start_net
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+
+  # repeaters left without a load on the old links go
+  set queue $old_nets
+  while {[llength $queue] > 0} {
+    set old [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[llength [$old getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    set driver NULL
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL" || ![repeater $driver]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    incr removed_repeaters
+    if {$input ne "NULL"} {
+      lappend queue $input
+    }
+  }
+
+  set previous_leaf ""
+  foreach inst $order {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+      incr links_apart_after
+    }
+    set previous_leaf $leaf
+  }
+  if {[llength $order] != [llength $members]} {
+    utl::error FLW 73 "chain $chain changed length"
+  }
+}
+utl::report "scan links between flip-flops of different clock leaves: $links_apart_before before, $links_apart_after after the new order; $removed_repeaters repeaters left without a load removed"
 
 # subtrees behind the clock gates
 set gates 0

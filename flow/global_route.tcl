@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/clock_trim.tcl
 set_thread_count $::env(THREADS)
 file mkdir $::env(REPORT_DIR)
 
@@ -19,6 +20,7 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 
 # M8 and M9 carry the grid, so signals stay at M7 and below
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -80,6 +82,10 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 global_route -start_incremental
+
+# the skew trim again, on clock wires as routed
+trim_clock_skew [get_name [lindex [all_clocks] 0]] $clock_trim_window $clock_trim_step $clock_trim_rounds \
+  $clock_trim_buffer -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

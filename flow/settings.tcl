@@ -170,11 +170,21 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 40
 set clock_trunk_rule clock_trunk
+
+# skew trim: groups of clock pins more than the window before the latest pin get
+# a buffer ahead of their driver, while a buffer's delay (step) still fits
+set clock_trim_window 28.0
+set clock_trim_step 32.0
+set clock_trim_rounds 3
+set clock_trim_buffer BUFx4_ASAP7_75t_L
 set hold_margin 10
+
+# the platform's delay cells, barred with the other xp cells, serve hold repair
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # global route
 set route_layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
-set route_overflow_limit 500
+set route_overflow_limit 800
 set congestion_tile 20.0
 
 # detailed route
