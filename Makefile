@@ -233,10 +233,11 @@ $(CELL_MODELS): $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 	@mkdir -p $(@D)
 	$(call write_cell_models,$@)
 
-# one run: file list, plusargs, log
+# one run: file list, plusargs, log; the simulator may print a summary of its
+# warnings after the bench's verdict
 define bench_run
 $(call simulate,$(1),$(CELL_MODELS),$(2),$(3)); status=$$?; \
-  if [ $$status -eq 0 ] && tail -1 $(3) | grep -q 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(3); then \
+  if [ $$status -eq 0 ] && grep -E '^BENCH (PASS|FAIL)' $(3) | tail -1 | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(3); then \
     echo "pass  $(2)"; else echo "FAIL  $(2) (exit $$status, $(3))"; exit 1; fi
 endef
 
@@ -357,7 +358,7 @@ xcheck_files = $(RTL_DEFINES:%=+define+%) $(1) tb/reset_x_tb.sv
 xcheck: $(SCAN_DIR)/cells_L.v
 	@echo "== reset from X on the RTL"
 	@$(call check_list,$(RTL_INCLUDES) tb,$(call xcheck_files,$(RTL_FILES)),$(XCHECK_DIR)/rtl.f)
-	@$(call check_run,$(XCHECK_DIR)/rtl.f,$(RTL_MODELS),reset_x_tb,+period_ns=$(PERIOD_NS) $(XCHECK_PLUSARGS),$(XCHECK_DIR)/rtl.log,XCHECK)
+	@$(call check_run,$(XCHECK_DIR)/rtl.f,$(RTL_MODELS),reset_x_tb,+period_ns=$(PERIOD_NS) +scan_tied $(XCHECK_PLUSARGS),$(XCHECK_DIR)/rtl.log,XCHECK)
 
 # the same bench on a layout netlist with the kit's cell models
 xcheck-netlist: $(FLAVOUR_MODELS)
@@ -367,18 +368,21 @@ xcheck-netlist: $(FLAVOUR_MODELS)
 	@$(call check_list,tb,$(SCAN_NETLIST) tb/reset_x_tb.sv,$(XCHECK_DIR)/netlist.f)
 	@$(call check_run,$(XCHECK_DIR)/netlist.f,$(NETLIST_MODELS),reset_x_tb,+period_ns=$(PERIOD_NS) $(XCHECK_PLUSARGS),$(XCHECK_DIR)/netlist.log,XCHECK)
 
-# fault: the request credits that a host port owes after reset left without a reset value
+# faults: the request credits that a host port owes after reset left without a reset
+# value, and scan_out tied to 1 in place of 0
 XCHECK_PLANTED_DIR := $(XCHECK_DIR)/planted
 xcheck_verdicts = sed -n -E -e 's/^FAIL  edge [0-9]+: (.*)$$/\1/p' -e 's/^(XCHECK FAIL).*/\1/p' | LC_ALL=C sort -u
 
 xcheck-planted: $(SCAN_DIR)/cells_L.v
-	@echo "== reset from X on the RTL with a register left without reset"
+	@echo "== reset from X on the RTL with a register left without reset and scan_out tied high"
 	rm -rf $(XCHECK_PLANTED_DIR)/rtl && mkdir -p $(XCHECK_PLANTED_DIR)/rtl && cp $(RTL_FILES) $(XCHECK_PLANTED_DIR)/rtl/
 	sed -i "s/credits_owed <= 3'(CREDITS);/credits_owed <= credits_owed;/" $(XCHECK_PLANTED_DIR)/rtl/iecc_host_port.sv
 	@grep -q "credits_owed <= credits_owed;" $(XCHECK_PLANTED_DIR)/rtl/iecc_host_port.sv || { echo "fault not planted"; exit 1; }
+	sed -i "s/assign scan_out = 16'd0;/assign scan_out = 16'd1;/" $(XCHECK_PLANTED_DIR)/rtl/hekate_iecc.sv
+	@grep -q "assign scan_out = 16'd1;" $(XCHECK_PLANTED_DIR)/rtl/hekate_iecc.sv || { echo "fault not planted"; exit 1; }
 	@$(call check_list,$(RTL_INCLUDES) tb,$(call xcheck_files,$(addprefix $(XCHECK_PLANTED_DIR)/rtl/,$(notdir $(RTL_FILES)))),\
 	  $(XCHECK_PLANTED_DIR)/rtl.f)
-	@$(call planted_run,$(XCHECK_PLANTED_DIR)/rtl.f,$(RTL_MODELS),reset_x_tb,+period_ns=$(PERIOD_NS),$(XCHECK_PLANTED_DIR)/rtl.log,\
+	@$(call planted_run,$(XCHECK_PLANTED_DIR)/rtl.f,$(RTL_MODELS),reset_x_tb,+period_ns=$(PERIOD_NS) +scan_tied,$(XCHECK_PLANTED_DIR)/rtl.log,\
 	  tests/cases/xcheck_planted/expected.txt,$(xcheck_verdicts))
 
 # GDS of the final stage merged with the kit's cell layouts, the SRAMs having

@@ -194,9 +194,9 @@ module hekate_iecc_tb;
             (reset_high_edge < reset_low_edge || longint'(cycle) <= reset_high_edge + 2);
 
     // the edge at which block and neighbours reset together is not judged
+    // scan_out is not judged here: this bench also runs on layout netlists, where it
+    // shows the last flip-flop of each chain (tb/reset_x_tb.sv judges the RTL's tie-low)
     if (judged && longint'(cycle) != reset_low_edge + 3) begin
-      if (scan_out !== 16'h0000)
-        fail($sformatf("scan_out is %04h", scan_out));
       if ($isunknown({noc_req_credit, noc_rsp_valid, pc_cmd_valid, pc_rd_ready}))
         fail($sformatf("a valid, ready or credit output is unknown: credit %b, rsp_valid %b, cmd_valid %b, rd_ready %b",
                        noc_req_credit, noc_rsp_valid, pc_cmd_valid, pc_rd_ready));

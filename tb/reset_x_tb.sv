@@ -19,6 +19,8 @@ module reset_x_tb;
   int reset_cycles = 4;
   int run_cycles = 400;
   bit idle_unknown = 1'b0;
+  bit scan_tied = 1'b0;
+  bit scan_fault_seen = 1'b0;
 
   int edge_count = 0;
   int errors = 0;
@@ -28,6 +30,9 @@ module reset_x_tb;
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
     void'($value$plusargs("cycles=%d", run_cycles));
     idle_unknown = $test$plusargs("idle_x");
+    // the RTL ties scan_out low until the chains are stitched; a netlist's
+    // scan_out shows the last flip-flop of each chain and is not judged
+    scan_tied = $test$plusargs("scan_tied");
     forever #(period_ns / 2) clk = ~clk;
   end
 
@@ -124,6 +129,10 @@ module reset_x_tb;
       fault(at, $sformatf("control outputs %b during reset", control));
     if (at >= reset_low + 4 && noc_rsp_poison != '0)
       fault(at, $sformatf("noc_rsp_poison %b", noc_rsp_poison));
+    if (scan_tied && scan_out !== 16'h0000 && !scan_fault_seen) begin
+      fault(at, $sformatf("scan_out %h, expected 0000 before the chains are stitched", scan_out));
+      scan_fault_seen = 1'b1;
+    end
 
     // five request credit pulses after release
     if (at > reset_high + 2 && at < traffic_edge) begin
