@@ -323,6 +323,16 @@ The builder estimates clock wires with the resistance and capacitance of M5 (19.
 
 The SRAMs' clock pins are taken off their nets before the build, because the builder otherwise gives macros a tree of their own, whose arrival is set apart from the registers. After the build every SRAM gets its own ``BUFx8`` beside its clock pin, fed from the input net of the nearest leaf buffer of its clock's tree. An SRAM clock pin loads 25 fF, and hung directly on a leaf net it came up to 60 ps after the registers. With its own buffer, channel 1's tag SRAM is still the latest clock pin of the block. The 573 clock gates (``iecc_clock_gate``, one ``ICGx2`` each) have subtrees of their own, which the builder balances against the ungated registers. A gate therefore stands well before the registers behind it, and OpenSTA's skew report counts the gates' clock pins as registers, so the skew of the tree is read from the register arrivals below.
 
+Skew trim
+---------
+
+The builder's own estimate of the tree is tighter than the timer's. At the end of the tree stage the latest arrivals at the registers and SRAM clock pins spread over 40 to 43 ps at SS, and on the global routes, where the clock nets take their real layers, over 68 ps (``runs/clock_and_hold.rst``). The trim therefore runs twice, after the tree on placement estimates and again on the global routes. Each round groups the clock pins by the cell that drives them and finds the latest pin. A group whose earliest pin lies more than 28 ps before it gets a ``BUFx4`` ahead of its driver (a leaf buffer, a gate or an SRAM buffer), but only while its latest pin stays 32 ps, the largest delay that one such buffer was seen to add, under the latest pin of the block. Pins therefore only move later, and the latest arrival holds. Three rounds are run. The window is set below the 40 ps target because detailed routing and extraction move the arrivals again.
+
+Scan order by clock leaf
+------------------------
+
+Stitching by location after global placement puts neighbours of a chain on different clock leaves in 34,896 of the 48,911 links between flip-flops. On the fast corner such a link misses hold by up to the skew between the leaves, and hold repair put about 11,000 buffers on the shift paths of the first route. After the tree each chain is walked again. It keeps its flip-flops, its first net and its last flip-flop, which is never a synchronizer stage, and takes the others one leaf at a time, the leaves in a serpentine over the chain's region and the flip-flops of a leaf by nearest neighbour. This leaves 3,134 links between leaves, and buffers that repair had put on the old links and that no longer drive a load are removed. Hold repair may also use the platform's ``HB`` delay cells, which the flow otherwise bars with the other ``xp`` cells, since one delay cell replaces two to three buffers on a port input.
+
 Once the tree is built, ``::clock_tree_built`` is set and the functional constraints are read again. The port budgets then count from the mean clock arrival at the registers (signoff's ``at_mean_arrival``), at each corner. Setup is repaired at the slow corner and hold at the fast corner (FF, 0.77 V, 0 C) with a margin of 10 ps, both corners being loaded in one session. The SRAMs have typical views only, which serve both corners. ``scan_en`` stays under case analysis, as in placement. The scan inputs keep their hold checks under it, so hold repair covers the shift paths as well.
 
 .. list-table:: Clock tree at the end of the tree stage (estimated wires)

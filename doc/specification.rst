@@ -533,14 +533,20 @@ The SRAM clock pins are leaves of the register tree, so no separate macro tree e
 
    * - Item
      - Target
-   * - Skew between any two registers, SS
+   * - Skew between any two registers, SS, latest arrivals
      - at most 40 ps
+   * - SRAM clock pins against every register, SS
+     - within 40 ps
+   * - Insertion delay from ``clk`` to any register or SRAM clock pin
+     - at most 450 ps at SS and 300 ps at FF
    * - Registers on port paths, every corner
      - within 30 ps of the mean arrival
    * - Clock slew at register clock pins, typical corner
      - at most 60 ps
    * - Leaf buffers near the arbiter cluster
      - four free loads each, for ECO registers
+
+The insertion delay is the latency that the chip's clock tree balances against the router and the scheduler, and the timing model carries it. Its budget covers the trunk from the west-edge pin to the root near the centre and five to six buffer levels to the farthest leaf of a 365 um core. At FF the cells are about two thirds as fast as at SS, which gives the second figure. The skew figures are the spread of the latest arrivals with the constraints' derates, as ``scripts/check_clocks`` measures them.
 
 Reset
 =====
@@ -552,7 +558,7 @@ A reset empties the block, as *Interface* (Reset) states, with the port behaviou
 Scan
 ====
 
-Scan uses the kit's ``SDFH`` flip-flops, which have no asynchronous reset. Flip-flops are swapped to their scan versions after the floorplan and stitched into 16 chains by location after the first global placement, one chain per region of a 4 by 4 grid over the core. In the first placement of the depth-4 trial netlist each chain held 2,774 or 2,775 flip-flops (``runs/first_placement.rst``). ``scan_in[15:0]`` and ``scan_out[15:0]`` sit on the west edge, and ``scan_en`` is distributed by a buffer tree. Chains shift at 100 MHz in mode ``shift``, with every clock gate open.
+Scan uses the kit's ``SDFH`` flip-flops, which have no asynchronous reset. Flip-flops are swapped to their scan versions after the floorplan and stitched into 16 chains by location after the first global placement, one chain per region of a 4 by 4 grid over the core. After the clock tree is built, each chain is walked again one clock leaf at a time within its region, with the same flip-flops and ends, so that few links of a chain cross between leaves and need hold buffers (*Floorplan*, Scan order by clock leaf). In the first placement of the depth-4 trial netlist each chain held 2,774 or 2,775 flip-flops (``runs/first_placement.rst``). ``scan_in[15:0]`` and ``scan_out[15:0]`` sit on the west edge, and ``scan_en`` is distributed by a buffer tree. Chains shift at 100 MHz in mode ``shift``, with every clock gate open.
 
 Power
 =====

@@ -122,7 +122,7 @@ The exemptions were tried on the behavioural stand-in of the block used for brin
 Reset
 -----
 
-``rst_n`` changes between clock edges. With ``rst_n`` first sampled low at edge E0 and high at edge E1, the models take the block into reset at E0+3, where the reference model drops every request in flight, reloads its image from the links' memory and clears the meaningful flags, the configuration registers return to their reset values, the router's request counter goes to zero and its response buffer empties, and the links drop their queued read data. Nothing is judged at E0+3 itself. From E0+4 to E1+2 ``noc{p}_req_credit``, ``noc{p}_rsp_valid``, ``pc{c}_cmd_valid`` and ``pc{c}_rd_ready`` must be low. ``noc{p}_req_credit`` must pulse at edges E1+4 to E1+8. ``noc{p}_rsp_poison`` and ``scan_out`` must be low at every edge from E0+4 of the first reset on, whatever the valid signals are. Every run starts with ``rst_n`` low for six cycles.
+``rst_n`` changes between clock edges. With ``rst_n`` first sampled low at edge E0 and high at edge E1, the models take the block into reset at E0+3, where the reference model drops every request in flight, reloads its image from the links' memory and clears the meaningful flags, the configuration registers return to their reset values, the router's request counter goes to zero and its response buffer empties, and the links drop their queued read data. Nothing is judged at E0+3 itself. From E0+4 to E1+2 ``noc{p}_req_credit``, ``noc{p}_rsp_valid``, ``pc{c}_cmd_valid`` and ``pc{c}_rd_ready`` must be low. ``noc{p}_req_credit`` must pulse at edges E1+4 to E1+8. ``noc{p}_rsp_poison`` must be low at every edge from E0+4 of the first reset on, whatever the valid signals are. ``scan_out`` is not judged by this testbench, because the sign-off also runs it on the layout netlist, where the chains drive ``scan_out``; its tie-low in the RTL is judged by the reset check (*Reset from X*). Every run starts with ``rst_n`` low for six cycles.
 
 End of run
 ----------
@@ -417,6 +417,54 @@ The rates of the stream run's reads that miss, in link commands per 1,000 cycles
 
 The counter phase of ``config`` with ``+saturate=65600`` takes every counter to 65,535 and clears it. It needs about 66,000 cycles, too many for the sign-off's time, and is run by hand.
 
+Coverage
+========
+
+The sign-off coverage check counts the lines and branches of the RTL reached over all twelve runs. On revision 3db3a1f it read 100% of 1,061 lines and of 530 branches. Without exclusions it read 98.8% of lines and 99.3% of branches. The only misses were in the channel's flush walker, where a ``flush_start`` during a walk restarts it from set 0 (``flush_again``). The configuration unit takes no access while a flush is pending in any channel and ends the flush only after every selected channel has pulsed ``flush_done``, which the walker sends on its return to idle. A channel therefore sees ``flush_start`` only while idle, and the restart cannot be reached from the ports. These 6 points are excluded in ``signoff/hekate_iecc.toml`` with that reason. The restart stays in the channel because *Channel* specifies the walker for any input sequence.
+
+Scan shift
+==========
+
+``tb/scan_shift_tb.sv`` runs a layout netlist with the kit's cell models, renamed for the L, SL and R cells, and the SRAM models of ``sim/``. It holds ``scan_en`` and ``rst_n`` high and drives each ``scan_in`` bit with its own random sequence. The chain lengths are read from the stitch report. After the longest chain has been flushed, the testbench shifts twice its length again. Each ``scan_out`` bit must then repeat its own ``scan_in`` bit delayed by exactly the chain's length, with no X or Z and with one polarity for the whole run, which is taken from the first bit. A failing chain is traced to whatever scan input and delay it repeats. Before the run, every cell type of the netlist must have a model.
+
+``make scan-shift-planted`` swaps the inputs of chains 3 and 4, ties the scan input of the last flip-flop of chain 9 low and shortens chain 0 by one in the report, and the testbench fails on exactly those four chains. The check covers chain connectivity, length and polarity in shift mode at zero delay. Shift timing is left to the sign-off timing of mode ``shift``, and capture is not simulated.
+
+Reset from X
+============
+
+``tb/reset_x_tb.sv`` starts the block from X in four states and holds ``rst_n`` low for four cycles. The inputs are kept idle, with valids low, ``pc{c}_cmd_ready`` high and random data on the idle fields. The following outputs must be known at every edge from E0+4 to the end of the run and low up to E1+2: ``noc{p}_req_credit``, ``noc{p}_rsp_valid``, ``noc{p}_rsp_poison``, ``pc{c}_cmd_valid`` and ``pc{c}_rd_ready``. The five credit pulses must arrive at E1+4 to E1+8. A short directed transfer then sends a read and a full write on each port and a configuration read on ports 0 and 1. The response fields must be known and correct while ``noc{p}_rsp_valid`` is high, and the command fields while ``pc{c}_cmd_valid`` is high, write data only for writes. On the RTL, run with ``+scan_tied``, ``scan_out`` must be 0 at every edge, as *Interface* gives it until the chains are stitched. On a netlist ``scan_out`` is not checked, because it shows the last flip-flop of each chain, which may be a data register without reset. The functional testbench does not judge ``scan_out`` either, since the sign-off runs it on the layout netlist too. The run fails if no control output was X before the reset took effect.
+
+``make xcheck`` runs it on the RTL and ``make xcheck-netlist`` on a layout netlist. ``make xcheck-planted`` removes the reset value of the host ports' owed request credits in a copy of the RTL and ties ``scan_out`` to 1 there, and the run then fails on ``noc{p}_req_credit``, which is X from E1+4, and on ``scan_out``. The check covers a single reset from power-up with idle neighbours and one short transfer. It does not cover a reset under traffic, a second reset, or X values that show only after longer operation.
+
+Layout checks
+=============
+
+Besides the sign-off command, the routed DEF of the last layout stage is checked by two scripts. ``scripts/check_layout`` reads the DEF in one pass and fails on any section or statement it does not understand, on a statement count that differs from the section's declared count, and on a file that is cut short. ``scripts/check_clocks`` runs ``scripts/clock_report.tcl`` in one OpenROAD session for each corner. The session reads the DEF, the Liberty files of that corner (the SRAMs keep their typical views), the sign-off extraction of that corner and the functional constraints with the tree marked as built. It lists the latest rising arrival at every flip-flop, clock gate and SRAM clock pin, with the derates of the constraints. ``scripts/check_floorplan`` holds the final DEF to the same floorplan rules as the placed one (utilization, outline, keep-outs, pin sides and order, macro orientation, chains).
+
+.. list-table:: Layout and clock checks
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - SLVT share
+     - SLVT cells are at most 32% of the standard cells, with fill, tap and decap cells left out. The share with them counted is printed as well.
+   * - Routing layers
+     - Wires and vias of signal nets, in NETS and SPECIALNETS, lie on M1 to M7. M8, M9, V7 and V8 carry only nets of use POWER or GROUND.
+   * - Supply pins
+     - VDD and VSS each have pins, and every shape is on M9.
+   * - Ports
+     - Every signal port has exactly one pin shape, and it is placed.
+   * - Register skew, SS
+     - The latest arrivals of all flip-flops lie within 40 ps.
+   * - SRAM clock pins, SS
+     - Each lies within 40 ps of every flip-flop.
+   * - Insertion delay
+     - From ``clk`` to any flip-flop or SRAM clock pin, at most 450 ps at SS and 300 ps at FF.
+   * - Parasitics
+     - Every driver of a load is annotated.
+
+The skew is the spread of late arrivals, not the pairing of early and late arrivals with pessimism removal that timing uses. Clock gates and the FF skew are reported but not judged. The port-register window and clock slew are left to the sign-off run, as are routing violations, opens and shorts. The bad cases in ``tests/cases/check_layout``, ``tests/cases/check_clocks`` and ``tests/cases/check_floorplan`` are run by ``make test-checks``, in CI.
+
 Mutants
 =======
 
@@ -449,7 +497,6 @@ Not yet tested
 - Reads whose check bytes are not meaningful (lines not written in full with ECC on since the last reset) are judged for their status not being 3, nothing more.
 - Partial writes with ECC on over words that are not meaningful make those words unknown until they are written in full.
 - Counter values are exact only where the run is idle; under traffic a read is checked against a range.
-- Scan shift, which the RTL does not have.
 - Requests from different ports to one beat that reach the channel in one cycle, whose order is free.
 - The five-cycle bound is judged only for reads that are alone on their beat and whose check line landed at least eight cycles before the beat, and the order of an earlier response's link step is taken from the data beats and data writes on the link, given to the oldest request of the beat.
 - The counterexamples of the protocol models depend on the block's internal timing, which the ports do not show. The hazards run sweeps the timing and prints how often the order on the link that a case needs was reached, and a case that is never reached passes without having tested its hazard.
