@@ -32,10 +32,13 @@ set flow_inputs {
 
 # platform
 set top_module hekate_iecc
+# (the Makefile's default FLOW_HOME where neither is set)
 if {[info exists ::env(PLATFORM_DIR)]} {
   set platform_dir $::env(PLATFORM_DIR)
-} else {
+} elseif {[info exists ::env(FLOW_HOME)]} {
   set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+  set platform_dir /opt/orfs/flow/platforms/asap7
 }
 set site_name asap7sc7p5t
 set threshold_flavours {L SL R}
