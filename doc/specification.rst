@@ -565,7 +565,7 @@ Power
 
 Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails on every row, vertical M5 and horizontal M6 straps over the whole core, including over each macro to reach its M4 supply pins, and an M8 and M9 mesh whose M9 straps are the block's supply pins. An M8 strap lies over every M6 strap and is joined to it along its length. The strap widths, pitches and offsets, the drop derivation and the placement stage's analysis are given in *Floorplan* (Power grid).
 
-The limit is a static drop of 3% of the supply on each rail, counted from the M9 pins, so the chip's own drop to those pins is not part of it. The grid is designed to 2.5%. The placement stage's estimate for the depth-4 trial netlist, at the slow corner with the default switching activity, is a worst drop of 1.82% on VDD and 2.01% on VSS (``runs/first_placement.rst``). The IR check on the routed netlist with the workload's switching activity has not yet been run, and no power figure of the block has been measured beyond that analysis.
+The limit is a static drop of 3% of the supply on each rail, counted from the M9 pins, so the chip's own drop to those pins is not part of it. The grid is designed to 2.5%. The placement stage's estimate for the depth-4 trial netlist, at the slow corner with the default switching activity, is a worst drop of 1.82% on VDD and 2.01% on VSS (``runs/first_placement.rst``). On the routed netlist with the workload's switching activity, at TT and 943 ps, the block draws 153.5 mW, of which the SRAMs take 64.4 mW with the given 3, 3 and 1 mW added to each, and the sign-off reads a worst static drop of 2.35% on VDD and 2.26% on VSS, both at a tag SRAM (``runs/first_signoff.rst``).
 
 ECO provisions
 ==============
@@ -626,22 +626,22 @@ The targets below are the specification's. The measured column names the run tha
      - Measured
    * - Setup slack, ``func``, SS and FF, 943 ps, 28 ps uncertainty, 5% derate
      - not negative
-     - +29.4 ps at SS after placement and repair, ideal clocks, depth-4 trial netlist (``runs/first_placement.rst``). Routed timing and FF not yet.
+     - +45.2 ps at SS and +219.9 ps at FF, sign-off on extracted wires (``runs/first_signoff.rst``)
    * - Hold slack, ``func`` and ``shift``, SS and FF, 8 ps uncertainty
      - not negative
-     - not yet
+     - +7.8 ps at FF and +17.2 ps at SS in both modes (``runs/first_signoff.rst``)
    * - Setup slack, ``shift``, 10 ns
      - not negative
-     - not yet
+     - +6,658 ps at SS (``runs/first_signoff.rst``)
    * - Host port budgets, input and output
      - 510 ps and 500 ps
-     - not yet
+     - constrained at these figures and within the slack above (``runs/first_signoff.rst``)
    * - Link port budgets, input and output
      - 380 ps and 360 ps
-     - not yet
+     - constrained at these figures and within the slack above (``runs/first_signoff.rst``)
    * - Clock skew at SS
      - at most 40 ps
-     - not yet
+     - 50.8 ps between registers on the sign-off extraction, not met; SRAM clock pins within 38.8 ps of every register (``runs/first_signoff.rst``)
    * - Port registers against the mean clock arrival, every corner
      - within 30 ps
      - not yet
@@ -650,16 +650,16 @@ The targets below are the specification's. The measured column names the run tha
      - not yet
    * - SLVT cells
      - at most 32% of cells
-     - 5.6% after placement and repair (``runs/first_placement.rst``). After routing not yet.
+     - 7.05% of the functional cells of the routed block (``runs/first_signoff.rst``)
    * - Starting utilization
      - 48%
-     - 47.91%, depth-4 trial netlist (``runs/first_placement.rst``)
+     - 47.81% (``runs/first_signoff.rst``)
    * - Static IR drop, each rail
      - at most 3%
-     - 1.82% VDD and 2.01% VSS, placement stage's estimate with default activity (``runs/first_placement.rst``). Routed netlist with workload activity not yet.
+     - 2.35% VDD and 2.26% VSS on the routed netlist with the workload's activity, 153.5 mW at TT (``runs/first_signoff.rst``)
    * - Signal routing layers
      - M1 to M7
-     - not yet
+     - M2 to M7 (``runs/first_signoff.rst``)
    * - Routing, DRC and LVS
      - no violation beyond a stock ASAP7 block's
      - not yet
@@ -674,22 +674,22 @@ The targets below are the specification's. The measured column names the run tha
      - met by every armed read of the twelve runs (*Verification*, Results)
    * - Synthesized cells
      - at most 150,000 (1.5 times the 100,000 cells of the locked limits)
-     - 117,658 for the depth-4 trial (``runs/trial_synthesis.rst``), 129,268 for the current RTL before its last change (run not yet recorded)
+     - 136,654 for the frozen RTL with scan flip-flops (``runs/first_signoff.rst``)
    * - RTL lines and branches covered
      - 90%
-     - not yet
+     - 100% of lines and branches with one reasoned exclusion (*Verification*, Coverage)
    * - Mutants caught, all modules and control logic
      - 85% and 70%
-     - not yet
+     - 28 of 30 and 18 of 20 (``runs/first_signoff.rst``)
    * - Scan chains, shift simulation through every chain
      - 16 chains, all pass
-     - 16 chains of 2,774 or 2,775 flip-flops stitched in the first placement (``runs/first_placement.rst``). Shift simulation not yet.
+     - 16 chains of 3,057 or 3,058 flip-flops, every chain shifts on the final netlist (``runs/first_signoff.rst``)
    * - Control outputs after reset, four-state simulation
      - none unknown
-     - not yet
+     - none unknown on the RTL and the final netlist (``runs/first_signoff.rst``)
    * - Final netlist against RTL, ECO revision against its patched RTL
      - proved equal
-     - depth-4 trial netlist proved equal to its RTL (``runs/trial_synthesis.rst``). Final netlist and ECO revision not yet.
+     - final netlist proved equal to the synthesized one, and matched to the RTL by proof for 147,489 of 150,733 compare points and by 20,000 random cycles for the rest (``runs/first_signoff.rst``). ECO revision not yet.
    * - Instances moved by each ECO
      - at most 1%
      - not yet

@@ -115,5 +115,23 @@ Each run that decided something has a record in this folder, and the table lists
      - not timed
      - 654 edges over the adjusted capacity, none over the tracks
      - not reached
+   * - `clock trim and scan order by leaf <clock_and_hold.rst>`_
+     - fill and GDS
+     - 169,726 routed
+     - 43,225
+     - +35.2 extracted
+     - 0
+     - +8.7 (FF, flow timing)
+     - 381 tracks over the reserved capacity, none over the tracks
+     - 0 (router)
+   * - `first sign-off <first_signoff.rst>`_
+     - whole sign-off but DRC, DRC separately
+     - 169,726 routed
+     - 43,225
+     - +45.2 (sign-off)
+     - 0
+     - +7.8 (FF, sign-off)
+     - as above, the same layout
+     - see the record
 
 Synthesis gives its own slack estimate with wires, the clock tree and the buffers that layout adds. Its ideal-clock report is not used here, because it times the high-fanout nets that are left to layout as if they stayed unbuffered. Synthesis times no hold, and the placement, routing and DRC columns fill in once a run reaches those stages.
