@@ -612,6 +612,11 @@ Hierarchy
 
 The block is implemented flat. A flat placer can lay the crossbar wires across the channel columns, and both ECOs touch the crossbar and the channel logic, which would otherwise need an ECO at two levels. With one level there is no timing across levels, so the project has no flat-timing script across a hierarchy, and the IR-drop limit is not divided between levels of the block.
 
+RTL freeze
+==========
+
+The RTL is frozen at revision 87e89f3, the last change to ``rtl/``. The whole sign-off run and the routed layout recorded in ``runs/first_signoff.rst`` are of this RTL. Every later change to ``rtl/`` needs a reason from a sign-off or run report, a review finding or a failing test, which its commit message names, and is followed by a new run of the stages it changes. The two ECOs of *ECO provisions* leave ``rtl/`` as it is. Each is a script on the frozen database, and its RTL and test changes are a patch in ``eco/`` that the Makefile applies to a copy.
+
 Sign-off targets
 ================
 
