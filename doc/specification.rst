@@ -667,7 +667,7 @@ The targets below are the specification's. The measured column names the run tha
      - M2 to M7 (``runs/first_signoff.rst``)
    * - Routing, DRC and LVS
      - no violation beyond a stock ASAP7 block's
-     - not yet
+     - DRC fails M7.W.2 and V6.S.1-2-3 in the grid's M6 to M8 via stacks, LVS passes, the router left no violation, and the sign-off's routing check has not finished (``runs/first_signoff.rst``)
    * - ``bench_pc_beats_per_kcycle``
      - 1,000
      - 1000, every channel 1000 (``workload``, *Verification*, Results)

@@ -11,7 +11,7 @@ This is the first whole sign-off of the routed block. ``make signoff`` built the
 
 The picture was drawn by ``make picture PICTURE_STAGE=12_finish`` and reduced to 900 pixels and 64 colours.
 
-On two cores the run reached every check but DRC, which it judges in 178 windows of the GDS one after the other, in about three and a half hours. DRC alone was therefore run again on the same files with eight cores (``--only drc -j 8``). The checks that failed on the testbench's ``scan_out`` test were run again with the corrected testbench on the same layout (``--only gatesim,power,ir -j 3``, revision 520945c). The project's own checks of ``make signoff`` were run on the same layout as well.
+On two cores the run judged the function, logic, timing, electrical, grid, placement and LVS checks in three and a half hours, and then worked through the 178 DRC windows of the GDS one or two at a time. DRC alone was therefore run again on the same files with eight cores (``--only drc -j 8``, 49 minutes), and the whole run was stopped (What was not run). The checks that failed on the testbench's ``scan_out`` test were run again with the corrected testbench on the same layout (``--only gatesim,power,ir -j 3``, revision 520945c). The project's own checks of ``make signoff`` were run on the same layout as well.
 
 Results
 =======
@@ -186,4 +186,6 @@ Clock skew
 What was not run
 ================
 
-The whole run did not reach DRC on two cores in the time available. Its checks after DRC (``routing``, ``macros``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals``, ``faults`` and ``record``) are given below where a separate run judged them. A whole run with the fixes above, on more cores, is still to be made.
+The whole run on two cores was stopped after about four hours, while DRC was at its 60th of 178 windows, because it could not have ended within the session. The checks that it had queued behind DRC (``routing``, ``macros``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals``, ``faults``, ``record`` and ``levels``) were started again on the same files in a run of their own on four cores, which had not finished either when the session ended. These checks therefore have no figure for this layout yet. The router itself left no violation (``11_route``), and the sign-off's routing check had judged one tile of the layout, where it marked 22 end-of-line spacing faults on M2 along the tile's edge and was checking them again, as it does for markers at tile edges.
+
+In ``make signoff`` the project's own checks follow the sign-off run, so they were run by hand on the same layout, with the results in the third table. A whole ``make signoff`` with the fixes above, on more cores so that DRC fits the time, is still to be made.
