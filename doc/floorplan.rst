@@ -152,7 +152,7 @@ Pins keep two tracks between them on their layer, which gives 10.4 slots per um 
 Power grid
 ==========
 
-The grid has M1 and M2 rails on every row, vertical M5 and horizontal M6 straps over the whole core, and an M8 and M9 mesh. The M9 straps are the block's supply pins. An M8 strap lies exactly above every M6 strap and is joined to it along its whole length through stacked vias, so no M7 straps take signal tracks. The M5 straps also cross every SRAM, whose supply pins run along M4, and are joined to them there. Where a rail runs on for more than half the M5 pitch past its last strap, which happens beside the macro keep-outs, a short M5 strap is added at the rail ends.
+The grid has M1 and M2 rails on every row, vertical M5 and horizontal M6 straps over the whole core, vertical M7 straps, and an M8 and M9 mesh. The M9 straps are the block's supply pins. An M8 strap lies exactly above every M6 strap, and the M7 straps join the two where they cross them, every 8.64 um along each strap for each net. The M5 straps also cross every SRAM, whose supply pins run along M4, and are joined to them there. Where a rail runs on for more than half the M5 pitch past its last strap, which happens beside the macro keep-outs, a short M5 strap is added at the rail ends.
 
 .. list-table:: Straps
    :header-rows: 1
@@ -177,6 +177,11 @@ The grid has M1 and M2 rails on every row, vertical M5 and horizontal M6 straps 
      - 8.64
      - 1.08
      - 9.3%
+   * - M7
+     - 0.288
+     - 8.64
+     - 3.24
+     - 9.3%
    * - M8
      - 1.6
      - 8.64
@@ -188,7 +193,9 @@ The grid has M1 and M2 rails on every row, vertical M5 and horizontal M6 straps 
      - 5.4
      - none (supply only)
 
-A strap takes the tracks within its half width plus the spacing rule (0.04 um) and half a wire of its centre line. That is four to five M5 tracks and six M6 tracks a strap, so M5 and M6 each stay under the 10% that the routing budget allows. The short M5 straps at rail ends add about 700 um of M5 to the 28,000 um of full-height straps. Over each check-data SRAM three M5 pairs reach the M4 supply pins, over each hold-buffer SRAM six, and over each tag SRAM two or three. The vias from M6 to M8 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, as the kit's spacing rules need.
+A strap takes the tracks within its half width plus the spacing rule (0.04 um) and half a wire of its centre line. That is four to five M5 tracks and six M6 or M7 tracks a strap, so M5, M6 and M7 each stay under the 10% that the routing budget allows. The short M5 straps at rail ends add about 700 um of M5 to the 28,000 um of full-height straps. Over each check-data SRAM three M5 pairs reach the M4 supply pins, over each hold-buffer SRAM six, and over each tag SRAM two or three. The vias from M6 to M7 are four bar cuts of 0.288 by 0.032 um, 0.08 um apart across the M6 strap, with a cut pitch of 0.34 um along it; the V6 spacing rule asks 0.045 um between bars. The vias from M7 to M8 are 21 by 4 square cuts at the rule's 0.078 um pitch, and those from M8 to M9 use a cut pitch of 0.114 um, as the kit's spacing rules need.
+
+The first routed grid (``runs/first_signoff.rst``) joined each M6 strap to the M8 strap above it along its whole length by one stacked via. That left an M7 bar 0.266 um tall across the core, wider than the 0.64 um that the kit allows an M7 shape across its direction (M7.W.2), and V6 bars 0.034 um apart along the strap (V6.S.1-2-3). The M7 straps replace that join. They take six M7 tracks each, and the M6 straps now carry their current along up to half the M7 pitch to the next join, which adds to the drop below.
 
 The M6 offset puts a VSS strap 1.08 um inside the south and north core edges and a VDD strap 5.4 um inside them. The rows at the north and south edges are then fed from no further than the straps inside the core are from each other.
 
@@ -197,7 +204,7 @@ Drop and strap pitch
 
 The limit is 3% of the 0.63 V slow-corner supply on each rail (18.9 mV), counted from the M9 pins. The grid is designed to 2.5% (15.8 mV), which leaves margin for the sign-off analysis on extracted wiring. The figures below are estimates from the placement step's analysis at the slow corner with the default switching activity, and with 3 mW for each 256x128 and 64x256 SRAM and 1 mW for each 64x28 SRAM. Under that activity the logic draws 150 to 160 mW. Its densest 10.8 um square, in the north band at the centre line, draws 12.2 uW/um2 (19.4 uA/um2), about 4.6 times the mean. Much of that comes from the error-correction XOR trees, whose default activity is high.
 
-A strap of resistance ``r`` per um that collects a current ``i`` per um and is fed at points a pitch ``P`` apart drops ``i r P^2 / 8`` at its midpoint. Resistances are the platform's (M1 70.4, M2 46.2 and M5 19.3 ohm per um at minimum width, 17.2 ohm for a V2 or V3 cut and 11.8 ohm for a V4 or V5 cut) and, for M8, 8.4 ohm per um from its extraction rules, scaled to each strap's width. ``P6`` is the pitch at which one net's M6 straps meet M8.
+A strap of resistance ``r`` per um that collects a current ``i`` per um and is fed at points a pitch ``P`` apart drops ``i r P^2 / 8`` at its midpoint. Resistances are the platform's (M1 70.4, M2 46.2, M5 19.3 and M6 11.9 ohm per um at minimum width, 17.2 ohm for a V2 or V3 cut, 11.8 ohm for a V4 or V5 cut and 8.2 ohm for a V6 or V7 cut, a bar cut counting as the eight cuts of its cut class) and, for M8, 8.4 ohm per um from its extraction rules, scaled to each strap's width. ``P6`` is the pitch at which one net's M6 straps meet M8.
 
 .. list-table:: Drop at the densest point, 19.4 uA/um2 (estimate)
    :header-rows: 1
@@ -206,10 +213,12 @@ A strap of resistance ``r`` per um that collects a current ``i`` per um and is f
      - Current
      - Fed every (um)
      - M8 on every other M6 strap, ``P6`` = 21.6 (mV)
-     - M8 on every M6 strap, ``P6`` = 8.64 (mV)
+     - M8 joined along every M6 strap, ``P6`` = 8.64 (mV)
+     - M7 straps at 8.64 um joining M6 to M8, ``P6`` = 8.64 (mV)
    * - M1 and M2 rails in parallel, 27.9 ohm/um
      - 0.54 um of rows per rail
      - 5.4 (M5 pitch)
+     - 1.1
      - 1.1
      - 1.1
    * - V2 to V4 at each rail crossing, one cut each
@@ -217,28 +226,45 @@ A strap of resistance ``r`` per um that collects a current ``i`` per um and is f
      -
      - 2.6
      - 2.6
+     - 2.6
    * - M5 straps, 3.9 ohm/um
      - 5.4 um wide strip
      - ``P6``
      - 23.6
+     - 3.8
      - 3.8
    * - V5 at each M5 and M6 crossing, two cuts
      - 5.4 x ``P6`` um2
      -
      - 13.3
      - 5.3
+     - 5.3
+   * - M6 straps, 1.32 ohm/um
+     - ``P6`` wide strip
+     - 8.64 (M7 pitch)
+     - joined along
+     - joined along
+     - 2.1
+   * - V6 and V7 at each M7 crossing, four bars and 84 cuts
+     - ``P6`` x 8.64 um2
+     -
+     - joined along
+     - joined along
+     - 0.5
    * - M8 straps, 0.21 ohm/um
      - ``P6`` wide strip
      - 21.6 (M9 pitch)
      - 5.1
+     - 2.1
      - 2.1
    * - Total
      -
      -
      - 45.7 (7.3%)
      - 14.9 (2.4%)
+     - 17.5 (2.8%)
 
-The sum takes the densest square's current over the whole span of each strap, so it bounds the analysis from above. With M8 on every other M6 strap, M5 had to carry the current of a 21.6 um span to the nearest M6 strap with M8 above it, and most of the drop lay in the 0.12 um M5 straps and their vias to M6. M5 cannot be made wider or denser within the 10% track budget (the next allowed width is 0.216 um), so the fix lies above it. M8 now covers every M6 strap, and the M6 pitch is cut from 10.8 to 8.64 um, which takes 9.3% of the M6 tracks instead of 7.4%.
+The sum takes the densest square's current over the whole span of each strap, so it bounds the analysis from above. With M8 on every other M6 strap, M5 had to carry the current of a 21.6 um span to the nearest M6 strap with M8 above it, and most of the drop lay in the 0.12 um M5 straps and their vias to M6. M5 cannot be made wider or denser within the 10% track budget (the next allowed width is 0.216 um), so the fix lies above it. M8 now covers every M6 strap, and the M6 pitch is cut from 10.8 to 8.64 um, which takes 9.3% of the M6 tracks instead of 7.4%. The M7 join of the grid now adds 2.6 mV, mostly along the M6 straps between joins, so the estimate of 17.5 mV (2.8%) lies above the 2.5% design figure and under the 3% limit. A narrower M7 pitch would take more than 10% of the M7 tracks; since the sum bounds the analysis from above, the grid is judged by the sign-off's analysis below.
 
 .. list-table:: Worst drop in the placement step's analysis (estimate)
    :header-rows: 1
@@ -331,7 +357,7 @@ The SRAMs' clock pins are taken off their nets before the build, because the bui
 Skew trim
 ---------
 
-The builder's own estimate of the tree is tighter than the timer's. At the end of the tree stage the latest arrivals at the registers and SRAM clock pins spread over 40 to 43 ps at SS, and on the global routes, where the clock nets take their real layers, over 68 ps (``runs/clock_and_hold.rst``). The trim therefore runs twice, after the tree on placement estimates and again on the global routes. Each round groups the clock pins by the cell that drives them and finds the latest pin. A group whose earliest pin lies more than 28 ps before it gets a ``BUFx4`` ahead of its driver (a leaf buffer, a gate or an SRAM buffer), but only while its latest pin stays 32 ps, the largest delay that one such buffer was seen to add, under the latest pin of the block. Pins therefore only move later, and the latest arrival holds. Three rounds are run. The window is set below the 40 ps target because detailed routing and extraction move the arrivals again.
+The builder's own estimate of the tree is tighter than the timer's. At the end of the tree stage the latest arrivals at the registers and SRAM clock pins spread over 40 to 43 ps at SS, and on the global routes, where the clock nets take their real layers, over 68 ps (``runs/clock_and_hold.rst``). The trim therefore runs twice, after the tree on placement estimates and again on the global routes. Each round groups the clock pins by the cell that drives them and finds the latest pin. A group whose earliest pin lies more than 24 ps before it gets a ``BUFx4`` ahead of its driver (a leaf buffer, a gate or an SRAM buffer), but only while its latest pin stays 32 ps, the largest delay that one such buffer was seen to add, under the latest pin of the block. Pins therefore only move later, and the latest arrival holds. Up to six rounds are run, until no group is left to trim. The window is set below the 40 ps target because detailed routing and extraction move the arrivals again.
 
 Scan order by clock leaf
 ------------------------

@@ -12,7 +12,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails, M5 and M6 straps, M8 and M9 mesh with the block pins on M9
+# rails, M5 and M6 straps, M7 straps, M8 and M9 mesh with the block pins on M9
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -21,8 +21,10 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitc
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch \
   -spacing [expr {$m6_strap_pitch / 2 - $m6_strap_width}] -offset $m6_strap_offset
 
-# an M8 strap covers every M6 strap and joins it along its length through stacked vias, so
-# the M5 straps only bridge half the M6 pitch and no M7 straps take signal tracks
+# vertical M7 straps join every M6 strap to the M8 strap above it where they cross, so
+# the M5 straps only bridge half the M6 pitch; M7 stays under 10% of its tracks
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
+  -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] -offset $m7_strap_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m6_strap_pitch \
   -spacing [expr {$m6_strap_pitch / 2 - $m8_strap_width}] -offset $m6_strap_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \
@@ -31,7 +33,8 @@ add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitc
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $m6_m8_cut_pitch
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # SRAM supply pins run along M4, reached by the M5 straps above them

@@ -19,6 +19,23 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
+# a buffer at every data port, kept through repair, so that no port meets logic
+# directly; scan_en is under case analysis and has its own tree
+set block [ord::get_db_block]
+set unbuffered [dict create]
+foreach inst [$block getInsts] {
+  dict set unbuffered [$inst getName] 1
+}
+buffer_ports -inputs -outputs
+set port_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $unbuffered [$inst getName]]} {
+    lappend port_buffers [$inst getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers], kept through repair"
+
 # electrical repair, then setup at the slow corner
 estimate_parasitics -placement
 repair_design

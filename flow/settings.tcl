@@ -117,10 +117,14 @@ set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_pitch 8.64
 set m6_strap_offset 1.08
+set m7_strap_width 0.288
+set m7_strap_pitch 8.64
+set m7_strap_offset 3.24
 set m8_strap_width 1.6
 set m9_strap_width 1.6
 set m9_strap_pitch 21.6
-set m6_m8_cut_pitch 0.078
+# V6 bar cuts 0.288 um long need 0.045 um between bars: 0.34 along, 0.08 across
+set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 
 # scan
@@ -176,9 +180,9 @@ set clock_trunk_rule clock_trunk
 
 # skew trim: groups of clock pins more than the window before the latest pin get
 # a buffer ahead of their driver, while a buffer's delay (step) still fits
-set clock_trim_window 28.0
+set clock_trim_window 24.0
 set clock_trim_step 32.0
-set clock_trim_rounds 3
+set clock_trim_rounds 6
 set clock_trim_buffer BUFx4_ASAP7_75t_L
 set hold_margin 10
 
@@ -187,6 +191,10 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 # global route
 set route_layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+
+# slew margin (percent) of the repair on the global routes, since extraction
+# after detailed routing put a scan_en inverter 9 ps over the 320 ps limit at SS
+set route_slew_margin 10
 set route_overflow_limit 800
 set congestion_tile 20.0
 
