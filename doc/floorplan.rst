@@ -359,6 +359,8 @@ Skew trim
 
 The builder's own estimate of the tree is tighter than the timer's. At the end of the tree stage the latest arrivals at the registers and SRAM clock pins spread over 40 to 43 ps at SS, and on the global routes, where the clock nets take their real layers, over 68 ps (``runs/clock_and_hold.rst``). The trim therefore runs twice, after the tree on placement estimates and again on the global routes. Each round groups the clock pins by the cell that drives them and finds the latest pin. A group whose earliest pin lies more than 24 ps before it gets a ``BUFx4`` ahead of its driver (a leaf buffer, a gate or an SRAM buffer), but only while its latest pin stays 32 ps, the largest delay that one such buffer was seen to add, under the latest pin of the block. Pins therefore only move later, and the latest arrival holds. Up to six rounds are run, until no group is left to trim. The window is set below the 40 ps target because detailed routing and extraction move the arrivals again.
 
+Extraction moves whole leaves against the global routes' estimate: in the build of revision 24e0953 the spread was 39.1 ps on the global routes after the trim and 45.3 ps on the flow's extraction after detailed routing. The trim therefore runs a third time on the routed block, on wires extracted with the platform's extraction rules, the only set the kit has. Each round buffers the early groups as above, legalizes only the new buffers with every other cell locked, routes the changed nets again incrementally and extracts again, for up to four rounds. Moving early leaves later costs hold on paths into them, mostly scan links between leaves, so hold is then repaired on the extracted wires with a margin of 5 ps, again legalizing only the new or resized cells and routing incrementally.
+
 Scan order by clock leaf
 ------------------------
 

@@ -33,45 +33,152 @@ proc clock_pin_groups {clock_name} {
   return $groups
 }
 
+# Groups of clock pins that arrive more than the window before the latest pin, while
+# their latest pin stays a buffer's delay (step) under the latest pin, by the names of
+# their driving cells; the parasitics must be in place
+proc early_clock_groups {clock_name window step} {
+  set groups [clock_pin_groups $clock_name]
+  set arrivals [concat {*}[dict values $groups]]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set early {}
+  dict for {driver times} $groups {
+    if {[tcl::mathfunc::min {*}$times] < $latest - $window && [tcl::mathfunc::max {*}$times] + $step < $latest} {
+      lappend early $driver
+    }
+  }
+  utl::report [format "clock pins %d in %d groups, late arrival %.1f to %.1f ps, %d groups over %.1f ps early" \
+    [llength $arrivals] [dict size $groups] $earliest $latest [llength $early] $window]
+  return $early
+}
+
+# a buffer ahead of each named driving cell, at its place; the names of the new buffers
+proc insert_trim_buffers {drivers buffer_master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added {}
+  foreach name $drivers {
+    set driver [$block findInst $name]
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set location [$driver getLocation]
+    set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [list $name/$input] \
+      -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+      -buffer_name clock_trim -net_name clock_trim]
+    set inst [$block findInst [get_full_name $buffer]]
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+    lappend added [$inst getName]
+  }
+  return $added
+}
+
 # Groups of clock pins that arrive more than the window before the latest pin get
 # a buffer ahead of their driving cell, one a round, so that the spread of late
 # arrivals at the slow corner closes to the window. A group gets one only while its
 # latest pin stays a buffer's delay (step) under the latest pin, so pins only move
 # later and the latest arrival holds.
 proc trim_clock_skew {clock_name window step rounds buffer_master estimate} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set added 0
   for {set round 0} {$round <= $rounds} {incr round} {
     estimate_parasitics $estimate
-    set groups [clock_pin_groups $clock_name]
-    set arrivals [concat {*}[dict values $groups]]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    set early {}
-    dict for {driver times} $groups {
-      if {[tcl::mathfunc::min {*}$times] < $latest - $window && [tcl::mathfunc::max {*}$times] + $step < $latest} {
-        lappend early $driver
-      }
-    }
-    utl::report [format "clock pins %d in %d groups, late arrival %.1f to %.1f ps, %d groups over %.1f ps early" \
-      [llength $arrivals] [dict size $groups] $earliest $latest [llength $early] $window]
+    set early [early_clock_groups $clock_name $window $step]
     if {$round == $rounds || [llength $early] == 0} {
       break
     }
-    foreach name $early {
-      set driver [$block findInst $name]
-      set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-      set location [$driver getLocation]
-      set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [list $name/$input] \
-        -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
-        -buffer_name clock_trim -net_name clock_trim]
-      set inst [$block findInst [get_full_name $buffer]]
-      [[$inst findITerm Y] getNet] setSigType CLOCK
-      incr added
-    }
+    incr added [llength [insert_trim_buffers $early $buffer_master]]
     detailed_placement
   }
   utl::report "$added clock trim buffers added"
   return $added
+}
+
+# detailed placement that moves only the named cells
+proc legalize_only {names} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach name $names {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The same trim on a routed block, on extracted wires: each round extracts, buffers the
+# early groups, legalizes the new buffers alone, and routes the nets that changed. The
+# route command is a list that routes the block in detail and returns its violations.
+proc trim_routed_clock_skew {clock_name window step rounds buffer_master rules route} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 0} {$round <= $rounds} {incr round} {
+    extract_parasitics -for_timing -ext_model_file $rules
+    set early [early_clock_groups $clock_name $window $step]
+    if {$round == $rounds || [llength $early] == 0} {
+      break
+    }
+    # the input nets of the early drivers lose a pin to the new buffers
+    set touched {}
+    foreach name $early {
+      set driver [$block findInst $name]
+      set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+      lappend touched [[$driver findITerm $input] getNet]
+    }
+    global_route -start_incremental
+    set buffers [insert_trim_buffers $early $buffer_master]
+    incr added [llength $buffers]
+    legalize_only $buffers
+    foreach net $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    set violations [{*}$route]
+    if {$violations > 0} {
+      return -code error "$violations routing violations after the trim of round [expr {$round + 1}]"
+    }
+  }
+  utl::report "$added clock trim buffers added on the routed block"
+  return $added
+}
+
+# names and masters of every instance, to find what a repair added or resized
+proc instance_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Hold repair on a routed block, on extracted wires: the new and resized cells alone
+# are legalized, and the nets that changed are routed again. The route command is as
+# for the trim.
+proc repair_routed_hold {margin rules route} {
+  set before [instance_masters]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $margin
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+    }
+  }
+  utl::report "[llength $changed] cells added or resized by hold repair on the routed block"
+  legalize_only $changed
+  global_route -end_incremental
+  set violations [{*}$route]
+  if {$violations > 0} {
+    return -code error "$violations routing violations after hold repair"
+  }
+  extract_parasitics -for_timing -ext_model_file $rules
+  return [llength $changed]
 }

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/clock_trim.tcl
 set_thread_count $::env(THREADS)
 file mkdir $::env(REPORT_DIR)
 
@@ -29,20 +30,50 @@ if {$setup_slack < $route_entry_slack} {
   utl::error FLW 90 [format "setup slack %.1f ps is under %.1f ps, not worth a detailed route" $setup_slack $route_entry_slack]
 }
 
-lassign [split $signal_layers -] bottom_layer top_layer
-set start [clock seconds]
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_time_limit $route_time_limit -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
-utl::report [format "detailed route took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+# a detailed route of what is not yet routed; the count of violations left
+proc route_in_detail {} {
+  lassign [split $::signal_layers -] bottom_layer top_layer
+  set start [clock seconds]
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $::route_time_limit -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
+  utl::report [format "detailed route took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+  set violations [finish_route]
+  utl::report "$violations routing violations"
+  return $violations
+}
 
 # a route left with violations is kept for a look, and the stage fails
-set violations [finish_route]
-utl::report "$violations routing violations"
-if {$violations > 0} {
+proc keep_unfinished {message} {
   write_db $::env(REPORT_DIR)/unfinished.odb
   write_def $::env(REPORT_DIR)/unfinished.def
-  utl::error FLW 91 "$violations routing violations remain, see $::env(REPORT_DIR)/route_drc.rpt"
+  utl::error FLW 91 "$message, see $::env(REPORT_DIR)/route_drc.rpt"
 }
+
+set violations [route_in_detail]
+if {$violations > 0} {
+  keep_unfinished "$violations routing violations remain"
+}
+
+# the skew trim once more, on extracted wires, since extraction moves the arrivals
+# of whole leaves against the estimate of the global routes
+if {[catch {trim_routed_clock_skew [get_name [lindex [all_clocks] 0]] $clock_trim_window $clock_trim_step \
+  $routed_trim_rounds $clock_trim_buffer $platform_dir/rcx_patterns.rules route_in_detail} message]} {
+  keep_unfinished $message
+}
+
+# hold on extracted wires, since the trim moves early leaves later
+set hold_slack [sta::worst_slack -min]
+utl::report [format "hold slack on extracted wires after the trim: %.1f ps" $hold_slack]
+if {$hold_slack < $routed_hold_margin} {
+  if {[catch {repair_routed_hold $routed_hold_margin $platform_dir/rcx_patterns.rules route_in_detail} message]} {
+    keep_unfinished $message
+  }
+}
+check_placement -verbose -report_file_name $::env(REPORT_DIR)/placement_faults.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)

@@ -184,6 +184,10 @@ set clock_trim_window 24.0
 set clock_trim_step 32.0
 set clock_trim_rounds 6
 set clock_trim_buffer BUFx4_ASAP7_75t_L
+# rounds of the trim on extracted wires after detailed routing
+set routed_trim_rounds 4
+# hold margin of the repair on extracted wires after the trim
+set routed_hold_margin 5
 set hold_margin 10
 
 # the platform's delay cells, barred with the other xp cells, serve hold repair
