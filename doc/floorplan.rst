@@ -284,11 +284,14 @@ The sum takes the densest square's current over the whole span of each strap, so
    * - The same with M6 and M8 at 8.64 um (the grid now)
      - 1.82%
      - 2.01%
-   * - The grid now, routed block, workload activity at TT, sign-off
+   * - M8 joined along every M6 strap, routed block, workload activity at TT, sign-off
      - 2.35%
      - 2.26%
+   * - The grid now (M7 join), routed block, workload activity at TT, sign-off
+     - 2.82%
+     - 2.73%
 
-The sign-off's analysis of the routed block (``runs/first_signoff.rst``) takes the activity of the workload run at 943 ps and the typical corner, feeds each rail over its 17 M9 pin shapes and adds the given 3, 3 and 1 mW to each SRAM. The block then draws 153.5 mW, of which 89.1 mW is the logic, below the 150 to 160 mW that the placement step's default activity gave the logic alone. The worst drop now lies at a tag SRAM (channel 0's on VDD, channel 3's on VSS) rather than over the error-correction logic. The cause was not analysed further. Both rails stay under the 2.5% design figure and the 3% limit.
+The sign-off's analysis of the first routed block (``runs/first_signoff.rst``) takes the activity of the workload run at 943 ps and the typical corner, feeds each rail over its 17 M9 pin shapes and adds the given 3, 3 and 1 mW to each SRAM. The block then draws 153.5 mW, of which 89.1 mW is the logic, below the 150 to 160 mW that the placement step's default activity gave the logic alone. The worst drop now lies at a tag SRAM (channel 0's on VDD, channel 3's on VSS) rather than over the error-correction logic. The cause was not analysed further. Both rails stay under the 2.5% design figure and the 3% limit. With the M7 join (``runs/second_signoff.rst``) the drop rose by 0.47 points on each rail, to 2.82% on VDD and 2.73% on VSS, above the 2.5% design figure and under the 3% limit, as the estimate above foresaw.
 
 With M6 at 10.8 um the worst point was a cluster of XOR cells beside the west edge of channel 3's check-data SRAM, near the top of the middle band. With the grid now it lies in the south band just below the SRAMs of channels 0 and 2, and the north band at the centre line stays under 1.7%. The analysis feeds each net at its M9 pins, as the chip grid will. A list of sources at every crossing of an M9 and an M8 strap gave the same figures to four digits.
 

@@ -492,6 +492,7 @@ Not yet tested
 ==============
 
 - Counter saturation in the sign-off runs (only with ``+saturate=65600``).
+- Runs from random register contents on the RTL. The bench's own runs start from zeros, and only the sign-off's gate-level runs start from random contents. One of them fails on the frozen RTL: from some random starts the ``workload`` run reaches 808 to 818 data beats per 1,000 cycles, because a fill slot shows the read quarters of its previous user, or random ones after reset, in the first cycle after it is taken (``runs/second_signoff.rst``).
 - ``THRESHOLD``: the bench sets it but cannot see when a check command waits, so its limit is not checked.
 - The write-back of a dirty victim before a later fill is judged through the check bytes that the fill finds, not as an ordering rule, so a write-back that is late but carries data nobody reads again is not seen.
 - Reads whose check bytes are not meaningful (lines not written in full with ECC on since the last reset) are judged for their status not being 3, nothing more.

@@ -133,5 +133,14 @@ Each run that decided something has a record in this folder, and the table lists
      - +7.8 (FF, sign-off)
      - as above, the same layout
      - see the record
+   * - `second sign-off <second_signoff.rst>`_
+     - make signoff, all but the last timing audits
+     - 175,061 routed
+     - 43,716
+     - +23.0 (sign-off)
+     - 0
+     - +4.8 (FF, sign-off)
+     - 0 violations after detailed routing and each incremental route
+     - none of the deck's own rules in 178 windows
 
 Synthesis gives its own slack estimate with wires, the clock tree and the buffers that layout adds. Its ideal-clock report is not used here, because it times the high-fanout nets that are left to layout as if they stayed unbuffered. Synthesis times no hold, and the placement, routing and DRC columns fill in once a run reaches those stages.
