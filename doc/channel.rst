@@ -206,7 +206,7 @@ Four fill slots track the check lines whose fill is pending or whose last waitin
      - 16
      - quarters of the line read by waiters since the allocation
 
-A lookup that finds its set in a busy slot with the same tag sees the line as resident once both beats have landed, and as pending before. The waiter count and the written and read quarters are updated one cycle after X1 and after the beat enters S1. The release waits for an update still in flight, so the late count never frees a slot early.
+A lookup that finds its set in a busy slot with the same tag sees the line as resident once both beats have landed, and as pending before. The waiter count and the written and read quarters are updated one cycle after X1 and after the beat enters S1. The release waits for an update still in flight, so the late count never frees a slot early. The three are reset, and the quarter masks are cleared when the slot is released, so a slot taken again shows no quarters of its previous user in the cycle before the allocation's own clear.
 
 A data beat in S0 that named a slot decodes from the rows when its check beat has landed or its quarter is written, and from the landing register when L holds its check beat. Otherwise it is held.
 

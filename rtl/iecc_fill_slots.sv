@@ -244,7 +244,11 @@ module iecc_fill_slots #(
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < SLOTS; j++) begin
+    if (!rst_n) begin
+      waiters <= '0;
+      written_slot_mask <= '0;
+      read_mask <= '0;
+    end else for (int j = 0; j < SLOTS; j++) begin
       logic [6:0]  next_waiters;
       logic [15:0] next_written_mask;
       logic [15:0] next_read_mask;
@@ -267,9 +271,18 @@ module iecc_fill_slots #(
       if (merge_written_q && busy[j] && (set_slot[j] == merge_set_q)) begin
         next_written_mask[merge_quarter_q] = 1'b1;
       end
+      if (release_slot[j]) begin
+        next_written_mask = 16'd0;
+        next_read_mask = 16'd0;
+      end
       waiters[j] <= next_waiters;
       written_slot_mask[j] <= next_written_mask;
       read_mask[j] <= next_read_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < SLOTS; j++) begin
       if (allocate && (free_slot == 3'(j))) begin
         set_slot[j] <= allocate_set;
         tag[j] <= allocate_tag;
