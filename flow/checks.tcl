@@ -77,3 +77,36 @@ proc check_grid {report_dir} {
   }
   check_supply_pins
 }
+
+# the buffers of the scan enable tree, from its port down to the last buffer, kept
+# from resizing and removal: scan_en is constant in the functional constraints,
+# so repair would otherwise size the tree for no load at all
+proc keep_scan_enable_tree {port_name} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  set kept 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || !([string match BUF* $master] || [string match HB* $master])} {
+          continue
+        }
+        $inst setDoNotTouch 1
+        incr kept
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  if {$kept == 0} {
+    utl::error FLW 92 "no buffer found on the scan enable tree from $port_name"
+  }
+  utl::report "scan enable tree: $kept buffers kept from resizing"
+}

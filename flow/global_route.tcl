@@ -86,6 +86,7 @@ global_route -start_incremental
 # the skew trim again, on clock wires as routed
 trim_clock_skew [get_name [lindex [all_clocks] 0]] $clock_trim_window $clock_trim_step $clock_trim_rounds \
   $clock_trim_buffer -global_routing
+keep_scan_enable_tree $scan_enable_port
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -33,8 +33,33 @@ foreach inst [$block getInsts] {
     lappend port_buffers [$inst getName]
   }
 }
+# a port that already met a single buffer, such as one inserted by timing-driven
+# global placement, got none from buffer_ports; that buffer is kept as well
+set kept_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in [list $clock_port $scan_enable_port]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    utl::error FLW 90 "port [$bterm getName] meets [llength $iterms] cell pins after buffer_ports"
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    # an output held constant has no logic to keep apart from the port
+    continue
+  }
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    utl::error FLW 91 "port [$bterm getName] meets [[$inst getMaster] getName] with no buffer between"
+  }
+  if {[$inst getName] ni $port_buffers} {
+    lappend port_buffers [$inst getName]
+    incr kept_buffers
+  }
+}
 set_dont_touch [get_cells $port_buffers]
-puts "port buffers: [llength $port_buffers], kept through repair"
+puts "port buffers: [llength $port_buffers] ($kept_buffers found in place), kept through repair"
 
 # electrical repair, then setup at the slow corner
 estimate_parasitics -placement
