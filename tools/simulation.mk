@@ -16,3 +16,18 @@ poppy sim -f $(1) $(foreach model,$(2),-v $(model)) --top $(3) --seed $(SEED) --
   --timescale 1ns/1ps $(4) > $(5) 2>&1
 endef
 
+
+# runs from random register contents: the simulator starts registers at 0 or X
+# only, so these are compiled by Verilator, whose model draws each register's
+# first value from the seed given at run time; file list, folder, log
+define build_random_bench
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+  --top-module $(BENCH_TOP) $(if $(BENCH_TIMESCALE),--timescale $(BENCH_TIMESCALE)) -f $(1) \
+  -v $(CELL_MODELS) $(foreach model,$(SIM_MODELS),-v $(model)) --Mdir $(2) -o bench -j $(THREADS) \
+  --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" > $(3) 2>&1
+endef
+
+# binary, plusargs, seed, log
+define run_random_bench
+prlimit --stack=1000000000 $(1) $(2) +period_ns=$(PERIOD_NS) +verilator+rand+reset+2 +verilator+seed+$(3) > $(4) 2>&1
+endef
