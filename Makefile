@@ -255,6 +255,29 @@ bench: $(CELL_MODELS)
 	  ( $(call bench_run,$(BENCH_DIR)/files.f,$$plusargs,$(BENCH_DIR)/run$$number.log) ) || failed=1; \
 	done < $(BENCH_DIR)/runs.txt; exit $$failed
 
+# every bench run again from random register contents, one run a seed; the bench
+# drives reset first, so a register read before its reset or first write shows
+RANDOM_SEEDS ?= 1 2 3
+RANDOM_DIR := $(BENCH_DIR)/random
+
+bench-random: $(CELL_MODELS)
+	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
+	@echo "== bench $(BENCH_TOP) from random register contents, seeds $(RANDOM_SEEDS)"
+	@rm -rf $(RANDOM_DIR) && mkdir -p $(RANDOM_DIR)
+	$(call bench_list,$(RTL_INCLUDES),$(RTL_FILES),$(RANDOM_DIR)/files.f)
+	@$(call build_random_bench,$(abspath $(RANDOM_DIR)/files.f),$(abspath $(RANDOM_DIR)/obj),$(RANDOM_DIR)/build.log) \
+	  || { tail -20 $(RANDOM_DIR)/build.log; echo "FAIL  bench build, $(RANDOM_DIR)/build.log"; exit 1; }
+	@jq -r '.bench.plusargs[]' design.json > $(RANDOM_DIR)/runs.txt
+	@test -s $(RANDOM_DIR)/runs.txt || { echo "design.json lists no bench runs"; exit 1; }
+	@failed=0; runs=0; number=0; while read -r plusargs; do number=$$((number + 1)); \
+	  for seed in $(RANDOM_SEEDS); do runs=$$((runs + 1)); log=$(RANDOM_DIR)/run$$number.seed$$seed.log; \
+	    $(call run_random_bench,$(RANDOM_DIR)/obj/bench,$$plusargs,$$seed,$$log); status=$$?; \
+	    if [ $$status -eq 0 ] && grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+	      echo "pass  $$plusargs seed $$seed"; else echo "FAIL  $$plusargs seed $$seed (exit $$status, $$log)"; tail -5 $$log; failed=$$((failed + 1)); fi; \
+	  done; \
+	done < $(RANDOM_DIR)/runs.txt; \
+	echo "$$((runs - failed)) of $$runs runs from random register contents pass"; test $$failed -eq 0
+
 # the stream run at every accepted depth, each on its own copy of the RTL
 BENCH_STREAM ?= stream
 
@@ -270,7 +293,7 @@ bench-depths: $(CELL_MODELS)
 	done; exit $$failed
 
 # scan shift and reset checks
-.PHONY: scan-shift scan-shift-planted xcheck xcheck-planted xcheck-netlist
+.PHONY: bench-random scan-shift scan-shift-planted xcheck xcheck-planted xcheck-netlist
 
 SCAN_DIR := $(BUILD)/scan
 XCHECK_DIR := $(BUILD)/xcheck

@@ -488,11 +488,17 @@ The sign-off mutation check on revision 87e89f3 caught 28 of 30 mutants over all
 
 A better test for each needs a figure that *Interface* does not give (the commands in flight with a fill pending, or the order of a data read against its check read), or timing that the ports do not show.
 
+Runs from random register contents
+==================================
+
+``make bench-random`` runs every bench run of ``design.json`` again from random register contents, once for each of the seeds 1, 2 and 3 (``RANDOM_SEEDS``). The bench drives reset first, so a register that is read before its reset or its first write shows up as a wrong response or a lower rate. The simulator starts registers at 0 or X only, so these runs are compiled by Verilator, whose model draws each register's first value from the seed (*tools/README.rst*). A run passes as in ``make bench``. CI runs it.
+
+On the RTL of the freeze (87e89f3) 35 of the 36 runs pass: the ``workload`` run from seed 3 fails, since a fill slot then shows the read quarters of a previous user, or random ones after reset, in the first cycle after it is taken. With the fill slots' waiter counts and quarter masks reset and the masks cleared on release, all 36 pass (``make bench-random`` at the commit that adds it).
+
 Not yet tested
 ==============
 
 - Counter saturation in the sign-off runs (only with ``+saturate=65600``).
-- Runs from random register contents on the RTL. The bench's own runs start from zeros, and only the sign-off's gate-level runs start from random contents. One of them fails on the frozen RTL: from some random starts the ``workload`` run reaches 808 to 818 data beats per 1,000 cycles, because a fill slot shows the read quarters of its previous user, or random ones after reset, in the first cycle after it is taken (``runs/second_signoff.rst``).
 - ``THRESHOLD``: the bench sets it but cannot see when a check command waits, so its limit is not checked.
 - The write-back of a dirty victim before a later fill is judged through the check bytes that the fill finds, not as an ordering rule, so a write-back that is late but carries data nobody reads again is not seen.
 - Reads whose check bytes are not meaningful (lines not written in full with ECC on since the last reset) are judged for their status not being 3, nothing more.
