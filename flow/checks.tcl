@@ -78,9 +78,9 @@ proc check_grid {report_dir} {
   check_supply_pins
 }
 
-# the buffers of the scan enable tree, from its port down to the last buffer, kept
-# from resizing and removal: scan_en is constant in the functional constraints,
-# so repair would otherwise size the tree for no load at all
+# the buffers and inverters of the scan enable tree, from its port down to the
+# last of them, kept from resizing and removal: scan_en is constant in the
+# functional constraints, so repair would otherwise size the tree for no load
 proc keep_scan_enable_tree {port_name} {
   set block [ord::get_db_block]
   set nets [list [[$block findBTerm $port_name] getNet]]
@@ -91,7 +91,7 @@ proc keep_scan_enable_tree {port_name} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {![$iterm isInputSignal] || !([string match BUF* $master] || [string match HB* $master])} {
+        if {![$iterm isInputSignal] || !([string match BUF* $master] || [string match HB* $master] || [string match INV* $master])} {
           continue
         }
         $inst setDoNotTouch 1
@@ -106,7 +106,7 @@ proc keep_scan_enable_tree {port_name} {
     set nets $next
   }
   if {$kept == 0} {
-    utl::error FLW 92 "no buffer found on the scan enable tree from $port_name"
+    utl::error FLW 92 "no buffer or inverter found on the scan enable tree from $port_name"
   }
-  utl::report "scan enable tree: $kept buffers kept from resizing"
+  utl::report "scan enable tree: $kept buffers and inverters kept from resizing"
 }
