@@ -615,7 +615,7 @@ The block is implemented flat. A flat placer can lay the crossbar wires across t
 RTL freeze
 ==========
 
-The RTL is frozen at revision 87e89f3, the last change to ``rtl/``. The whole sign-off runs and the routed layouts recorded in ``runs/first_signoff.rst`` and ``runs/second_signoff.rst`` are of this RTL. The second found an RTL fault: a fill slot shows the read quarters of its previous user in the first cycle after it is taken, which from some random register contents lowers the workload's rate (``runs/second_signoff.rst``). Its fix is the first change after the freeze that has a failing test for its reason, and is not yet made. Every later change to ``rtl/`` needs a reason from a sign-off or run report, a review finding or a failing test, which its commit message names, and is followed by a new run of the stages it changes. The two ECOs of *ECO provisions* leave ``rtl/`` as it is. Each is a script on the frozen database, and its RTL and test changes are a patch in ``eco/`` that the Makefile applies to a copy.
+The RTL was frozen at revision 87e89f3. The whole sign-off runs and the routed layouts recorded in ``runs/first_signoff.rst`` and ``runs/second_signoff.rst`` are of that RTL. The second found an RTL fault: a fill slot shows the read quarters of its previous user in the first cycle after it is taken, which from some random register contents lowers the workload's rate (``runs/second_signoff.rst``). Its fix, revision fca0d2a, is the one change to ``rtl/`` since the freeze, with the failing gate-level run as its reason; the RTL is frozen at that revision, and ``make bench-random`` now runs the bench from random register contents (*Verification*). Every later change to ``rtl/`` needs a reason from a sign-off or run report, a review finding or a failing test, which its commit message names, and is followed by a new run of the stages it changes. The two ECOs of *ECO provisions* leave ``rtl/`` as it is. Each is a script on the frozen database, and its RTL and test changes are a patch in ``eco/`` that the Makefile applies to a copy.
 
 Sign-off targets
 ================
