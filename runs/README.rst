@@ -142,5 +142,14 @@ Each run that decided something has a record in this folder, and the table lists
      - +4.8 (FF, sign-off)
      - 0 violations after detailed routing and each incremental route
      - none of the deck's own rules in 178 windows
+   * - `third sign-off <third_signoff.rst>`_
+     - make signoff, all but power, ir, routing and the timing audits
+     - 137,362 synthesized
+     - 43,589
+     - +27.4 (sign-off)
+     - 0
+     - +9.8 (FF, sign-off)
+     - 0 violations after detailed routing and each incremental route
+     - none of the deck's own rules in 178 windows
 
 Synthesis gives its own slack estimate with wires, the clock tree and the buffers that layout adds. Its ideal-clock report is not used here, because it times the high-fanout nets that are left to layout as if they stayed unbuffered. Synthesis times no hold, and the placement, routing and DRC columns fill in once a run reaches those stages.
