@@ -468,7 +468,7 @@ The skew is the spread of late arrivals, not the pairing of early and late arriv
 Mutants
 =======
 
-The sign-off mutation check on revision 87e89f3 caught 28 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 85% and 70%. Four survived, and each is described here by what it changes at the ports.
+The sign-off mutation check on revision 87e89f3 caught 28 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 85% and 70%. Four survived, and each is described here by what it changes at the ports. On the RTL with the fill-slot fix a fifth, 105, survived as well.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -482,6 +482,9 @@ The sign-off mutation check on revision 87e89f3 caught 28 of 30 mutants over all
    * - 98 (control)
      - one bit of the quarter that a write compares with the reads waiting for a fill is stuck
      - the per-quarter hazards case holds the read in every trial, but the writes' timing did not make the wrong quarter change a response
+   * - 105 (control)
+     - ``buffer_waited`` stuck at 1 in ``!x0_needs_read || buffer_waited``, the condition of ``do_buffer_write`` in ``rtl/iecc_tag_lookup.sv``, line 63
+     - found by the third sign-off's mutation check on the fixed RTL; no run has yet been written for it, and which port figure it changes has not been worked out
    * - 108 (control)
      - a write-back is counted as the fill's check read of its slot
      - a data read may then go ahead of its check read and be held; results stay right and the stream rates do not move
