@@ -177,7 +177,7 @@ Runs
      - as ``random``
      - R2-3
    * - ``+test=hazards``
-     - (a) a read, or a write, from one port and 1 to 4 cycles later a write, or a read, of the same beat from another, 48 times. (b) beats 0 and 1 of lines in different channels from each port, with partial second beats and single beats. (c) two lines that share a check line read back to back, from one port and from two ports, after the line was evicted. (d) to (f) the counterexamples of the protocol models, described below, with (f) repeated for each of the 16 quarters of a check line in every channel.
+     - (a) a read, or a write, from one port and 1 to 4 cycles later a write, or a read, of the same beat from another, 48 times. (b) beats 0 and 1 of lines in different channels from each port, with partial second beats and single beats. (c) two lines that share a check line read back to back, from one port and from two ports, after the line was evicted. (d) to (f) the counterexamples of the protocol models, described below, with (f) repeated for each of the 16 quarters of a check line in every channel and again with the fill queued behind fills of other sets.
      - (a) the read returns the data before the write with status 0, (b) no stall, (c) one fill only, (d) to (f) data and status of every response
      - R2-1, R2-2, R2-3, DR-2, DR-3, DR-8, model cases 1 to 3
    * - ``+test=random +seed=1``, ``+seed=2``
@@ -206,8 +206,11 @@ The hazards run turns the three counterexamples of *Protocol models* into direct
    * - (f), per quarter
      - ``GAP`` 15 and ``THRESHOLD`` 4. For each quarter ``q`` of a missing check line (line ``L[2:0] = q/2``, beat ``q%2``) in each channel, 64 trials: one port reads beat ``q``, the other beat of its line and both beats of the line with ``L[2]`` inverted, so that both check beats are needed and no read touches quarter ``q^4``. Between 1 and 48 cycles later, which spans the fill, a second port writes beat ``q`` in full and a third port writes the beat of quarter ``q^4`` in full.
      - the held read of ``q`` is decoded with the check bytes of the data it returns, and both writes take effect
+   * - (f), behind other fills
+     - ``GAP`` 15 and ``THRESHOLD`` 4, 64 trials. One port first reads a beat of one, two or three other missing check lines (sets 41 to 43), or reads two and waits until the first has landed, so that the trial's fill waits behind theirs. The channel takes the lowest free fill slot, so the trial's fill takes each of the four slots in four trials of every channel. The port then reads beat ``q`` and beat ``q^9`` for ``q`` of 0, 15, 5 and 10, so that no read touches a quarter one bit away from ``q``. Zero to two cycles after the beat of ``q`` is taken on the link, a second port writes it in full and a third port writes the beat of quarter ``q^4`` in full.
+     - as in the per-quarter case
 
-The run prints in how many trials each case reached the order on the link that the model describes: the K2 fill ahead of the held read in (d), the read's beat after its fill landed in (e), and in (f) the written beat returned before its fill landed and the K2 fill after K0 landed.
+The run prints in how many trials each case reached the order on the link that the model describes: the K2 fill ahead of the held read in (d), the read's beat after its fill landed in (e), and in (f) the written beat returned before its fill landed, the K2 fill after K0 landed, and behind other fills the full write sent after the read's beat was taken and before its fill landed.
 
 Link rate
 =========
@@ -468,28 +471,28 @@ The skew is the spread of late arrivals, not the pairing of early and late arriv
 Mutants
 =======
 
-The sign-off mutation check on revision 87e89f3 caught 28 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 85% and 70%. Four survived, and each is described here by what it changes at the ports. On the RTL with the fill-slot fix a fifth, 105, survived as well.
+The sign-off mutation check on revision 87e89f3 caught 28 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 85% and 70%. Four survived, and each is described here by what it changes at the ports. On the RTL with the fill-slot fix a fifth, 105, survived as well. ``hazards`` now catches 98.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Why no run sees it
+     - Seen by the runs
    * - 2 and 24 (all modules)
      - a fill slot's unissued check read is counted when it is issued, or an idle slot's reads are counted
-     - the block keeps one command fewer in flight in some states; the stream run's rates at latencies 30 to 38 are the same with either mutant, because a sequential stream does not reach those states
+     - No. The block keeps one or two commands fewer in flight in some states. The stream run's rates at latencies 30 to 38 are the same with either mutant, because a sequential stream does not reach those states. With the reads of an idle slot 1 counted in every channel, reads with ECC off straight after reset still take 500 commands in 500 cycles at latency 30 (31 in flight), and 474 at latency 36, where the RTL takes 500.
    * - 98 (control)
-     - one bit of the quarter that a write compares with the reads waiting for a fill is stuck
-     - the per-quarter hazards case holds the read in every trial, but the writes' timing did not make the wrong quarter change a response
+     - one bit of the quarter that a write compares with the reads waiting for a fill is stuck at 1, in slot 3 of channel 1
+     - Yes, by ``hazards`` (f) behind other fills. The per-quarter case never reaches slot 3, because each of its trials has its channel to itself and its fill takes slot 0. Applied by hand to the RTL, the mutant fails ``hazards`` on two reads of channel 1 answered with status 2 instead of 0. The same stuck bit planted in each slot of every channel, at each of the four quarter bits and both values, fails the run in all 128 cases.
    * - 105 (control)
      - ``buffer_waited`` stuck at 1 in ``!x0_needs_read || buffer_waited``, the condition of ``do_buffer_write`` in ``rtl/iecc_tag_lookup.sv``, line 63
-     - found by the third sign-off's mutation check on the fixed RTL; no run has yet been written for it, and which port figure it changes has not been worked out
+     - No. The allocation write then always takes the tag SRAM in the cycle after its allocation, and a lookup that needs a tag read in that cycle waits one cycle. In a trace of a hit read of channel 0 whose lookup came two cycles after a miss, the hit's data command reached the link one cycle later, behind the second check read of the miss's fill instead of ahead of it, and its response came one cycle later. Its beat was answered three cycles after it was taken in both designs, so the five-cycle bound, which counts from the beat, does not move. Every run passes with the mutant, and the stream run's figures are unchanged.
    * - 108 (control)
      - a write-back is counted as the fill's check read of its slot
-     - a data read may then go ahead of its check read and be held; results stay right and the stream rates do not move
+     - No. A data read may then go ahead of its check read and be held. Results stay right and the stream rates do not move.
 
-A better test for each needs a figure that *Interface* does not give (the commands in flight with a fill pending, or the order of a data read against its check read), or timing that the ports do not show.
+A better test for 2, 24 and 108 needs a figure that *Interface* does not give (the commands in flight with a fill pending, or the order of a data read against its check read). 105 moves only the cycle in which a command reaches the link, which *Interface* leaves free.
 
 Runs from random register contents
 ==================================

@@ -1295,6 +1295,7 @@ module hekate_iecc_tb;
     row_written_while_read();
     held_reads_then_write();
     held_quarters_then_write();
+    held_behind_fills_then_write();
   endtask
 
   // counterexamples of the protocol models, each trial on check lines of its own in sets 8 to 31
@@ -1498,6 +1499,75 @@ module hekate_iecc_tb;
     end
     set_link_control(32'h0000_0402);
     $display("hazards (f): per quarter, the read's beat was held for its fill in %0d of 64 trials", held);
+  endtask
+
+  // (f) again with the held read's fill queued behind fills of other sets, so that it takes each fill slot
+  task automatic held_behind_fills_then_write();
+    // each quarter bit takes both values in every slot of every channel
+    int quarters [4] = '{0, 15, 5, 10};
+    int reached = 0;
+    set_link_control(32'h0000_040F);
+    for (int trial = 0; trial < 64; trial++) begin
+      int c = trial % CHANNELS;
+      int n = quarters[trial / 16] / 2;
+      write_line(trial % PORTS, case_line(c, trial, 5, 0, n));
+      write_line(trial % PORTS, case_line(c, trial, 5, 0, n ^ 4));
+      write_line(trial % PORTS, case_line(c, trial, 5, 0, n ^ 2));
+      write_beat(trial % PORTS, line_beat(case_line(c, trial, 5, 1, 0), 0), rng.beat(), 32'hFFFF_FFFF);
+    end
+    wait_idle();
+    for (int trial = 0; trial < 64; trial++) begin
+      int c = trial % CHANNELS;
+      int slot = (trial / 4) % 4;
+      int n = quarters[trial / 16] / 2;
+      bit beat = quarters[trial / 16] % 2 == 1;
+      int p = (trial / 4) % PORTS;
+      int q = (p + 1) % PORTS;
+      address_t target = line_beat(case_line(c, trial, 5, 0, n), beat);
+      address_t beside = line_beat(case_line(c, trial, 5, 0, n ^ 2), beat);
+      longint limit;
+      longint written_at;
+      request_t write;
+
+      // misses on sets 41 to 43 take the slots below, and their check reads go to the link first
+      for (int k = 0; k < (slot == 0 ? 2 : slot); k++)
+        read_beat(p, line_beat(same_set_line(c, 41 + k, 16 + 32 * 6 + trial, 0), 0));
+
+      // slot 0 is taken again once its first fill has landed, while the second fill still waits
+      if (slot == 0) begin
+        wait_for_fill(line_beat(same_set_line(c, 41, 16 + 32 * 6 + trial, 0), 0), 1);
+        cycles(4);
+      end
+
+      // no read of the quarters one bit away from the target's
+      read_beat(p, target);
+      read_beat(p, line_beat(case_line(c, trial, 5, 0, n ^ 4), !beat));
+
+      // the write follows the read's beat off the link, while that beat waits for its fill
+      limit = longint'(cycle) + 400;
+      while (!model.data_read_returned.exists(target)) begin
+        if (longint'(cycle) > limit) begin
+          fail($sformatf("bench: the beat of %07h never returned", target));
+          return;
+        end
+        @(posedge clk);
+      end
+      cycles(trial % 3);
+      written_at = longint'(cycle);
+      write = make_request(OP_WRITE, target, rng.beat(), 32'hFFFF_FFFF);
+      write.allow_conflict = 1;
+      push(q, write);
+      write_beat((q + 1) % PORTS, beside, rng.beat(), 32'hFFFF_FFFF);
+      wait_idle();
+      if (model.data_read_returned[target] <= written_at && model.landing_time(target) > written_at)
+        reached++;
+      read_beat((q + 2) % PORTS, target);
+      read_beat((q + 2) % PORTS, beside);
+      wait_idle();
+    end
+    set_link_control(32'h0000_0402);
+    $display("hazards (f): behind other fills, the write was sent while the read's beat waited for its fill in %0d of 64 trials",
+             reached);
   endtask
 
   // test selection
