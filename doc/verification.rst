@@ -471,7 +471,7 @@ The skew is the spread of late arrivals, not the pairing of early and late arriv
 Mutants
 =======
 
-The sign-off mutation check on revision 87e89f3 caught 28 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 85% and 70%. Four survived, and each is described here by what it changes at the ports. On the RTL with the fill-slot fix a fifth, 105, survived as well. ``hazards`` now catches 98.
+The sign-off mutation check on revision 87e89f3 caught 28 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 85% and 70%. On the RTL with the fill-slot fix it caught 28 of 30 and 17 of 20 (``runs/fourth_signoff.rst``), with 2, 24, 98, 105 and 108 surviving. With the ``hazards`` case behind other fills (revision 7ec8b47) it catches 98 as well, 28 of 30 and 18 of 20 in CI. Each survivor is described here by what it changes at the ports.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
