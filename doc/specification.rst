@@ -565,7 +565,7 @@ Power
 
 Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails on every row, vertical M5 and horizontal M6 straps over the whole core, including over each macro to reach its M4 supply pins, and an M8 and M9 mesh whose M9 straps are the block's supply pins. An M8 strap lies over every M6 strap, and vertical M7 straps join the two where they cross. The strap widths, pitches and offsets, the drop derivation and the placement stage's analysis are given in *Floorplan* (Power grid).
 
-The limit is a static drop of 3% of the supply on each rail, counted from the M9 pins, so the chip's own drop to those pins is not part of it. The grid is designed to 2.5%. The placement stage's estimate for the depth-4 trial netlist, at the slow corner with the default switching activity, is a worst drop of 1.82% on VDD and 2.01% on VSS (``runs/first_placement.rst``). On the routed netlist with the workload's switching activity, at TT and 943 ps, the block draws 153.5 mW, of which the SRAMs take 64.4 mW with the given 3, 3 and 1 mW added to each, and the sign-off reads a worst static drop of 2.35% on VDD and 2.26% on VSS, both at a tag SRAM (``runs/first_signoff.rst``). With the M7 straps that now join M6 to M8 the drop is 2.82% on VDD and 2.73% on VSS, at the same two tag SRAMs, and the block draws 156 mW (``runs/second_signoff.rst``).
+The limit is a static drop of 3% of the supply on each rail, counted from the M9 pins, so the chip's own drop to those pins is not part of it. The grid is designed to 2.5%. The placement stage's estimate for the depth-4 trial netlist, at the slow corner with the default switching activity, is a worst drop of 1.82% on VDD and 2.01% on VSS (``runs/first_placement.rst``). On the routed netlist with the workload's switching activity, at TT and 943 ps, the block draws 153.5 mW, of which the SRAMs take 64.4 mW with the given 3, 3 and 1 mW added to each, and the sign-off reads a worst static drop of 2.35% on VDD and 2.26% on VSS, both at a tag SRAM (``runs/first_signoff.rst``). With the M7 straps that now join M6 to M8 the drop is 2.82% on VDD and 2.73% on VSS, at the same two tag SRAMs, and the block draws 156 mW (``runs/second_signoff.rst``). The layout of the RTL with the fill-slot fix reads the same drop on both rails and draws 155.1 mW (``runs/fourth_signoff.rst``).
 
 ECO provisions
 ==============
@@ -615,7 +615,7 @@ The block is implemented flat. A flat placer can lay the crossbar wires across t
 RTL freeze
 ==========
 
-The RTL was frozen at revision 87e89f3. The whole sign-off runs and the routed layouts recorded in ``runs/first_signoff.rst`` and ``runs/second_signoff.rst`` are of that RTL. The second found an RTL fault: a fill slot shows the read quarters of its previous user in the first cycle after it is taken, which from some random register contents lowers the workload's rate (``runs/second_signoff.rst``). Its fix, revision fca0d2a, is the one change to ``rtl/`` since the freeze, with the failing gate-level run as its reason; the RTL is frozen at that revision, and ``make bench-random`` now runs the bench from random register contents (*Verification*). Every later change to ``rtl/`` needs a reason from a sign-off or run report, a review finding or a failing test, which its commit message names, and is followed by a new run of the stages it changes. The two ECOs of *ECO provisions* leave ``rtl/`` as it is. Each is a script on the frozen database, and its RTL and test changes are a patch in ``eco/`` that the Makefile applies to a copy.
+The RTL was frozen at revision 87e89f3. The whole sign-off runs and the routed layouts recorded in ``runs/first_signoff.rst`` and ``runs/second_signoff.rst`` are of that RTL. The second found an RTL fault: a fill slot shows the read quarters of its previous user in the first cycle after it is taken, which from some random register contents lowers the workload's rate (``runs/second_signoff.rst``). Its fix, revision fca0d2a, is the one change to ``rtl/`` since the freeze, with the failing gate-level run as its reason; the RTL is frozen at that revision, whose layouts are recorded in ``runs/third_signoff.rst`` and ``runs/fourth_signoff.rst``, and ``make bench-random`` now runs the bench from random register contents (*Verification*). Every later change to ``rtl/`` needs a reason from a sign-off or run report, a review finding or a failing test, which its commit message names, and is followed by a new run of the stages it changes. The two ECOs of *ECO provisions* leave ``rtl/`` as it is. Each is a script on the frozen database, and its RTL and test changes are a patch in ``eco/`` that the Makefile applies to a copy.
 
 Sign-off targets
 ================
@@ -631,22 +631,22 @@ The targets below are the specification's. The measured column names the run tha
      - Measured
    * - Setup slack, ``func``, SS and FF, 943 ps, 28 ps uncertainty, 5% derate
      - not negative
-     - +23.0 ps at SS and +221.4 ps at FF, sign-off on extracted wires (``runs/second_signoff.rst``)
+     - +27.4 ps at SS and +207.5 ps at FF, sign-off on extracted wires (``runs/fourth_signoff.rst``)
    * - Hold slack, ``func`` and ``shift``, SS and FF, 8 ps uncertainty
      - not negative
-     - +4.8 ps at FF and +24.2 ps at SS in both modes (``runs/second_signoff.rst``)
+     - +9.8 ps at FF and +25.4 ps at SS in both modes (``runs/fourth_signoff.rst``)
    * - Setup slack, ``shift``, 10 ns
      - not negative
-     - +6,667 ps at SS (``runs/second_signoff.rst``)
+     - +6,678.5 ps at SS (``runs/fourth_signoff.rst``)
    * - Host port budgets, input and output
      - 510 ps and 500 ps
-     - constrained at these figures and within the slack above (``runs/second_signoff.rst``)
+     - constrained at these figures and within the slack above; the sign-off's audit of the constraints has not yet ended (``runs/fourth_signoff.rst``)
    * - Link port budgets, input and output
      - 380 ps and 360 ps
-     - constrained at these figures and within the slack above (``runs/second_signoff.rst``)
+     - constrained at these figures and within the slack above; the sign-off's audit of the constraints has not yet ended (``runs/fourth_signoff.rst``)
    * - Clock skew at SS
      - at most 40 ps
-     - 39.7 ps between registers on the sign-off extraction (373.8 to 413.5 ps); SRAM clock pins within 33.4 ps of every register (``runs/second_signoff.rst``)
+     - 34.6 ps between registers on the sign-off extraction (367.7 to 402.2 ps); SRAM clock pins within 32.7 ps of every register (``runs/fourth_signoff.rst``)
    * - Port registers against the mean clock arrival, every corner
      - within 30 ps
      - not yet
@@ -655,22 +655,22 @@ The targets below are the specification's. The measured column names the run tha
      - not yet
    * - SLVT cells
      - at most 32% of cells
-     - 7.14% of the functional cells of the routed block (``runs/second_signoff.rst``)
+     - 9.25% of the functional cells of the routed block (``runs/fourth_signoff.rst``)
    * - Starting utilization
      - 48%
-     - 47.81% (``runs/second_signoff.rst``)
+     - 47.89% on the final layout's core (``runs/fourth_signoff.rst``)
    * - Static IR drop, each rail
      - at most 3%
-     - 2.82% VDD and 2.73% VSS on the routed netlist with the workload's activity, 156 mW at TT (``runs/second_signoff.rst``)
+     - 2.82% VDD and 2.73% VSS on the routed netlist with the workload's activity, 155.1 mW at TT (``runs/fourth_signoff.rst``)
    * - Signal routing layers
      - M1 to M7
-     - M2 to M7 (``runs/second_signoff.rst``)
+     - M2 to M7 (``runs/fourth_signoff.rst``)
    * - Routing, DRC and LVS
      - no violation beyond a stock ASAP7 block's
-     - DRC clean in the 178 windows judged, LVS passes, the router left no violation, and the sign-off's routing check gave no verdict before the run was stopped (``runs/second_signoff.rst``)
+     - the sign-off's routing check finds no rule violation, open or short, DRC is clean in the 178 windows judged, and LVS passes (``runs/fourth_signoff.rst``)
    * - ``bench_pc_beats_per_kcycle``
      - 1,000
-     - 1000, every channel 1000, on the RTL from zeros (``workload``, *Verification*, Results); on the final netlist 1000 from one random start and from all ones, 808 from two other random starts, not met (``runs/second_signoff.rst``)
+     - 1000, every channel 1000, on the RTL from zeros (``workload``, *Verification*, Results); the workload run passes on the final netlist from every start (``runs/fourth_signoff.rst``)
    * - Link busy cycles in the ``stream`` run, every depth
      - at least 990 per 1,000
      - met at depth 4 in every window, with write 800, read 888 and mix 798 data beats per 1,000 (``stream``, *Verification*, Results). Other depths not yet run on the block. The channel alone keeps the link busy in every cycle for the 2:1 mix at a link latency of 30 at every depth (*Channel*, Rate).
@@ -679,22 +679,22 @@ The targets below are the specification's. The measured column names the run tha
      - met by every armed read of the twelve runs (*Verification*, Results)
    * - Synthesized cells
      - at most 150,000 (1.5 times the 100,000 cells of the locked limits)
-     - 136,654 for the frozen RTL with scan flip-flops (``runs/second_signoff.rst``)
+     - 137,362 for the frozen RTL with scan flip-flops (``runs/fourth_signoff.rst``)
    * - RTL lines and branches covered
      - 90%
      - 100% of lines and branches with one reasoned exclusion (*Verification*, Coverage)
    * - Mutants caught, all modules and control logic
      - 85% and 70%
-     - 28 of 30 and 18 of 20 (``runs/second_signoff.rst``)
+     - 28 of 30 and 18 of 20 in CI at revision 7ec8b47 (*Verification*, Mutants)
    * - Scan chains, shift simulation through every chain
      - 16 chains, all pass
-     - 16 chains of 3,057 or 3,058 flip-flops, every chain shifts on the final netlist (``runs/second_signoff.rst``)
+     - 16 chains of 3,057 or 3,058 flip-flops, every chain shifts on the final netlist (``runs/fourth_signoff.rst``)
    * - Control outputs after reset, four-state simulation
      - none unknown
-     - none unknown on the RTL and the final netlist (``runs/second_signoff.rst``)
+     - none unknown on the RTL and the final netlist (``runs/fourth_signoff.rst``)
    * - Final netlist against RTL, ECO revision against its patched RTL
      - proved equal
-     - final netlist proved equal to the synthesized one, and matched to the RTL by proof for 147,491 of 150,733 compare points and by 20,000 random cycles for the rest (``runs/second_signoff.rst``). ECO revision not yet.
+     - final netlist proved equal to the synthesized one, and matched to the RTL by proof for 150,148 of 150,733 compare points and by 20,000 random cycles for the rest (``runs/fourth_signoff.rst``). ECO revision not yet.
    * - Instances moved by each ECO
      - at most 1%
      - not yet
