@@ -428,8 +428,10 @@ $(GDS_FILE): $(if $(FINISH_STAGE),$(FLOW_DIR)/$(FINISH_STAGE).odb,no-stages) flo
 	@tail -1 $(FLOW_DIR)/logs/gds.log
 
 # sign-off: the command on the routed block, then the project's own checks, each
-# run whatever the others gave
+# run whatever the others gave.  RECORD=1 writes the run's figures to
+# runs/signoff.csv, which the check 'record' compares later runs with.
 SIGNOFF_CORES ?= 2
+RECORD ?=
 SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
 FINAL_DEF := $(FLOW_DIR)/$(FINISH_STAGE).def
 FINAL_NETLIST := $(FLOW_DIR)/export/$(FINISH_STAGE).v
@@ -440,7 +442,7 @@ signoff: $(GDS_FILE)
 	@echo "== sign-off of $(FINISH_STAGE)"
 	@mkdir -p $(BUILD)/own
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) > $(BUILD)/own/signoff.log 2>&1 || failed="signoff"; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) > $(BUILD)/own/signoff.log 2>&1 || failed="signoff"; \
 	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +(fail|note)' $(BUILD)/own/signoff.log; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(BUILD)/own/$$check.log 2>&1 && echo "pass  $$check" \
