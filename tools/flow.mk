@@ -4,6 +4,7 @@ include tools/synthesis.mk
 include tools/layout.mk
 include tools/simulation.mk
 include tools/equivalence.mk
+include tools/handoff.mk
 
 # the four tools of the flow must be on the path
 .PHONY: tools-present
