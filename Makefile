@@ -72,7 +72,7 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 include tools/flow.mk
 
 .PHONY: all synth trial floorplan place equivalence equivalence-synth model bench bench-depths picture \
-  cts route final gds signoff floorplan-final clean no-stages FORCE
+  cts route final gds handoff signoff floorplan-final clean no-stages FORCE
 
 all: place equivalence picture
 
@@ -426,6 +426,41 @@ $(GDS_FILE): $(if $(FINISH_STAGE),$(FLOW_DIR)/$(FINISH_STAGE).odb,no-stages) flo
 	  LAYER_TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt BLACK_BOXES="$(MACROS)" \
 	  $(PYTHON_EXE) flow/gds.py > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/logs/gds.log
+
+# hand-off views of the final stage: the GDS, LEF, netlist with scan ports and SPEF,
+# a Liberty timing model and SDC for each corner in functional mode, and the SDC
+# of shift mode
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_DB := $(FLOW_DIR)/$(FINISH_STAGE).odb
+HANDOFF_VIEWS := $(HANDOFF_CORNERS:%=func_%) shift_ss
+
+handoff: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_func_%.lib) $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/$(DESIGN)_%.sdc) \
+  $(HANDOFF_DIR)/$(DESIGN).gds
+
+.SECONDARY: $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/view_%.sig)
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(GDS_FILE)
+	cp $< $@
+
+$(HANDOFF_DIR)/views.sig: FORCE $(if $(FINISH_STAGE),$(HANDOFF_DB),no-stages)
+	$(call write_signature,$@,$(HANDOFF_DB) flow/handoff.tcl flow/settings.tcl tools/handoff.mk,"threads $(THREADS)" "$(LAYOUT_VERSION)")
+
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef &: $(HANDOFF_DIR)/views.sig
+	@echo "== hand-off LEF, netlist and SPEF of $(FINISH_STAGE)"
+	$(call handoff_views,$(HANDOFF_DB),$(HANDOFF_DIR))
+
+$(HANDOFF_DIR)/view_%.sig: FORCE $(HANDOFF_DIR)/$(DESIGN).spef
+	$(call write_signature,$@,$(HANDOFF_DB) $(HANDOFF_DIR)/$(DESIGN).spef flow/timing_model.tcl flow/checks.tcl flow/settings.tcl \
+	  $(SDC_SOURCES) tools/handoff.mk,"view $*" "threads $(THREADS)" "$(LAYOUT_VERSION)")
+
+$(HANDOFF_DIR)/$(DESIGN)_func_%.lib $(HANDOFF_DIR)/$(DESIGN)_func_%.sdc: $(HANDOFF_DIR)/view_func_%.sig
+	@echo "== hand-off timing model and SDC, func at $*"
+	$(call handoff_timing,$(HANDOFF_DB),$(HANDOFF_DIR),func,$*,1)
+
+$(HANDOFF_DIR)/$(DESIGN)_shift_%.sdc: $(HANDOFF_DIR)/view_shift_%.sig
+	@echo "== hand-off SDC, shift at $*"
+	$(call handoff_timing,$(HANDOFF_DB),$(HANDOFF_DIR),shift,$*,0)
 
 # sign-off: the command on the routed block, then the project's own checks, each
 # run whatever the others gave.  RECORD=1 writes the run's figures to

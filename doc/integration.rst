@@ -147,4 +147,24 @@ M8 and M9 carry only power. The block's supply pins are its M9 straps, 1.6 um wi
 Hand-off views
 ==============
 
-The block is handed off as GDS, LEF, Liberty timing models for the slow, typical and fast corners, the netlist, parasitics (SPEF) and the constraints (SDC), for the base revision and for the revision with both late changes. The Liberty models rest in part on typical-only SRAM views, so their figures for the SRAM paths are estimates.
+The block is handed off as GDS, LEF, Liberty timing models for the slow, typical and fast corners, the netlist, parasitics (SPEF) and the constraints (SDC), for the base revision and for the revision with both late changes. ``make handoff`` writes them from the final layout database into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``hekate_iecc.gds``
+     - the merged GDS, with the SRAMs as black boxes
+   * - ``hekate_iecc.lef``
+     - the abstract: pins as drawn, every layer that the block uses blocked over the die
+   * - ``hekate_iecc.v``
+     - the final netlist, scan ports included
+   * - ``hekate_iecc.spef``
+     - parasitics of the routed wires, one set for every corner, since the kit has one set of extraction rules
+   * - ``hekate_iecc_func_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Liberty timing models of the functional mode at SS (0.63 V, 100 C), TT and FF, each written in a session with only that corner loaded
+   * - ``hekate_iecc_func_ss.sdc``, ``_tt.sdc``, ``_ff.sdc``, ``hekate_iecc_shift_ss.sdc``
+     - the block's constraints as timed at that corner, with the port budgets resolved against the built clock tree
+
+The models hold the clock tree's insertion delay in their arcs, so the chip's tree balances against ``clk`` alone. They leave out the driving cell that the block's SDC puts on each input, because the chip drives the inputs from its own cells and would otherwise count that delay twice. The model writer keeps every arc whatever the case analysis, so a model of shift mode would repeat the functional one, and only its SDC is written. The Liberty models rest in part on typical-only SRAM views, so their figures for the SRAM paths are estimates.
