@@ -130,7 +130,9 @@ PLACE_STAGE := $(call stage_named,place)
 CTS_STAGE := $(call stage_named,cts)
 ROUTE_STAGE := $(call stage_named,route)
 FINISH_STAGE := $(call stage_named,finish)
-FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(call stage_script,$(stage))) flow/picture.tcl,$(wildcard flow/*.tcl))
+# scripts that every stage sources; the picture and hand-off scripts only read results
+FLOW_READERS := flow/picture.tcl flow/handoff.tcl flow/timing_model.tcl
+FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(call stage_script,$(stage))) $(FLOW_READERS),$(wildcard flow/*.tcl))
 
 # the first stage reads the netlist, every later one the database before it
 define stage_rules
