@@ -207,19 +207,21 @@ module hekate_iecc_tb;
         if (pc_cmd_valid[c] === 1'b1 && ($isunknown({pc_cmd_write[c], pc_cmd_check[c], pc_cmd_addr[c]}) ||
                                           (pc_cmd_write[c] === 1'b1 && $isunknown(pc_cmd_wdata[c]))))
           fail($sformatf("pc%0d command has unknown bits", c));
+      // poison is low at every edge without the enable register, and judged with each response once it exists
       for (int p = 0; p < PORTS; p++)
-        if (noc_rsp_poison[p] !== 1'b0)
-          fail($sformatf("noc%0d_rsp_poison is not low", p));
+        if (model.poison_register ? $isunknown(noc_rsp_poison[p]) || (quiet && noc_rsp_poison[p]) : noc_rsp_poison[p] !== 1'b0)
+          fail($sformatf("noc%0d_rsp_poison is %b%s", p, noc_rsp_poison[p], quiet ? " in reset" : ""));
 
       for (int c = 0; c < CHANNELS; c++)
         link[c].clock_edge(quiet, pc_cmd_valid[c], pc_cmd_write[c], pc_cmd_check[c], pc_cmd_addr[c],
                      pc_cmd_wdata[c], pc_rd_ready[c]);
       for (int p = 0; p < PORTS; p++)
         noc[p].clock_edge(quiet, noc_req_credit[p], noc_rsp_valid[p], noc_rsp_rdata[p], noc_rsp_tag[p],
-                    noc_rsp_status[p]);
+                    noc_rsp_status[p], noc_rsp_poison[p]);
       if (!quiet) begin
         for (int p = 0; p < PORTS; p++)
           model.port_cycle(p, noc_rsp_valid[p], noc[p].usable_credits());
+        model.refusal_tick();
         for (int p = 0; p < PORTS; p++)
           model.bound_tick(p);
       end
@@ -550,6 +552,13 @@ module hekate_iecc_tb;
              model.bound_checked, model.bound_excused_port, model.bound_excused_earlier);
   endfunction
 
+  function automatic void report_refusals();
+    $display("refusals from the fifth edge on: %0d reads tracked, %0d refused, %0d refused %0d times or more, most %0d %0d %0d %0d by channel, %0d past the bound, %0d idle edges%s",
+             model.refusal_tracked, model.refusal_contended, model.refusal_saturated, REFUSAL_LIMIT,
+             model.refusal_most[0], model.refusal_most[1], model.refusal_most[2], model.refusal_most[3],
+             model.refusal_beyond, model.refusal_idle, model.refusal_check ? "" : " (not judged)");
+  endfunction
+
   // every run ends idle, flushed and compared with link memory
   task automatic finish_run();
     traffic_stop = 1;
@@ -571,7 +580,9 @@ module hekate_iecc_tb;
     $display("responses checked %0d (status 0: %0d, 1: %0d, 2: %0d, 3: %0d)", model.responses_checked,
              model.status_seen[0], model.status_seen[1], model.status_seen[2], model.status_seen[3]);
     $display("fills %0d, write-backs %0d, flushed beats compared %0d", model.fills, model.write_backs, model.flush_beats_checked);
+    $display("poisoned responses %0d", model.poisoned);
     report_bound();
+    report_refusals();
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1097,6 +1108,7 @@ module hekate_iecc_tb;
     config_write(8'h06, 32'hFFFF_FFFF);
     config_write(8'h07, 32'hFFFF_FFFF);
     config_write(8'h10, 32'hFFFF_FFFF);
+    config_write(8'h11, 32'hFFFF_FFFF);
     config_write(8'h81, 32'hFFFF_FFFF);
     config_access(REG_ECC_ENABLE, 32'h5, 1, 21'h10_0000);
     config_access(REG_LINK_CONTROL, 32'h0, 1, 21'h000_100);
@@ -1570,6 +1582,163 @@ module hekate_iecc_tb;
              reached);
   endtask
 
+  // four lines of each port in each channel
+  function automatic longint poison_line(int c, int p, int k);
+    return channel_line(c, 64'h200 + longint'(p) * 8 + longint'(k));
+  endfunction
+
+  task automatic set_poison(logic [3:0] mask);
+    wait_idle();
+    config_write(REG_POISON_ENABLE, {28'h0, mask});
+    config_read(REG_POISON_ENABLE);
+  endtask
+
+  // answers of status 0 to 3 from every channel to every port
+  task automatic poison_round();
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < CHANNELS; c++)
+        for (int k = 0; k < 4; k++)
+          write_line(p, poison_line(c, p, k));
+    wait_idle();
+
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        inject_bits(line_beat(poison_line(c, p, 0), 0), int'(rng.below(4)), 2);
+        inject_bits(line_beat(poison_line(c, p, 0), 1), int'(rng.below(4)), 1);
+        inject_bits(line_beat(poison_line(c, p, 2), 0), 1, 2);
+        inject_bits(line_beat(poison_line(c, p, 2), 1), 3, 1);
+      end
+
+    generators_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      fork
+        begin
+          for (int c = 0; c < CHANNELS; c++) begin
+            read_beat(q, line_beat(poison_line(c, q, 0), 0));
+            read_beat(q, line_beat(poison_line(c, q, 0), 1));
+            read_beat(q, line_beat(poison_line(c, q, 1), 0));
+            write_beat(q, line_beat(poison_line(c, q, 2), 0), rng.beat(), 32'h0000_0300);
+            write_beat(q, line_beat(poison_line(c, q, 2), 1), rng.beat(), 32'h0000_00FF);
+            write_beat(q, line_beat(poison_line(c, q, 3), 0), rng.beat(), 32'hFFFF_FFFF);
+            write_beat(q, line_beat(poison_line(c, q, 3), 1), rng.beat(), partial_enables());
+            read_beat(q, line_beat(poison_line(c, q, 2), 0));
+            push(q, make_request(OP_RESERVED, rng.next()[28:0], rng.beat(), rng.next()[31:0]));
+            if (q == 0) begin
+              push(q, make_request(OP_CONFIG, {21'h0, REG_UNCORRECTABLE + c[7:0]}, rng.beat(), 32'h0));
+              push(q, make_request(OP_CONFIG, {21'h0, REG_POISON_ENABLE}, rng.beat(), 32'h0));
+              push(q, make_request(OP_CONFIG, 29'h12, rng.beat(), 32'h0));
+            end else
+              push(q, make_request(OP_CONFIG, {21'h0, REG_POISON_ENABLE}, rng.beat(), 32'h1));
+          end
+          generators_done++;
+        end
+      join_none
+    end
+    wait_generators(PORTS);
+    wait_idle();
+  endtask
+
+  task automatic test_poison();
+    logic [3:0] masks [8] = '{4'b0101, 4'b1010, 4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0000, 4'b1111};
+    string kinds [2] = '{"read", "write"};
+
+    model.poison_register = 1;
+    config_read(REG_POISON_ENABLE);
+    config_write(REG_POISON_ENABLE, 32'hFFFF_FFFF);
+    config_read(REG_POISON_ENABLE);
+    config_access(REG_POISON_ENABLE, 32'h0, 1, 21'h1);
+    config_read(REG_POISON_ENABLE);
+    config_write(REG_POISON_ENABLE, 32'hFFFF_FFF5);
+    config_read(REG_POISON_ENABLE);
+    config_write(REG_POISON_ENABLE, 32'h0000_0000);
+    config_read(REG_POISON_ENABLE);
+
+    set_ecc(4'hF);
+    foreach (masks[m]) begin
+      set_poison(masks[m]);
+      poison_round();
+    end
+
+    // with ECC off a bad word is returned as stored, with status 0
+    set_ecc(4'h0);
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        inject_bits(line_beat(poison_line(c, p, 1), 1), int'(rng.below(4)), 2);
+        read_line(p, poison_line(c, p, 1));
+      end
+    wait_idle();
+    set_ecc(4'hF);
+
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < CHANNELS; c++)
+        for (int kind = 0; kind < 2; kind++)
+          for (int enabled = 0; enabled < 2; enabled++)
+            if (model.uncorrectable_cases[p][c][kind][enabled] == 0)
+              fail($sformatf("poison: port %0d saw no status 2 %s of channel %0d with its enable %s",
+                             p, kinds[kind], c, enabled == 1 ? "set" : "clear"));
+    $display("poison: %0d poisoned responses, %0d status 2 answers with the enable set and %0d with it clear",
+             model.poisoned, count_cases(1), count_cases(0));
+  endtask
+
+  function automatic int count_cases(int enabled);
+    int total = 0;
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < CHANNELS; c++)
+        for (int kind = 0; kind < 2; kind++)
+          total += model.uncorrectable_cases[p][c][kind][enabled];
+    return total;
+  endfunction
+
+  // One port streams reads to the channels that outrank the victim, whose links answer late, and sends
+  // every 48th read to the victim, whose link answers early, so that its response waits behind theirs.
+  task automatic starvation_phase(int p, int victim, int trials, int stall);
+    int spacing = 48;
+    int next_beat [CHANNELS] = '{default: 0};
+    int refused = model.refused_reads[p][victim];
+    int tracked = model.refusal_tracked;
+
+    wait_idle();
+    for (int c = 0; c < CHANNELS; c++)
+      link[c].latency = c == victim ? 2 : 28;
+    noc[p].stall_percent = stall;
+    for (int i = 0; i < trials * spacing; i++) begin
+      int c = i % spacing == spacing / 2 ? victim : i % victim;
+      int n = next_beat[c]++;
+      read_beat(p, line_beat(channel_line(c, longint'((n / 2) % 64)), n % 2 == 1));
+    end
+    wait_idle();
+    noc[p].stall_percent = 0;
+
+    refused = model.refused_reads[p][victim] - refused;
+    $display("starvation: port %0d, channel %0d behind %s%s: %0d of %0d reads refused from the fifth edge on", p, victim,
+             victim == 1 ? "channel 0" : $sformatf("channels 0 to %0d", victim - 1),
+             stall > 0 ? $sformatf(", %0d%% response stalls", stall) : "", refused, trials);
+    if (refused < trials / 2)
+      fail($sformatf("starvation: port %0d, channel %0d waited behind other channels in only %0d of %0d reads",
+                     p, victim, refused, trials));
+    if (model.refusal_tracked == tracked)
+      fail($sformatf("starvation: no read of port %0d was tracked", p));
+  endtask
+
+  task automatic test_starvation();
+    int trials = 12;
+    model.refusal_check = 1;
+    set_ecc(4'hF);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 16; k++)
+        for (int c = 0; c < CHANNELS; c++)
+          write_line(p, channel_line(c, longint'(p * 16 + k)));
+    wait_idle();
+
+    for (int victim = CHANNELS - 1; victim > 0; victim--)
+      for (int p = 0; p < PORTS; p++)
+        starvation_phase(p, victim, trials, 0);
+    starvation_phase(2, CHANNELS - 1, trials, 30);
+    for (int c = 0; c < CHANNELS; c++)
+      link[c].latency = 20;
+  endtask
+
   // test selection
   initial begin
     int value;
@@ -1634,6 +1803,8 @@ module hekate_iecc_tb;
       "config": test_config();
       "backpressure": test_random(500, 1);
       "hazards": test_hazards();
+      "poison": test_poison();
+      "starvation": test_starvation();
       "random": test_random(1000, 0);
       default: fail($sformatf("unknown test %s", test_name));
     endcase

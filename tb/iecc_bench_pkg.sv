@@ -21,6 +21,12 @@ package iecc_bench_pkg;
   localparam logic [7:0] REG_LINK_CONTROL = 8'h02;
   localparam logic [7:0] REG_CORRECTED = 8'h08;
   localparam logic [7:0] REG_UNCORRECTABLE = 8'h0C;
+  localparam logic [7:0] REG_POISON_ENABLE = 8'h10;
+
+  // ECO revision: the poison enable register (ECO 2) and the refusal bound of the response arbiters (ECO 1)
+  localparam bit POISON_REGISTER = 0;
+  localparam bit REFUSAL_CHECK = 0;
+  localparam int REFUSAL_LIMIT = 7;
 
   typedef struct {
     logic [1:0] op;

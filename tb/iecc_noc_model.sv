@@ -97,7 +97,7 @@ package iecc_noc_pkg;
     endfunction
 
     function void clock_edge(bit quiet, bit req_credit, bit rsp_valid, beat_t rsp_rdata,
-                       logic [7:0] rsp_tag, logic [1:0] rsp_status);
+                       logic [7:0] rsp_tag, logic [1:0] rsp_status, logic rsp_poison);
       bit send;
       int tag;
 
@@ -132,7 +132,7 @@ package iecc_noc_pkg;
         received++;
         if (rsp_tag < FIXED_TAGS)
           tag_used[rsp_tag] = 0;
-        model.respond(port, rsp_tag, rsp_rdata, rsp_status);
+        model.respond(port, rsp_tag, rsp_rdata, rsp_status, rsp_poison);
       end
       if (credit_driven)
         block_credits++;

@@ -46,6 +46,7 @@ package iecc_reference_pkg;
     longint sent;
     longint link_done;
     bit old_read_done;
+    bit poison_write;
   } outstanding_t;
 
   typedef struct {
@@ -54,6 +55,17 @@ package iecc_reference_pkg;
     longint accepted;
     longint landed;
   } bound_t;
+
+  // a read waiting for its port
+  typedef struct {
+    int serial;
+    int port;
+    int channel;
+    longint accepted;
+    int refusals;
+    logic [CHANNELS-1:0] excused;
+    bit failed;
+  } waiting_read_t;
 
   // sources of a port's responses, channels 0 to 3 by priority
   localparam int SOURCE_CONFIG = 4;
@@ -93,6 +105,10 @@ package iecc_reference_pkg;
 
     // configuration registers
     logic [3:0] ecc_enable;
+    bit poison_register = POISON_REGISTER;
+    logic [3:0] poison_enable;
+    logic [3:0] poison_loose;
+    longint poison_loose_until;
     logic [3:0] gap [CHANNELS];
     logic [3:0] threshold [CHANNELS];
     int corrected_count [CHANNELS];
@@ -117,12 +133,27 @@ package iecc_reference_pkg;
     longint fill_accepted [logic [24:0]];
     longint line_landed [logic [24:0]];
 
+    // refusals of a waiting read by other sources of its port
+    bit refusal_check = REFUSAL_CHECK;
+    waiting_read_t waiting_reads [$];
+    int loads_since [PORTS][CHANNELS];
+    int refusal_tracked = 0;
+    int refusal_contended = 0;
+    int refused_reads [PORTS][CHANNELS] = '{default: '{default: 0}};
+    int refusal_saturated = 0;
+    int refusal_most [CHANNELS] = '{default: 0};
+    int refusal_beyond = 0;
+    int refusal_idle = 0;
+
     // statistics
     int bound_checked = 0;
     int bound_excused_port = 0;
     int bound_excused_earlier = 0;
     int responses_checked = 0;
     int status_seen [4] = '{default: 0};
+    int poisoned = 0;
+    // status 2 responses by port and channel: read or write, enable clear or set
+    int uncorrectable_cases [PORTS][CHANNELS][2][2] = '{default: '{default: '{default: '{default: 0}}}};
     int fills = 0;
     int write_backs = 0;
     int flush_beats_checked = 0;
@@ -211,6 +242,13 @@ package iecc_reference_pkg;
         end
       end
       ecc_enable = 4'h0;
+      poison_enable = 4'h0;
+      poison_loose = 4'h0;
+      poison_loose_until = -1;
+      waiting_reads.delete();
+      for (int p = 0; p < PORTS; p++)
+        for (int c = 0; c < CHANNELS; c++)
+          loads_since[p][c] = 0;
       write_queue.delete();
       read_demand.delete();
       line_outstanding.delete();
@@ -286,6 +324,7 @@ package iecc_reference_pkg;
       entry.sent = longint'(cycle);
       entry.link_done = -1;
       entry.old_read_done = 0;
+      entry.poison_write = 0;
 
       if (request.op == OP_RESERVED || (request.op == OP_CONFIG && port != 0))
         entry.expected_status = 2'd3;
@@ -297,6 +336,8 @@ package iecc_reference_pkg;
     endfunction
 
     function bit register_exists(logic [7:0] index);
+      if (poison_register && index == REG_POISON_ENABLE)
+        return 1;
       return index <= 8'h0F && index != 8'h06 && index != 8'h07;
     endfunction
 
@@ -323,6 +364,12 @@ package iecc_reference_pkg;
         end else if (index >= 8'h02 && index <= 8'h05) begin
           gap[index - 8'h02] = value[3:0];
           threshold[index - 8'h02] = value[11:8];
+        end else if (index == REG_POISON_ENABLE) begin
+          // responses until shortly after the answer may show either value
+          poison_loose |= poison_enable ^ value[3:0];
+          poison_loose_until = -1;
+          poison_enable = value[3:0];
+          entry.poison_write = 1;
         end else if (index >= REG_CORRECTED && index < REG_UNCORRECTABLE) begin
           corrected_count[c] = 0;
         end else begin
@@ -333,6 +380,8 @@ package iecc_reference_pkg;
 
       if (index == REG_ECC_ENABLE)
         entry.expected_data[3:0] = ecc_enable;
+      else if (index == REG_POISON_ENABLE)
+        entry.expected_data[3:0] = poison_enable;
       else if (index >= 8'h02 && index <= 8'h05) begin
         entry.expected_data[3:0] = gap[index - 8'h02];
         entry.expected_data[11:8] = threshold[index - 8'h02];
@@ -496,7 +545,7 @@ package iecc_reference_pkg;
                        entry.request.be, entry.channel, entry.ecc, entry.sent);
     endfunction
 
-    function void respond(int port, logic [7:0] tag, beat_t rdata, logic [1:0] status);
+    function void respond(int port, logic [7:0] tag, beat_t rdata, logic [1:0] status, logic poison);
       int found = -1;
       int first = -1;
       string reason;
@@ -535,7 +584,32 @@ package iecc_reference_pkg;
         $display("note cycle %0d: the earlier response on port %0d tag %02h is answered", cycle, port, tag);
       responses_checked++;
       status_seen[status]++;
+      check_poison(entry, status, poison);
       complete(entry, status);
+    endfunction
+
+    // poison marks a status 2 answer of a channel whose enable is set, and nothing else
+    function void check_poison(outstanding_t entry, logic [1:0] status, logic poison);
+      bit enabled;
+      bit expected;
+      if (poison_loose_until >= 0 && longint'(cycle) > poison_loose_until)
+        poison_loose = 4'h0;
+      if (poison === 1'b1)
+        poisoned++;
+      if (!entry.data_access) begin
+        if (poison !== 1'b0)
+          fail($sformatf("response to %s with status %0d has poison %b, expected 0", describe(entry), status, poison));
+        return;
+      end
+      enabled = poison_enable[entry.channel];
+      expected = status == 2'd2 && enabled;
+      if (status == 2'd2)
+        uncorrectable_cases[entry.port][entry.channel][entry.request.op == OP_WRITE][enabled]++;
+      if (status == 2'd2 && poison_loose[entry.channel] && poison !== 1'bx && poison !== 1'bz)
+        return;
+      if (poison !== expected)
+        fail($sformatf("response to %s with status %0d has poison %b, expected %0d (enable %b)",
+                       describe(entry), status, poison, expected, poison_enable));
     endfunction
 
     function int source_of(outstanding_t entry, logic [1:0] status);
@@ -553,6 +627,8 @@ package iecc_reference_pkg;
 
       if (entry.flush)
         check_flush(entry);
+      if (entry.poison_write)
+        poison_loose_until = longint'(cycle) + 1;
       if (!entry.data_access)
         return;
 
@@ -839,6 +915,8 @@ package iecc_reference_pkg;
         bound.landed = landed;
         armed[port].push_back(bound);
         note_earlier(bound.serial, c);
+        if (earlier_serial[bound.serial].size() == 0)
+          track_waiting(port, c, bound.serial);
         return;
       end
     endfunction
@@ -947,6 +1025,93 @@ package iecc_reference_pkg;
             $display("  port %0d edge %0d: %0d credits for a response loaded here, response of source %0d seen",
                      ports[k], t, history_credits[ports[k]][h], history_source[ports[k]][h]);
         end
+    endfunction
+
+    // A resident read with nothing of its channel ahead is in the channel's response register by the fourth
+    // edge after its beat, so each response of another source that its port loads from the fifth edge on refuses it.
+    function void track_waiting(int port, int c, int serial);
+      waiting_read_t read;
+      read.serial = serial;
+      read.port = port;
+      read.channel = c;
+      read.accepted = longint'(cycle);
+      read.refusals = 0;
+      read.excused = '0;
+      read.failed = 0;
+      waiting_reads.push_back(read);
+      refusal_tracked++;
+    endfunction
+
+    function void refusal_fail(waiting_read_t read, string message);
+      if (!refusal_check || read.failed)
+        return;
+      foreach (outstanding[read.port][i])
+        if (outstanding[read.port][i].serial == read.serial)
+          fail($sformatf("read %s, beat taken at %0d: %s", describe(outstanding[read.port][i]), read.accepted, message));
+      show_ports(read.port, read.serial, read.accepted);
+    endfunction
+
+    // loads at the edge before this one, once every port has been seen
+    function void refusal_tick();
+      longint e = longint'(cycle) - 1;
+      bit seen [PORTS];
+      bit no_credit [PORTS];
+      int source [PORTS];
+
+      for (int p = 0; p < PORTS; p++)
+        seen[p] = port_seen(p, e, no_credit[p], source[p]);
+
+      for (int i = 0; i < waiting_reads.size(); i++) begin
+        waiting_read_t read = waiting_reads[i];
+        int p = read.port;
+        if (answered_at.exists(read.serial) && answered_at[read.serial] <= longint'(cycle)) begin
+          if (read.refusals > 0) begin
+            refusal_contended++;
+            refused_reads[p][read.channel]++;
+          end
+          if (read.refusals >= REFUSAL_LIMIT)
+            refusal_saturated++;
+          if (read.refusals > refusal_most[read.channel])
+            refusal_most[read.channel] = read.refusals;
+          waiting_reads.delete(i);
+          i--;
+          continue;
+        end
+        if (!seen[p] || e < read.accepted + 5)
+          continue;
+        if (source[p] >= 0) begin
+          // past the limit only a channel that may itself have been refused as often can pass, each once
+          if (read.refusals >= REFUSAL_LIMIT) begin
+            int other = source[p];
+            if (other < CHANNELS && loads_since[p][other] >= REFUSAL_LIMIT && !read.excused[other])
+              read.excused[other] = 1;
+            else begin
+              if (!read.failed)
+                refusal_beyond++;
+              refusal_fail(read, $sformatf("port %0d loaded source %0d at edge %0d, refusing the read %0d times, more than %0d",
+                                           p, other, e, read.refusals + 1, REFUSAL_LIMIT));
+              read.failed = 1;
+            end
+          end
+          read.refusals++;
+        end else if (!no_credit[p]) begin
+          refusal_idle++;
+          refusal_fail(read, $sformatf("port %0d had a credit and loaded nothing at edge %0d while the read waited", p, e));
+          read.failed = 1;
+        end
+        waiting_reads[i] = read;
+      end
+
+      // a channel's count restarts when any port takes its response
+      for (int p = 0; p < PORTS; p++)
+        if (seen[p] && source[p] >= 0)
+          for (int c = 0; c < CHANNELS; c++)
+            if (c != source[p])
+              loads_since[p][c]++;
+      for (int p = 0; p < PORTS; p++)
+        if (seen[p] && source[p] >= 0 && source[p] < CHANNELS)
+          for (int q = 0; q < PORTS; q++)
+            loads_since[q][source[p]] = 0;
     endfunction
 
     // response bound: valid on the port within five cycles after the beat's acceptance
