@@ -14,8 +14,9 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-# design description
-design_field = $(shell jq -r '.$(1) // empty | if type == "array" then .[] elif type == "object" then to_entries[] | "\(.key)=\(.value)" else . end' design.json)
+# design description; the ECO revision's lies in the build folder
+DESIGN_JSON ?= design.json
+design_field = $(shell jq -r '.$(1) // empty | if type == "array" then .[] elif type == "object" then to_entries[] | "\(.key)=\(.value)" else . end' $(DESIGN_JSON))
 RTL_FILES := $(call design_field,files)
 RTL_INCLUDES := $(call design_field,inc)
 RTL_DEFINES := $(call design_field,defines)
@@ -72,7 +73,7 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 include tools/flow.mk
 
 .PHONY: all synth trial floorplan place equivalence equivalence-synth model bench bench-depths picture \
-  cts route final gds handoff signoff floorplan-final clean no-stages FORCE
+  cts route final gds eco-source eco-bench handoff signoff floorplan-final clean no-stages FORCE
 
 all: place equivalence picture
 
@@ -252,7 +253,7 @@ bench: $(CELL_MODELS)
 	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
 	@echo "== bench $(BENCH_TOP)"
 	$(call bench_list,$(RTL_INCLUDES),$(RTL_FILES),$(BENCH_DIR)/files.f)
-	@jq -r '.bench.plusargs[]' design.json > $(BENCH_DIR)/runs.txt
+	@jq -r '.bench.plusargs[]' $(DESIGN_JSON) > $(BENCH_DIR)/runs.txt
 	@failed=0; number=0; while read -r plusargs; do number=$$((number + 1)); \
 	  ( $(call bench_run,$(BENCH_DIR)/files.f,$$plusargs,$(BENCH_DIR)/run$$number.log) ) || failed=1; \
 	done < $(BENCH_DIR)/runs.txt; exit $$failed
@@ -269,7 +270,7 @@ bench-random: $(CELL_MODELS)
 	$(call bench_list,$(RTL_INCLUDES),$(RTL_FILES),$(RANDOM_DIR)/files.f)
 	@$(call build_random_bench,$(abspath $(RANDOM_DIR)/files.f),$(abspath $(RANDOM_DIR)/obj),$(RANDOM_DIR)/build.log) \
 	  || { tail -20 $(RANDOM_DIR)/build.log; echo "FAIL  bench build, $(RANDOM_DIR)/build.log"; exit 1; }
-	@jq -r '.bench.plusargs[]' design.json > $(RANDOM_DIR)/runs.txt
+	@jq -r '.bench.plusargs[]' $(DESIGN_JSON) > $(RANDOM_DIR)/runs.txt
 	@test -s $(RANDOM_DIR)/runs.txt || { echo "design.json lists no bench runs"; exit 1; }
 	@failed=0; runs=0; number=0; while read -r plusargs; do number=$$((number + 1)); \
 	  for seed in $(RANDOM_SEEDS); do runs=$$((runs + 1)); log=$(RANDOM_DIR)/run$$number.seed$$seed.log; \
@@ -285,7 +286,7 @@ BENCH_STREAM ?= stream
 
 bench-depths: $(CELL_MODELS)
 	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
-	@jq -r '.bench.plusargs[]' design.json | grep -m1 -- '$(BENCH_STREAM)' > $(BENCH_DIR)/stream.txt \
+	@jq -r '.bench.plusargs[]' $(DESIGN_JSON) | grep -m1 -- '$(BENCH_STREAM)' > $(BENCH_DIR)/stream.txt \
 	  || { echo "no bench run matches $(BENCH_STREAM)"; exit 1; }
 	@failed=0; for depth in $(TRIAL_DEPTHS); do \
 	  echo "== bench stream run at check-queue depth $$depth"; \
@@ -428,6 +429,29 @@ $(GDS_FILE): $(if $(FINISH_STAGE),$(FLOW_DIR)/$(FINISH_STAGE).odb,no-stages) flo
 	  LAYER_TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt BLACK_BOXES="$(MACROS)" \
 	  $(PYTHON_EXE) flow/gds.py > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/logs/gds.log
+
+# ECO revision: a copy of the frozen RTL and bench with the patches in eco/ applied,
+# and a design description that lists the copy
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_JSON := $(ECO_DIR)/design.json
+
+$(ECO_DIR)/source.sig: FORCE
+	$(call write_signature,$@,$(ECO_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES),"patches $(ECO_PATCHES)")
+
+$(ECO_JSON): $(ECO_DIR)/source.sig
+	@echo "== ECO sources with $(ECO_PATCHES)"
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp --parents design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	jq --arg root $(ECO_SOURCE)/ '.files |= map($$root + .) | .bench.files |= map($$root + .) | .model = $$root + .model' \
+	  $(ECO_SOURCE)/design.json > $@
+
+eco-source: $(ECO_JSON)
+
+eco-bench: $(ECO_JSON)
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_JSON) BENCH_DIR=$(ECO_DIR)/bench
 
 # hand-off views of the final stage: the GDS, LEF, netlist with scan ports and SPEF,
 # a Liberty timing model and SDC for each corner in functional mode, and the SDC

@@ -65,7 +65,7 @@ Host port ``p`` (0 to 3) is on the north edge and pseudo-channel ``c`` (0 to 3) 
    * - ``noc{p}_rsp_poison``
      - out
      - 1
-     - low in the base revision
+     - low in the base revision; in the ECO revision high with a status 2 response of a channel whose ``POISON_ENABLE`` bit is set
    * - ``noc{p}_rsp_credit``
      - in
      - 1
@@ -294,7 +294,7 @@ Check cache
 
 Each channel caches 64 check lines in a direct-mapped cache, with set ``K[5:0]``. A check line is read from the link (a fill, two check reads) when a request needs one that is not cached, and a dirty victim is written back (two check writes) before it is replaced. A line becomes dirty when a write's check bytes are merged into it. A write-back of check line ``K`` is issued to the link before any later fill of ``K``. Check commands are spaced on the link as set by the channel's ``LINK_CONTROL`` register.
 
-A read whose check line is resident when its data returns from the link is answered within five cycles of the beat's acceptance on ``pc{c}_rd``: the response register is loaded no later than the fifth rising edge after the edge that accepts the beat, so the router samples ``noc{p}_rsp_valid`` by the sixth. This holds while the port has a response credit, no other source is granted the port, and no earlier response of the same channel waits for its own port. A response waits for its own port while the port has no response credit or while a source of higher priority is granted that port. Channels rank by index (channel 0 highest), then the configuration unit at port 0, and a status 3 that a port answers itself ranks lowest.
+A read whose check line is resident when its data returns from the link is answered within five cycles of the beat's acceptance on ``pc{c}_rd``: the response register is loaded no later than the fifth rising edge after the edge that accepts the beat, so the router samples ``noc{p}_rsp_valid`` by the sixth. This holds while the port has a response credit, no other source is granted the port, and no earlier response of the same channel waits for its own port. A response waits for its own port while the port has no response credit or while a source of higher priority is granted that port. Channels rank by index (channel 0 highest), then the configuration unit at port 0, and a status 3 that a port answers itself ranks lowest. In the ECO revision a channel that has been refused its port seven times in a row ranks above every other source (*ECO revision*).
 
 Requests that meet
 ------------------
@@ -355,10 +355,25 @@ A request with ``req_op`` 2 on port 0 accesses the register whose index is ``req
      - read, write clears
      - 0
      - responses from channel ``c`` with status 2, saturating
+   * - 0x10
+     - ``POISON_ENABLE``
+     - 3:0
+     - read, write
+     - 0
+     - ECO revision only, an unknown index in the base: bit ``c`` sets poison on status 2 responses of channel ``c``
 
 A write to ``FLUSH`` is answered once every check line that was dirty in the selected channels when the write was taken has been written back, and its write commands have been accepted by the links. Flushed lines stay resident and clean. Traffic may continue during a flush, and a line dirtied after the flush passed its set stays dirty. A read of ``FLUSH`` returns zero. The configuration unit serves one access at a time, so port 0's next configuration request waits until the flush has been answered.
 
 Software changes a channel's ECC enable only while no request to that channel is in flight, and after a flush when turning ECC off.
+
+ECO revision
+============
+
+The ECO revision changes two things at the host ports and keeps everything else of this document.
+
+Each channel counts the cycles in which its response waits while its port grants another source. A cycle in which the port has no response credit is not counted, and the count clears when the channel is granted. Once a channel has been refused seven times in a row, it ranks above every other source of that port, including a source that would otherwise keep the port for its next response, until it is granted. Of two such channels on one port the lower index is granted first. A channel is therefore refused its port at most ten times in a row while the port has credits.
+
+``noc{p}_rsp_poison`` is high with a response of status 2 from a channel whose bit is set in ``POISON_ENABLE``, for reads and writes alike, and low with every other response, including the configuration unit's answers and a status 3 that a port answers itself. It is low in every cycle in which ``noc{p}_rsp_valid`` is low, and in reset. A write to ``POISON_ENABLE`` applies to the responses loaded after its own answer.
 
 Reset
 =====

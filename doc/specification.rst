@@ -575,7 +575,7 @@ Both late changes arrive after netlist freeze. The outline, pins, SRAM placement
 ECO 1, response arbitration
 ---------------------------
 
-ECO 1 lets a pseudo-channel that keeps losing a port take the port's next grant. Each channel gets one 3-bit refusal counter (12 flip-flops in all). One counter per channel is enough, because a channel's response register addresses one port at a time. The counter counts the cycles in which the channel's response waits while its port grants another source, saturates at seven and clears when the channel is granted. A cycle in which the port has no response credit grants nothing and is not counted. While the counter stands at seven, the channel has priority over every other source of that port, including a held second beat, so after seven refusals in a row the channel wins the next grant. Counting eight refusals before the override would need a fourth bit per channel. The override and the counters add about 120 gates inside ``u_response_crossbar`` on the one-cycle grant path, which is why the base revision keeps 60 ps of slack there.
+ECO 1 lets a pseudo-channel that keeps losing a port take the port's next grant. Each channel gets one 3-bit refusal counter (12 flip-flops in all). One counter per channel is enough, because a channel's response register addresses one port at a time. The counter counts the cycles in which the channel's response waits while its port grants another source, saturates at seven and clears when the channel is granted. A cycle in which the port has no response credit grants nothing and is not counted. While the counter stands at seven, the channel has priority over every other source of that port, including a source that holds the port for its next response, so after seven refusals in a row the channel wins the next grant. Of two channels at seven on one port the lower index wins, and the other takes the grant after it, so a channel is refused at most ten times in a row. An override grant drops the hold of that cycle and counts as a new grant, so the winner may keep the port for one more response like any other source. Counting eight refusals before the override would need a fourth bit per channel. The override and the counters add about 120 gates inside ``u_response_crossbar`` on the one-cycle grant path, which is why the base revision keeps 60 ps of slack there.
 
 ECO 2, poison
 -------------
@@ -593,14 +593,21 @@ A new per-channel poison enable (4 flip-flops, in the configuration unit's regis
      - status 2 marks an uncorrectable response
    * - ``registered_grant``
      - ``u_response_crossbar.g_port[p]``
-     - the source of the response now in the north register, one bit per channel and one for the configuration unit
+     - the source of the response now in the north register, one bit per channel, and at port 0 one for the configuration unit
    * - ``poison_enable[3:0]``
      - new, beside the arbiter cluster
      - the enable of each channel
 
 The output of port ``p`` is ``(noc_rsp_status == 2'd2) && |(registered_grant[3:0] & poison_enable)``, taken from the port's and the arbiter's registers. The configuration unit's bit of ``registered_grant`` is left out, and a response that the port answers itself with status 3 has no grant, so neither is ever poisoned. The logic is about 7 gates per port and about 2 for the register write, near 30 in all. The path starts at the two registers, crosses at most 130 um from the arbiter cluster to the port's pins and passes three gate levels and the output buffer, about 220 ps against the 305 ps left by the 500 ps output budget.
 
-The ECO revision adds the enable register to the register map in *Interface*. A read response with status 2 and a write response with status 2 both carry poison when the enable of the answering channel is set.
+The ECO revision adds the enable register to the register map in *Interface*. The crossbar passes the four channel bits of each port's ``registered_grant`` to the top as ``north_channel``, which loads at the same edge as the north register from the same grant, so poison belongs to the response that it accompanies, also for a held pair and for back-to-back responses. A read response with status 2 and a write response with status 2 both carry poison when the enable of the answering channel is set.
+
+ECO sources
+-----------
+
+The RTL change of both ECOs is the patch ``eco/rtl.patch``, and the bench change the patch ``eco/bench.patch``. ``make eco-source`` applies both to a copy of the RTL, the bench and ``design.json`` in ``build/eco/source/``, and writes ``build/eco/design.json``, which lists the copy. ``make eco-bench`` runs the bench on it. ECO 1 adds ``refusal_count`` (four 3-bit counters) to ``u_response_crossbar``, and ECO 2 adds ``u_config.poison_enable`` and the crossbar output ``north_channel``. Every register of the frozen RTL keeps its name, so the unchanged logic of the layout still matches the new RTL register for register.
+
+Synthesis of the patched RTL (``make synth`` on a copy with ``eco/rtl.patch`` applied) gives 137,654 cells and 48,931 flip-flops, against 137,362 and 48,915 for the frozen RTL. The 16 new flip-flops are the counters and the enable. The rest of the change in cells is synthesis taking other choices over the whole block, which the ECO on the database does not repeat. Its slack estimate of −44 ps is that of the four poison outputs, because before the tree their output budget counts from the clock source. After the tree it counts from the mean arrival at the registers, and the poison path is budgeted above.
 
 Free area
 ---------

@@ -122,7 +122,7 @@ The exemptions were tried on the behavioural stand-in of the block used for brin
 Reset
 -----
 
-``rst_n`` changes between clock edges. With ``rst_n`` first sampled low at edge E0 and high at edge E1, the models take the block into reset at E0+3, where the reference model drops every request in flight, reloads its image from the links' memory and clears the meaningful flags, the configuration registers return to their reset values, the router's request counter goes to zero and its response buffer empties, and the links drop their queued read data. Nothing is judged at E0+3 itself. From E0+4 to E1+2 ``noc{p}_req_credit``, ``noc{p}_rsp_valid``, ``pc{c}_cmd_valid`` and ``pc{c}_rd_ready`` must be low. ``noc{p}_req_credit`` must pulse at edges E1+4 to E1+8. ``noc{p}_rsp_poison`` must be low at every edge from E0+4 of the first reset on, whatever the valid signals are. ``scan_out`` is not judged by this testbench, because the sign-off also runs it on the layout netlist, where the chains drive ``scan_out``; its tie-low in the RTL is judged by the reset check (*Reset from X*). Every run starts with ``rst_n`` low for six cycles.
+``rst_n`` changes between clock edges. With ``rst_n`` first sampled low at edge E0 and high at edge E1, the models take the block into reset at E0+3, where the reference model drops every request in flight, reloads its image from the links' memory and clears the meaningful flags, the configuration registers return to their reset values, the router's request counter goes to zero and its response buffer empties, and the links drop their queued read data. Nothing is judged at E0+3 itself. From E0+4 to E1+2 ``noc{p}_req_credit``, ``noc{p}_rsp_valid``, ``pc{c}_cmd_valid`` and ``pc{c}_rd_ready`` must be low. ``noc{p}_req_credit`` must pulse at edges E1+4 to E1+8. In the base revision ``noc{p}_rsp_poison`` must be low at every edge from E0+4 of the first reset on, whatever the valid signals are. In the ECO revision it must never be unknown, must be low in reset and is judged with each response (*ECO revision*). ``scan_out`` is not judged by this testbench, because the sign-off also runs it on the layout netlist, where the chains drive ``scan_out``; its tie-low in the RTL is judged by the reset check (*Reset from X*). Every run starts with ``rst_n`` low for six cycles.
 
 End of run
 ----------
@@ -169,7 +169,7 @@ Runs
      - the reset rules above, first request sent at E1+5 and answered
      - DR-9, R2-4
    * - ``+test=config``
-     - Every register read at reset and after writes of all ones, unknown indices (0x06, 0x07, 0x10, 0x81), nonzero ``addr[28:8]``, configuration on ports 1 to 3, operation 3 on all ports, ECC turned off after a flush and on again, flushes under writes from three ports, counters counted (400 reads per port by default) and cleared.
+     - Every register read at reset and after writes of all ones, unknown indices (0x06, 0x07, 0x10 in the base, 0x11, 0x81), nonzero ``addr[28:8]``, configuration on ports 1 to 3, operation 3 on all ports, ECC turned off after a flush and on again, flushes under writes from three ports, counters counted (400 reads per port by default) and cleared.
      - register values, status 3 with no effect, the flush check
      - R2-4 (status 3 answered by its port)
    * - ``+test=backpressure``
@@ -467,6 +467,33 @@ Besides the sign-off command, the routed DEF of the last layout stage is checked
      - Every driver of a load is annotated.
 
 The skew is the spread of late arrivals, not the pairing of early and late arrivals with pessimism removal that timing uses. Clock gates and the FF skew are reported but not judged. The port-register window and clock slew are left to the sign-off run, as are routing violations, opens and shorts. The bad cases in ``tests/cases/check_layout``, ``tests/cases/check_clocks`` and ``tests/cases/check_floorplan`` are run by ``make test-checks``, in CI.
+
+ECO revision
+============
+
+One bench serves both revisions. Two switches in ``tb/iecc_bench_pkg.sv`` turn on the checks of the ECO revision: ``POISON_REGISTER`` makes the reference model keep ``POISON_ENABLE`` and judge poison with every response, and ``REFUSAL_CHECK`` judges how often a tracked read is refused its port. ``eco/bench.patch`` sets both and adds the runs ``poison`` and ``starvation`` to the copy of ``design.json``. In the base the model answers index 0x10 with status 3 and expects poison low at every edge, and every run prints its refusal counts without judging them.
+
+With the register, poison must be high exactly for a status 2 response of a channel whose enable is set, and low for status 0, 1 and 3, for channels whose bit is clear and for the configuration unit's answers. After a write to the enable either value is accepted until one edge after the write's answer.
+
+A read is tracked for refusals when ECC is on, it is the only request to its beat, its check line landed at least eight cycles before its beat is taken on ``pc{c}_rd`` at edge t, and no response of its channel whose link step came earlier is still unanswered. Such a read is in the response register by edge t+4 (*Channel*), so every response of another source that its port loads from edge t+5 on is a refusal. The first seven are allowed. After that a load is allowed only from a channel that could itself stand at seven, one that the port has refused at least seven loads since its own last grant, and each such channel only once, which gives at most ten. At no edge from t+5 on may the port hold a usable credit, by the bench's own count, and load nothing. Counting from t+5 leaves out refusals at t+3 and t+4, so the check only undercounts.
+
+.. list-table:: Runs of the ECO revision
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Drives
+     - Checks beyond the common ones
+   * - ``+test=poison``
+     - ``POISON_ENABLE`` read after reset and after writes of all ones, 0xFFFFFFF5 and 0, and a write with nonzero ``addr[28:8]``. Then eight enable masks, each with every port taking from every channel status 2 reads and partial writes over an uncorrectable word, status 1 and 0 reads and writes, status 3 answers and configuration answers. Last, double-bit errors read with ECC off.
+     - poison on every response; the run fails unless every port and channel pair saw a status 2 read and write with its enable set and with it clear
+   * - ``+test=starvation``
+     - For each port and each of channels 3, 2 and 1, the port streams reads to the channels of higher priority, whose links answer after 28 cycles, and every 48th read to the low channel, whose link answers after 2 cycles. One phase adds 30% response stalls.
+     - the refusal bound above; each phase must show contention in at least half of its 12 trials
+
+``make eco-bench`` passes all 14 runs on the ECO revision. On the frozen RTL with the ECO bench both new runs fail, as they must: ``poison`` on index 0x10 answered with status 3, and ``starvation`` on a channel 3 read refused eight times (``port 0 loaded source 1 at edge 640, refusing the read 8 times, more than 7``). ``config`` and both ``random`` runs fail there too, because they use index 0x10 as a register (``make eco-bench ECO_PATCHES=eco/bench.patch ECO_DIR=build/eco_base``).
+
+Not checked for ECO 1: that a channel is not granted ahead of its seventh refusal, since the ports do not show when its response reached the arbiter; writes, reads queued behind their own channel's responses and reads whose check line is not resident; and seven refusals caused by the configuration unit alone, which serves one access at a time. Poison is not judged in cycles without a response beyond being known. The third exemption of the five-cycle bound still takes only a channel of lower index as a source of higher priority, so in the ECO revision a read whose earlier same-channel response waits behind a higher-index channel at seven refusals could be flagged late. No run has shown it.
 
 Mutants
 =======
