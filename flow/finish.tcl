@@ -13,8 +13,17 @@ foreach liberty $fast_liberty_files {
 }
 read_db $::env(INPUT_DB)
 
-# plain fillers only, since decap cells placed after routing can break spacing to wires
-filler_placement $fill_cells
+# decap cells first and plain fillers in the gaps they leave, each flavour's own
+# set, since a decap of 22 sites stands for eleven fillers: with plain fillers
+# alone the database more than doubles, and sign-off then times one session at a time
+set gap_cells {}
+foreach flavour $threshold_flavours {
+  foreach sites {10 6 4 2 1} {
+    lappend gap_cells DECAPx${sites}_ASAP7_75t_$flavour
+  }
+  lappend gap_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $gap_cells
 global_connect
 check_supply_pins
 check_placement -verbose -report_file_name $::env(REPORT_DIR)/placement_faults.rpt
