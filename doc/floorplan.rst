@@ -300,6 +300,11 @@ Taps
 
 Tap cells (``TAPCELL_ASAP7_75t_L``) stand 50 um apart in each row, staggered by 25 um between neighbouring rows, with one at each end of every row piece. The tap step checks that every site lies within 24.95 um of a tap in its own row, against the 30 um that the kit allows, and that no row piece beside a macro is left without one.
 
+Fill
+====
+
+After routing, every gap in the rows takes decap cells of 22, 14, 10, 6 and 4 sites (``DECAPx10`` down to ``DECAPx1``) first, and plain fillers of two and one sites in what is left, each in the threshold flavour of its neighbours. The decaps add capacitance between the rails, and they keep the routed database small. With plain fillers alone the final layout held 1.49 million instances, 1.31 million of them fillers, and the sign-off's copy of its database took 504 MB against 271 MB now, so that the sign-off ran its layout and timing sessions one at a time and a whole run needed more than seven hours (``runs/fourth_signoff.rst``, ``runs/fifth_signoff.rst``). With decaps first the layout holds 436,000 instances. The decaps have no signal pins, and the router uses no M1 wire, so they meet no signal shape.
+
 Scan
 ====
 

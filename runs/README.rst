@@ -160,5 +160,14 @@ Each run that decided something has a record in this folder, and the table lists
      - +9.8 (FF, sign-off)
      - 0 violations after detailed routing and each incremental route
      - none of the deck's own rules in 178 windows; routing check 0 violations, opens and shorts
+   * - `fifth sign-off, stopped <fifth_signoff.rst>`_
+     - make signoff up to crossings, stopped after 2 h 43 min; the same layout as the third
+     - 137,362 synthesized
+     - 43,589
+     - not printed (slack 36 of 36 passed)
+     - 0
+     - not printed
+     - as above
+     - none of the deck's own rules in 178 windows
 
 Synthesis gives its own slack estimate with wires, the clock tree and the buffers that layout adds. Its ideal-clock report is not used here, because it times the high-fanout nets that are left to layout as if they stayed unbuffered. Synthesis times no hold, and the placement, routing and DRC columns fill in once a run reaches those stages.
