@@ -131,9 +131,11 @@ PLACE_STAGE := $(call stage_named,place)
 CTS_STAGE := $(call stage_named,cts)
 ROUTE_STAGE := $(call stage_named,route)
 FINISH_STAGE := $(call stage_named,finish)
-# scripts that every stage sources; the picture and hand-off scripts only read results
+# scripts that every stage sources; the picture and hand-off scripts only read results,
+# and the ECO scripts serve the ECO steps alone
 FLOW_READERS := flow/picture.tcl flow/handoff.tcl flow/timing_model.tcl
-FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(call stage_script,$(stage))) $(FLOW_READERS),$(wildcard flow/*.tcl))
+FLOW_ECO = $(wildcard flow/eco_*.tcl)
+FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(call stage_script,$(stage))) $(FLOW_READERS) $(FLOW_ECO),$(wildcard flow/*.tcl))
 
 # the first stage reads the netlist, every later one the database before it
 define stage_rules
