@@ -5,6 +5,7 @@ include tools/layout.mk
 include tools/simulation.mk
 include tools/equivalence.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 # the four tools of the flow must be on the path
 .PHONY: tools-present
