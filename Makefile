@@ -455,6 +455,92 @@ eco-source: $(ECO_JSON)
 eco-bench: $(ECO_JSON)
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_JSON) BENCH_DIR=$(ECO_DIR)/bench
 
+# ECO layout: the ECO netlist, synthesized by the rule above in the ECO build folder,
+# applied to the routed base database step by step, each step with its own signature
+# and its files or database in build/eco/flow; the checks fail the build
+ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) BUILD=$(ECO_DIR)
+ECO_NETLIST := $(ECO_DIR)/synth/$(DESIGN).v
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_REPORT_DIR := $(ECO_DIR)/reports
+ECO_BASE_DB := $(FLOW_DIR)/$(FINISH_STAGE).odb
+ECO_FINISH_STAGE := 8_finish
+ECO_FINAL_DB := $(ECO_FLOW_DIR)/$(ECO_FINISH_STAGE).odb
+ECO_GDS := $(ECO_FLOW_DIR)/$(DESIGN).gds
+ECO_SHARED = $(FLOW_SHARED) flow/eco_scan.tcl $(SDC_SOURCES) tools/eco.mk
+ECO_CHECKS := changes scan timing routing
+
+.PHONY: eco eco-equivalence
+
+eco: $(ECO_CHECKS:%=$(ECO_FLOW_DIR)/%.verdict) $(ECO_GDS)
+	@cat $(ECO_CHECKS:%=$(ECO_FLOW_DIR)/%.verdict)
+
+$(ECO_NETLIST): $(ECO_JSON) FORCE
+	@$(ECO_MAKE) synth
+
+# step: name, script, files read, files written, environment
+define eco_step
+$(ECO_FLOW_DIR)/$(1).sig: FORCE $(3)
+	$$(call write_signature,$$@,$(3) $(2) $$(ECO_SHARED),"threads $$(THREADS)" "sdc $$(SDC_FILE)" "$$(LAYOUT_VERSION)")
+
+$(4) &: $(ECO_FLOW_DIR)/$(1).sig
+	@echo "== ECO step $(1)"
+	@rm -f $(4) && mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports/$(1) $(ECO_REPORT_DIR)
+	$(5) REPORT_DIR=$(ECO_FLOW_DIR)/reports/$(1) $$(call run_eco_step,$(1),$(2))
+endef
+
+# chains, places and clock leaves of the base
+ECO_BASE_CHAINS := $(ECO_FLOW_DIR)/base_chains.txt
+ECO_BASE_PLACES := $(ECO_FLOW_DIR)/base_places.txt
+$(eval $(call eco_step,1_base_scan,flow/eco_chains.tcl,$(ECO_BASE_DB),$(ECO_BASE_CHAINS) $(ECO_BASE_PLACES),\
+  INPUT_DB=$(ECO_BASE_DB) CHAIN_FILE=$(ECO_BASE_CHAINS) PLACE_FILE=$(ECO_BASE_PLACES)))
+
+# The ECO netlist in the layout's scan form, first without the new flip-flops,
+# whose rough places a netlist update then gives, and again with each of them
+# stitched after the nearest register of its module.
+ECO_SCAN_INPUTS := $(ECO_NETLIST) $(ECO_BASE_CHAINS) $(ECO_BASE_PLACES)
+ECO_PROBE_NETLIST := $(ECO_FLOW_DIR)/2_scan_probe.v
+ECO_NEW_PLACES := $(ECO_FLOW_DIR)/new_places.txt
+ECO_SCAN_NETLIST := $(ECO_FLOW_DIR)/4_scan_form.v
+ECO_ANCHORS := $(ECO_FLOW_DIR)/anchors.txt
+ECO_PLAN := $(ECO_FLOW_DIR)/planned_chains.txt
+eco_scan_environment = NETLIST=$(ECO_NETLIST) CHAIN_FILE=$(ECO_BASE_CHAINS) PLACE_FILE=$(ECO_BASE_PLACES)
+$(eval $(call eco_step,2_scan_probe,flow/eco_scan_form.tcl,$(ECO_SCAN_INPUTS),$(ECO_PROBE_NETLIST),\
+  $(eco_scan_environment) PLAN_FILE=$(ECO_FLOW_DIR)/reports/2_scan_probe/chains.txt OUTPUT_NETLIST=$(ECO_PROBE_NETLIST)))
+$(eval $(call eco_step,3_probe,$(ECO_PROBE_SCRIPT),$(ECO_BASE_DB) $(ECO_PROBE_NETLIST),$(ECO_NEW_PLACES),\
+  INPUT_DB=$(ECO_BASE_DB) ECO_NETLIST=$(ECO_PROBE_NETLIST) NEW_PLACE_FILE=$(ECO_NEW_PLACES)))
+$(eval $(call eco_step,4_scan_form,flow/eco_scan_form.tcl,$(ECO_SCAN_INPUTS) $(ECO_NEW_PLACES),$(ECO_SCAN_NETLIST) $(ECO_ANCHORS) $(ECO_PLAN),\
+  $(eco_scan_environment) NEW_PLACE_FILE=$(ECO_NEW_PLACES) ANCHOR_FILE=$(ECO_ANCHORS) PLAN_FILE=$(ECO_PLAN) OUTPUT_NETLIST=$(ECO_SCAN_NETLIST)))
+
+# layout update, clock leaves and port buffers, detailed route with repair, fill
+$(eval $(call eco_step,5_update,$(ECO_UPDATE_SCRIPT),$(ECO_BASE_DB) $(ECO_SCAN_NETLIST),$(ECO_FLOW_DIR)/5_update.odb,\
+  INPUT_DB=$(ECO_BASE_DB) ECO_NETLIST=$(ECO_SCAN_NETLIST) OUTPUT_DB=$(ECO_FLOW_DIR)/5_update.odb))
+$(eval $(call eco_step,6_clock_leaves,flow/eco_clock_leaves.tcl,$(ECO_FLOW_DIR)/5_update.odb $(ECO_ANCHORS),$(ECO_FLOW_DIR)/6_clock_leaves.odb,\
+  INPUT_DB=$(ECO_FLOW_DIR)/5_update.odb ANCHOR_FILE=$(ECO_ANCHORS) OUTPUT_DB=$(ECO_FLOW_DIR)/6_clock_leaves.odb))
+$(eval $(call eco_step,7_route,flow/eco_route.tcl,$(ECO_FLOW_DIR)/6_clock_leaves.odb $(ECO_ROUTE_HOOKS),$(ECO_FLOW_DIR)/7_route.odb $(ECO_FLOW_DIR)/7_route.def,\
+  INPUT_DB=$(ECO_FLOW_DIR)/6_clock_leaves.odb ROUTE_HOOKS=$(ECO_ROUTE_HOOKS) OUTPUT_DB=$(ECO_FLOW_DIR)/7_route.odb OUTPUT_DEF=$(ECO_FLOW_DIR)/7_route.def))
+$(eval $(call eco_step,$(ECO_FINISH_STAGE),$(call stage_script,$(FINISH_STAGE)),$(ECO_FLOW_DIR)/7_route.odb,$(ECO_FINAL_DB) $(ECO_FINAL_DB:.odb=.def),\
+  INPUT_DB=$(ECO_FLOW_DIR)/7_route.odb OUTPUT_DB=$(ECO_FINAL_DB) OUTPUT_DEF=$(ECO_FINAL_DB:.odb=.def)))
+
+# checks of the final database against the base and the plan
+$(eval $(call eco_step,changes,flow/eco_compare.tcl,$(ECO_FINAL_DB) $(ECO_BASE_PLACES),$(ECO_FLOW_DIR)/changes.verdict,\
+  INPUT_DB=$(ECO_FINAL_DB) PLACE_FILE=$(ECO_BASE_PLACES) REPORT_FILE=$(ECO_REPORT_DIR)/changes.txt \
+  DETAIL_FILE=$(ECO_REPORT_DIR)/changed_cells.txt VERDICT_FILE=$(ECO_FLOW_DIR)/changes.verdict))
+$(eval $(call eco_step,scan,flow/eco_scan_check.tcl,$(ECO_FINAL_DB) $(ECO_BASE_CHAINS) $(ECO_PLAN) $(ECO_ANCHORS),$(ECO_FLOW_DIR)/scan.verdict,\
+  INPUT_DB=$(ECO_FINAL_DB) BASE_CHAIN_FILE=$(ECO_BASE_CHAINS) PLAN_FILE=$(ECO_PLAN) ANCHOR_FILE=$(ECO_ANCHORS) \
+  REPORT_FILE=$(ECO_REPORT_DIR)/scan_chains.txt VERDICT_FILE=$(ECO_FLOW_DIR)/scan.verdict))
+$(eval $(call eco_step,timing,flow/eco_timing.tcl,$(ECO_FINAL_DB) $(ECO_ANCHORS),$(ECO_FLOW_DIR)/timing.verdict,\
+  INPUT_DB=$(ECO_FINAL_DB) ANCHOR_FILE=$(ECO_ANCHORS) TIMING_FILE=$(ECO_REPORT_DIR)/timing.txt \
+  LEAF_FILE=$(ECO_REPORT_DIR)/clock_leaves.txt VERDICT_FILE=$(ECO_FLOW_DIR)/timing.verdict))
+$(eval $(call eco_step,routing,$(ECO_WIRING_SCRIPT),$(ECO_FINAL_DB),$(ECO_FLOW_DIR)/routing.verdict,\
+  INPUT_DB=$(ECO_FINAL_DB) REPORT_FILE=$(ECO_REPORT_DIR)/routing.txt VERDICT_FILE=$(ECO_FLOW_DIR)/routing.verdict))
+
+# GDS and equivalence by the rules of the base, run in the ECO build folder
+$(ECO_GDS): $(ECO_FINAL_DB) flow/gds.py
+	@$(ECO_MAKE) gds FINISH_STAGE=$(ECO_FINISH_STAGE)
+
+eco-equivalence: $(ECO_FINAL_DB) $(ECO_NETLIST)
+	@$(ECO_MAKE) equivalence EXPORT_STAGE=$(ECO_FINISH_STAGE)
+
 # hand-off views of the final stage: the GDS, LEF, netlist with scan ports and SPEF,
 # a Liberty timing model and SDC for each corner in functional mode, and the SDC
 # of shift mode
