@@ -31,8 +31,8 @@ global_route -start_incremental
 set touched {}
 
 # clock leaves
-# The layout update hangs a new flip-flop on the nearest leaf, whose earlier
-# arrival can break hold on the shift link from its anchor.
+# The layout update hangs a new flip-flop on the nearest leaf, whose arrival
+# differs from its anchor's and can break hold on the shift links through it.
 set moved_pins 0
 dict for {name entry} [read_anchors $::env(ANCHOR_FILE)] {
   lassign $entry anchor leaf_name
