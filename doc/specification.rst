@@ -614,6 +614,65 @@ Free area
 
 The arbiter cluster of both crossbars, at the centre line of the north band, is placed with about 60 um2 of free area within 10 um of it. This takes the 120 gates and 12 flip-flops of ECO 1 (about 17 um2) and the 4 enable flip-flops and gates of ECO 2 (about 5 um2) at half density. Each port's response register group keeps about 2 um2 free for its poison gates, and each decoder's output stage keeps about 10 um2 free, so that a poison lane through the crossbar remains possible if the registered-grant scheme misses timing. The floorplan keeps these areas free until the ECOs, for example with partial placement blockages (*Floorplan*).
 
+ECO layout
+----------
+
+``make eco`` lays out the ECO revision on the routed base database ``build/flow/12_finish.odb``, which is rebuilt first only if its inputs changed. The patched RTL is synthesized by the synthesis rule into ``build/eco/synth/``. Eight steps then apply its netlist to the base in ``build/eco/flow/``, each with its own content signature and its own files or database, so that a step is redone only when the content of its inputs changes. The scripts ``flow/eco_*.tcl`` are not part of the base stages' signatures. Steps whose scripts lie in ``tools/`` use commands of the layout tool's own (``tools/README.rst``).
+
+.. list-table:: ECO steps
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Result
+   * - ``1_base_scan``
+     - ``flow/eco_chains.tcl``
+     - the chains of the base, traced from each ``SI`` through buffers and inverters, and the place, master and clock net of every cell
+   * - ``2_scan_probe``
+     - ``flow/eco_scan_form.tcl``
+     - the ECO netlist in the layout's scan form (scan twins, ``Q`` inverters and ``scan_out`` buffers as in the scan stages, chains in the order of the base) without the new flip-flops
+   * - ``3_probe``
+     - ``tools/eco_probe.tcl``
+     - rough places of the new flip-flops from a netlist update of the base, which is not written back
+   * - ``4_scan_form``
+     - ``flow/eco_scan_form.tcl``
+     - the scan form with each new flip-flop after its anchor, the anchors and the planned chains
+   * - ``5_update``
+     - ``tools/eco_update.tcl``
+     - the base with the scan-form netlist, new cells placed, repaired and routed globally
+   * - ``6_clock_leaves``
+     - ``flow/eco_clock_leaves.tcl``
+     - each new flip-flop on its anchor's clock leaf, and a port buffer on each output that now carries logic
+   * - ``7_route``
+     - ``flow/eco_route.tcl``
+     - detailed route, setup repair on extracted wires with only the changed cells legalized, and hold as in the route stage
+   * - ``8_finish``
+     - ``flow/finish.tcl``
+     - fill, database and DEF, as for the base
+
+The anchor of a new flip-flop is the register of its module (the first level of its name) on the same clock net of the netlist that lies nearest its rough place. The new flip-flop follows the anchor in its chain and is moved to the anchor's clock leaf, because the layout update hangs it on the nearest leaf, whose arrival differs from the anchor's. Before the move the shift link from ``u_response_crossbar.refusal_count[5]`` into the register after it failed hold by 52 ps at SS. Registers pair with the base by their name without the kind suffix of synthesis (``$_DFF_P_``), since ``u_port1.edge_rsp_credit`` and ``u_port2.edge_rsp_credit`` changed suffix in the ECO synthesis. They keep the names of that synthesis, through which the equivalence check pairs them.
+
+.. list-table:: ECO checks, reports in build/eco/reports
+   :header-rows: 1
+
+   * - Check
+     - Report
+     - Fails when
+   * - ``changes``
+     - ``changes.txt``, ``changed_cells.txt``
+     - more than 1% of the base's instances (fillers, decaps and taps aside) moved, or a port, SRAM or clock-tree cell moved, added, removed or resized
+   * - ``scan``
+     - ``scan_chains.txt``
+     - a scan flip-flop is off the chains, a chain differs from the plan, or a new flip-flop follows neither its anchor nor a new flip-flop of the same anchor
+   * - ``timing``
+     - ``timing.txt``, ``clock_leaves.txt``
+     - setup or hold slack on extracted wires is negative at SS or FF, or a new flip-flop is off its anchor's clock leaf
+   * - ``routing``
+     - ``routing.txt``
+     - the final database has a router violation, a wiring fault or an antenna violation
+
+The GDS rule then writes ``build/eco/flow/hekate_iecc.gds``. ``make eco-equivalence`` exports the netlist of ``8_finish`` and proves it equal to the ECO RTL by the equivalence rule, in ``build/eco/equivalence/flow/``. The last run is recorded in ``runs/eco_layout.rst``.
+
 Hierarchy
 =========
 
@@ -627,7 +686,7 @@ The RTL was frozen at revision 87e89f3. The whole sign-off runs and the routed l
 Sign-off targets
 ================
 
-The targets below are the specification's. The measured column names the run that gave each figure, for the base revision. A figure from an earlier netlist or an earlier stage than the target asks for is given with that stage, and the target stays open until the stage named in the target has been run. The revision with both ECOs has not been built.
+The targets below are the specification's. The measured column names the run that gave each figure, for the base revision. A figure from an earlier netlist or an earlier stage than the target asks for is given with that stage, and the target stays open until the stage named in the target has been run. The revision with both ECOs has been laid out (*ECO layout*) but not signed off.
 
 .. list-table:: Sign-off targets
    :header-rows: 1

@@ -169,5 +169,14 @@ Each run that decided something has a record in this folder, and the table lists
      - not printed
      - as above
      - none of the deck's own rules in 178 windows
+   * - `ECO revision on the routed base <eco_layout.rst>`_
+     - make eco: the ECO steps, fill and GDS, and make eco-equivalence
+     - 137,654 synthesized
+     - 43,613
+     - +9.5 (extracted)
+     - 0
+     - +10.2 (FF, extracted)
+     - 0 violations after detailed routing and after the setup repair's route
+     - not run; router check 0 violations
 
 Synthesis gives its own slack estimate with wires, the clock tree and the buffers that layout adds. Its ideal-clock report is not used here, because it times the high-fanout nets that are left to layout as if they stayed unbuffered. Synthesis times no hold, and the placement, routing and DRC columns fill in once a run reaches those stages.
