@@ -706,19 +706,19 @@ The targets below are the specification's. The measured column names the run tha
      - +6,678.5 ps at SS (``runs/fourth_signoff.rst``)
    * - Host port budgets, input and output
      - 510 ps and 500 ps
-     - constrained at these figures and within the slack above; the sign-off's audit of the constraints has not yet ended (``runs/fourth_signoff.rst``)
+     - constrained at these figures and within the slack above; the sign-off's audit of the constraints passes (sdc 20 of 20, constrained 19 of 19, ``runs/sixth_signoff.rst``)
    * - Link port budgets, input and output
      - 380 ps and 360 ps
-     - constrained at these figures and within the slack above; the sign-off's audit of the constraints has not yet ended (``runs/fourth_signoff.rst``)
+     - constrained at these figures and within the slack above; the sign-off's audit of the constraints passes (sdc 20 of 20, constrained 19 of 19, ``runs/sixth_signoff.rst``)
    * - Clock skew at SS
      - at most 40 ps
      - 34.6 ps between registers on the sign-off extraction (367.7 to 402.2 ps); SRAM clock pins within 32.7 ps of every register (``runs/fourth_signoff.rst``)
    * - Port registers against the mean clock arrival, every corner
      - within 30 ps
-     - not yet
+     - 20.2 ps, the sign-off's port skew (``runs/sixth_signoff.rst``)
    * - Clock slew at register pins, typical corner
      - at most 60 ps
-     - not yet
+     - 27.9 ps (``runs/sixth_signoff.rst``)
    * - SLVT cells
      - at most 32% of cells
      - 9.25% of the functional cells of the routed block (``runs/fourth_signoff.rst``)

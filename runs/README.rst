@@ -179,7 +179,7 @@ Each run that decided something has a record in this folder, and the table lists
      - 0 violations after detailed routing and after the setup repair's route
      - not run; router check 0 violations
    * - `sixth sign-off, decap fill <sixth_signoff.rst>`_
-     - make signoff, every check but the timing audits, which were still running
+     - make signoff: SIGNOFF PASS, every own check passes
      - 137,362 synthesized
      - 43,589
      - +27.4 (sign-off)
@@ -187,5 +187,7 @@ Each run that decided something has a record in this folder, and the table lists
      - +9.8 (FF, sign-off)
      - as above
      - none of the deck's own rules in 178 windows; routing check passed
+
+``signoff.csv`` holds the main figures of the sixth sign-off, as ``make signoff RECORD=1`` had the sign-off command write them. The check ``record`` compares every later whole run with it.
 
 Synthesis gives its own slack estimate with wires, the clock tree and the buffers that layout adds. Its ideal-clock report is not used here, because it times the high-fanout nets that are left to layout as if they stayed unbuffered. Synthesis times no hold, and the placement, routing and DRC columns fill in once a run reaches those stages.

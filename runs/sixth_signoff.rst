@@ -6,10 +6,10 @@ This run is the whole sign-off of the layout with decap fill (`fifth_signoff.rst
 
 .. _fifth_signoff.rst: fifth_signoff.rst
 
-With the database at 271 MB the sign-off ran up to four layout and timing sessions side by side, and every check outside the timing audits had passed after 2,735 s. In the fourth run IR alone ended at 5,600 s, and the routing check had not ended after five hours. Both timing audits, one for each mode, started at about 01:19 and run side by side.
+With the database at 271 MB the sign-off ran up to four layout and timing sessions side by side, and every check outside the timing audits had passed after 2,735 s. In the fourth run IR alone ended at 5,600 s, and the routing check had not ended after five hours. Both timing audits, one for each mode, started at about 01:19 and ran side by side.
 
-Results so far
-==============
+Results
+=======
 
 The log had printed these lines at 01:45:
 
@@ -68,7 +68,36 @@ The figures below are read from the run's own reports, since the whole run print
 
 Static drop (``ir/VDD.log``, ``ir/VSS.log``): 2.82% (19.7 mV) on VDD and 2.73% (19.1 mV) on VSS, against 3%. Power on the ``workload`` run's activity at TT: the per-instance table (``power/instances.tsv``) sums to 127.1 mW (83.3 internal, 42.0 switching, 1.8 leakage), to which the locked limits add 28 mW for the SRAMs, as in the fourth run. The decaps and fillers have no Liberty view, so they add nothing. DRC judged 178 of the die's 888 windows and found none of the deck's own rules broken, with 147,660 markers in the 13 rules that stock blocks break too, the same count as with plain fillers.
 
-What is not yet known
-=====================
+Verdict
+=======
 
-At 01:45 each audit had written about 1,300 of the 4,601 ports of its first pass. At the rate of the fourth run's shift audit (2 h 54 min for both passes) they end near 04:15. The run's verdict, the checks ``sdc``, ``constrained``, ``exceptions``, ``clocks``, ``goals`` and ``record``, the port-skew and clock-slew figures and ``runs/signoff.csv`` come after that, and then the project's own checks that ``make signoff`` runs. This record is to be completed with them.
+Both timing audits ended at 04:15, and the run ended with ``SIGNOFF PASS``:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 12172 s
+   PASS  constrained  19 of 19 items passed, 12176 s
+   PASS  clocks       10 of 10 items passed, 12176 s
+   PASS  sdc          20 of 20 items passed, 12180 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hekate_iecc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_pc_beats_per_kcycle=1000 ... synth_cells=1.3736e+05 die_area_um2=86164 core_area_um2=83580
+     cell_area_um2=31149 wire_length_um=2.0477e+06 power_mw=155.1 period_ns=0.943 setup_slack_ns=0.027384
+     hold_slack_ns=0.009834 timed_endpoints=2.048e+05 exceptions=2 excepted_endpoints=0
+
+``record`` is not judged in a run with ``--record``, which writes the figures instead. ``runs/signoff.csv`` holds them, as the sign-off command wrote them, and later runs are compared with it. The run's report gives a clock latency of 355.1 ps, a clock skew of 35.6 ps, a port skew of 20.2 ps against 30 ps, and a clock slew of 27.9 ps against 60 ps.
+
+``make signoff`` then ran the project's own checks, and every one passed:
+
+.. code-block:: text
+
+   pass  floorplan-final
+   pass  check-layout
+   pass  check-clocks
+   pass  scan-shift
+   pass  xcheck
+   pass  xcheck-netlist
+   sign-off and own checks: all passed
+
+The whole run took 3 h 23 min, against more than seven hours with plain fillers.
