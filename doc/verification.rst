@@ -471,7 +471,7 @@ The skew is the spread of late arrivals, not the pairing of early and late arriv
 ECO revision
 ============
 
-One bench serves both revisions. Two switches in ``tb/iecc_bench_pkg.sv`` turn on the checks of the ECO revision: ``POISON_REGISTER`` makes the reference model keep ``POISON_ENABLE`` and judge poison with every response, and ``REFUSAL_CHECK`` judges how often a tracked read is refused its port. ``eco/bench.patch`` sets both and adds the runs ``poison`` and ``starvation`` to the copy of ``design.json``. In the base the model answers index 0x10 with status 3 and expects poison low at every edge, and every run prints its refusal counts without judging them.
+One bench serves both revisions. Two switches in ``tb/iecc_bench_pkg.sv`` turn on the checks of the ECO revision: ``POISON_REGISTER`` makes the reference model keep ``POISON_ENABLE`` and judge poison with every response, and ``REFUSAL_CHECK`` judges how often a tracked read is refused its port. ``eco/bench.patch`` sets both, and in the copy of the bench the ``errors`` run goes on with the poison test and the ``hazards`` run with the starvation test. The sign-off takes at most 12 bench runs, so the ECO revision keeps the twelve runs of the base. ``+test=poison`` and ``+test=starvation`` run either test alone. In the base the model answers index 0x10 with status 3 and expects poison low at every edge, and every run prints its refusal counts without judging them.
 
 With the register, poison must be high exactly for a status 2 response of a channel whose enable is set, and low for status 0, 1 and 3, for channels whose bit is clear and for the configuration unit's answers. After a write to the enable either value is accepted until one edge after the write's answer.
 
@@ -484,14 +484,14 @@ A read is tracked for refusals when ECC is on, it is the only request to its bea
    * - Run
      - Drives
      - Checks beyond the common ones
-   * - ``+test=poison``
+   * - ``+test=poison``, and ``+test=errors`` after its own test
      - ``POISON_ENABLE`` read after reset and after writes of all ones, 0xFFFFFFF5 and 0, and a write with nonzero ``addr[28:8]``. Then eight enable masks, each with every port taking from every channel status 2 reads and partial writes over an uncorrectable word, status 1 and 0 reads and writes, status 3 answers and configuration answers. Last, double-bit errors read with ECC off.
      - poison on every response; the run fails unless every port and channel pair saw a status 2 read and write with its enable set and with it clear
-   * - ``+test=starvation``
+   * - ``+test=starvation``, and ``+test=hazards`` after its own test
      - For each port and each of channels 3, 2 and 1, the port streams reads to the channels of higher priority, whose links answer after 28 cycles, and every 48th read to the low channel, whose link answers after 2 cycles. One phase adds 30% response stalls.
      - the refusal bound above; each phase must show contention in at least half of its 12 trials
 
-``make eco-bench`` passes all 14 runs on the ECO revision. On the frozen RTL with the ECO bench both new runs fail, as they must: ``poison`` on index 0x10 answered with status 3, and ``starvation`` on a channel 3 read refused eight times (``port 0 loaded source 1 at edge 640, refusing the read 8 times, more than 7``). ``config`` and both ``random`` runs fail there too, because they use index 0x10 as a register (``make eco-bench ECO_PATCHES=eco/bench.patch ECO_DIR=build/eco_base``).
+``make eco-bench`` passes all 12 runs on the ECO revision. The ECO tests were first written as two runs of their own, and on the frozen RTL with the ECO bench both failed, as they must: ``poison`` on index 0x10 answered with status 3, and ``starvation`` on a channel 3 read refused eight times (``port 0 loaded source 1 at edge 640, refusing the read 8 times, more than 7``). ``config`` and both ``random`` runs fail there too, because they use index 0x10 as a register (``make eco-bench ECO_PATCHES=eco/bench.patch ECO_DIR=build/eco_base``).
 
 Not checked for ECO 1: that a channel is not granted ahead of its seventh refusal, since the ports do not show when its response reached the arbiter; writes, reads queued behind their own channel's responses and reads whose check line is not resident; and seven refusals caused by the configuration unit alone, which serves one access at a time. Poison is not judged in cycles without a response beyond being known. The third exemption of the five-cycle bound still takes only a channel of lower index as a source of higher priority, so in the ECO revision a read whose earlier same-channel response waits behind a higher-index channel at seven refusals could be flagged late. No run has shown it.
 

@@ -1,16 +1,27 @@
-diff --git a/design.json b/design.json
-index 03e1f00..998f194 100644
---- a/design.json
-+++ b/design.json
-@@ -62,6 +62,8 @@
-       "+test=config",
-       "+test=backpressure",
-       "+test=hazards",
-+      "+test=poison",
-+      "+test=starvation",
-       "+test=random +seed=1",
-       "+test=random +seed=2"
-     ]
+diff --git a/tb/hekate_iecc_tb.sv b/tb/hekate_iecc_tb.sv
+index 5106aa0..abfdd8f 100644
+--- a/tb/hekate_iecc_tb.sv
++++ b/tb/hekate_iecc_tb.sv
+@@ -1798,11 +1798,17 @@ module hekate_iecc_tb;
+       "byte_enables": test_byte_enables();
+       "same_set": test_same_set();
+       "hold_full": test_hold_full();
+-      "errors": test_errors();
++      "errors": begin
++        test_errors();
++        test_poison();
++      end
+       "reset": test_reset();
+       "config": test_config();
+       "backpressure": test_random(500, 1);
+-      "hazards": test_hazards();
++      "hazards": begin
++        test_hazards();
++        test_starvation();
++      end
+       "poison": test_poison();
+       "starvation": test_starvation();
+       "random": test_random(1000, 0);
 diff --git a/tb/iecc_bench_pkg.sv b/tb/iecc_bench_pkg.sv
 index 5a0c732..71a5dd6 100644
 --- a/tb/iecc_bench_pkg.sv
