@@ -469,7 +469,7 @@ ECO_GDS := $(ECO_FLOW_DIR)/$(DESIGN).gds
 ECO_SHARED = $(FLOW_SHARED) flow/eco_scan.tcl $(SDC_SOURCES) tools/eco.mk
 ECO_CHECKS := changes scan timing routing
 
-.PHONY: eco eco-equivalence
+.PHONY: eco eco-equivalence eco-frozen
 
 eco: $(ECO_CHECKS:%=$(ECO_FLOW_DIR)/%.verdict) $(ECO_GDS)
 	@cat $(ECO_CHECKS:%=$(ECO_FLOW_DIR)/%.verdict)
@@ -525,9 +525,10 @@ $(eval $(call eco_step,$(ECO_FINISH_STAGE),$(call stage_script,$(FINISH_STAGE)),
 $(eval $(call eco_step,changes,flow/eco_compare.tcl,$(ECO_FINAL_DB) $(ECO_BASE_PLACES),$(ECO_FLOW_DIR)/changes.verdict,\
   INPUT_DB=$(ECO_FINAL_DB) PLACE_FILE=$(ECO_BASE_PLACES) REPORT_FILE=$(ECO_REPORT_DIR)/changes.txt \
   DETAIL_FILE=$(ECO_REPORT_DIR)/changed_cells.txt VERDICT_FILE=$(ECO_FLOW_DIR)/changes.verdict))
-$(eval $(call eco_step,scan,flow/eco_scan_check.tcl,$(ECO_FINAL_DB) $(ECO_BASE_CHAINS) $(ECO_PLAN) $(ECO_ANCHORS),$(ECO_FLOW_DIR)/scan.verdict,\
+ECO_SCAN_REPORT := $(ECO_FLOW_DIR)/scan_chains.txt
+$(eval $(call eco_step,scan,flow/eco_scan_check.tcl,$(ECO_FINAL_DB) $(ECO_BASE_CHAINS) $(ECO_PLAN) $(ECO_ANCHORS),$(ECO_FLOW_DIR)/scan.verdict $(ECO_SCAN_REPORT),\
   INPUT_DB=$(ECO_FINAL_DB) BASE_CHAIN_FILE=$(ECO_BASE_CHAINS) PLAN_FILE=$(ECO_PLAN) ANCHOR_FILE=$(ECO_ANCHORS) \
-  REPORT_FILE=$(ECO_REPORT_DIR)/scan_chains.txt VERDICT_FILE=$(ECO_FLOW_DIR)/scan.verdict))
+  REPORT_FILE=$(ECO_REPORT_DIR)/scan_chains.txt CHAIN_REPORT=$(ECO_SCAN_REPORT) VERDICT_FILE=$(ECO_FLOW_DIR)/scan.verdict))
 $(eval $(call eco_step,timing,flow/eco_timing.tcl,$(ECO_FINAL_DB) $(ECO_ANCHORS),$(ECO_FLOW_DIR)/timing.verdict,\
   INPUT_DB=$(ECO_FINAL_DB) ANCHOR_FILE=$(ECO_ANCHORS) TIMING_FILE=$(ECO_REPORT_DIR)/timing.txt \
   LEAF_FILE=$(ECO_REPORT_DIR)/clock_leaves.txt VERDICT_FILE=$(ECO_FLOW_DIR)/timing.verdict))
@@ -543,13 +544,19 @@ eco-equivalence: $(ECO_FINAL_DB) $(ECO_NETLIST)
 
 # hand-off views of the final stage: the GDS, LEF, netlist with scan ports and SPEF,
 # a Liberty timing model and SDC for each corner in functional mode, and the SDC
-# of shift mode
+# of shift mode; the base revision's in build/handoff, the ECO revision's in
+# build/eco/handoff
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_DB := $(FLOW_DIR)/$(FINISH_STAGE).odb
 HANDOFF_VIEWS := $(HANDOFF_CORNERS:%=func_%) shift_ss
 
-handoff: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_func_%.lib) $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/$(DESIGN)_%.sdc) \
+.PHONY: handoff-views
+
+handoff: handoff-views $(ECO_GDS)
+	@$(ECO_MAKE) FINISH_STAGE=$(ECO_FINISH_STAGE) handoff-views
+
+handoff-views: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_func_%.lib) $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/$(DESIGN)_%.sdc) \
   $(HANDOFF_DIR)/$(DESIGN).gds
 
 .SECONDARY: $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/view_%.sig)
@@ -576,35 +583,59 @@ $(HANDOFF_DIR)/$(DESIGN)_shift_%.sdc: $(HANDOFF_DIR)/view_shift_%.sig
 	@echo "== hand-off SDC, shift at $*"
 	$(call handoff_timing,$(HANDOFF_DB),$(HANDOFF_DIR),shift,$*,0)
 
-# sign-off: the command on the routed block, then the project's own checks, each
-# run whatever the others gave.  RECORD=1 writes the run's figures to
-# runs/signoff.csv, which the check 'record' compares later runs with.
+# sign-off: the command on the routed base and on the ECO revision side by side,
+# then the project's own checks on each, every check run whatever the others gave.
+# RECORD=1 writes the runs' figures to runs/signoff.csv, which the check 'record'
+# compares later runs with.  SIGNOFF_CORES is each run's share of the cores.
 SIGNOFF_CORES ?= 2
 RECORD ?=
 SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
 FINAL_DEF := $(FLOW_DIR)/$(FINISH_STAGE).def
 FINAL_NETLIST := $(FLOW_DIR)/export/$(FINISH_STAGE).v
 OWN_CHECKS := floorplan-final check-layout check-clocks scan-shift xcheck xcheck-netlist
+OWN_DIR := $(BUILD)/own
+ECO_OWN_MAKE = $(ECO_MAKE) FINISH_STAGE=$(ECO_FINISH_STAGE) EXPORT_STAGE=$(ECO_FINISH_STAGE) SCAN_REPORT=$(ECO_SCAN_REPORT) \
+  CHECK_DEF=$(ECO_FINAL_DB:.odb=.def) CHECK_SPEF_DIR=$(BUILD)/signoff/$(DESIGN)_eco/parasitics
 
-signoff: $(GDS_FILE)
+# configuration, log folder
+define signoff_run
+signoff run $(1) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) > $(2)/signoff.log 2>&1; echo $$? > $(2)/signoff.status
+endef
+
+# revision, make command, log folder
+define own_checks
+for check in $(OWN_CHECKS); do \
+  $(2) $$check > $(3)/$$check.log 2>&1 && echo "pass  $(1) $$check" \
+    || { echo "FAIL  $(1) $$check ($(3)/$$check.log)"; tail -5 $(3)/$$check.log; echo $(1)-$$check >> $(OWN_DIR)/failed.txt; }; \
+done
+endef
+
+signoff: $(GDS_FILE) eco
 	$(MAKE) --no-print-directory EXPORT_STAGE=$(FINISH_STAGE) $(FINAL_NETLIST)
-	@echo "== sign-off of $(FINISH_STAGE)"
-	@mkdir -p $(BUILD)/own
-	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) > $(BUILD)/own/signoff.log 2>&1 || failed="signoff"; \
-	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +(fail|note)' $(BUILD)/own/signoff.log; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > $(BUILD)/own/$$check.log 2>&1 && echo "pass  $$check" \
-	    || { echo "FAIL  $$check ($(BUILD)/own/$$check.log)"; tail -5 $(BUILD)/own/$$check.log; failed="$$failed $$check"; }; \
-	done; \
-	if [ -n "$$failed" ]; then echo "sign-off and own checks: failed$$failed"; exit 1; fi; \
-	echo "sign-off and own checks: all passed"
+	$(ECO_OWN_MAKE) $(ECO_FLOW_DIR)/export/$(ECO_FINISH_STAGE).v
+	@rm -rf $(OWN_DIR) && mkdir -p $(OWN_DIR)/base $(OWN_DIR)/eco && touch $(OWN_DIR)/failed.txt
+	@echo "== sign-off of $(FINISH_STAGE) and of the ECO revision's $(ECO_FINISH_STAGE)"
+	@{ $(call signoff_run,signoff/$(DESIGN).toml,$(OWN_DIR)/base); } & \
+	  { $(call signoff_run,signoff/$(DESIGN)_eco.toml,$(OWN_DIR)/eco); } & wait
+	@for revision in base eco; do \
+	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +(fail|note)' $(OWN_DIR)/$$revision/signoff.log; \
+	  [ "$$(cat $(OWN_DIR)/$$revision/signoff.status)" = 0 ] || echo $$revision-signoff >> $(OWN_DIR)/failed.txt; \
+	done
+	@$(call own_checks,base,$(MAKE) --no-print-directory,$(OWN_DIR)/base)
+	@$(call own_checks,eco,$(ECO_OWN_MAKE),$(OWN_DIR)/eco)
+	@if [ -s $(OWN_DIR)/failed.txt ]; then echo "sign-off and own checks: failed $$(tr '\n' ' ' < $(OWN_DIR)/failed.txt)"; exit 1; fi; \
+	  echo "sign-off and own checks: all passed in both revisions"
+
+# the [frozen] exceptions of the ECO revision's sign-off, from its change report
+eco-frozen: $(ECO_FLOW_DIR)/changes.verdict
+	scripts/eco_frozen_table $(ECO_REPORT_DIR)/changed_cells.txt signoff/$(DESIGN)_eco.frozen.toml
 
 floorplan-final: $(FLOW_DIR)/$(FINISH_STAGE).odb $(NETLIST)
 	scripts/check_floorplan $(FINAL_DEF) $(NETLIST)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/picture $(BUILD)/scan $(BUILD)/xcheck $(BUILD)/own $(BUILD)/signoff $(BUILD)/checks
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/picture $(BUILD)/scan $(BUILD)/xcheck $(BUILD)/own $(BUILD)/signoff $(BUILD)/checks \
+	  $(BUILD)/eco $(BUILD)/handoff
 
 # layout checks on the routed design, and their bad cases
 .PHONY: check-layout check-clocks test-checks
@@ -625,18 +656,20 @@ check-clocks:
 	  status=$$?; cat $(CHECKS_DIR)/clocks.txt; exit $$status
 
 # each case must fail with exactly the output kept beside it
-CHECK_CASES := floorplan layout layout_syntax clocks clocks_inputs
+CHECK_CASES := floorplan layout layout_syntax clocks clocks_inputs eco_frozen_table
 check_case_floorplan := scripts/check_floorplan tests/cases/check_floorplan/bad_floorplan.def tests/cases/check_floorplan/bad_floorplan.v
 check_case_layout := scripts/check_layout tests/cases/check_layout/bad_layout.def
 check_case_layout_syntax := scripts/check_layout tests/cases/check_layout/bad_syntax.def
 check_case_clocks := scripts/check_clocks --tables tests/cases/check_clocks/SS.tsv tests/cases/check_clocks/FF.tsv
 check_case_clocks_inputs := scripts/check_clocks --def tests/cases/check_layout/bad_layout.def --spef tests/cases/check_clocks \
   --out $(CHECKS_DIR)/cases/clocks_inputs
+check_case_eco_frozen_table := scripts/eco_frozen_table tests/cases/eco_frozen_table/changed_cells.txt $(CHECKS_DIR)/cases/eco_frozen.toml
 check_expected_floorplan := tests/cases/check_floorplan/expected.txt
 check_expected_layout := tests/cases/check_layout/expected.txt
 check_expected_layout_syntax := tests/cases/check_layout/expected_syntax.txt
 check_expected_clocks := tests/cases/check_clocks/expected.txt
 check_expected_clocks_inputs := tests/cases/check_clocks/expected_inputs.txt
+check_expected_eco_frozen_table := tests/cases/eco_frozen_table/expected.txt
 
 test-checks:
 	@mkdir -p $(CHECKS_DIR)/cases

@@ -59,6 +59,26 @@ foreach fault $faults {
 }
 close $report
 
+# chain lengths and extents in the form of the stitch report, for the shift simulation
+set dbu [$block getDbUnitsPerMicron]
+set lengths_report [open $::env(CHAIN_REPORT) w]
+puts $lengths_report [format "%-6s %7s %9s %9s %9s %9s  %s" chain length x_low y_low x_high y_high last]
+dict for {chain flops} $chains {
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lassign [[$block findInst [lindex $flop 0]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  puts $lengths_report [format "%-6d %7d %9.2f %9.2f %9.2f %9.2f  %s" $chain [llength $flops] \
+    [expr {double([lindex $xs 0]) / $dbu}] [expr {double([lindex $ys 0]) / $dbu}] \
+    [expr {double([lindex $xs end]) / $dbu}] [expr {double([lindex $ys end]) / $dbu}] [lindex $flops end 0]]
+}
+close $lengths_report
+
 if {[llength $faults] > 0} {
   utl::error FLW 150 "scan chains: [lindex $faults 0], and [expr {[llength $faults] - 1}] more faults"
 }
