@@ -621,6 +621,9 @@ signoff: $(GDS_FILE) eco
 	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +(fail|note)' $(OWN_DIR)/$$revision/signoff.log; \
 	  [ "$$(cat $(OWN_DIR)/$$revision/signoff.status)" = 0 ] || echo $$revision-signoff >> $(OWN_DIR)/failed.txt; \
 	done
+	@$(if $(RECORD),for name in $(DESIGN) $(DESIGN)_eco; do \
+	  grep -q "^$$name," runs/signoff.csv || { echo "FAIL  runs/signoff.csv has no figures of $$name"; echo $$name-record >> $(OWN_DIR)/failed.txt; }; \
+	done)
 	@$(call own_checks,base,$(MAKE) --no-print-directory,$(OWN_DIR)/base)
 	@$(call own_checks,eco,$(ECO_OWN_MAKE),$(OWN_DIR)/eco)
 	@if [ -s $(OWN_DIR)/failed.txt ]; then echo "sign-off and own checks: failed $$(tr '\n' ' ' < $(OWN_DIR)/failed.txt)"; exit 1; fi; \
