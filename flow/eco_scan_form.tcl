@@ -85,18 +85,55 @@ foreach inst [$block getInsts] {
 set new_flops [lsort -dictionary $new_flops]
 utl::report "[llength $new_flops] new flip-flops"
 
+# chain regions of the base
+set regions [dict create]
+dict for {chain flops} $chains {
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lassign [dict get $places [lindex $flop 0]] master x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  dict set regions $chain [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
+# the chain whose region holds a place, or lies nearest it
+proc region_chain {regions x y} {
+  set best ""
+  set best_distance 0
+  dict for {chain box} $regions {
+    lassign $box x_low y_low x_high y_high
+    set distance [expr {max(0.0, $x_low - $x, $x - $x_high) + max(0.0, $y_low - $y, $y - $y_high)}]
+    set centre [expr {abs(($x_low + $x_high) / 2.0 - $x) + abs(($y_low + $y_high) / 2.0 - $y)}]
+    if {$best eq "" || $distance < $best_distance || ($distance == $best_distance && $centre < $best_centre)} {
+      set best $chain
+      set best_distance $distance
+      set best_centre $centre
+    }
+  }
+  return $best
+}
+
 # anchors
 # A new flip-flop follows the nearest register of its module on the same clock
-# net, so that the two can share a leaf. Without rough places the new flip-flops
-# stay out of the chains.
+# net in the chain whose region holds it, so that the two can share a leaf and
+# every chain keeps its region. Where the module has no such register, the
+# nearest register of the chain on that net serves. Without rough places the new
+# flip-flops stay out of the chains.
 set anchors [dict create]
 set placed [info exists ::env(NEW_PLACE_FILE)]
 if {$placed} {
   set new_places [read_places $::env(NEW_PLACE_FILE)]
   set candidates [dict create]
-  dict for {key name} $base_names {
-    if {[dict exists $eco_names $key]} {
-      dict lappend candidates [lindex [split $name .] 0] $name
+  dict for {chain flops} $chains {
+    foreach flop $flops {
+      set name [lindex $flop 0]
+      if {[dict exists $eco_names [register_key $name]]} {
+        dict lappend candidates $chain [list [lindex [split $name .] 0] $name]
+      }
     }
   }
   set output [open $::env(ANCHOR_FILE) w]
@@ -107,26 +144,33 @@ if {$placed} {
     }
     lassign [dict get $new_places $name] x y
     set clock_net [[[$block findInst $name] findITerm CLK] getNet]
-    set best ""
-    set best_distance 0
     set module [lindex [split $name .] 0]
-    if {![dict exists $candidates $module]} {
-      utl::error FLW 121 "no register of the base lies in $module"
-    }
-    foreach base_name [dict get $candidates $module] {
-      set eco_name [dict get $eco_names [register_key $base_name]]
-      if {[[[$block findInst $eco_name] findITerm CLK] getNet] ne $clock_net} {
-        continue
+    set chain [region_chain $regions $x $y]
+    set best ""
+    foreach same_module {1 0} {
+      set best_distance 0
+      foreach candidate [dict get $candidates $chain] {
+        lassign $candidate candidate_module base_name
+        if {$same_module && $candidate_module ne $module} {
+          continue
+        }
+        set eco_name [dict get $eco_names [register_key $base_name]]
+        if {[[[$block findInst $eco_name] findITerm CLK] getNet] ne $clock_net} {
+          continue
+        }
+        lassign [dict get $places $base_name] master base_x base_y
+        set distance [expr {abs($base_x - $x) + abs($base_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $base_name
+          set best_distance $distance
+        }
       }
-      lassign [dict get $places $base_name] master base_x base_y
-      set distance [expr {abs($base_x - $x) + abs($base_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $base_name
-        set best_distance $distance
+      if {$best ne ""} {
+        break
       }
     }
     if {$best eq ""} {
-      utl::error FLW 125 "no register of the base in $module shares the clock net of $name"
+      utl::error FLW 125 "no register of chain $chain shares the clock net of $name"
     }
     dict lappend anchors [register_key $best] $name
     lassign [dict get $places $best] master best_x best_y orient status leaf

@@ -3,7 +3,7 @@
 [frozen]
 start = "$build/flow/12_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "The ECO revision is the routed base with the cells of the changed logic added. New registers join their anchors' clock leaves, two base registers come back from synthesis under the name of the other reset form, and the listed base cells were removed from the changed logic or moved by at most 0.81 um to make room (runs/eco_layout.rst)."
+reason = "The ECO revision is the routed base with the cells of the changed logic added. New registers join their anchors' clock leaves, two base registers come back from synthesis under the name of the other reset form, and the listed base cells were removed from the changed logic or moved to make room (runs/eco_layout.rst)."
 except = [
   # new registers
   "u_config.poison_enable[0]$_DFFE_PP_",
@@ -99,70 +99,77 @@ except = [
   "remap35230",
   "remap37502",
   "remap37523",
+  "hold50406",
+  "hold53048",
   # base cells moved
   "_145401_",
   "_147117_",
-  "_148704_",
   "_153291_",
-  "_154023_",
-  "_157204_",
   "_157470_",
   "_159198_",
   "_161334_",
+  "_161806_",
   "_161808_",
   "_162041_",
-  "_166999_",
-  "_167002_",
-  "_167010_",
   "_167650_",
   "_167654_",
   "_167663_",
+  "_167958_",
   "_169820_",
+  "_172875_",
   "_175255_",
-  "_178120_",
+  "_178118_",
+  "_178123_",
   "_178155_",
   "_184376_",
   "_186395_",
+  "_190698_",
   "_190708_",
   "_191266_",
   "_191996_",
   "_193192_",
-  "_193304_",
-  "_193338_",
-  "_193352_",
+  "_193254_",
+  "_193260_",
+  "_193262_",
+  "_193267_",
   "_193988_",
   "_200958_",
   "_201001_",
   "_201018_",
   "_201149_",
-  "_201838_",
   "_202428_",
+  "_202440_",
   "_205522_",
   "_205527_",
   "_207466_",
   "_209571_",
+  "_212969_",
+  "_216438_",
+  "_216439_",
   "hold52526",
   "load_slew30286",
-  "load_slew30464",
+  "load_slew30365",
+  "rebuffer11694",
   "rebuffer11787",
   "rebuffer11791",
+  "rebuffer12734",
   "rebuffer12744",
-  "rebuffer12748",
   "rebuffer12777",
-  "rebuffer1483",
   "rebuffer15044",
   "rebuffer19106",
   "rebuffer20571",
   "rebuffer21744",
+  "rebuffer24348",
   "rebuffer8011",
   "rebuffer8595",
   "remap35111",
+  "remap37503",
   "scan_enable_buffer_0_1021",
+  "u_channel0.g_input[0].stored_wdata[248]$_DFF_P_",
+  "u_channel1.g_input[0].stored_wdata[129]$_DFF_P_",
   "u_channel1.g_input[1].stored_wdata[100]$_DFF_P_",
-  "u_channel1.g_input[1].stored_wdata[211]$_DFF_P_",
   "u_channel2.g_input[0].stored_addr[2]$_DFF_P_",
   "u_channel2.g_input[1].stored_addr[3]$_DFF_P_",
   "u_channel2.x1_tag[4]$_DFF_P_",
   "u_channel3.g_input[1].stored_addr[2]$_DFF_P_",
-  "u_port1.noc_rsp_rdata[249]$_DFF_P_",
 ]
