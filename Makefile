@@ -583,11 +583,13 @@ $(HANDOFF_DIR)/$(DESIGN)_shift_%.sdc: $(HANDOFF_DIR)/view_shift_%.sig
 	@echo "== hand-off SDC, shift at $*"
 	$(call handoff_timing,$(HANDOFF_DB),$(HANDOFF_DIR),shift,$*,0)
 
-# sign-off: the command on the routed base and on the ECO revision side by side,
-# then the project's own checks on each, every check run whatever the others gave.
-# RECORD=1 writes the runs' figures to runs/signoff.csv, which the check 'record'
-# compares later runs with.  SIGNOFF_CORES is each run's share of the cores.
+# sign-off: the command on each revision, the routed base first, then the project's
+# own checks on it, every check run whatever the others gave.  The two runs do not
+# fit side by side in 47 GB.  RECORD=1 writes the runs' figures to runs/signoff.csv,
+# which the check 'record' compares later runs with.  SIGNOFF_REVISIONS may name
+# one revision alone.
 SIGNOFF_CORES ?= 2
+SIGNOFF_REVISIONS ?= base eco
 RECORD ?=
 SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
 FINAL_DEF := $(FLOW_DIR)/$(FINISH_STAGE).def
@@ -596,38 +598,33 @@ OWN_CHECKS := floorplan-final check-layout check-clocks scan-shift xcheck xcheck
 OWN_DIR := $(BUILD)/own
 ECO_OWN_MAKE = $(ECO_MAKE) FINISH_STAGE=$(ECO_FINISH_STAGE) EXPORT_STAGE=$(ECO_FINISH_STAGE) SCAN_REPORT=$(ECO_SCAN_REPORT) \
   CHECK_DEF=$(ECO_FINAL_DB:.odb=.def) CHECK_SPEF_DIR=$(BUILD)/signoff/$(DESIGN)_eco/parasitics
+signoff_name_base := $(DESIGN)
+signoff_name_eco := $(DESIGN)_eco
+own_make_base = $(MAKE) --no-print-directory
+own_make_eco = $(ECO_OWN_MAKE)
 
-# configuration, log folder
-define signoff_run
-signoff run $(1) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) > $(2)/signoff.log 2>&1; echo $$? > $(2)/signoff.status
-endef
-
-# revision, make command, log folder
-define own_checks
+# one revision: the command, its verdict lines, the figures it recorded, the own checks
+define revision_signoff
+echo "== sign-off of the $(1) revision"; \
+mkdir -p $(OWN_DIR)/$(1); \
+signoff run signoff/$(signoff_name_$(1)).toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) > $(OWN_DIR)/$(1)/signoff.log 2>&1 \
+  || echo $(1)-signoff >> $(OWN_DIR)/failed.txt; \
+grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +(fail|note)' $(OWN_DIR)/$(1)/signoff.log; \
+$(if $(RECORD),grep -q "^$(signoff_name_$(1))$(comma)" runs/signoff.csv \
+  || { echo "FAIL  runs/signoff.csv has no figures of $(signoff_name_$(1))"; echo $(1)-record >> $(OWN_DIR)/failed.txt; };) \
 for check in $(OWN_CHECKS); do \
-  $(2) $$check > $(3)/$$check.log 2>&1 && echo "pass  $(1) $$check" \
-    || { echo "FAIL  $(1) $$check ($(3)/$$check.log)"; tail -5 $(3)/$$check.log; echo $(1)-$$check >> $(OWN_DIR)/failed.txt; }; \
-done
+  $(own_make_$(1)) $$check > $(OWN_DIR)/$(1)/$$check.log 2>&1 && echo "pass  $(1) $$check" \
+    || { echo "FAIL  $(1) $$check ($(OWN_DIR)/$(1)/$$check.log)"; tail -5 $(OWN_DIR)/$(1)/$$check.log; echo $(1)-$$check >> $(OWN_DIR)/failed.txt; }; \
+done;
 endef
 
 signoff: $(GDS_FILE) eco
 	$(MAKE) --no-print-directory EXPORT_STAGE=$(FINISH_STAGE) $(FINAL_NETLIST)
 	$(ECO_OWN_MAKE) $(ECO_FLOW_DIR)/export/$(ECO_FINISH_STAGE).v
-	@rm -rf $(OWN_DIR) && mkdir -p $(OWN_DIR)/base $(OWN_DIR)/eco && touch $(OWN_DIR)/failed.txt
-	@echo "== sign-off of $(FINISH_STAGE) and of the ECO revision's $(ECO_FINISH_STAGE)"
-	@{ $(call signoff_run,signoff/$(DESIGN).toml,$(OWN_DIR)/base); } & \
-	  { $(call signoff_run,signoff/$(DESIGN)_eco.toml,$(OWN_DIR)/eco); } & wait
-	@for revision in base eco; do \
-	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +(fail|note)' $(OWN_DIR)/$$revision/signoff.log; \
-	  [ "$$(cat $(OWN_DIR)/$$revision/signoff.status)" = 0 ] || echo $$revision-signoff >> $(OWN_DIR)/failed.txt; \
-	done
-	@$(if $(RECORD),for name in $(DESIGN) $(DESIGN)_eco; do \
-	  grep -q "^$$name," runs/signoff.csv || { echo "FAIL  runs/signoff.csv has no figures of $$name"; echo $$name-record >> $(OWN_DIR)/failed.txt; }; \
-	done)
-	@$(call own_checks,base,$(MAKE) --no-print-directory,$(OWN_DIR)/base)
-	@$(call own_checks,eco,$(ECO_OWN_MAKE),$(OWN_DIR)/eco)
+	@rm -rf $(OWN_DIR) && mkdir -p $(OWN_DIR) && touch $(OWN_DIR)/failed.txt
+	@$(foreach revision,$(SIGNOFF_REVISIONS),$(call revision_signoff,$(revision)))
 	@if [ -s $(OWN_DIR)/failed.txt ]; then echo "sign-off and own checks: failed $$(tr '\n' ' ' < $(OWN_DIR)/failed.txt)"; exit 1; fi; \
-	  echo "sign-off and own checks: all passed in both revisions"
+	  echo "sign-off and own checks: all passed, revisions $(SIGNOFF_REVISIONS)"
 
 # the [frozen] exceptions of the ECO revision's sign-off, from its change report
 eco-frozen: $(ECO_FLOW_DIR)/changes.verdict
