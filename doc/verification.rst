@@ -491,7 +491,7 @@ A read is tracked for refusals when ECC is on, it is the only request to its bea
      - For each port and each of channels 3, 2 and 1, the port streams reads to the channels of higher priority, whose links answer after 28 cycles, and every 48th read to the low channel, whose link answers after 2 cycles. One phase adds 30% response stalls.
      - the refusal bound above; each phase must show contention in at least half of its 12 trials
 
-``make eco-bench`` passes all 12 runs on the ECO revision. The ECO tests were first written as two runs of their own, and on the frozen RTL with the ECO bench both failed, as they must: ``poison`` on index 0x10 answered with status 3, and ``starvation`` on a channel 3 read refused eight times (``port 0 loaded source 1 at edge 640, refusing the read 8 times, more than 7``). ``config`` and both ``random`` runs fail there too, because they use index 0x10 as a register (``make eco-bench ECO_PATCHES=eco/bench.patch ECO_DIR=build/eco_base``).
+``make eco-bench`` passes all 12 runs on the ECO revision. On the frozen RTL with the ECO bench, five runs fail, as they must. ``errors`` fails in its poison test on index 0x10 answered with status 3, and ``hazards`` in its starvation test on a channel 3 read refused eight times (``port 0 loaded source 1 at edge 37067, refusing the read 8 times, more than 7``). ``config`` and both ``random`` runs fail too, because they use index 0x10 as a register (``make eco-bench ECO_PATCHES=eco/bench.patch ECO_DIR=build/eco_base``).
 
 Not checked for ECO 1: that a channel is not granted ahead of its seventh refusal, since the ports do not show when its response reached the arbiter; writes, reads queued behind their own channel's responses and reads whose check line is not resident; and seven refusals caused by the configuration unit alone, which serves one access at a time. Poison is not judged in cycles without a response beyond being known. The third exemption of the five-cycle bound still takes only a channel of lower index as a source of higher priority, so in the ECO revision a read whose earlier same-channel response waits behind a higher-index channel at seven refusals could be flagged late. No run has shown it.
 
