@@ -650,7 +650,7 @@ ECO layout
      - ``flow/finish.tcl``
      - fill, database and DEF, as for the base
 
-The anchor of a new flip-flop is the register of its module (the first level of its name) on the same clock net of the netlist that lies nearest its rough place. The new flip-flop follows the anchor in its chain and is moved to the anchor's clock leaf, because the layout update hangs it on the nearest leaf, whose arrival differs from the anchor's. Before the move the shift link from ``u_response_crossbar.refusal_count[5]`` into the register after it failed hold by 52 ps at SS. Registers pair with the base by their name without the kind suffix of synthesis (``$_DFF_P_``), since ``u_port1.edge_rsp_credit`` and ``u_port2.edge_rsp_credit`` changed suffix in the ECO synthesis. They keep the names of that synthesis, through which the equivalence check pairs them.
+The anchor of a new flip-flop is taken in the base chain whose region (the box of its flip-flops) holds the new flip-flop's rough place, or lies nearest it, so that every chain keeps its region. It is the register of that chain on the same clock net of the netlist that lies nearest the rough place, of the flip-flop's own module (the first level of its name) where the chain has one on that net, and of any module otherwise. The new flip-flop follows the anchor in its chain and is moved to the anchor's clock leaf, because the layout update hangs it on the nearest leaf, whose arrival differs from the anchor's. Before the move the shift link from ``u_response_crossbar.refusal_count[5]`` into the register after it failed hold by 52 ps at SS. Registers pair with the base by their name without the kind suffix of synthesis (``$_DFF_P_``), since ``u_port1.edge_rsp_credit`` and ``u_port2.edge_rsp_credit`` changed suffix in the ECO synthesis. They keep the names of that synthesis, through which the equivalence check pairs them.
 
 .. list-table:: ECO checks, reports in build/eco/reports
    :header-rows: 1
@@ -662,7 +662,7 @@ The anchor of a new flip-flop is the register of its module (the first level of 
      - ``changes.txt``, ``changed_cells.txt``
      - more than 1% of the base's instances (fillers, decaps and taps aside) moved, or a port, SRAM or clock-tree cell moved, added, removed or resized
    * - ``scan``
-     - ``scan_chains.txt``
+     - ``scan_chains.txt``, and the chain lengths in the stitch report's form in ``build/eco/flow/scan_chains.txt`` for the shift simulation
      - a scan flip-flop is off the chains, a chain differs from the plan, or a new flip-flop follows neither its anchor nor a new flip-flop of the same anchor
    * - ``timing``
      - ``timing.txt``, ``clock_leaves.txt``
@@ -672,6 +672,17 @@ The anchor of a new flip-flop is the register of its module (the first level of 
      - the final database has a router violation, a wiring fault or an antenna violation
 
 The GDS rule then writes ``build/eco/flow/hekate_iecc.gds``. ``make eco-equivalence`` exports the netlist of ``8_finish`` and proves it equal to the ECO RTL by the equivalence rule, in ``build/eco/equivalence/flow/``. The last run is recorded in ``runs/eco_layout.rst``.
+
+ECO sign-off
+------------
+
+The ECO revision has its own sign-off configuration, ``signoff/hekate_iecc_eco.toml``. It includes the same locked limits as the base and takes the same modes, port settings, SRAM models, scan insertion, workload and coverage exclusion. Its design description is ``build/eco/design.json``, so the bench, coverage, mutants and the equivalence to the RTL judge the patched sources, and its files are the ECO synthesis netlist, ``build/eco/flow/8_finish.def`` and the ECO GDS. The base's allowance for the four constant poison outputs is left out, because ECO 2 drives them.
+
+Its ``[frozen]`` table, in ``signoff/hekate_iecc_eco.frozen.toml``, compares the final layout with the base's ``12_finish.def`` and keeps the ports, pin shapes, pin order, outline, clock tree and placement. The exceptions name the 16 new registers, which join existing clock leaves, the two registers of ``edge_rsp_credit`` that synthesis names by the other reset form, and each base cell that the ECO removed or moved. ``scripts/eco_frozen_table`` writes the file from ``build/eco/reports/changed_cells.txt``, and ``make eco-frozen`` runs it after a change of the ECO layout. Any other change of those kinds fails the check. The file is generated and committed.
+
+A goal holds the moved and removed base cells together to 1% of the base's 174,351 placed cells other than fill, that is 1,743.
+
+``make signoff`` runs both configurations side by side, each with ``SIGNOFF_CORES`` cores, and then the project's own checks on each revision. On the ECO revision the floorplan and layout checks read ``8_finish.def``, the clock check reads the ECO sign-off's extraction, the scan shift runs through the chains that the ECO ``scan`` check traces in the final database (``build/eco/flow/scan_chains.txt``), and the reset check runs on the ECO RTL and the ECO netlist.
 
 Hierarchy
 =========

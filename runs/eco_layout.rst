@@ -110,7 +110,67 @@ Two steps decided the result. The layout update put six of the new flip-flops on
 
 The time and memory of the layout sessions are those in ``build/eco/flow/logs/*.time``. Those of synthesis, the GDS and the equivalence check were sampled once a second.
 
+Second run, anchors by chain region
+===================================
+
+The project's floorplan check on the ECO layout (``scripts/check_floorplan`` on ``8_finish.def``, one of the own checks of ``make signoff``) failed where the base passes:
+
+.. code-block:: text
+
+   chains: 3057 3057 3057 3057 3057 3057 3073 3058 3057 3057 3057 3058 3057 3057 3057 3058
+   FAIL  398 flip-flops of chain 7 lie in the region of chain 6
+
+The four ``poison_enable`` bits were placed next to the poison gates at the north ports, at y = 189 to 203 um, inside chain 7's region (y from 188.06 um). Their anchor, the nearest register of ``u_config`` on the same clock net, lay in chain 6 at y = 178.5 um, 22 to 42 um away. So chain 6 reached over the south part of chain 7's region, and the new flip-flops hung on a leaf 42 um away.
+
+The anchor is now taken in the base chain whose region holds the new flip-flop's rough place: the nearest register of its own module on the same clock net there, or, where the module has none, the nearest register of the chain on that net. None of ``u_config``'s 13 registers in chain 7 shares the enables' clock net, so the four enables now follow port registers within 2.5 um, in chain 7 on ``clknet_leaf_184_clk`` and ``clknet_leaf_168_clk``. The twelve ``refusal_count`` bits keep their anchors. ``make eco`` at revision 2cb3de3 redid the steps from ``2_scan_probe`` on, in 199 s.
+
+.. list-table:: First and second run
+   :header-rows: 1
+
+   * - Figure
+     - First run (cf3c476)
+     - Second run (2cb3de3)
+   * - Chains 6 and 7 (flip-flops)
+     - 3,073 and 3,058
+     - 3,069 and 3,062
+   * - Floorplan check on ``8_finish.def``
+     - fails (chain 6 over chain 7)
+     - passes
+   * - Farthest anchor (um)
+     - 42.25
+     - 4.87
+   * - Setup at SS, before repair on the routed block (ps)
+     - −82.1
+     - −73.3
+   * - Setup at SS / hold at FF, final (ps)
+     - +9.49 / +10.24
+     - +10.65 / +10.24
+   * - Base cells removed, resized, moved
+     - 71, 60, 65 (0.037%)
+     - 73, 66, 70 (0.040%), farthest 0.70 um
+   * - Cells added
+     - 310
+     - 308
+   * - Equivalent to the ECO RTL
+     - yes
+     - yes
+
+The comparison by name of the second run:
+
+.. code-block:: text
+
+   kind           base  removed    added  renamed  resized    moved clock_net
+   register      48915        0       16        2       13        7         0
+   logic         83782       61      274        0       36       44         0
+   repair        17294        6        2        0       17       17         0
+   port           4568        0        4        0        0        0         0
+   hold          12625        2        1        0        0        1         0
+   tie              92        4       11        0        0        0         0
+   total        174363       73      308        2       66       70         0
+
+Every new flip-flop's clock arrives within 1 ps of its anchor's at SS and FF (``build/eco/reports/clock_leaves.txt``). The worst setup endpoint is ``u_port3.noc_rsp_rdata[216]`` (+10.65 ps at SS) and the worst hold endpoint ``u_channel0.x1_wdata[64]`` (+10.24 ps at FF).
+
 Not checked
 ===========
 
-The sign-off has not been run on the ECO revision, and its configuration is not written. The scan shift and reset simulations, the testbench on the ECO netlist, the hand-off views and the project's layout and clock checks have not been run on it either. ``make eco-bench`` covers the ECO RTL alone.
+This record covers ``make eco`` and ``make eco-equivalence``. The sign-off of the ECO revision and the project's own checks on it are recorded with the sign-off runs (``runs/README.rst``).
