@@ -682,7 +682,7 @@ Its ``[frozen]`` table, in ``signoff/hekate_iecc_eco.frozen.toml``, compares the
 
 A goal holds the moved and removed base cells together to 1% of the base's 174,351 placed cells other than fill, that is 1,743.
 
-``make signoff`` runs both configurations side by side, each with ``SIGNOFF_CORES`` cores, and then the project's own checks on each revision. On the ECO revision the floorplan and layout checks read ``8_finish.def``, the clock check reads the ECO sign-off's extraction, the scan shift runs through the chains that the ECO ``scan`` check traces in the final database (``build/eco/flow/scan_chains.txt``), and the reset check runs on the ECO RTL and the ECO netlist.
+``make signoff`` runs the base's configuration and its own checks, and then the ECO revision's. Two runs side by side do not fit in 47 GB, since each sign-off process alone grew to 11 to 13 GB before the kernel stopped both. On the ECO revision the floorplan and layout checks read ``8_finish.def``, the clock check reads the ECO sign-off's extraction, the scan shift runs through the chains that the ECO ``scan`` check traces in the final database (``build/eco/flow/scan_chains.txt``), and the reset check runs on the ECO RTL and the ECO netlist.
 
 Hierarchy
 =========
