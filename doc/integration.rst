@@ -147,7 +147,7 @@ M8 and M9 carry only power. The block's supply pins are its M9 straps, 1.6 um wi
 Hand-off views
 ==============
 
-The block is handed off as GDS, LEF, Liberty timing models for the slow, typical and fast corners, the netlist, parasitics (SPEF) and the constraints (SDC), for the base revision and for the revision with both late changes. ``make handoff`` writes them from each revision's final layout database, the base's into ``build/handoff/`` and the ECO revision's into ``build/eco/handoff/``, with the same file names.
+The block is handed off as GDS, LEF, Liberty timing models for the slow, typical and fast corners, the netlist, parasitics (SPEF) and the constraints (SDC), for the base revision and for the revision with both late changes. ``make handoff`` writes them from each revision's final layout database, the base's into ``build/handoff/`` and the ECO revision's into ``build/eco/handoff/``, with the same file names. The two revisions' LEF abstracts are identical, since the ECO keeps the outline, pins and blockages. Their Liberty models differ at ``noc{p}_rsp_poison``, which the base model gives as a constant output with no arc and the ECO model as an output timed from ``clk`` (557 ps at SS into the smallest load, clock insertion included), as written by ``make handoff`` at revision 83b2b89.
 
 .. list-table::
    :header-rows: 1
