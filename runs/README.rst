@@ -188,6 +188,16 @@ Each run that decided something has a record in this folder, and the table lists
      - as above
      - none of the deck's own rules in 178 windows; routing check passed
 
-``signoff.csv`` holds the main figures of the sixth sign-off, as ``make signoff RECORD=1`` had the sign-off command write them. The check ``record`` compares every later whole run with it.
+   * - `ECO revision sign-off <eco_signoff.rst>`_
+     - make signoff of the ECO revision: SIGNOFF PASS, every own check passes; both revisions side by side were stopped for lack of memory
+     - 137,654 synthesized
+     - 43,613
+     - +26.7 (sign-off)
+     - 0
+     - +9.8 (FF, sign-off)
+     - routing check passed
+     - none of the deck's own rules in 178 windows
+
+``signoff.csv`` holds the main figures of the sixth sign-off (``hekate_iecc``) and of the ECO revision's sign-off (``hekate_iecc_eco``), as ``make signoff RECORD=1`` had the sign-off command write them. The check ``record`` compares every later whole run with it.
 
 Synthesis gives its own slack estimate with wires, the clock tree and the buffers that layout adds. Its ideal-clock report is not used here, because it times the high-fanout nets that are left to layout as if they stayed unbuffered. Synthesis times no hold, and the placement, routing and DRC columns fill in once a run reaches those stages.
