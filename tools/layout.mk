@@ -1,5 +1,8 @@
 LAYOUT_VERSION = $(shell laypnr --version)
 
+# the router's own commands that the base route stage calls
+BASE_ROUTE_HOOKS := tools/route_hooks.tcl
+
 # one laypnr session a stage; the stage reads and writes the databases named in its environment
 define run_layout_stage
 laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(FLOW_DIR)/logs/$(1).log $(2) \
