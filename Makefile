@@ -140,14 +140,15 @@ FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(call stage_script,$(stage
 # the first stage reads the netlist, every later one the database before it
 define stage_rules
 $(FLOW_DIR)/$(1).sig: FORCE $(if $(2),$(FLOW_DIR)/$(2).odb,$(NETLIST))
-	$$(call write_signature,$$@,$(if $(2),$(FLOW_DIR)/$(2).odb,$(NETLIST)) $(call stage_script,$(1)) $$(FLOW_SHARED) $$(SDC_SOURCES) tools/layout.mk,\
+	$$(call write_signature,$$@,$(if $(2),$(FLOW_DIR)/$(2).odb,$(NETLIST)) $(call stage_script,$(1)) $$(FLOW_SHARED) $$(SDC_SOURCES) tools/layout.mk \
+	  $$(BASE_ROUTE_HOOKS),\
 	  "threads $$(THREADS)" "sdc $$(SDC_FILE)" "$$(LAYOUT_VERSION)")
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sig
 	@echo "== layout stage $(1)"
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports/$(1)
 	NETLIST=$(NETLIST) INPUT_DB=$(if $(2),$(FLOW_DIR)/$(2).odb) OUTPUT_DB=$$@ OUTPUT_DEF=$(FLOW_DIR)/$(1).def \
-	  REPORT_DIR=$(FLOW_DIR)/reports/$(1) \
+	  ROUTE_HOOKS=$$(BASE_ROUTE_HOOKS) REPORT_DIR=$(FLOW_DIR)/reports/$(1) \
 	  $$(call run_layout_stage,$(1),$(call stage_script,$(1)))
 endef
 stage_pairs := $(join $(STAGES),$(addprefix :,$(wordlist 1,$(words $(STAGES)),none $(STAGES))))

@@ -2,6 +2,8 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/clock_trim.tcl
+# the router's own commands, kept with the tool commands
+source $::env(ROUTE_HOOKS)
 set_thread_count $::env(THREADS)
 file mkdir $::env(REPORT_DIR)
 
@@ -37,7 +39,7 @@ proc route_in_detail {} {
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_time_limit $::route_time_limit -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
   utl::report [format "detailed route took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
-  set violations [finish_route]
+  set violations [count_route_violations]
   utl::report "$violations routing violations"
   return $violations
 }
