@@ -272,7 +272,7 @@ Pseudo-channel protocol
 
 Commands and read data are two valid/ready channels. Once ``pc{c}_cmd_valid`` is high, the block holds it and the command's fields stable until ``pc{c}_cmd_ready`` is high. The scheduler does the same with ``pc{c}_rd_valid`` and ``pc{c}_rd_data``. ``pc{c}_cmd_wdata`` is not defined for a read.
 
-Each read command returns one beat, and read data returns in command order, data and check reads alike. The link has no byte mask, so a write command replaces the whole beat. The scheduler executes commands to one address in the order it accepts them. The block keeps up to 40 commands in flight on a link, part of them reserved for the check reads of pending fills, so full rate needs read data within 30 cycles of the command's acceptance. A longer latency lowers the rate and never changes a result.
+Each read command returns one beat, and read data returns in command order, data and check reads alike. The link has no byte mask, so a write command replaces the whole beat. The scheduler executes commands to one address in the order it accepts them. The block keeps up to 40 commands in flight on a link, part of them reserved for the check reads of pending fills, so full rate needs read data within 30 cycles of the command's acceptance. With no fill pending, which is always the case with ECC off, the block keeps up to 38 reads in flight on a link, each counted from the acceptance of its command to the acceptance of its beat. The same 38 hold, check reads included, once every pending fill has had both of its check reads accepted. Reads with no fill pending keep full rate with read data within 36 cycles of the command's acceptance. A longer latency lowers the rate and never changes a result.
 
 ECC operation
 =============

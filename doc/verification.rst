@@ -145,8 +145,8 @@ Runs
      - ``FIGURE pc_beats_per_kcycle``, the lowest channel's data commands per 1,000 cycles in a window of 4,000 cycles after 1,000 cycles of the mix, with each channel's own rate and the bound's counts printed beside it. Every channel must take 4,000 data beats in the window, which is the target of one beat per cycle while the check lines are resident. At least one read meets the five-cycle bound. Errors stop this run only once the figure is printed.
      - DR-4, DR-5, DR-8, DR-11
    * - ``+test=stream``
-     - ECC on, full-line writes over 512 KiB per channel, then reads over 128 KiB per channel, then a 2:1 mix over another 128 KiB per channel, each beyond the cache. All ports walk one sequence of lines, each a channel apart from the others, so every channel sees one sequential stream. Then reads of 48 KiB per channel that miss, at link latencies 30, 32, 34, 36 and 38, reads of resident lines at latency 50, and full-line writes only over those 32 KiB of resident lines per channel, ports a channel apart.
-     - In every 1,000-cycle window after the first 1,500 cycles of each stream, each link accepts a command in at least 990 cycles. Prints ``FIGURE stream_write_beats_per_kcycle``, ``stream_read_...`` and ``stream_mix_...`` with the bounds 800, 889 and 800. At latency 30 every link accepts a command in each cycle of every 500-cycle window after 400 cycles (see *Link rate*). Every channel takes 1,000 of the resident full writes in a window of 1,000 cycles, since reads and writes share the link at one beat per cycle.
+     - First, straight after reset with ECC off, reads over 48 KiB per channel at link latency 36. Then ECC on, full-line writes over 512 KiB per channel, then reads over 128 KiB per channel, then a 2:1 mix over another 128 KiB per channel, each beyond the cache. All ports walk one sequence of lines, each a channel apart from the others, so every channel sees one sequential stream. Then reads of 48 KiB per channel that miss, at link latencies 30, 32, 34, 36 and 38, reads of resident lines at latency 50, and full-line writes only over those 32 KiB of resident lines per channel, ports a channel apart. Last, at latency 120, port ``p`` reads four missing check lines of channel ``p`` and then 100 beats of resident lines.
+     - In every 1,000-cycle window after the first 1,500 cycles of each stream, each link accepts a command in at least 990 cycles. Prints ``FIGURE stream_write_beats_per_kcycle``, ``stream_read_...`` and ``stream_mix_...`` with the bounds 800, 889 and 800. At latency 36 with ECC off, and at latency 30 with misses, every link accepts a command in each cycle of every 500-cycle window after 400 cycles. The reads of resident lines at latency 50 reach 38 in flight, and so do the reads behind the four fills before any check beat returns (see *Link rate*). Every channel takes 1,000 of the resident full writes in a window of 1,000 cycles, since reads and writes share the link at one beat per cycle.
      - DR-4, R2-5
    * - ``+test=byte_enables``
      - Own and shared lines on all ports, 70% writes with random enables (all, none, whole words, single bytes, all but one byte, parts of one word, random) under ECC masks 0101, 1010, 1111 and 0000, each after a flush and a rewrite in full.
@@ -215,9 +215,65 @@ The run prints in how many trials each case reached the order on the link that t
 Link rate
 =========
 
-*Interface* gives two facts about the rate of a link: at most 40 commands are in flight, and read data within 30 cycles of acceptance allows full rate. The link monitor counts a read as in flight from its acceptance to the acceptance of its beat and fails a 41st. The stream run checks full rate at latency 30 with reads that miss, so that fills are pending throughout.
+*Interface* gives these facts about the rate of a link: at most 40 commands are in flight, read data within 30 cycles of acceptance allows full rate, 38 reads are kept in flight with no fill pending and once every pending fill has both check reads accepted, and reads with no fill pending keep full rate at a latency of 36. The link monitor counts a read as in flight from its acceptance to the acceptance of its beat and fails a 41st. The stream run checks each fact in its own phase:
 
-Above latency 30 the rate depends on how many entries the block holds back for pending fills and on when an entry is freed after its beat is taken. *Interface* states neither, so the stream run prints the commands per 1,000 cycles at latencies 32 to 38 and the most reads in flight with resident lines at latency 50, and judges neither.
+.. list-table:: Link rate checks of the stream run
+   :header-rows: 1
+
+   * - Phase
+     - Link latency
+     - Fails when
+   * - reads with ECC off, straight after reset
+     - 36
+     - a link accepts fewer than 500 commands in a 500-cycle window after 400 cycles
+   * - reads that miss
+     - 30
+     - as above
+   * - reads of resident lines
+     - 50
+     - a link stays below 38 reads in flight through a 500-cycle window after 400 cycles
+   * - reads behind four fills
+     - 120
+     - a link has fewer than 38 reads in flight at most 110 cycles after the misses were sent, or did not accept exactly eight check reads and return none in that time
+
+The phase with ECC off comes first in the run because a fill slot that has never been used still holds its reset state, which the later phases no longer reach. Its figure is printed as ``FIGURE stream_ecc_off_latency36_per_kcycle``. In the last phase the check lines of the four misses and the 64 resident lines of each channel lie beyond every line that the earlier phases touch, and the latency keeps the four fills pending while the reads are counted.
+
+Between latencies 30 and 38 with misses the rate depends on how many entries the block holds back for fills whose check reads are still to be issued, which *Interface* does not give. The stream run prints the commands per 1,000 cycles at latencies 32 to 38 and does not judge them.
+
+The first phase, run alone at other latencies in a copy of the testbench, gave these figures on the RTL:
+
+.. list-table:: Reads with ECC off straight after reset, lowest link over two 500-cycle windows
+   :header-rows: 1
+
+   * - Link latency
+     - Commands per 500 cycles
+     - Most reads in flight
+   * - 34
+     - 500
+     - 35
+   * - 35
+     - 500
+     - 36
+   * - 36
+     - 500
+     - 37
+   * - 37
+     - 487
+     - 38
+   * - 38
+     - 474
+     - 38
+   * - 39
+     - 462
+     - 38
+   * - 40
+     - 452
+     - 38
+   * - 41
+     - 440
+     - 38
+
+At latency 37 the count reaches 38 but the rate falls, so 36 is the longest latency at full rate.
 
 .. list-table:: Findings of *Design review* and the runs that reach them
    :header-rows: 1
@@ -498,7 +554,24 @@ Not checked for ECO 1: that a channel is not granted ahead of its seventh refusa
 Mutants
 =======
 
-The sign-off mutation check on revision 87e89f3 caught 28 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 85% and 70%. On the RTL with the fill-slot fix it caught 28 of 30 and 17 of 20 (``runs/fourth_signoff.rst``), with 2, 24, 98, 105 and 108 surviving. With the ``hazards`` case behind other fills (revision 7ec8b47) it catches 98 as well, 28 of 30 and 18 of 20 in CI. Each survivor is described here by what it changes at the ports.
+The sign-off mutation check on revision 87e89f3 caught 28 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 85% and 70%. On the RTL with the fill-slot fix it caught 28 of 30 and 17 of 20 (``runs/fourth_signoff.rst``), with 2, 24, 98, 105 and 108 surviving. With the ``hazards`` case behind other fills (revision 7ec8b47) it catches 98 as well, 28 of 30 and 18 of 20 in CI. On revision 71bb707 the check (``signoff run signoff/hekate_iecc.toml --only mutants``) again caught 28 of 30 and 18 of 20, with 2, 24, 105 and 108 surviving.
+
+Mutants 2 and 24 change the room that the read tracker keeps for check reads still to be issued. The rates of *Interface* for reads with no fill pending catch both, in two phases of the ``stream`` run (*Link rate*). Each mutant was applied by hand to a copy of the RTL, and the ``stream`` run fails with either and passes on the RTL.
+
+.. list-table:: Mutants 2 and 24
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Failure in ``stream``
+   * - 2 (all)
+     - ``issued_slot[3]`` stuck at 0 in ``unissued_reads`` of channel 2 (``rtl/iecc_fill_slots.sv``, line 149), so the second check read of fill slot 1 is still counted after it was accepted, until the slot is released
+     - ``reads behind four fills: channel 2 kept at most 37 reads in flight, 38 expected once the check reads are accepted``. With ECC off the mutant changes nothing, since no slot is taken.
+   * - 24 (all)
+     - ``busy[1]`` stuck at 1 as the condition in ``unissued_reads`` of channel 0, so both reads of the idle slot 1 are counted until the slot is first used
+     - ``reads with ECC off at latency 36: 428 link commands in 500 cycles, full rate is 500``, with at most 36 reads in flight. Once slot 1 has been used its issued bits stay set, so later phases do not see the mutant.
+
+Each remaining survivor is described here by what it changes at the ports.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -506,12 +579,6 @@ The sign-off mutation check on revision 87e89f3 caught 28 of 30 mutants over all
    * - Mutant
      - Change
      - Seen by the runs
-   * - 2 and 24 (all modules)
-     - a fill slot's unissued check read is counted when it is issued, or an idle slot's reads are counted
-     - No. The block keeps one or two commands fewer in flight in some states. The stream run's rates at latencies 30 to 38 are the same with either mutant, because a sequential stream does not reach those states. With the reads of an idle slot 1 counted in every channel, reads with ECC off straight after reset still take 500 commands in 500 cycles at latency 30 (31 in flight), and 474 at latency 36, where the RTL takes 500.
-   * - 98 (control)
-     - one bit of the quarter that a write compares with the reads waiting for a fill is stuck at 1, in slot 3 of channel 1
-     - Yes, by ``hazards`` (f) behind other fills. The per-quarter case never reaches slot 3, because each of its trials has its channel to itself and its fill takes slot 0. Applied by hand to the RTL, the mutant fails ``hazards`` on two reads of channel 1 answered with status 2 instead of 0. The same stuck bit planted in each slot of every channel, at each of the four quarter bits and both values, fails the run in all 128 cases.
    * - 105 (control)
      - ``buffer_waited`` stuck at 1 in ``!x0_needs_read || buffer_waited``, the condition of ``do_buffer_write`` in ``rtl/iecc_tag_lookup.sv``, line 63
      - No. The allocation write then always takes the tag SRAM in the cycle after its allocation, and a lookup that needs a tag read in that cycle waits one cycle. In a trace of a hit read of channel 0 whose lookup came two cycles after a miss, the hit's data command reached the link one cycle later, behind the second check read of the miss's fill instead of ahead of it, and its response came one cycle later. Its beat was answered three cycles after it was taken in both designs, so the five-cycle bound, which counts from the beat, does not move. Every run passes with the mutant, and the stream run's figures are unchanged.
@@ -519,7 +586,9 @@ The sign-off mutation check on revision 87e89f3 caught 28 of 30 mutants over all
      - a write-back is counted as the fill's check read of its slot
      - No. A data read may then go ahead of its check read and be held. Results stay right and the stream rates do not move.
 
-A better test for 2, 24 and 108 needs a figure that *Interface* does not give (the commands in flight with a fill pending, or the order of a data read against its check read). 105 moves only the cycle in which a command reaches the link, which *Interface* leaves free.
+No rule at the ports separates mutant 105 from the RTL. *Interface* orders link commands only for one address, for the write-back of a check line ahead of a later fill of the same line, and through ``GAP`` and ``THRESHOLD``. ``THRESHOLD`` bounds how many data commands pass a waiting check command, and the mutant lets a check read go ahead of a data command of another line, which no rule forbids. The order of responses is free, and the only time rule for a read is the five-cycle bound, which counts from the acceptance of the beat on ``pc{c}_rd`` and which the mutant leaves at three cycles. The rates that *Interface* gives are not touched either. The extra wait follows an allocation, so it comes only while a fill is pending, and the full rate of reads that miss at latency 30 holds with the mutant. The mutant therefore stays a survivor, and neither the RTL nor *Interface* is changed for it.
+
+A better test for 108 needs a figure that *Interface* does not give (the order of a data read against its check read).
 
 Runs from random register contents
 ==================================
@@ -541,5 +610,5 @@ Not yet tested
 - The five-cycle bound is judged only for reads that are alone on their beat and whose check line landed at least eight cycles before the beat, and the order of an earlier response's link step is taken from the data beats and data writes on the link, given to the oldest request of the beat.
 - The counterexamples of the protocol models depend on the block's internal timing, which the ports do not show. The hazards run sweeps the timing and prints how often the order on the link that a case needs was reached, and a case that is never reached passes without having tested its hazard.
 - The poison output beyond being low (DR-12), and the routing and cell-count findings (DR-6, DR-10).
-- The number of reads the block keeps in flight with no fill pending, and the entries a pending fill holds back, which *Interface* does not give. The rates at link latencies 31 to 39 are therefore printed and not judged.
+- The entries that a fill holds back while its check reads are still to be issued, which *Interface* does not give. The rates of reads that miss at link latencies 32 to 38 are therefore printed and not judged.
 - Whether a data read of a missing check line goes to the link ahead of the check read of the check beat it needs. *Interface* allows it (case 3 relies on it), so a read held at ``GAP`` 2 is not seen as long as the data stay right.

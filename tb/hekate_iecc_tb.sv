@@ -770,6 +770,72 @@ module hekate_iecc_tb;
     // lines of the last step are resident, so no fill is pending
     latency_phase("hit reads", offset + 16 * lines + 1024, 512, 1, 50, busy, in_flight);
     $display("FIGURE stream_hit_in_flight %0d", in_flight);
+    if (in_flight < LINK_IN_FLIGHT_NO_FILL)
+      fail($sformatf("hit reads at latency 50: at most %0d reads in flight, %0d expected with no fill pending",
+                     in_flight, LINK_IN_FLIGHT_NO_FILL));
+    for (int c = 0; c < CHANNELS; c++)
+      link[c].latency = 20;
+  endtask
+
+  // An idle fill slot keeps its reset state until its first fill, which only this
+  // phase straight after reset, with ECC off, can show.
+  task automatic rate_after_reset();
+    longint busy;
+    int in_flight;
+
+    latency_phase("reads with ECC off", 0, 768, 1, FULL_RATE_LATENCY, busy, in_flight);
+    $display("FIGURE stream_ecc_off_latency%0d_per_kcycle %0d", FULL_RATE_LATENCY, busy * 2);
+    if (busy < 500)
+      fail($sformatf("reads with ECC off at latency %0d: %0d link commands in 500 cycles, full rate is 500",
+                     FULL_RATE_LATENCY, busy));
+    for (int c = 0; c < CHANNELS; c++)
+      link[c].latency = 20;
+  endtask
+
+  // Four misses per channel, then reads of resident lines. The latency keeps every fill
+  // pending with both check reads accepted while the reads in flight are counted.
+  task automatic in_flight_behind_fills(longint first, longint missing);
+    int latency = 120;
+    longint check_reads [CHANNELS];
+    longint check_beats [CHANNELS];
+
+    for (int p = 0; p < PORTS; p++)
+      for (int n = 0; n < 64; n++)
+        write_line(p, channel_line(p, first + n));
+    wait_idle();
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      link[c].latency = latency;
+      link[c].longest_pending = 0;
+      check_reads[c] = link[c].check_reads;
+      check_beats[c] = link[c].check_beats;
+    end
+    generators_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      fork
+        begin
+          for (int k = 0; k < 4; k++)
+            read_beat(q, line_beat(channel_line(q, missing + 8 * k), 0));
+          for (int n = 0; n < 100; n++)
+            read_beat(q, line_beat(channel_line(q, first + n % 64), n / 64));
+          generators_done++;
+        end
+      join_none
+    end
+    cycles(latency - 10);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("reads behind four fills: channel %0d, %0d reads in flight at most, %0d check reads accepted, %0d returned",
+               c, link[c].longest_pending, link[c].check_reads - check_reads[c], link[c].check_beats - check_beats[c]);
+      if (link[c].check_reads - check_reads[c] != 8 || link[c].check_beats != check_beats[c])
+        fail($sformatf("reads behind four fills: channel %0d did not have four fills pending with their check reads accepted", c));
+      else if (link[c].longest_pending < LINK_IN_FLIGHT_NO_FILL)
+        fail($sformatf("reads behind four fills: channel %0d kept at most %0d reads in flight, %0d expected once the check reads are accepted",
+                       c, link[c].longest_pending, LINK_IN_FLIGHT_NO_FILL));
+    end
+    wait_generators(PORTS);
+    wait_idle();
     for (int c = 0; c < CHANNELS; c++)
       link[c].latency = 20;
   endtask
@@ -812,12 +878,14 @@ module hekate_iecc_tb;
 
     for (int p = 0; p < PORTS; p++)
       noc[p].hold_fields = 1;
+    rate_after_reset();
     set_ecc(4'hF);
     stream_phase("write", 0, write_lines, 0, 800);
     stream_phase("read", 0, read_lines, 1, 889);
     stream_phase("mix", 4 * read_lines, read_lines, 2, 800);
     latency_sweep(8 * read_lines);
     resident_writes(8 * read_lines + 16 * 768 + 1024);
+    in_flight_behind_fills(9600, 8 * 1300);
     if (model.bound_checked == 0)
       fail("no read was checked against the five-cycle bound");
   endtask

@@ -6,6 +6,8 @@ package iecc_bench_pkg;
   localparam int RESPONSE_CREDITS = 8;
   localparam int CACHE_SETS = 64;
   localparam int LINK_IN_FLIGHT = 40;
+  localparam int LINK_IN_FLIGHT_NO_FILL = 38;
+  localparam int FULL_RATE_LATENCY = 36;
 
   typedef logic [255:0] beat_t;
   typedef logic [28:0] address_t;

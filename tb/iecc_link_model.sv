@@ -35,6 +35,8 @@ package iecc_link_pkg;
     // statistics
     longint data_commands = 0;
     longint check_commands = 0;
+    longint check_reads = 0;
+    longint check_beats = 0;
     longint busy_edges = 0;
     int longest_pending = 0;
 
@@ -105,6 +107,8 @@ package iecc_link_pkg;
         end else
           data_commands++;
         data = model.link_command(channel, cmd_write, cmd_check, cmd_addr, cmd_wdata);
+        if (cmd_check && !cmd_write)
+          check_reads++;
         if (!cmd_write) begin
           read_beat_t beat;
           beat.due = longint'(cycle) + latency;
@@ -126,6 +130,8 @@ package iecc_link_pkg;
 
       // read data in command order
       if (presenting && rd_ready) begin
+        if (pending[0].check)
+          check_beats++;
         model.link_return(channel, pending[0].check, pending[0].addr);
         void'(pending.pop_front());
         presenting = 0;
