@@ -557,10 +557,10 @@ HANDOFF_VIEWS := $(HANDOFF_CORNERS:%=func_%) shift_ss
 handoff: handoff-views $(ECO_GDS)
 	@$(ECO_MAKE) FINISH_STAGE=$(ECO_FINISH_STAGE) handoff-views
 
-handoff-views: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_func_%.lib) $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/$(DESIGN)_%.sdc) \
-  $(HANDOFF_DIR)/$(DESIGN).gds
+handoff-views: $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib.gz) $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/$(DESIGN)_%.sdc) \
+  $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).gds
 
-.SECONDARY: $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/view_%.sig)
+.SECONDARY: $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/view_%.sig) $(HANDOFF_VIEWS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib)
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(GDS_FILE)
 	cp $< $@
@@ -576,13 +576,26 @@ $(HANDOFF_DIR)/view_%.sig: FORCE $(HANDOFF_DIR)/$(DESIGN).spef
 	$(call write_signature,$@,$(HANDOFF_DB) $(HANDOFF_DIR)/$(DESIGN).spef flow/timing_model.tcl flow/checks.tcl flow/settings.tcl \
 	  $(SDC_SOURCES) tools/handoff.mk,"view $*" "threads $(THREADS)" "$(LAYOUT_VERSION)")
 
-$(HANDOFF_DIR)/$(DESIGN)_func_%.lib $(HANDOFF_DIR)/$(DESIGN)_func_%.sdc: $(HANDOFF_DIR)/view_func_%.sig
-	@echo "== hand-off timing model and SDC, func at $*"
-	$(call handoff_timing,$(HANDOFF_DB),$(HANDOFF_DIR),func,$*,1)
+# one session a mode and corner; the stem is MODE_CORNER
+$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/view_%.sig
+	@echo "== hand-off timing model and SDC, $(subst _, at ,$*)"
+	$(call handoff_timing,$(HANDOFF_DB),$(HANDOFF_DIR),$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),1)
 
-$(HANDOFF_DIR)/$(DESIGN)_shift_%.sdc: $(HANDOFF_DIR)/view_shift_%.sig
-	@echo "== hand-off SDC, shift at $*"
-	$(call handoff_timing,$(HANDOFF_DB),$(HANDOFF_DIR),shift,$*,0)
+# the delivered models are compressed without a name or time stamp, so that equal
+# models give equal files
+$(HANDOFF_DIR)/%.lib.gz: $(HANDOFF_DIR)/%.lib
+	gzip -n -9 -c $< > $@
+
+# the LEF and the timing models that the integrator receives, committed in
+# handoff/, which the sign-off's check 'rebuilt' compares with each run's views.
+# The four models of a revision come to 11 MB compressed, so only the func
+# models at SS and FF are committed; the others stay in the build folders.
+COMMITTED_VIEWS := func_ss func_ff
+.PHONY: views
+views: handoff
+	@mkdir -p handoff/base handoff/eco
+	cp $(HANDOFF_DIR)/$(DESIGN).lef $(COMMITTED_VIEWS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib.gz) handoff/base/
+	cp $(ECO_DIR)/handoff/$(DESIGN).lef $(COMMITTED_VIEWS:%=$(ECO_DIR)/handoff/$(DESIGN)_%.lib.gz) handoff/eco/
 
 # sign-off: the command on each revision, the routed base first, then the project's
 # own checks on it, every check run whatever the others gave.  The two runs do not

@@ -105,3 +105,16 @@ reason = "a channel sees flush_start only in FLUSH_IDLE, since the configuration
 what = "constant_output"
 names = ["noc0_rsp_poison", "noc1_rsp_poison", "noc2_rsp_poison", "noc3_rsp_poison"]
 reason = "the response's poison bit is tied low in the base revision; the poison ECO drives it"
+
+# the delivered abstract and timing models, committed in handoff/ by make views
+[[rebuilt]]
+committed = "handoff/base/hekate_iecc.lef"
+built = "$build/handoff/hekate_iecc.lef"
+
+[[rebuilt]]
+committed = "handoff/base/hekate_iecc_func_ss.lib.gz"
+built = "$build/handoff/hekate_iecc_func_ss.lib.gz"
+
+[[rebuilt]]
+committed = "handoff/base/hekate_iecc_func_ff.lib.gz"
+built = "$build/handoff/hekate_iecc_func_ff.lib.gz"

@@ -107,3 +107,16 @@ reason = "a channel sees flush_start only in FLUSH_IDLE, since the configuration
 figure = "base_cells_changed"
 value = "cells_moved + cells_removed"
 max = 1743
+
+# the delivered abstract and timing models, committed in handoff/ by make views
+[[rebuilt]]
+committed = "handoff/eco/hekate_iecc.lef"
+built = "$build/eco/handoff/hekate_iecc.lef"
+
+[[rebuilt]]
+committed = "handoff/eco/hekate_iecc_func_ss.lib.gz"
+built = "$build/eco/handoff/hekate_iecc_func_ss.lib.gz"
+
+[[rebuilt]]
+committed = "handoff/eco/hekate_iecc_func_ff.lib.gz"
+built = "$build/eco/handoff/hekate_iecc_func_ff.lib.gz"
