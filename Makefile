@@ -597,48 +597,51 @@ views: handoff
 	cp $(HANDOFF_DIR)/$(DESIGN).lef $(COMMITTED_VIEWS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib.gz) handoff/base/
 	cp $(ECO_DIR)/handoff/$(DESIGN).lef $(COMMITTED_VIEWS:%=$(ECO_DIR)/handoff/$(DESIGN)_%.lib.gz) handoff/eco/
 
-# sign-off: the command on each revision, the routed base first, then the project's
-# own checks on it, every check run whatever the others gave.  The two runs do not
-# fit side by side in 47 GB.  RECORD=1 writes the runs' figures to runs/signoff.csv,
-# which the check 'record' compares later runs with.  SIGNOFF_REVISIONS may name
-# one revision alone.
-SIGNOFF_CORES ?= 2
+# sign-off: the command on each revision, then the project's own checks on it,
+# every check run whatever the others gave.  scripts/run_signoff starts the ECO
+# revision's run once the base run has ended the checks of SIGNOFF_GATE_CHECKS and
+# SIGNOFF_GATE_MB of memory is free, so that the two runs' memory peaks never meet
+# (runs/closure_signoff.rst).  RECORD=1 writes the figures to runs/signoff.csv,
+# which the check 'record' compares later runs with, and RELEASE=1 judges the
+# release bars.  SIGNOFF_REVISIONS may name one revision alone.
+SIGNOFF_CORES ?= 12
+SIGNOFF_CORES_ECO ?= $(SIGNOFF_CORES)
+SIGNOFF_GATE_CHECKS ?= routing
+SIGNOFF_GATE_MB ?= 30000
 SIGNOFF_REVISIONS ?= base eco
 RECORD ?=
+RELEASE ?=
 SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
 FINAL_DEF := $(FLOW_DIR)/$(FINISH_STAGE).def
 FINAL_NETLIST := $(FLOW_DIR)/export/$(FINISH_STAGE).v
 OWN_CHECKS := floorplan-final check-layout check-clocks scan-shift xcheck xcheck-netlist
+OWN_CHECKS_ECO := $(OWN_CHECKS) eco-equivalence
 OWN_DIR := $(BUILD)/own
+OWN_LOG_DIR ?= $(OWN_DIR)
 ECO_OWN_MAKE = $(ECO_MAKE) FINISH_STAGE=$(ECO_FINISH_STAGE) EXPORT_STAGE=$(ECO_FINISH_STAGE) SCAN_REPORT=$(ECO_SCAN_REPORT) \
   CHECK_DEF=$(ECO_FINAL_DB:.odb=.def) CHECK_SPEF_DIR=$(BUILD)/signoff/$(DESIGN)_eco/parasitics
-signoff_name_base := $(DESIGN)
-signoff_name_eco := $(DESIGN)_eco
 own_make_base = $(MAKE) --no-print-directory
 own_make_eco = $(ECO_OWN_MAKE)
+own_checks_base = $(OWN_CHECKS)
+own_checks_eco = $(OWN_CHECKS_ECO)
 
-# one revision: the command, its verdict lines, the figures it recorded, the own checks
-define revision_signoff
-echo "== sign-off of the $(1) revision"; \
-mkdir -p $(OWN_DIR)/$(1); \
-signoff run signoff/$(signoff_name_$(1)).toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) > $(OWN_DIR)/$(1)/signoff.log 2>&1 \
-  || echo $(1)-signoff >> $(OWN_DIR)/failed.txt; \
-grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +(fail|note)' $(OWN_DIR)/$(1)/signoff.log; \
-$(if $(RECORD),grep -q "^$(signoff_name_$(1))$(comma)" runs/signoff.csv \
-  || { echo "FAIL  runs/signoff.csv has no figures of $(signoff_name_$(1))"; echo $(1)-record >> $(OWN_DIR)/failed.txt; };) \
-for check in $(OWN_CHECKS); do \
-  $(own_make_$(1)) $$check > $(OWN_DIR)/$(1)/$$check.log 2>&1 && echo "pass  $(1) $$check" \
-    || { echo "FAIL  $(1) $$check ($(OWN_DIR)/$(1)/$$check.log)"; tail -5 $(OWN_DIR)/$(1)/$$check.log; echo $(1)-$$check >> $(OWN_DIR)/failed.txt; }; \
-done;
-endef
+.PHONY: own-checks-base own-checks-eco
 
-signoff: $(GDS_FILE) eco
+# one revision's own checks, each with its log, a line each in own.txt
+own-checks-base own-checks-eco: own-checks-%:
+	@mkdir -p $(OWN_LOG_DIR) && rm -f $(OWN_LOG_DIR)/own.txt
+	@failed=0; for check in $(own_checks_$*); do \
+	  case $$check in eco-equivalence) runner="$(MAKE) --no-print-directory" ;; *) runner="$(own_make_$*)" ;; esac; \
+	  if $$runner $$check > $(OWN_LOG_DIR)/$$check.log 2>&1; then echo "pass  $* $$check" >> $(OWN_LOG_DIR)/own.txt; \
+	  else echo "FAIL  $* $$check ($(OWN_LOG_DIR)/$$check.log)" >> $(OWN_LOG_DIR)/own.txt; failed=1; fi; \
+	done; cat $(OWN_LOG_DIR)/own.txt; exit $$failed
+
+signoff: $(GDS_FILE) eco handoff
 	$(MAKE) --no-print-directory EXPORT_STAGE=$(FINISH_STAGE) $(FINAL_NETLIST)
 	$(ECO_OWN_MAKE) $(ECO_FLOW_DIR)/export/$(ECO_FINISH_STAGE).v
-	@rm -rf $(OWN_DIR) && mkdir -p $(OWN_DIR) && touch $(OWN_DIR)/failed.txt
-	@$(foreach revision,$(SIGNOFF_REVISIONS),$(call revision_signoff,$(revision)))
-	@if [ -s $(OWN_DIR)/failed.txt ]; then echo "sign-off and own checks: failed $$(tr '\n' ' ' < $(OWN_DIR)/failed.txt)"; exit 1; fi; \
-	  echo "sign-off and own checks: all passed, revisions $(SIGNOFF_REVISIONS)"
+	scripts/run_signoff --out $(OWN_DIR) --revisions "$(SIGNOFF_REVISIONS)" --cores-base $(SIGNOFF_CORES) \
+	  --cores-eco $(SIGNOFF_CORES_ECO) --gate-checks "$(SIGNOFF_GATE_CHECKS)" --gate-mb $(SIGNOFF_GATE_MB) \
+	  $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 # the [frozen] exceptions of the ECO revision's sign-off, from its change report
 eco-frozen: $(ECO_FLOW_DIR)/changes.verdict
