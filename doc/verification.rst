@@ -556,7 +556,7 @@ Mutants
 
 The sign-off mutation check on revision 87e89f3 caught 28 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 85% and 70%. On the RTL with the fill-slot fix it caught 28 of 30 and 17 of 20 (``runs/fourth_signoff.rst``), with 2, 24, 98, 105 and 108 surviving. With the ``hazards`` case behind other fills (revision 7ec8b47) it catches 98 as well, 28 of 30 and 18 of 20 in CI. On revision 71bb707 the check (``signoff run signoff/hekate_iecc.toml --only mutants``) again caught 28 of 30 and 18 of 20, with 2, 24, 105 and 108 surviving.
 
-Mutants 2 and 24 change the room that the read tracker keeps for check reads still to be issued. The rates of *Interface* for reads with no fill pending catch both, in two phases of the ``stream`` run (*Link rate*). Each mutant was applied by hand to a copy of the RTL, and the ``stream`` run fails with either and passes on the RTL.
+Mutants 2 and 24 change the room that the read tracker keeps for check reads still to be issued. The reads in flight and the full rate that *Interface* gives catch them, in two phases of the ``stream`` run (*Link rate*). Each mutant was applied by hand to a copy of the RTL, and the ``stream`` run fails with either and passes on the RTL. With these phases (revision 055a443) the mutation check catches 30 of 30 over all modules and 18 of 20 in control logic, with 105 and 108 surviving, and it fails the ``stream`` run for 2 and 24 with the messages below.
 
 .. list-table:: Mutants 2 and 24
    :header-rows: 1

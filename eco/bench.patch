@@ -1,8 +1,8 @@
 diff --git a/tb/hekate_iecc_tb.sv b/tb/hekate_iecc_tb.sv
-index 5106aa0..abfdd8f 100644
+index ac08353..688cbf3 100644
 --- a/tb/hekate_iecc_tb.sv
 +++ b/tb/hekate_iecc_tb.sv
-@@ -1798,11 +1798,17 @@ module hekate_iecc_tb;
+@@ -1866,11 +1866,17 @@ module hekate_iecc_tb;
        "byte_enables": test_byte_enables();
        "same_set": test_same_set();
        "hold_full": test_hold_full();
@@ -23,10 +23,10 @@ index 5106aa0..abfdd8f 100644
        "starvation": test_starvation();
        "random": test_random(1000, 0);
 diff --git a/tb/iecc_bench_pkg.sv b/tb/iecc_bench_pkg.sv
-index 5a0c732..71a5dd6 100644
+index ae2cfd5..8c15c5b 100644
 --- a/tb/iecc_bench_pkg.sv
 +++ b/tb/iecc_bench_pkg.sv
-@@ -24,8 +24,8 @@ package iecc_bench_pkg;
+@@ -26,8 +26,8 @@ package iecc_bench_pkg;
    localparam logic [7:0] REG_POISON_ENABLE = 8'h10;
  
    // ECO revision: the poison enable register (ECO 2) and the refusal bound of the response arbiters (ECO 1)
