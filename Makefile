@@ -597,6 +597,29 @@ views: handoff
 	cp $(HANDOFF_DIR)/$(DESIGN).lef $(COMMITTED_VIEWS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib.gz) handoff/base/
 	cp $(ECO_DIR)/handoff/$(DESIGN).lef $(COMMITTED_VIEWS:%=$(ECO_DIR)/handoff/$(DESIGN)_%.lib.gz) handoff/eco/
 
+# model check: the ports of each revision's timing model against its routed netlist
+# and SPEF, in the same SDC, at SS and FF in func; the tolerance is in ps
+MODEL_CHECK_DIR := $(HANDOFF_DIR)/model_check
+MODEL_CHECK_CORNERS := ss ff
+MODEL_CHECK_TOLERANCE := 10
+
+.PHONY: model-check model-check-views
+
+model-check:
+	@failed=0; $(MAKE) --no-print-directory model-check-views || failed=1; \
+	  $(ECO_MAKE) model-check-views || failed=1; exit $$failed
+
+# one revision, from the views in its hand-off folder as they stand
+model-check-views:
+	@rm -rf $(MODEL_CHECK_DIR) && mkdir -p $(MODEL_CHECK_DIR)
+	@failed=0; for corner in $(MODEL_CHECK_CORNERS); do \
+	  echo "== model check, func at $$corner, $(HANDOFF_DIR)"; \
+	  ( $(call port_times,$(HANDOFF_DIR),$(MODEL_CHECK_DIR),func,$${corner},netlist,) ) \
+	  && ( $(call port_times,$(HANDOFF_DIR),$(MODEL_CHECK_DIR),func,$${corner},model,$(HANDOFF_DIR)/$(DESIGN)_func_$${corner}.lib) ) \
+	  && scripts/compare_port_times $(MODEL_CHECK_DIR)/func_$${corner}_netlist.tsv $(MODEL_CHECK_DIR)/func_$${corner}_model.tsv \
+	    $(MODEL_CHECK_DIR)/func_$${corner}.tsv --tolerance $(MODEL_CHECK_TOLERANCE) --name "func $$corner" \
+	  || failed=1; done; exit $$failed
+
 # sign-off: the command on each revision, then the project's own checks on it,
 # every check run whatever the others gave.  scripts/run_signoff starts the ECO
 # revision's run once the base run has ended the checks of SIGNOFF_GATE_CHECKS and
