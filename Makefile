@@ -602,8 +602,10 @@ views: handoff
 MODEL_CHECK_DIR := $(HANDOFF_DIR)/model_check
 MODEL_CHECK_CORNERS := ss ff
 MODEL_CHECK_TOLERANCE := 10
+MODEL_PLANTED_DIR := $(MODEL_CHECK_DIR)/planted
+MODEL_PLANTED_CASES := missing_arc changed_delay
 
-.PHONY: model-check model-check-views
+.PHONY: model-check model-check-views model-check-planted
 
 model-check:
 	@failed=0; $(MAKE) --no-print-directory model-check-views || failed=1; \
@@ -619,6 +621,23 @@ model-check-views:
 	  && scripts/compare_port_times $(MODEL_CHECK_DIR)/func_$${corner}_netlist.tsv $(MODEL_CHECK_DIR)/func_$${corner}_model.tsv \
 	    $(MODEL_CHECK_DIR)/func_$${corner}.tsv --tolerance $(MODEL_CHECK_TOLERANCE) --name "func $$corner" \
 	  || failed=1; done; exit $$failed
+
+# bad models made from the base's model at SS, one arc removed and one delay
+# changed; each must fail with exactly the lines kept beside the script
+model-check-planted:
+	@echo "== model check on bad models, func at ss, $(HANDOFF_DIR)"
+	@rm -rf $(MODEL_PLANTED_DIR) && mkdir -p $(MODEL_PLANTED_DIR)
+	@$(call port_times,$(HANDOFF_DIR),$(MODEL_PLANTED_DIR),func,ss,netlist,)
+	@failed=0; for case in $(MODEL_PLANTED_CASES); do \
+	  tests/cases/model_check/plant_model $$case $(HANDOFF_DIR)/$(DESIGN)_func_ss.lib $(MODEL_PLANTED_DIR)/$$case.lib || exit 1; \
+	  ( $(call port_times,$(HANDOFF_DIR),$(MODEL_PLANTED_DIR)/$${case},func,ss,model,$(MODEL_PLANTED_DIR)/$${case}.lib) ) || exit 1; \
+	  scripts/compare_port_times $(MODEL_PLANTED_DIR)/func_ss_netlist.tsv $(MODEL_PLANTED_DIR)/$$case/func_ss_model.tsv \
+	    $(MODEL_PLANTED_DIR)/$$case/func_ss.tsv --tolerance $(MODEL_CHECK_TOLERANCE) --name $$case > $(MODEL_PLANTED_DIR)/$$case.txt; \
+	  status=$$?; grep '^FAIL' $(MODEL_PLANTED_DIR)/$$case.txt > $(MODEL_PLANTED_DIR)/$$case.verdicts; \
+	  if [ $$status -ne 0 ] && diff -u tests/cases/model_check/expected_$$case.txt $(MODEL_PLANTED_DIR)/$$case.verdicts; then \
+	    cat $(MODEL_PLANTED_DIR)/$$case.verdicts; echo "pass  $$case fails as expected"; \
+	  else echo "FAIL  $$case (exit $$status, $(MODEL_PLANTED_DIR)/$$case.txt)"; failed=1; fi; \
+	done; exit $$failed
 
 # sign-off: the command on each revision, then the project's own checks on it,
 # every check run whatever the others gave.  scripts/run_signoff starts the ECO
@@ -696,7 +715,7 @@ check-clocks:
 	  status=$$?; cat $(CHECKS_DIR)/clocks.txt; exit $$status
 
 # each case must fail with exactly the output kept beside it
-CHECK_CASES := floorplan layout layout_syntax clocks clocks_inputs eco_frozen_table
+CHECK_CASES := floorplan layout layout_syntax clocks clocks_inputs eco_frozen_table model_check_tables
 check_case_floorplan := scripts/check_floorplan tests/cases/check_floorplan/bad_floorplan.def tests/cases/check_floorplan/bad_floorplan.v
 check_case_layout := scripts/check_layout tests/cases/check_layout/bad_layout.def
 check_case_layout_syntax := scripts/check_layout tests/cases/check_layout/bad_syntax.def
@@ -704,12 +723,15 @@ check_case_clocks := scripts/check_clocks --tables tests/cases/check_clocks/SS.t
 check_case_clocks_inputs := scripts/check_clocks --def tests/cases/check_layout/bad_layout.def --spef tests/cases/check_clocks \
   --out $(CHECKS_DIR)/cases/clocks_inputs
 check_case_eco_frozen_table := scripts/eco_frozen_table tests/cases/eco_frozen_table/changed_cells.txt $(CHECKS_DIR)/cases/eco_frozen.toml
+check_case_model_check_tables := scripts/compare_port_times tests/cases/model_check/netlist.tsv tests/cases/model_check/bad_model.tsv \
+  $(CHECKS_DIR)/cases/model_check.tsv --tolerance $(MODEL_CHECK_TOLERANCE)
 check_expected_floorplan := tests/cases/check_floorplan/expected.txt
 check_expected_layout := tests/cases/check_layout/expected.txt
 check_expected_layout_syntax := tests/cases/check_layout/expected_syntax.txt
 check_expected_clocks := tests/cases/check_clocks/expected.txt
 check_expected_clocks_inputs := tests/cases/check_clocks/expected_inputs.txt
 check_expected_eco_frozen_table := tests/cases/eco_frozen_table/expected.txt
+check_expected_model_check_tables := tests/cases/model_check/expected_tables.txt
 
 test-checks:
 	@mkdir -p $(CHECKS_DIR)/cases
