@@ -168,3 +168,44 @@ The block is handed off as GDS, LEF, Liberty timing models for the slow, typical
      - the block's constraints as timed at that corner, with the port budgets resolved against the built clock tree
 
 The models hold the clock tree's insertion delay in their arcs, so the chip's tree balances against ``clk`` alone. They leave out the driving cell that the block's SDC puts on each input, because the chip drives the inputs from its own cells and would otherwise count that delay twice. The model writer keeps every arc whatever the case analysis, so a model of shift mode would repeat the functional one, and only its SDC is written. The Liberty models rest in part on typical-only SRAM views, so their figures for the SRAM paths are estimates.
+
+Model check
+-----------
+
+``make model-check`` compares each revision's models at SS and FF with the block they model. The ports are timed twice in the hand-off SDC of the functional mode at that corner, with propagated clocks. One session times the model as the single instance of a wrapper whose ports have the model's pin names, and the other the hand-off netlist with its SPEF and the kit's Liberty files of that corner. Port by port, the check compares the required times at the inputs for setup and hold and the latest and earliest arrival times at the outputs. It fails when one of them differs by more than 10 ps, when a port is timed in one view and not in the other, or when a view or table cannot be read. The SDC's port delays count from a register's clock pin inside the block, which the model does not have, so the model's session counts them from the clock edge at ``clk``. Required and arrival times do not depend on the port delays, which is why they are compared rather than slacks.
+
+.. list-table:: Largest differences, model less netlist, in ps
+   :header-rows: 1
+
+   * - Revision
+     - Corner
+     - Input setup
+     - Input hold
+     - Output, latest
+     - Output, earliest
+   * - base
+     - SS
+     - -6.53
+     - -7.66
+     - +1.21
+     - -0.48
+   * - base
+     - FF
+     - -6.65
+     - -6.44
+     - +0.94
+     - +0.21
+   * - ECO
+     - SS
+     - -6.53
+     - -7.66
+     - +1.21
+     - -0.48
+   * - ECO
+     - FF
+     - -6.65
+     - -6.44
+     - +0.95
+     - +0.21
+
+``make model-check`` at revision 4de7865 passed on both revisions, on the views that ``make handoff`` wrote with the rules of revision e4488ce. The largest differences are at a few host write-data inputs (``noc{p}_req_wdata``) whose pins lie far from their first buffer. A Liberty pin carries a single capacitance, so the driving cell sees the net's lumped load without its resistance and comes out slower than on the routed net (56.5 ps against 47.8 ps at SS into the 20.5 fF of ``noc2_req_wdata[221]``). At those inputs the model is pessimistic for setup and optimistic for hold by up to 7.7 ps, which the chip's hold margin on the write-data inputs must cover. The outputs agree within 1.3 ps. The tolerance leaves room over these differences for a later layout, is about 1% of the period and catches a wrong arc, since a model with the setup arc of one input removed and one with 30 ps added to one output's delay both fail (``make model-check-planted``). Only ``scan_en``, held low in this mode, and the base revision's constant ``noc{p}_rsp_poison`` are timed in neither view.
