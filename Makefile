@@ -656,7 +656,8 @@ RELEASE ?=
 SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
 FINAL_DEF := $(FLOW_DIR)/$(FINISH_STAGE).def
 FINAL_NETLIST := $(FLOW_DIR)/export/$(FINISH_STAGE).v
-OWN_CHECKS := floorplan-final check-layout check-clocks scan-shift xcheck xcheck-netlist
+OWN_CHECKS := floorplan-final check-layout check-clocks scan-shift xcheck xcheck-netlist model-check-views
+OWN_CHECKS_BASE := $(OWN_CHECKS) model-check-planted
 OWN_CHECKS_ECO := $(OWN_CHECKS) eco-equivalence
 OWN_DIR := $(BUILD)/own
 OWN_LOG_DIR ?= $(OWN_DIR)
@@ -664,7 +665,7 @@ ECO_OWN_MAKE = $(ECO_MAKE) FINISH_STAGE=$(ECO_FINISH_STAGE) EXPORT_STAGE=$(ECO_F
   CHECK_DEF=$(ECO_FINAL_DB:.odb=.def) CHECK_SPEF_DIR=$(BUILD)/signoff/$(DESIGN)_eco/parasitics
 own_make_base = $(MAKE) --no-print-directory
 own_make_eco = $(ECO_OWN_MAKE)
-own_checks_base = $(OWN_CHECKS)
+own_checks_base = $(OWN_CHECKS_BASE)
 own_checks_eco = $(OWN_CHECKS_ECO)
 
 .PHONY: own-checks-base own-checks-eco
