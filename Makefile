@@ -647,9 +647,9 @@ model-check-planted:
 # which the check 'record' compares later runs with, and RELEASE=1 judges the
 # release bars.  SIGNOFF_REVISIONS may name one revision alone.
 SIGNOFF_CORES ?= 12
-SIGNOFF_CORES_ECO ?= $(SIGNOFF_CORES)
+SIGNOFF_CORES_ECO ?= 8
 SIGNOFF_GATE_CHECKS ?= routing
-SIGNOFF_GATE_MB ?= 30000
+SIGNOFF_GATE_MB ?= 28000
 SIGNOFF_REVISIONS ?= base eco
 RECORD ?=
 RELEASE ?=
