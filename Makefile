@@ -597,6 +597,13 @@ views: handoff
 	cp $(HANDOFF_DIR)/$(DESIGN).lef $(COMMITTED_VIEWS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib.gz) handoff/base/
 	cp $(ECO_DIR)/handoff/$(DESIGN).lef $(COMMITTED_VIEWS:%=$(ECO_DIR)/handoff/$(DESIGN)_%.lib.gz) handoff/eco/
 
+# pin table of the committed abstract, for the integration notes
+PIN_TABLE_LEF := handoff/base/$(DESIGN).lef
+.PHONY: pin-table
+pin-table: doc/pins.rst
+doc/pins.rst: $(PIN_TABLE_LEF) scripts/pin_table
+	scripts/pin_table $(PIN_TABLE_LEF) $@
+
 # model check: the ports of each revision's timing model against its routed netlist
 # and SPEF, in the same SDC, at SS and FF in func; the tolerance is in ps
 MODEL_CHECK_DIR := $(HANDOFF_DIR)/model_check
@@ -716,7 +723,7 @@ check-clocks:
 	  status=$$?; cat $(CHECKS_DIR)/clocks.txt; exit $$status
 
 # each case must fail with exactly the output kept beside it
-CHECK_CASES := floorplan layout layout_syntax clocks clocks_inputs eco_frozen_table model_check_tables
+CHECK_CASES := floorplan layout layout_syntax clocks clocks_inputs eco_frozen_table model_check_tables pin_table
 check_case_floorplan := scripts/check_floorplan tests/cases/check_floorplan/bad_floorplan.def tests/cases/check_floorplan/bad_floorplan.v
 check_case_layout := scripts/check_layout tests/cases/check_layout/bad_layout.def
 check_case_layout_syntax := scripts/check_layout tests/cases/check_layout/bad_syntax.def
@@ -726,6 +733,7 @@ check_case_clocks_inputs := scripts/check_clocks --def tests/cases/check_layout/
 check_case_eco_frozen_table := scripts/eco_frozen_table tests/cases/eco_frozen_table/changed_cells.txt $(CHECKS_DIR)/cases/eco_frozen.toml
 check_case_model_check_tables := scripts/compare_port_times tests/cases/model_check/netlist.tsv tests/cases/model_check/bad_model.tsv \
   $(CHECKS_DIR)/cases/model_check.tsv --tolerance $(MODEL_CHECK_TOLERANCE)
+check_case_pin_table := scripts/pin_table tests/cases/pin_table/bad_pins.lef $(CHECKS_DIR)/cases/pins.rst
 check_expected_floorplan := tests/cases/check_floorplan/expected.txt
 check_expected_layout := tests/cases/check_layout/expected.txt
 check_expected_layout_syntax := tests/cases/check_layout/expected_syntax.txt
@@ -733,6 +741,7 @@ check_expected_clocks := tests/cases/check_clocks/expected.txt
 check_expected_clocks_inputs := tests/cases/check_clocks/expected_inputs.txt
 check_expected_eco_frozen_table := tests/cases/eco_frozen_table/expected.txt
 check_expected_model_check_tables := tests/cases/model_check/expected_tables.txt
+check_expected_pin_table := tests/cases/pin_table/expected.txt
 
 test-checks:
 	@mkdir -p $(CHECKS_DIR)/cases
