@@ -682,7 +682,14 @@ Its ``[frozen]`` table, in ``signoff/hekate_iecc_eco.frozen.toml``, compares the
 
 A goal holds the moved and removed base cells together to 1% of the base's 174,351 placed cells other than fill, that is 1,743.
 
-``make signoff`` runs the base's configuration and its own checks, and then the ECO revision's. Two runs side by side do not fit in 47 GB, since each sign-off process alone grew to 11 to 13 GB before the kernel stopped both. On the ECO revision the floorplan and layout checks read ``8_finish.def``, the clock check reads the ECO sign-off's extraction, the scan shift runs through the chains that the ECO ``scan`` check traces in the final database (``build/eco/flow/scan_chains.txt``), and the reset check runs on the ECO RTL and the ECO netlist.
+``make signoff`` runs the base's configuration first and starts the ECO revision's once the base run has ended its routing check and 28 GB of memory is free, so that the long timing audits of the two runs overlap while their memory peaks do not (``runs/closure_signoff.rst``). Each revision's own checks run as soon as its sign-off ends, and the ECO revision's include the equivalence check of its final netlist against the ECO RTL (``make eco-equivalence``). Started together, the two runs do not fit in 47 GB, since each sign-off process alone grew to 11 to 13 GB before the kernel stopped both. On the ECO revision the floorplan and layout checks read ``8_finish.def``, the clock check reads the ECO sign-off's extraction, the scan shift runs through the chains that the ECO ``scan`` check traces in the final database (``build/eco/flow/scan_chains.txt``), and the reset check runs on the ECO RTL and the ECO netlist.
+
+Hand-off views
+==============
+
+Each revision is delivered as its GDS, LEF abstract, Liberty timing models of mode ``func`` at SS, TT and FF and of mode ``shift`` at SS, final netlist, SPEF and the SDC of each mode, all written by ``make handoff`` from the final layout database. Each model is written in a session with only its own corner loaded, from the constraints without their driving cells. The LEF and the ``func`` models at SS and FF are committed in ``handoff/`` by ``make views``, and both sign-off configurations name them under ``[[rebuilt]]``, so every sign-off run proves them equal to the views that it rebuilt.
+
+The timing models of both revisions are checked against the blocks they model at SS and FF in mode ``func`` (``make model-check``). The ports are timed in the hand-off SDC with propagated clocks, once through the Liberty model as the single instance of a wrapper whose ports have its pin names, and once through the hand-off netlist with its SPEF and the kit's Liberty files of that corner. The required times at every input for setup and hold, and the latest and earliest arrival times at every output, must agree within 10 ps, and every port must be timed in both views or in neither. Required and arrival times are compared instead of slacks, because the SDC counts the port delays from a register's clock pin inside the block, which the model does not have. The tolerance covers the largest difference measured, 7.7 ps at host write-data inputs with long pin wires, where a Liberty pin's single capacitance cannot carry the resistance of the net. It is about 1% of the 943 ps period.
 
 Hierarchy
 =========
