@@ -2,6 +2,7 @@
 -- configuration 0 explores every batch of three requests on the map below
 -- configuration 1 runs the merge-hold request sequence of doc/models.rst with every timing
 -- configuration 2 explores batches of three requests on two beats that share a check row
+-- configuration 3 explores batches of three requests from K0 and K1 cached dirty, so two fills with victims can overlap
 --
 -- map of configuration 0: set 0 holds K0 or K2, set 1 holds K1
 --   beat 0 is K0 check beat 0, beat 1 is K0 check beat 1, beat 2 is K2 check beat 0, beat 3 is K1 check beat 0
@@ -9,6 +10,7 @@
 -- map of configuration 1: set 0 holds K0, set 1 holds K1 or K3
 --   beats 0, 1 and 2 are quarters 0, 1 and 2 of K0 check beat 0, beat 3 is K1 check beat 0
 -- map of configuration 2: beats 0 and 1 are quarters 0 and 1 of K0 check beat 0
+-- map of configuration 3: beat 0 is K0, beat 1 is K2, beat 2 is K1, beat 3 is K3, each in check beat 0
 -- a model row stands for the two SRAM rows of one check beat of a set
 
 const
@@ -21,12 +23,12 @@ const
   CHECK_BEATS: 2;
   QUARTERS: (CONFIGURATION = 1 ? 3 : (CONFIGURATION = 2 ? 2 : 1));
   SLOTS: 2;
-  HOLD_SLOTS: (CONFIGURATION = 1 ? 3 : (CONFIGURATION = 2 ? 2 : 1));
+  HOLD_SLOTS: (CONFIGURATION = 1 ? 3 : (CONFIGURATION = 0 ? 1 : 2));
   MERGE_ENTRIES: (CONFIGURATION = 1 ? 1 : 2);
   QUEUE_DEPTH: (CONFIGURATION = 1 ? 2 : 1);
   DATA_DEPTH: 2;
   INPUT_DEPTH: 2;
-  TRACKER_DEPTH: (CONFIGURATION = 1 ? 3 : 5);
+  TRACKER_DEPTH: (CONFIGURATION = 1 | CONFIGURATION = 3 ? 3 : 5);
   READ_BUFFER_DEPTH: 2;
   JOB_DEPTH: 2;
 
@@ -239,6 +241,7 @@ var
   read_buffer: array [0..READ_BUFFER_DEPTH-1] of descriptor_t;
   read_count: 0..READ_BUFFER_DEPTH;
   rd_slot: boolean;
+  rd_check_hold: boolean;
   hold: array [0..HOLD_SLOTS-1] of held_t;
   hold_count: 0..HOLD_SLOTS;
   hold_used: 0..HOLD_SLOTS;
@@ -256,6 +259,14 @@ begin
     if b = 3 then return 1; else return 0; endif;
   endif;
   if CONFIGURATION = 2 then return 0; endif;
+  if CONFIGURATION = 3 then
+    switch b
+    case 0: return 0;
+    case 1: return 2;
+    case 2: return 1;
+    else return 3;
+    endswitch;
+  endif;
   switch b
   case 0, 1: return 0;
   case 2: return 2;
@@ -594,6 +605,13 @@ begin
     line_valid[1] := true;
     line_dirty[1] := true;
   endif;
+  -- K0 and K1 start cached dirty, equal to memory
+  if CONFIGURATION = 3 then
+    for s: set_t do
+      line_valid[s] := true;
+      line_dirty[s] := true;
+    endfor;
+  endif;
   buffer_valid := false;
   buffer_waited := false;
   undefine buffer_set;
@@ -661,6 +679,7 @@ begin
   undefine read_buffer;
   read_count := 0;
   rd_slot := true;
+  rd_check_hold := false;
   undefine hold;
   hold_count := 0;
   hold_used := 0;
@@ -727,7 +746,7 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
   rule "cycle"
     sent = REQUESTS & !drained() &
     (arrive -> (arrived < REQUESTS & input_count < INPUT_DEPTH)) &
-    (rd_valid -> (tracker_count > 0 & rd_slot & !head_write())) &
+    (rd_valid -> (tracker_count > 0 & rd_slot & !head_write() & !rd_check_hold)) &
     (ready -> command.valid)
   ==>
   var
@@ -743,6 +762,8 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     land_queue: boolean;
     land_was: boolean;
     write_leave: boolean;
+    head_was_write: boolean;
+    check_ahead: boolean;
     tracked: boolean;
     merged_ok: boolean;
     merge_ready: boolean;
@@ -839,6 +860,7 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
   begin
     -- decisions from the registers at the start of the cycle
     accepted := ready & command.valid;
+    head_was_write := head_write();
     undefine taken;
     if accepted then taken := command; endif;
 
@@ -902,6 +924,17 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     endif;
 
     s0_land := s0_valid & s0_fill & !land_wait_valid;
+
+    -- a check beat is taken from the link only when the one before it goes straight into L
+    check_ahead := land_wait_valid;
+    if rd_valid then
+      if tracker[0].check & (land_valid | s0_land) then check_ahead := true; endif;
+    endif;
+    for e: 0..READ_BUFFER_DEPTH-1 do
+      if e < read_count then
+        if read_buffer[e].check & !(e = 0 & s0_land & !land_valid) then check_ahead := true; endif;
+      endif;
+    endfor;
     land_was := land_valid;
     land_take := !land_valid & (land_wait_valid | s0_land);
     land_queue := s0_land & land_valid;
@@ -1704,7 +1737,8 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     endif;
 
     -- link returns one beat, or a write at the tracker head takes the return slot
-    write_leave := rd_slot & head_write();
+    -- the head's write flag is a register, so a write pushed into an empty tracker leaves one cycle later
+    write_leave := rd_slot & head_was_write;
     if rd_valid | write_leave then
       assert read_count < READ_BUFFER_DEPTH "link read buffer overflow";
       read_buffer[read_count] := tracker[0];
@@ -1716,6 +1750,8 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       undefine tracker[tracker_count];
     endif;
     rd_slot := read_count <= READ_BUFFER_DEPTH - 1 & !turn_next;
+    rd_check_hold := false;
+    if tracker_count > 0 & check_ahead then rd_check_hold := tracker[0].check; endif;
 
     -- a request arrives from the crossbar
     if arrive then
