@@ -4,7 +4,7 @@ Protocol models
 
 The check cache, the read-modify-write of the check queue and the in-order link returns of a channel are checked with two Murphi models in ``formal/``. ``check_messages.m`` follows the messages between the channel's parts and the link with free timing. ``channel_pipeline.m`` follows one channel cycle by cycle, with the stages, tables, stalls and bypasses of ``doc/channel.rst`` and ``rtl/iecc_channel.sv``. Both are explored exhaustively by rumur.
 
-``make model`` translates each model with rumur, compiles the checker with ``-O2 -mcx16`` and runs it with four threads in ``build/model/``. The pipeline model runs in three configurations: 0 (``channel_pipeline``) over every batch of three requests, 1 (``channel_deadlock``) over one fixed sequence of six requests with every timing, and 2 (``channel_row``) over every batch of three requests to two beats that share a check row. A run fails when the model reports an error, runs past 300 s, or ends without its summary. ``make model-planted`` turns off one stall, bypass or reservation at a time and fails unless every such run reports an error within 300 s. Neither target runs in CI.
+``make model`` translates each model with rumur, compiles the checker with ``-O2 -mcx16`` and runs it with four threads in ``build/model/``. The pipeline model runs in four configurations: 0 (``channel_pipeline``) over every batch of three requests, 1 (``channel_deadlock``) over one fixed sequence of six requests with every timing, 2 (``channel_row``) over every batch of three requests to two beats that share a check row, and 3 (``channel_fills``) over every batch of three requests from two cached dirty lines, so that two fills with victims can overlap. A run fails when the model reports an error, runs past 300 s, or ends without its summary. ``make model-planted`` turns off one stall, bypass or reservation at a time and fails unless every such run reports an error within 300 s. Neither target runs in CI.
 
 Common abstraction
 ==================
@@ -21,33 +21,40 @@ The serial order of a channel is the order in which lookups complete. At that po
      - Pipeline, configuration 0
      - Pipeline, configuration 1
      - Pipeline, configuration 2
+     - Pipeline, configuration 3
    * - requests per run
      - 3, from two ports
      - 3, in arbiter order, any operation and beat
      - 6, the fixed sequence of the merge-hold case
+     - 3, in arbiter order, any operation and beat
      - 3, in arbiter order, any operation and beat
    * - beats
      - 4
      - 4
      - 4
      - 2
+     - 4
    * - check lines
      - K0 and K2 in set 0, K1 in set 1
      - K0 and K2 in set 0, K1 in set 1
      - K0 in set 0, K1 and K3 in set 1
      - K0 in set 0
+     - K0 and K2 in set 0, K1 and K3 in set 1
    * - quarters
      - 2 (beats 0 and 1 of K0)
      - one per beat, beats 0 and 1 in check beats 0 and 1 of K0
      - beats 0 to 2 in check beat 0 of K0
      - beats 0 and 1 in check beat 0 of K0
+     - one per beat, every beat in check beat 0 of its line
    * - quarters per model row
      - not modelled
      - 1
      - 3
      - 2
+     - 1
    * - fill slots
      - one per set (pending bit)
+     - 2
      - 2
      - 2
      - 2
@@ -56,18 +63,22 @@ The serial order of a channel is the order in which lookups complete. At that po
      - 1
      - 3
      - 2
+     - 2
    * - check queue
      - 2 entries, partial writes and writes waiting for a fill
      - 1 entry
      - 2 entries
+     - 1 entry
      - 1 entry
    * - merge table
      - none (merge in one step)
      - 2 entries
      - 1 entry
      - 2 entries
+     - 2 entries
    * - data command buffer, link read buffer
      - unbounded within the run
+     - 2 and 2 entries
      - 2 and 2 entries
      - 2 and 2 entries
      - 2 and 2 entries
@@ -76,8 +87,10 @@ The serial order of a channel is the order in which lookups complete. At that po
      - 5 entries
      - 3 entries
      - 5 entries
+     - 3 entries
    * - ``THRESHOLD``
      - any interleaving
+     - 0
      - 0
      - 0
      - 0
@@ -86,11 +99,13 @@ The serial order of a channel is the order in which lookups complete. At that po
      - read, full write, partial write
      - as in the sequence
      - read, full write, partial write
+     - read, full write, partial write
    * - start
      - beat 0 uncorrectable or none
      - every set invalid
      - K3 cached dirty in set 1
      - every set invalid
+     - K0 cached dirty in set 0, K1 cached dirty in set 1
 
 Message model
 =============
@@ -139,6 +154,9 @@ Modelled structures:
 - The check queue, M, which writes the merged write back into its entry in one cycle, and the merge order. The oldest merged write is loaded into C when a merge entry is free, enters its check bytes in the highest free merge entry in that cycle, and marks its quarter written in a busy slot of its set one cycle later.
 - The data command buffer, the command register and the interleaver with the merged write first, the link-order preference of a waiting read, the check-command offer, the gap and the tracker reservation of data commands.
 - The read tracker with data reads, full and merged writes and check reads, the two-entry link read buffer, the registered return slot and ``pc_rd_ready``, S0 with its bypass from the landing register and its waiting entry, the hold FIFO with its reservation count, the hold turn, HS0 and S1. A write at the tracker head takes the return slot, in which ``pc_rd_ready`` is low, and passes S0 and S1 without data.
+- The hold-back of check beats. ``pc_rd_ready`` is low in a cycle whose tracker head is a check read when, in the cycle before, the waiting entry of L was full, a check beat in the link read buffer did not go into an empty L, or a check beat returned and found L full or being loaded.
+
+The head's write flag is a register, as in the RTL, so a write accepted while the tracker is empty leaves in the next cycle. The previous version of the model was written before the channel held back check beats. It returned a check beat in any return slot and let such a write leave in the cycle of its acceptance.
 
 Data commands load only while the tracker count, a tracked command in C and the unissued check reads of the busy slots stay below the tracker depth less two, which is the RTL's rule. The two spare entries are the check reads of one fill, so the margin is the same in the model as in the channel, and it sets the smallest useful tracker. With four entries a data read could not be loaded before both check reads of its fill were loaded and one had returned, and no beat would ever be held. Five entries let a read go ahead of both check reads of its fill. Three entries is the smallest tracker in which data commands load at all.
 
@@ -203,7 +221,7 @@ Configuration 0 was cut to finish within the limit. Against the channel it leave
 
 Runs outside ``make`` took 328 s (11,667,130 states) with two quarters and two hold slots, and 281 s (10,004,780 states) with one quarter and two hold slots, so both cuts are needed to leave a margin below 300 s.
 
-Configuration 1 runs one request sequence and leaves out every other. Configuration 2 leaves out lines other than K0, the second check beat and the second set, so it never has two fills at once, a victim or a fill of another line.
+Configuration 1 runs one request sequence and leaves out every other. Configuration 2 leaves out lines other than K0, the second check beat and the second set, so it never has two fills at once, a victim or a fill of another line. Configuration 3 has no beat in the second check beat of a line, so a fill's second check read and a victim's second check write carry rows that no request reads. It starts from one cached state only, and its tracker of three entries lets a data command load only while the tracker and C are empty and no check read is unissued.
 
 Results
 =======
@@ -221,28 +239,130 @@ Results
      - as specified
      - 5,438,479
      - 12,452,804
-     - 37 s and 34 s
+     - 24 s
      - no error
    * - ``channel_pipeline``
      - 0, design as built
-     - 8,406,492
-     - 44,817,926
-     - 222 s and 287 s
+     - 9,077,408
+     - 47,101,535
+     - 142 s
      - no error
    * - ``channel_deadlock``
      - 1, design as built
-     - 43,837
-     - 303,502
-     - 2 s and 2 s
+     - 37,642
+     - 258,271
+     - 1 s
      - no error
    * - ``channel_row``
      - 2, design as built
-     - 644,159
-     - 3,350,636
-     - 16 s and 17 s
+     - 722,781
+     - 3,688,820
+     - 11 s
+     - no error
+   * - ``channel_fills``
+     - 3, design as built
+     - 3,469,365
+     - 17,394,794
+     - 55 s
      - no error
 
-Times are wall-clock times of two runs of ``make model`` on the shared machine at a load of 14 to 17. The state counts were the same in both, and the times vary with the load. ``make model`` passed both times, but configuration 0 came within 13 s of the limit in the second run, so a busier machine can make it time out. The message model was run again unchanged and gave the same counts as before.
+Times are wall-clock times of one run of ``make model`` on the shared machine at a load of 15 to 21, and they vary with the load. A run of configuration 0 alone at a load of about 8 gave the same counts in 158 s. The hold-back of check beats and the registered write flag changed the counts of the pipeline model. They were 8,406,492 states in configuration 0 (222 s and 287 s in two earlier runs at a load of 14 to 17), 43,837 in configuration 1 and 644,159 in configuration 2. The message model gave the same counts as before.
+
+Runs without the reservation
+============================
+
+With ``RESERVE_CHECK_READS`` turned off, the model of the design as built was searched for a case that needs the reservation. Without it a data command takes any tracker entry that is free, so the tracker can fill with data reads while the check reads of a fill wait. The search looked for a deadlock, a fill whose check reads are never sent, or any other error in that situation: several fills in flight, two of them with dirty victims, resident reads of other lines keeping the tracker full, and any link latency (the link may leave a beat unreturned in any cycle). Configuration 3 was added for it. Its two misses (K2 and K3) replace cached dirty lines, while reads of K0 and K1 sent ahead of them keep the tracker full.
+
+Each run below was made outside ``make`` with 4 threads and a 300 s limit, with the reservation turned off and every other switch set to the design as built. Trackers of fewer than three entries can only be run with the reservation off, since with it a data command never loads. The runs with two operations leave the third out of the ``send`` rule.
+
+.. list-table:: Pipeline model with ``RESERVE_CHECK_READS`` off
+   :header-rows: 1
+
+   * - Configuration
+     - Size against the table above
+     - States
+     - Time
+     - Result
+   * - 0
+     - as in the table (tracker 5, one hold slot)
+     - 13,869,521
+     - 260 s
+     - no error
+   * - 1
+     - as in the table (tracker 3)
+     - 3,317,663
+     - 77 s
+     - no error
+   * - 2
+     - as in the table (tracker 5)
+     - 761,781
+     - 11 s
+     - no error
+   * - 3
+     - tracker 1
+     - 4,290,175
+     - 55 s
+     - no error
+   * - 3
+     - tracker 2
+     - 14,379,041
+     - 212 s
+     - no error
+   * - 3
+     - tracker 3, reads and partial writes only
+     - 5,955,313
+     - 101 s
+     - no error
+   * - 3
+     - tracker 3, reads and full writes only
+     - 4,579,441
+     - 80 s
+     - no error
+   * - 3
+     - tracker 3
+     - 18,380,000 when stopped
+     - 300 s
+     - time-out, no error until then
+   * - 3
+     - tracker 3, one hold slot
+     - 18,780,000 when stopped
+     - 300 s
+     - time-out, no error until then
+
+Before the model was brought to the return path of the RTL as built, configurations 0, 1 and 2 with the reservation off gave no error either (12,649,977 states in 192 s, 3,096,362 in 65 s and 678,377 in 10 s).
+
+None of these runs needs the reservation. Every tracker entry leaves when the link returns its beat, because S0 always passes the beat on: a data beat is decoded or written into the hold buffer, for which X1 has reserved a slot, a write descriptor passes without data, and a check beat enters L. L waits only for the save of its own slot, which began when the sequencer took the job, and for the merge engine's write of its row. Neither waits for a check read that is still to be sent, so the tracker drains, and the waiting check read is loaded once its gap has elapsed. With ``THRESHOLD`` above 0 at most ``THRESHOLD`` data commands can take a freed entry first. The reservation therefore shortens the time for which the beats of a missing line are held, and the model shows no hazard without it.
+
+The stuttering check does not report a livelock, so some runs were repeated with a ``liveness`` property that a drained state can be reached from every state. The property was not added to the model file, because its proof did not finish within 300 s for configuration 1 with the reservation off, and configurations 0 and 3 are larger.
+
+.. list-table:: Runs with the drain property (4 threads, 300 s limit)
+   :header-rows: 1
+
+   * - Configuration
+     - ``RESERVE_CHECK_READS``
+     - States
+     - Time
+     - Result
+   * - 1
+     - on
+     - 37,642
+     - 14 s
+     - no error
+   * - 2
+     - off
+     - 761,781
+     - 90 s
+     - no error
+   * - 1
+     - off
+     - 3,310,000 explored without error
+     - 300 s
+     - time-out in the liveness proof
+   * - 1, property set to false
+     - on
+     - 37,642
+     - 4 s
+     - liveness violated, as expected
 
 Counterexamples
 ===============
@@ -254,7 +374,7 @@ Case 4, merges held by an unsaved slot block the return path
 
 In the previous version M entered the check bytes of a partial write in the merge table itself, and S1 waited for M. Merges wait while any fill slot is unsaved, and a slot is saved only after the sequencer has taken its job. With the tracker full of data reads, the check read of the job ahead could not be loaded, the merge table stayed full, S1 kept the next old beat, the link read buffer filled and ``pc_rd_ready`` stayed low, so no tracker entry was ever freed. Configuration 1 showed it with one tracker entry and one merge entry.
 
-In the design as built M finishes in one cycle, and a merged write waits for its merge entry in the check queue, where it holds back no returning beat. S1 never waits, a write descriptor leaves in its return slot, and the tracker drains whenever the link returns beats. Configuration 1 with ``RESERVE_CHECK_READS`` turned off reports no error in 3,096,362 states (123 s, three tracker entries, run outside ``make``). The case is therefore closed by the one-cycle M, and the reservation is not needed to break it. The planted run that turns the reservation off is missed for that reason (see below).
+In the design as built M finishes in one cycle, and a merged write waits for its merge entry in the check queue, where it holds back no returning beat. S1 never waits, a write descriptor leaves in its return slot, and the tracker drains whenever the link returns beats. Configuration 1 with ``RESERVE_CHECK_READS`` turned off reports no error in 3,317,663 states (77 s, three tracker entries, run outside ``make``). The case is therefore closed by the one-cycle M, and the reservation is not needed to break it. No other case was found that needs it (see *Runs without the reservation*), and the planted run that turns the reservation off is missed for that reason (see below).
 
 The test below stays as a regression test. It was written from the model of the previous version and has not been run on the RTL.
 
@@ -295,62 +415,62 @@ Planted bugs
      - ``WAIT_ON_ANY_BEAT`` (wait only for queued writes)
      - read in flight against a later full write
      - beat decoded with check bytes of other data
-     - 16,829
+     - 19,953
    * - message
      - ``STALL_LINE_IN_USE``
      - eviction under use, miss on a pending set
      - deadlock (in other runs a read return for a line that is no longer cached)
-     - 42,480
+     - 72,721
    * - pipeline 0
      - ``TAG_BYPASS``
      - tag SRAM written and read in one cycle (DR-8)
-     - old beat decoded with check bytes of other data (in other runs a merge into a row that no longer holds its line)
-     - 127,544
+     - merge into a row that no longer holds its line (in other runs an old beat decoded with check bytes of other data)
+     - 226,360
    * - pipeline 0
      - ``STALL_SET_BUSY``
      - miss on a pending or used set (DR-2, case B)
-     - cached check bytes differ from memory at rest
-     - 88,210
+     - two merge entries for one quarter (in other runs cached check bytes differ from memory at rest)
+     - 79,064
    * - pipeline 0
      - ``STALL_HOLD_FULL``
      - hold slots and fills (DR-3)
      - hold slot count beyond its range
-     - 2,282
+     - 3,861
    * - pipeline 0
      - ``STALL_READ_IN_FLIGHT``
      - read in flight against a later write (case A)
-     - beat decoded with check bytes of other data
-     - 109,818
+     - beat decoded with check bytes of other data (7 s)
+     - 612,072
    * - pipeline 0
      - ``STALL_MISS_ON_UNISSUED_READ``
      - fill overtakes a read in D (case 1)
-     - beat decoded with check bytes of other data (28 s)
-     - 1,281,554
+     - beat decoded with check bytes of other data (26 s)
+     - 1,822,342
    * - pipeline 0
      - ``HOLD_MERGES_UNTIL_SAVED``
      - new check bytes written over an unsaved victim
-     - check memory differs from memory at rest (25 s)
-     - 1,071,432
+     - check memory differs from memory at rest (5 s)
+     - 417,481
    * - pipeline 0
      - ``KEEP_WRITTEN_QUARTERS``
      - fill lands over a written quarter
-     - cached check bytes differ from memory at rest
-     - 96,733
+     - check memory differs from memory at rest (in other runs cached check bytes differ from memory at rest)
+     - 176,102
    * - pipeline 2
      - ``WRITE_BLOCKED_WHILE_LOADING``
      - row buffer loads a row being written (case 2)
-     - old beat decoded with check bytes of other data
-     - 96,574
+     - beat decoded with check bytes of other data
+     - 128,031
    * - pipeline 1
      - ``RESERVE_CHECK_READS``
      - data commands fill the tracker ahead of pending check reads (case 4)
-     - none, missed: no error (122 s)
-     - 3,096,362
+     - none, missed: no error (76 s)
+     - 3,317,663
 
-Runs take under 3 s unless a time is given. The threads explore in a different order in every run, so the counts and, for some switches, the first error found differ from run to run.
+Runs take 3 s or less unless a time is given. The threads explore in a different order in every run, so the counts and, for some switches, the first error found differ from run to run.
 
-``make model-planted`` fails, because the run without ``RESERVE_CHECK_READS`` is missed. Configuration 1 with the reservation off is explored to the end without an error, as case 4 explains, so turning the reservation off is no longer a fault that the model can show. The run stays in the list until the reservation is given a case of its own or is taken out of the design.
+``make model-planted`` fails, because the run without ``RESERVE_CHECK_READS`` is missed. Configuration 1 with the reservation off is explored to the end without an error, as case 4 explains, and no configuration in *Runs without the reservation* reports one, so turning the reservation off is not a fault that the model can show. The run stays in the list until the reservation is given a case of its own or is taken out of the design.
 
-The row-buffer protection is caught in configuration 2, where beats 0 and 1 share a row, from a cold start. The trace has the sequence of case 2: a read of beat 0 that misses, a full write of beat 1 and a partial write of beat 1, whose old beat is then decoded with check bytes of other data.
+The row-buffer protection is caught in configuration 2, where beats 0 and 1 share a row, from a cold start. The trace of the run above is a read of beat 0 that misses, a full write of beat 1 and a read of beat 1, which is then decoded with check bytes of other data. Earlier runs ended with the sequence of case 2, a partial write of beat 1 in place of the read, whose old beat was decoded with check bytes of other data.
 
 Secondary misses (DR-11) have no switch of their own and no planted run. In both models a lookup that matches a pending line reserves a hold slot and waits for the fill.
