@@ -173,5 +173,5 @@ The pipeline model found these in the channel as first built. The case numbers a
      - Merges wait while a fill slot's victim is unsaved, and a slot is saved only once the sequencer takes its job. When data commands fill the read tracker while the job ahead still has a check read to send, that read cannot be loaded. A partial write in M then waits for a merge entry, S1 and S0 stop, ``pc_rd_ready`` stays low, and no beat returns to free a tracker entry.
      - serious
      - The read tracker has 40 entries, and a data command is loaded only while the tracker count, a tracked command in C and the unsent check reads of busy fill slots (two more for a slot allocated in the same cycle) stay below 38.
-     - pipeline model configuration 1 (``channel_deadlock`` with ``RESERVE_CHECK_READS``), no error. No testbench case yet, and configuration 0 with the reservation has not been run to the end.
+     - pipeline model configuration 1 (``channel_deadlock`` with ``RESERVE_CHECK_READS``), no error. No testbench case yet. Configuration 0 with the reservation runs to the end in ``make model`` (9,077,408 states), and no configuration explored shows an error without it (*Models*).
      - closed by the model for its sequence

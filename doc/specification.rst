@@ -33,7 +33,7 @@ On a miss one of four fill slots is taken, and the new line's two check reads ar
 
 A read in flight is decoded with the check bytes that belong to the data it returns. A write with ECC on waits in X1 while an earlier read of the same beat has not yet taken its check bytes, so a later full write cannot change them under the read. No check byte is merged into a set while its victim is not yet saved.
 
-The read tracker has 40 entries. A data command is loaded only while room is left for every check read that a busy fill slot has not yet sent, so a fill can always be sent and its slot saved. Without this reservation the return path can stop for good when merges wait for an unsaved slot (*Design review*, later findings).
+The read tracker has 40 entries. A data command is loaded only while room is left for every check read that a busy fill slot has not yet sent, so a fill can always be sent and its slot saved. The reservation was added against a case in which merges wait for an unsaved slot (*Design review*, later findings). In the design as built, M finishes in one cycle and every tracker entry leaves when its beat returns, so the pipeline model finds no deadlock or other error without the reservation in any configuration explored (*Models*, Runs without the reservation). The frozen RTL keeps it, since it also shortens how long the beats of a missing line are held, and a later revision may take it out.
 
 When an old word is uncorrectable and a partial write keeps at least one of its old bytes, the merged word is stored with the uncorrectable check byte and the write is answered with status 2. A word whose eight byte enables are all set is encoded from the new data alone and never marked.
 
