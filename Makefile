@@ -663,13 +663,14 @@ RELEASE ?=
 SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
 FINAL_DEF := $(FLOW_DIR)/$(FINISH_STAGE).def
 FINAL_NETLIST := $(FLOW_DIR)/export/$(FINISH_STAGE).v
-OWN_CHECKS := floorplan-final check-layout check-clocks scan-shift xcheck xcheck-netlist model-check-views
+OWN_CHECKS := floorplan-final check-layout check-clocks scan-shift xcheck xcheck-netlist model-check-views one-cycle-slack
 OWN_CHECKS_BASE := $(OWN_CHECKS) model-check-planted
 OWN_CHECKS_ECO := $(OWN_CHECKS) eco-equivalence
 OWN_DIR := $(BUILD)/own
 OWN_LOG_DIR ?= $(OWN_DIR)
 ECO_OWN_MAKE = $(ECO_MAKE) FINISH_STAGE=$(ECO_FINISH_STAGE) EXPORT_STAGE=$(ECO_FINISH_STAGE) SCAN_REPORT=$(ECO_SCAN_REPORT) \
-  CHECK_DEF=$(ECO_FINAL_DB:.odb=.def) CHECK_SPEF_DIR=$(BUILD)/signoff/$(DESIGN)_eco/parasitics
+  CHECK_DEF=$(ECO_FINAL_DB:.odb=.def) CHECK_SPEF_DIR=$(BUILD)/signoff/$(DESIGN)_eco/parasitics \
+  ONE_CYCLE_TABLE=$(BUILD)/signoff/$(DESIGN)_eco/timing/func/SS/sta.tsv
 own_make_base = $(MAKE) --no-print-directory
 own_make_eco = $(ECO_OWN_MAKE)
 own_checks_base = $(OWN_CHECKS_BASE)
@@ -705,7 +706,13 @@ clean:
 	  $(BUILD)/eco $(BUILD)/handoff
 
 # layout checks on the routed design, and their bad cases
-.PHONY: check-layout check-clocks test-checks
+.PHONY: check-layout check-clocks test-checks one-cycle-slack
+
+# worst setup slack at SS of the one-cycle path classes, from the sign-off's timing table
+ONE_CYCLE_TABLE ?= $(BUILD)/signoff/$(DESIGN)/timing/func/SS/sta.tsv
+
+one-cycle-slack:
+	@scripts/one_cycle_slack $(ONE_CYCLE_TABLE)
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_DEF ?= $(FLOW_DIR)/$(LAST_STAGE).def
@@ -723,7 +730,7 @@ check-clocks:
 	  status=$$?; cat $(CHECKS_DIR)/clocks.txt; exit $$status
 
 # each case must fail with exactly the output kept beside it
-CHECK_CASES := floorplan layout layout_syntax clocks clocks_inputs eco_frozen_table model_check_tables pin_table
+CHECK_CASES := floorplan layout layout_syntax clocks clocks_inputs eco_frozen_table model_check_tables pin_table one_cycle_slack one_cycle_slack_negative
 check_case_floorplan := scripts/check_floorplan tests/cases/check_floorplan/bad_floorplan.def tests/cases/check_floorplan/bad_floorplan.v
 check_case_layout := scripts/check_layout tests/cases/check_layout/bad_layout.def
 check_case_layout_syntax := scripts/check_layout tests/cases/check_layout/bad_syntax.def
@@ -734,6 +741,10 @@ check_case_eco_frozen_table := scripts/eco_frozen_table tests/cases/eco_frozen_t
 check_case_model_check_tables := scripts/compare_port_times tests/cases/model_check/netlist.tsv tests/cases/model_check/bad_model.tsv \
   $(CHECKS_DIR)/cases/model_check.tsv --tolerance $(MODEL_CHECK_TOLERANCE)
 check_case_pin_table := scripts/pin_table tests/cases/pin_table/bad_pins.lef $(CHECKS_DIR)/cases/pins.rst
+check_case_one_cycle_slack := scripts/one_cycle_slack tests/cases/one_cycle_slack/bad.tsv
+check_case_one_cycle_slack_negative := scripts/one_cycle_slack tests/cases/one_cycle_slack/negative.tsv
+check_expected_one_cycle_slack := tests/cases/one_cycle_slack/expected_bad.txt
+check_expected_one_cycle_slack_negative := tests/cases/one_cycle_slack/expected_negative.txt
 check_expected_floorplan := tests/cases/check_floorplan/expected.txt
 check_expected_layout := tests/cases/check_layout/expected.txt
 check_expected_layout_syntax := tests/cases/check_layout/expected_syntax.txt
