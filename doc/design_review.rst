@@ -4,7 +4,7 @@ Design review
 
 Each row is a fault of Hekate-IECC, shown by working a concrete case through it, and the change that removed it. DR-1 to DR-12 were found in the first plan, R2-1 to R2-6 in the plan as revised, and the later findings by the protocol models in the RTL's channel. The fix column gives the rule that the design keeps, and *Channel* and *Interface* state how.
 
-The covering runs are testbench runs, named by their ``+test=`` argument and, for the directed cases of ``hazards``, by their letter (*Verification*, Runs), the message and pipeline models with the switch that carries the fix (*Protocol models*), and flow runs recorded in ``runs/``. A row is closed when every covering run it names passes. All twelve testbench runs pass (*Verification*, Results). The pipeline model's configuration 0 finishes without an error but takes 365 s, past the 300 s limit of ``make model``.
+The covering runs are testbench runs, named by their ``+test=`` argument and, for the directed cases of ``hazards``, by their letter (*Verification*, Runs), the message and pipeline models with the switch that carries the fix (*Protocol models*), and flow runs recorded in ``runs/``. A row is closed when every covering run it names passes. All twelve testbench runs pass (*Verification*, Results). Every configuration of the pipeline model finishes without an error within the 300 s limit of ``make model`` (*Protocol models*, Results).
 
 First plan
 ==========
@@ -53,8 +53,8 @@ First plan
      - The macro walls block M1 to M4 over 84 um of each column boundary. M6 alone gives about 1,190 tracks there, and the bands must carry the rest of 2,384 crossbar wires beside their own logic.
      - serious
      - Band heights come from a per-layer track budget at each boundary (*Specification*, Routing budget). At the outer columns the selects take the far ports or channels in a first stage placed beyond the boundary, which then carries 1,192 wires.
-     - congestion of the first placement (``runs/first_placement.rst``): no gcell edge over its real track count, 702 over the adjusted capacity. Routing not yet run.
-     - open
+     - congestion of the first placement (``runs/first_placement.rst``): no gcell edge over its real track count, 702 over the adjusted capacity. The routed block: the router ends with no violation, and the sign-off's routing, DRC and LVS checks pass (``runs/sixth_signoff.rst``, ``runs/closure_signoff.rst``).
+     - closed
    * - DR-7
      - A 2-byte write to a word with a double-bit error merged into the uncorrected word and re-encoded it, so later reads returned corrupt bytes with status 0.
      - serious
@@ -77,8 +77,8 @@ First plan
      - The units came to about 52,000 cells before control, trackers and the clock tree, above the assumed outline at 48%. SRAM inputs also need hold buffers at FF (50 ps hold and 8 ps uncertainty against about 29 ps of clock to output).
      - moderate
      - The specification carries the measured size and the reason it exceeds the plan (*Specification*, Size). Trial synthesis at depths 4, 8 and 16 set the depth to 4, and the outline comes from the synthesized netlist.
-     - trial synthesis (``runs/trial_synthesis.rst``) and first placement (``runs/first_placement.rst``). A synthesis of the frozen RTL and hold timing at FF not yet.
-     - open
+     - trial synthesis (``runs/trial_synthesis.rst``) and first placement (``runs/first_placement.rst``); the frozen RTL synthesizes to 137,362 cells (``runs/fourth_signoff.rst``), and hold at FF on extracted wires is +9.8 ps with the SRAM inputs buffered (``runs/sixth_signoff.rst``, ``runs/closure_signoff.rst``).
+     - closed
    * - DR-11
      - Line B shares a check line with line A, which has just missed. B was counted as a hit with the five-cycle bound, but its data waited in the hold buffer for nine cycles or more.
      - moderate
@@ -89,8 +89,8 @@ First plan
      - The poison bit cannot cross arbitration and select within the 415 ps that its 500 ps output budget leaves, and the base revision has no register behind it.
      - minor
      - ECO 2 drives poison from the port's response status register and the response arbiter's registered grant, with four new enable flip-flops (*Specification*, ECO provisions).
-     - timing run of the ECO revision, in ``runs/``, not yet. Every testbench run checks only that ``noc{p}_rsp_poison`` stays low.
-     - open
+     - the ECO revision's sign-off, where the poison outputs have +65.7 ps of output setup at SS (``runs/eco_signoff.rst``), and ``poison`` and ``errors`` on the ECO revision, which judge poison with every response (*Verification*, ECO revision).
+     - closed
 
 Revised plan
 ============
