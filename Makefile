@@ -730,11 +730,14 @@ check-clocks:
 	  status=$$?; cat $(CHECKS_DIR)/clocks.txt; exit $$status
 
 # each case must fail with exactly the output kept beside it
-CHECK_CASES := floorplan layout layout_syntax clocks clocks_inputs eco_frozen_table model_check_tables pin_table one_cycle_slack one_cycle_slack_negative
+CHECK_CASES := floorplan layout layout_syntax clocks clocks_tt clocks_inputs eco_frozen_table model_check_tables pin_table one_cycle_slack one_cycle_slack_negative
 check_case_floorplan := scripts/check_floorplan tests/cases/check_floorplan/bad_floorplan.def tests/cases/check_floorplan/bad_floorplan.v
 check_case_layout := scripts/check_layout tests/cases/check_layout/bad_layout.def
 check_case_layout_syntax := scripts/check_layout tests/cases/check_layout/bad_syntax.def
 check_case_clocks := scripts/check_clocks --tables tests/cases/check_clocks/SS.tsv tests/cases/check_clocks/FF.tsv
+# the SS table given as the TT table
+check_case_clocks_tt := scripts/check_clocks --tables tests/cases/check_clocks/SS.tsv tests/cases/check_clocks/FF.tsv \
+  tests/cases/check_clocks/SS.tsv
 check_case_clocks_inputs := scripts/check_clocks --def tests/cases/check_layout/bad_layout.def --spef tests/cases/check_clocks \
   --out $(CHECKS_DIR)/cases/clocks_inputs
 check_case_eco_frozen_table := scripts/eco_frozen_table tests/cases/eco_frozen_table/changed_cells.txt $(CHECKS_DIR)/cases/eco_frozen.toml
@@ -749,6 +752,7 @@ check_expected_floorplan := tests/cases/check_floorplan/expected.txt
 check_expected_layout := tests/cases/check_layout/expected.txt
 check_expected_layout_syntax := tests/cases/check_layout/expected_syntax.txt
 check_expected_clocks := tests/cases/check_clocks/expected.txt
+check_expected_clocks_tt := tests/cases/check_clocks/expected_tt.txt
 check_expected_clocks_inputs := tests/cases/check_clocks/expected_inputs.txt
 check_expected_eco_frozen_table := tests/cases/eco_frozen_table/expected.txt
 check_expected_model_check_tables := tests/cases/model_check/expected_tables.txt

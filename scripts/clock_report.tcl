@@ -6,7 +6,23 @@ set corner $::env(CLOCK_CORNER)
 switch -- $corner {
   SS { set corner_liberty_files $liberty_files }
   FF { set corner_liberty_files $fast_liberty_files }
-  default { error "corner $corner is neither SS nor FF" }
+  TT {
+    # typical corner, reported for the chip's tree; the SRAMs' one view is typical
+    set corner_liberty_files {}
+    foreach flavour $threshold_flavours {
+      set vt ${flavour}VT
+      lappend corner_liberty_files \
+        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+    }
+    foreach master $macro_masters {
+      lappend corner_liberty_files $platform_dir/lib/NLDM/$master.lib
+    }
+  }
+  default { error "corner $corner is not SS, TT or FF" }
 }
 foreach name {DEF_FILE SPEF_FILE CLOCK_TABLE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
