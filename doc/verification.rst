@@ -51,7 +51,7 @@ The link monitor checks these rules:
 Reference model
 ---------------
 
-The model keeps an image of every beat that a run touches: the data, its four check bytes, and for each word whether the data and check byte are known and whether the check byte is meaningful. A check byte is meaningful once its word has been written in full with ECC on since the last reset (and stays so through read-modify-writes of meaningful words). Where a word is not meaningful, a read with ECC on is not judged for that word's data, and its status only for not being 3. The code is built from the table of *Interface* and checked at time zero against the table (weights, order, the eight values of weight 5), against a second encoder built from row masks, against five encodings computed by hand, and for correction of every single-bit error and detection of double-bit errors.
+The model keeps an image of every beat that a run touches: the data, its four check bytes, and for each word whether the data and check byte are known and whether the check byte is meaningful. A check byte is meaningful once its word has been written in full with ECC on since the last reset (and stays so through read-modify-writes of meaningful words). Where a word is not meaningful, a read with ECC on is not judged for that word's data, and its status only for not being 3. The code is built from the table of *Interface* and checked at time zero against the table (weights, order, the eight values of weight 5), against a second encoder built from row masks, against five encodings worked out from the table, and for correction of every single-bit error and detection of double-bit errors.
 
 Each request is predicted when the router sends it and its effect on the image is applied at once. This is the channel's serial order as long as no two ports have requests to one beat in flight together, which the host port models ensure by holding a request while another port has one outstanding to its beat. The directed hazards set this aside where *Interface* defines the order (requests from different ports that reach the channel at different cycles).
 
@@ -319,7 +319,7 @@ Plusargs that change a run: ``+seed=N``, ``+latency=N`` (link read latency), ``+
 Building and running
 ====================
 
-The sign-off builds the testbench with Verilator and runs it from the project's root once per run, with ``+period_ns=0.943`` added. The same build by hand, with the kit's flip-flop and clock-gate models renamed to the L cells as ``make bench`` does::
+The sign-off builds the testbench with Verilator and runs it from the project's root once per run, with ``+period_ns=0.943`` added. The same build outside the sign-off, with the kit's flip-flop and clock-gate models renamed to the L cells as ``make bench`` does::
 
    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > build/tb/cells.v
    verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module hekate_iecc_tb \
@@ -474,7 +474,7 @@ The rates of the stream run's reads that miss, in link commands per 1,000 cycles
      - 720
      - 38
 
-The counter phase of ``config`` with ``+saturate=65600`` takes every counter to 65,535 and clears it. It needs about 66,000 cycles, too many for the sign-off's time, and is run by hand.
+The counter phase of ``config`` with ``+saturate=65600`` takes every counter to 65,535 and clears it. It needs about 66,000 cycles, too many for the sign-off's time, and is run outside it.
 
 Coverage
 ========
@@ -556,7 +556,7 @@ Mutants
 
 The sign-off mutation check on revision 87e89f3 caught 28 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 85% and 70%. On the RTL with the fill-slot fix it caught 28 of 30 and 17 of 20 (``runs/fourth_signoff.rst``), with 2, 24, 98, 105 and 108 surviving. With the ``hazards`` case behind other fills (revision 7ec8b47) it catches 98 as well, 28 of 30 and 18 of 20 in CI. On revision 71bb707 the check (``signoff run signoff/hekate_iecc.toml --only mutants``) again caught 28 of 30 and 18 of 20, with 2, 24, 105 and 108 surviving.
 
-Mutants 2 and 24 change the room that the read tracker keeps for check reads still to be issued. The reads in flight and the full rate that *Interface* gives catch them, in two phases of the ``stream`` run (*Link rate*). Each mutant was applied by hand to a copy of the RTL, and the ``stream`` run fails with either and passes on the RTL. With these phases (revision 055a443) the mutation check catches 30 of 30 over all modules and 18 of 20 in control logic, with 105 and 108 surviving, and it fails the ``stream`` run for 2 and 24 with the messages below.
+Mutants 2 and 24 change the room that the read tracker keeps for check reads still to be issued. The reads in flight and the full rate that *Interface* gives catch them, in two phases of the ``stream`` run (*Link rate*). Each mutant was also applied to a copy of the RTL outside the mutation check, and the ``stream`` run fails with either and passes on the RTL. With these phases (revision 055a443) the mutation check catches 30 of 30 over all modules and 18 of 20 in control logic, with 105 and 108 surviving, and it fails the ``stream`` run for 2 and 24 with the messages below.
 
 .. list-table:: Mutants 2 and 24
    :header-rows: 1
