@@ -1,6 +1,7 @@
 name,figure,value
 hekate_iecc,bench_cycles,8188
 hekate_iecc,bench_pc_beats_per_kcycle,1000
+hekate_iecc,bench_stream_ecc_off_latency36_per_kcycle,1000
 hekate_iecc,bench_stream_hit_in_flight,38
 hekate_iecc,bench_stream_miss_latency30_per_kcycle,1000
 hekate_iecc,bench_stream_miss_latency32_per_kcycle,1000
@@ -25,6 +26,7 @@ hekate_iecc,wire_length_um,2.04768e+06
 hekate_iecc_eco,base_cells_changed,145
 hekate_iecc_eco,bench_cycles,8188
 hekate_iecc_eco,bench_pc_beats_per_kcycle,1000
+hekate_iecc_eco,bench_stream_ecc_off_latency36_per_kcycle,1000
 hekate_iecc_eco,bench_stream_hit_in_flight,38
 hekate_iecc_eco,bench_stream_miss_latency30_per_kcycle,1000
 hekate_iecc_eco,bench_stream_miss_latency32_per_kcycle,1000
