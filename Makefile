@@ -223,6 +223,17 @@ $(PICTURE): $(FLOW_DIR)/$(PICTURE_STAGE).odb flow/picture.tcl | $(BUILD)/picture
 $(BUILD)/picture:
 	mkdir -p $@
 
+# the README's picture: the final stage of the base drawn 640 pixels wide and
+# reduced to 256 colours by ImageMagick's convert (Debian package imagemagick)
+README_PICTURE := runs/closure_signoff.png
+.PHONY: readme-picture
+readme-picture: $(if $(FINISH_STAGE),$(FLOW_DIR)/$(FINISH_STAGE).odb,no-stages) flow/picture.tcl | $(BUILD)/picture
+	@echo "== README picture of $(FINISH_STAGE)"
+	DEF_FILE=$(FLOW_DIR)/$(FINISH_STAGE).def IMAGE_FILE=$(BUILD)/picture/readme.png IMAGE_WIDTH=640 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture/readme.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture/readme.log; exit 1; }
+	convert $(BUILD)/picture/readme.png -colors 256 PNG8:$(README_PICTURE)
+
 # formal models
 ifneq ($(wildcard formal/model.mk),)
 include formal/model.mk
@@ -426,7 +437,11 @@ PYTHON_EXE ?= python3
 
 gds: $(GDS_FILE)
 
-$(GDS_FILE): $(if $(FINISH_STAGE),$(FLOW_DIR)/$(FINISH_STAGE).odb,no-stages) flow/gds.py
+# redone when the content of the final database or of the merge script changes
+$(FLOW_DIR)/gds.sig: FORCE $(if $(FINISH_STAGE),$(FLOW_DIR)/$(FINISH_STAGE).odb,no-stages)
+	$(call write_signature,$@,$(FLOW_DIR)/$(FINISH_STAGE).odb flow/gds.py,"stage $(FINISH_STAGE)" "flavours $(LAYOUT_FLAVOURS)" "macros $(MACROS)")
+
+$(GDS_FILE): $(FLOW_DIR)/gds.sig
 	@echo "== GDS of $(FINISH_STAGE)"
 	DEF_FILE=$(FLOW_DIR)/$(FINISH_STAGE).def GDS_FILE=$@ LEF_FILES="$(GDS_LEF_FILES)" CELL_GDS_FILES="$(CELL_GDS_FILES)" \
 	  LAYER_TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt BLACK_BOXES="$(MACROS)" \
@@ -537,7 +552,7 @@ $(eval $(call eco_step,routing,$(ECO_WIRING_SCRIPT),$(ECO_FINAL_DB),$(ECO_FLOW_D
   INPUT_DB=$(ECO_FINAL_DB) REPORT_FILE=$(ECO_REPORT_DIR)/routing.txt VERDICT_FILE=$(ECO_FLOW_DIR)/routing.verdict))
 
 # GDS and equivalence by the rules of the base, run in the ECO build folder
-$(ECO_GDS): $(ECO_FINAL_DB) flow/gds.py
+$(ECO_GDS): FORCE $(ECO_FINAL_DB)
 	@$(ECO_MAKE) gds FINISH_STAGE=$(ECO_FINISH_STAGE)
 
 eco-equivalence: $(ECO_FINAL_DB) $(ECO_NETLIST)
