@@ -197,6 +197,15 @@ Each run that decided something has a record in this folder, and the table lists
      - +9.8 (FF, sign-off)
      - routing check passed
      - none of the deck's own rules in 178 windows
+   * - `closure run, base, release bars <closure_signoff.rst>`_
+     - make signoff SIGNOFF_REVISIONS=base RELEASE=1 at ae8df8d: every check of the design and every own check passes, SIGNOFF FAIL on the bar record for one unrecorded bench figure; the ECO revision checked at 60a232a without the audits
+     - 137,362 synthesized
+     - 43,589 (the sixth's layout)
+     - +27.4 (sign-off)
+     - 0
+     - +9.8 (FF, sign-off)
+     - routing check passed
+     - none of the deck's own rules in 178 windows
 
 ``signoff.csv`` holds the main figures of the sixth sign-off (``hekate_iecc``) and of the ECO revision's sign-off (``hekate_iecc_eco``), as ``make signoff RECORD=1`` had the sign-off command write them. The check ``record`` compares every later whole run with it.
 
