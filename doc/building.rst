@@ -55,4 +55,4 @@ Targets
 Sign-off
 ========
 
-``make signoff`` runs ``scripts/run_signoff``, which starts ``signoff run signoff/hekate_iecc.toml`` on the base revision with ``SIGNOFF_CORES`` jobs (12) and ``signoff run signoff/hekate_iecc_eco.toml`` on the ECO revision with ``SIGNOFF_CORES_ECO`` jobs (8) once the base run has ended the checks in ``SIGNOFF_GATE_CHECKS`` (``routing``) and ``SIGNOFF_GATE_MB`` of memory (28,000 MB) is free, or once the base run has ended. On a machine of 47 GB the base run keeps 21.6 GB through its three-hour timing audits, so the gate opens only at its end and the two revisions take about seven hours one after the other (``runs/closure_signoff.rst``). The closure is therefore signed off by two invocations from clean checkouts of one commit, ``make signoff SIGNOFF_REVISIONS=base RELEASE=1`` and then ``make signoff SIGNOFF_REVISIONS=eco RELEASE=1``. As soon as a revision's run ends, its own checks follow: the final floorplan, the layout rules, clock skew and insertion delay, the scan shift through every chain, reset from X on the RTL and the final netlist, and the model check, with the planted models on the base and the equivalence of the final netlist to the ECO RTL on the ECO revision. ``RECORD=1`` writes the runs' figures to ``runs/signoff.csv``, ``RELEASE=1`` judges the release bars, which compare the figures with that file and so cannot be combined with ``RECORD=1``, and ``SIGNOFF_REVISIONS=eco`` runs one revision alone. The logs, the schedule and the memory samples are in ``build/own/``.
+``make signoff`` runs ``scripts/run_signoff``, which starts ``signoff run signoff/hekate_iecc.toml`` on the base revision with ``SIGNOFF_CORES`` jobs (12) and ``signoff run signoff/hekate_iecc_eco.toml`` on the ECO revision with ``SIGNOFF_CORES_ECO`` jobs (8) once the base run has ended the checks in ``SIGNOFF_GATE_CHECKS`` (``routing``) and ``SIGNOFF_GATE_MB`` of memory (28,000 MB) is free, or once the base run has ended. On a machine of 47 GB the base run keeps 21.6 GB through its three-hour timing audits, so the gate opens only at its end and the two revisions take about seven hours one after the other (``runs/closure_signoff.rst``). The closure is therefore signed off by two invocations from clean checkouts of one commit, ``make signoff SIGNOFF_REVISIONS=base RELEASE=1`` and then ``make signoff SIGNOFF_REVISIONS=eco RELEASE=1``. As soon as a revision's run ends, its own checks follow: the final floorplan, the layout rules, clock skew and insertion delay, the scan shift through every chain, reset from X on the RTL and the final netlist, and the model check, with the planted models on the base and the equivalence of the final netlist to the ECO RTL on the ECO revision. ``RECORD=1`` writes the runs' figures to ``runs/signoff.csv``, ``RELEASE=1`` judges the release bars, which compare the figures with that file and so cannot be combined with ``RECORD=1``, and ``SIGNOFF_REVISIONS=eco`` runs one revision alone. The logs, the schedule and the memory samples are in ``build/own/``. The sign-off's lock check compares ``signoff/`` with the locked limits only where it finds them beside the project, so a clean clone for a release run is made beside the working checkout; elsewhere the check is not applicable (``runs/closure_signoff.rst``).

@@ -171,8 +171,8 @@ Clock
    * - Mean arrival at the port registers
      - base
      - 355.1
-     - not yet measured
-     - not yet measured
+     - 266.2
+     - 216.8
    * -
      - ECO
      - 355.1
@@ -181,8 +181,8 @@ Clock
    * - Port-register skew
      - base
      - 20.2
-     - not yet measured
-     - not yet measured
+     - 15.7
+     - 12.7
    * -
      - ECO
      - 20.2
@@ -191,15 +191,15 @@ Clock
    * - Insertion delay to every register and SRAM clock pin
      - base
      - 367.7 to 402.2
-     - not measured
+     - 270.5 to 301.3
      - 216.2 to 245.9
    * -
      - ECO
      - 367.7 to 402.2
-     - not measured
+     - 270.5 to 301.3
      - 216.2 to 246.0
 
-The mean arrival and the port-register skew are the sign-off's clock figures. The port-register skew is the largest distance of a port register's arrival from the mean over all port registers (6,475 in the ECO revision), and the specification allows 30 ps. The base's figures at SS are from the sixth sign-off. The ECO revision's are from the clock check of the ECO sign-off, whose record gives SS (``runs/eco_signoff.rst``) and whose report gives TT and FF. The insertion delay is that of the project's clock check (``scripts/check_clocks``), which takes the latest arrivals with the constraints' late derate and runs at SS and FF only. The base's range is from the fourth sign-off and the ECO revision's from the clock check on the ECO layout with the ECO sign-off's extraction. The spread of the register arrivals at SS is 34.6 ps in both revisions.
+The mean arrival and the port-register skew are the sign-off's clock figures. The port-register skew is the largest distance of a port register's arrival from the mean over all port registers (6,455 in the base, 6,475 in the ECO revision), and the specification allows 30 ps. The base's figures are from the sign-off's clock check in the closure run (``runs/closure_signoff.rst``). The ECO revision's are from the clock check of the ECO sign-off, whose record gives SS (``runs/eco_signoff.rst``) and whose report gives TT and FF. The insertion delay is that of the project's clock check (``scripts/check_clocks``), which takes the latest arrivals with the constraints' late derate, judges SS and FF and reports TT, where the specification sets no limit. The base's ranges are from the closure run's extraction, at TT from the check's run at revision d528b59 on that extraction (``runs/closure_signoff.rst``, Own checks). The ECO revision's are from the clock check on the ECO layout with the extraction of its run at revision 60a232a (``runs/closure_signoff.rst``). The spread of the register arrivals at SS is 34.6 ps in both revisions.
 
 The timing models carry the tree in their arcs and give its delay at ``clk`` as clock tree path arcs, so the chip's timer balances against ``clk`` alone. For a rising edge at 20 ps of input slew, the committed models give 313.0 to 365.4 ps at SS and 192.1 to 226.5 ps at FF, the same in both revisions.
 
@@ -439,6 +439,6 @@ Model check
 What was run
 ============
 
-For these notes, ``make pin-table`` generated ``doc/pins.rst`` from the committed base LEF, and its rows were checked by hand against the LEF for ``clk``, ``rst_n``, ``scan_en``, ``noc0_rsp_poison``, ``noc3_rsp_poison``, ``noc2_req_op``, ``pc3_rd_valid``, ``scan_in`` and ``pc0_cmd_wdata``. ``make test-checks`` passed with the table's bad case, ``tests/cases/pin_table``. The two revisions' LEF files were compared byte for byte, the committed models of the two revisions arc by arc, and the shift model at SS with the functional model at SS of the same ``make handoff``. Every other figure is taken from the run or report named beside it.
+For these notes, ``make pin-table`` generated ``doc/pins.rst`` from the committed base LEF, and its rows were compared with the LEF's own text for ``clk``, ``rst_n``, ``scan_en``, ``noc0_rsp_poison``, ``noc3_rsp_poison``, ``noc2_req_op``, ``pc3_rd_valid``, ``scan_in`` and ``pc0_cmd_wdata``. ``make test-checks`` passed with the table's bad case, ``tests/cases/pin_table``. The two revisions' LEF files were compared byte for byte, the committed models of the two revisions arc by arc, and the shift model at SS with the functional model at SS of the same ``make handoff``. Every other figure is taken from the run or report named beside it.
 
-The following was not run. The base revision's mean clock arrival and port-register skew at TT and FF are not yet measured. The project's clock check runs at SS and FF only, so no insertion delay range exists at TT. The model check covers the functional models at SS and FF, and not the models at TT or of shift mode. No chip-level run has used the abstract or the models, so neither placement in a chip floorplan nor chip routing or timing around the block has been tried.
+The following was not run. The model check covers the functional models at SS and FF, and not the models at TT or of shift mode. No chip-level run has used the abstract or the models, so neither placement in a chip floorplan nor chip routing or timing around the block has been tried.

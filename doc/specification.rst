@@ -758,9 +758,15 @@ The targets below are the specification's. The measured column names the run tha
    * - Link busy cycles in the ``stream`` run, every depth
      - at least 990 per 1,000
      - met at depth 4 in every window, with write 800, read 888 and mix 798 data beats per 1,000 (``stream``, *Verification*, Results). Other depths not yet run on the block. The channel alone keeps the link busy in every cycle for the 2:1 mix at a link latency of 30 at every depth (*Channel*, Rate).
-   * - Read hit latency
+   * - Read hit latency, registered beat at the south edge to registered response at the north edge
      - at most 5 cycles
-     - met by every armed read of the twelve runs (*Verification*, Results)
+     - met by all 43,912 reads of the twelve runs that the bound judges, with 116 more excused behind earlier responses (the sign-off's bench check, ``runs/closure_signoff.rst``; *Verification*, Results)
+   * - Response crossbar grant and select
+     - one cycle
+     - +108.5 ps, the worst setup slack at SS over the 2,178 endpoints in the north response registers and the crossbar's grant registers (``scripts/one_cycle_slack`` on the sign-off's timing table, ``runs/closure_signoff.rst``)
+   * - Tag read and compare
+     - one cycle
+     - +58.0 ps, the worst setup slack at SS over the 108 endpoints whose worst path starts at a tag SRAM; every other endpoint has at least the block's +27.4 ps (``runs/closure_signoff.rst``)
    * - Synthesized cells
      - at most 150,000 (1.5 times the 100,000 cells of the locked limits)
      - 137,362 for the frozen RTL with scan flip-flops (``runs/fourth_signoff.rst``)
@@ -769,7 +775,7 @@ The targets below are the specification's. The measured column names the run tha
      - 100% of lines and branches with one reasoned exclusion (*Verification*, Coverage)
    * - Mutants caught, all modules and control logic
      - 85% and 70%
-     - 28 of 30 and 18 of 20 in CI at revision 7ec8b47 (*Verification*, Mutants)
+     - 30 of 30 and 18 of 20, with 105 and 108 surviving (``runs/closure_signoff.rst``; *Verification*, Mutants)
    * - Scan chains, shift simulation through every chain
      - 16 chains, all pass
      - 16 chains of 3,057 or 3,058 flip-flops, every chain shifts on the final netlist (``runs/fourth_signoff.rst``)
