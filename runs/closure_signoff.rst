@@ -81,7 +81,7 @@ The sign-off ended at 18:54 after 12,263 s (3 h 24 min) with ``SIGNOFF FAIL``, o
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         ...
    PASS  rebuilt      3 of 3 items passed, 0 s
    PASS  size         2 of 2 items passed, 48 s
    N/A   antenna      the kit has no antenna rules
