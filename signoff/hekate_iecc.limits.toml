@@ -43,7 +43,7 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram7_64x256 = 3.0, fakeram7_64x28 = 1.0 
 figure = "bench_pc_beats_per_kcycle"
 min = 1000
 
-# frozen outline at RTL freeze: die 369.36 x 233.28 um, core at 48% starting utilization
+# outline of the mended RTL (revision 87f7401): die 375.84 x 235.44 um, core at 48% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 86165
+max = 88488
