@@ -242,7 +242,7 @@ The merge table has six entries. Each holds a check row, a mask of the quarters 
 
 The merge engine has two row slots, served in order. A row is started in a free slot when no slot has it. A row whose quarters are all in one entry and not held is started without a read. Any other row is read, captured in the next cycle and written back with the quarters of every entry of that row that are not held at the time of the write. The write of the older slot goes before a new read, so the port can run read, read, write, write, and the engine takes two SRAM cycles for a row with a read and one without. After the write an entry keeps only its held quarters, and it is removed if it has none. An entry that a write joins in the cycle of its write-back also keeps the new quarter.
 
-A read-merge-write starts only when an entry has had no write for eight cycles, when at most one entry is free, or when X1 holds a request that waits for one of its quarters. Lines of one port reach a channel every eight cycles, so full writes that stream through several rows at once (four ports, each writing its own lines) complete every row in one entry, and each row costs one SRAM write. Full writes in random order fill the table, and the start at one free entry keeps a free entry for X1. The entries are taken in turn from the one after the entry read last, so an old entry never waits behind newer ones and never holds up a miss on its set for long.
+While the channel decodes reads, a read-merge-write starts in the first cycle the port is free, for as long as a decode read took the port in the last eight cycles. A free cycle that the engine leaves unused then is lost, and rows that wait for it take their cycles from decodes later, which costs return slots of the link. Without decode reads a read-merge-write starts only when an entry has had no write for eight cycles, when at most one entry is free, or when X1 holds a request that waits for one of its quarters. Lines of one port reach a channel every eight cycles, so full writes that stream through several rows at once (four ports, each writing its own lines) complete every row in one entry, and each row costs one SRAM write. Full writes in random order fill the table, and the start at one free entry keeps a free entry for X1. The entries are taken in turn from the one after the entry read last, so an old entry never waits behind newer ones and never holds up a miss on its set for long.
 
 If a client after the decode has lost the port to a decode for four cycles, ``pc_rd_ready`` is held low and no hold turn is set until it is served. The link read buffer then empties, so the port is free for at least one cycle.
 

@@ -222,7 +222,7 @@ Left out
 
 Every configuration leaves out ECC off, flush and its walker, reset, configuration, ``GAP`` as a counter, ``THRESHOLD`` above 0 (see above), R2, the starvation guard, more than two fill slots and single-bit errors.
 
-A merge entry of the model holds one quarter, so a write that replaces the check bytes of its quarter replaces the whole entry, and the held bit and the write that releases it are kept per entry. The engine reads the row of the lowest entry that it may start, where the channel takes partial rows in turn after they have waited. A check beat has one model row, so the two rows of a beat, the four-step save of 512 bits and the eight quarters per beat are reduced to one row, two steps and at most three quarters.
+A merge entry of the model holds one quarter, so a write that replaces the check bytes of its quarter replaces the whole entry, and the held bit and the write that releases it are kept per entry. The engine reads the row of the lowest entry that it may start, where the channel takes partial rows in turn. A check beat has one model row, so the two rows of a beat, the four-step save of 512 bits and the eight quarters per beat are reduced to one row, two steps and at most three quarters.
 
 Configuration 0 was cut to finish within the limit. Against the channel it leaves out the following.
 

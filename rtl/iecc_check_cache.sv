@@ -81,6 +81,8 @@ module iecc_check_cache (
   logic                               row_buffer_valid;
   logic [7:0]                         row_buffer_row;
   logic [127:0]                       row_buffer_data;
+  logic [3:0]                         decode_gap;
+  logic                               decode_recent;
   logic [7:0]                         row_checked;
   logic                               row_written;
 
@@ -197,6 +199,19 @@ module iecc_check_cache (
     end
   end
 
+  // cycles since the last decode read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decode_gap <= MERGE_AGED;
+    end else if (decode_read) begin
+      decode_gap <= 4'd0;
+    end else if (decode_gap != MERGE_AGED) begin
+      decode_gap <= decode_gap + 4'd1;
+    end
+  end
+
+  assign decode_recent = decode_gap != MERGE_AGED;
+
   // merge table: one entry per check row, X1 joins the entry of its row or takes the lowest free
   // entry, M always takes the highest free entry
   always_comb begin
@@ -266,11 +281,11 @@ module iecc_check_cache (
   end
 
   // a row whose four quarters are all in one entry is written without a read, and goes first
-  // a partial row is read and merged only once it has had no write for eight cycles, at most one
-  // entry is free or X1 waits for its quarter
-  // eight cycles cover the gap between two lines of one port to a channel, so that streaming writes
-  // complete their rows first, and starting early on the last free entry keeps X1 going when rows
-  // are written in random order
+  // a partial row is read and merged at once while decodes use the port, and otherwise once it has
+  // had no write for eight cycles, at most one entry is free or X1 waits for its quarter
+  // a port cycle that the merges leave unused while reads decode is lost, and the merges later take
+  // cycles from the decodes and so from the link; without reads, eight cycles cover the gap between
+  // two lines of one port to a channel, so write streams complete their rows first
   // an entry whose row is already in the engine is merged by that row's write and is not started again
   for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_merge_state
     assign merge_ready[i] = merge_mask[i] & ~merge_held[i];
@@ -295,7 +310,7 @@ module iecc_check_cache (
   // partial rows are read in turn from the entry after the last one read, so that no entry
   // waits behind newer ones and holds up a miss on its set
   assign aged_any = |merge_aged;
-  assign rmw_due = aged_any || (merge_free_count <= 4'd1) || merge_urgent;
+  assign rmw_due = aged_any || (merge_free_count <= 4'd1) || merge_urgent || decode_recent;
   assign rmw_candidate = aged_any ? merge_aged : merge_waiting;
 
   for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_after
