@@ -55,7 +55,7 @@
       "+test=workload",
       "+test=stream +then=random_order",
       "+test=byte_enables",
-      "+test=same_set",
+      "+test=same_set +then=shared_channel",
       "+test=hold_full +then=held_beats",
       "+test=errors",
       "+test=reset",

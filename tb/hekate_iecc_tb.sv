@@ -2153,11 +2153,12 @@ module hekate_iecc_tb;
   endtask
 
   // port p sends both beats of one line of channel (i + p) mod 4 in slot i, its own quarter of the 512 resident lines
-  task automatic slot_port(int p, bit all_writes, bit in_order);
+  task automatic slot_port(int p, bit all_writes, bit random_writes, bit in_order);
     for (int i = 0; !traffic_stop; i++) begin
       int c = (i + p) % CHANNELS;
       longint n = in_order ? 4 * ((i / 4) % 128) + p : 4 * longint'(rng.below(128)) + p;
-      if (all_writes || i % 3 == 2)
+      bit write = all_writes || (random_writes ? rng.below(3) == 0 : i % 3 == 2);
+      if (write)
         write_line(p, channel_line(c, n));
       else
         read_line(p, channel_line(c, n));
@@ -2166,17 +2167,17 @@ module hekate_iecc_tb;
   endtask
 
   // data beats of the slowest channel in cycles 1,500 to 2,500 of the traffic, with no check command among them
-  task automatic slot_phase(string name, bit all_writes, bit in_order);
+  task automatic slot_window(string name, bit all_writes, bit random_writes, bit in_order, output longint lowest);
     longint data_start [CHANNELS];
     longint check_start [CHANNELS];
-    longint lowest = -1;
 
+    lowest = -1;
     traffic_stop = 0;
     generators_done = 0;
     for (int p = 0; p < PORTS; p++) begin
       automatic int q = p;
       fork
-        slot_port(q, all_writes, in_order);
+        slot_port(q, all_writes, random_writes, in_order);
       join_none
     end
     cycles(1500);
@@ -2194,11 +2195,37 @@ module hekate_iecc_tb;
       if (lowest < 0 || taken < lowest)
         lowest = taken;
     end
-    $display("FIGURE %s_beats_per_kcycle %0d", name, lowest);
     if (lowest < 1000)
       fail($sformatf("%s: the slowest channel took %0d data beats in 1000 cycles, one per cycle expected", name, lowest));
     wait_generators(PORTS);
     wait_idle();
+  endtask
+
+  task automatic slot_phase(string name, bit all_writes, bit in_order);
+    longint lowest;
+    slot_window(name, all_writes, 0, in_order, lowest);
+    $display("FIGURE %s_beats_per_kcycle %0d", name, lowest);
+  endtask
+
+  // each line written in full with probability 1/3, a fresh draw in every phase
+  localparam int MIX_PHASES = 8;
+
+  task automatic mix_phases(string name, bit in_order);
+    longint lowest = -1;
+    int below = 0;
+
+    hold_stop = 1;
+    for (int phase = 0; phase < MIX_PHASES; phase++) begin
+      longint taken;
+      slot_window($sformatf("%s phase %0d", name, phase), 0, 1, in_order, taken);
+      if (taken < 1000)
+        below++;
+      if (lowest < 0 || taken < lowest)
+        lowest = taken;
+    end
+    $display("%s: %0d of %0d phases below 1000 data beats on the slowest channel", name, below, MIX_PHASES);
+    $display("FIGURE %s_beats_per_kcycle %0d", name, lowest);
+    hold_stop = 0;
   endtask
 
   task automatic test_random_order();
@@ -2220,6 +2247,73 @@ module hekate_iecc_tb;
     wait_idle();
     slot_phase(in_order ? "in_order" : "random_order", 0, in_order);
     slot_phase(in_order ? "in_order_writes" : "random_writes", 1, in_order);
+    mix_phases(in_order ? "in_order_mix" : "random_mix", in_order);
+  endtask
+
+  // all four ports into one channel, two reads to each full-line write, lines in random order
+  localparam int SHARED_CHANNEL = 2;
+  localparam int SHARED_WINDOWS = 24;
+
+  task automatic shared_port(int p);
+    while (!traffic_stop) begin
+      longint line = channel_line(SHARED_CHANNEL, longint'(rng.below(512)));
+      if (rng.below(3) == 0)
+        write_line(p, line);
+      else
+        read_line(p, line);
+    end
+    generators_done++;
+  endtask
+
+  task automatic test_shared_channel();
+    longint lowest = -1;
+    int below = 0;
+
+    set_ecc(4'hF);
+    for (int set = 0; set < 64; set++)
+      write_beat(set % PORTS, line_beat(channel_line(SHARED_CHANNEL, 8 * set), 0), rng.beat(), 32'hFFFF_FFFF);
+    wait_idle();
+
+    // ports 1 and 3 take a credit into use one edge later than ports 0 and 2
+    for (int p = 0; p < PORTS; p++)
+      noc[p].turnaround = 1 + p % 2;
+    hold_stop = 1;
+    generators_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      fork
+        shared_port(q);
+      join_none
+    end
+    cycles(1000);
+
+    for (int window = 0; window < SHARED_WINDOWS; window++) begin
+      longint data_start = link[SHARED_CHANNEL].data_commands;
+      longint check_start = link[SHARED_CHANNEL].check_commands;
+      longint taken;
+      cycles(1000);
+      taken = link[SHARED_CHANNEL].data_commands - data_start;
+      $display("shared_channel: window %0d, channel %0d took %0d data beats in 1000 cycles", window, SHARED_CHANNEL, taken);
+      if (link[SHARED_CHANNEL].check_commands != check_start)
+        fail($sformatf("shared_channel: channel %0d made %0d check commands in window %0d", SHARED_CHANNEL,
+                       link[SHARED_CHANNEL].check_commands - check_start, window));
+      if (taken < 1000) begin
+        below++;
+        fail($sformatf("shared_channel: channel %0d took %0d data beats in window %0d, one per cycle expected",
+                       SHARED_CHANNEL, taken, window));
+      end
+      if (lowest < 0 || taken < lowest)
+        lowest = taken;
+    end
+    traffic_stop = 1;
+    for (int p = 0; p < PORTS; p++)
+      $display("shared_channel: port %0d sent %0d requests, %0d edges without a credit, %0d edges held for another port's beat",
+               p, noc[p].sent, noc[p].starved_edges, noc[p].blocked_edges);
+    $display("shared_channel: %0d of %0d windows below 1000 data beats", below, SHARED_WINDOWS);
+    $display("FIGURE shared_channel_beats_per_kcycle %0d", lowest);
+    hold_stop = 0;
+    wait_generators(PORTS);
+    wait_idle();
   endtask
 
   // models and link settings of one test
@@ -2276,6 +2370,7 @@ module hekate_iecc_tb;
       "port_answers": test_port_answers();
       "held_beats": test_held_beats();
       "random_order": test_random_order();
+      "shared_channel": test_shared_channel();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

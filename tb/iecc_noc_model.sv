@@ -20,6 +20,8 @@ package iecc_noc_pkg;
     int next_tag;
     int idle_percent;
     bit hold_fields;
+    int turnaround;
+    bit credit_late;
 
     // router response buffer
     int buffered;
@@ -58,6 +60,7 @@ package iecc_noc_pkg;
       idle_percent = 0;
       stall_percent = 0;
       hold_fields = 0;
+      turnaround = 1;
       req_valid = 0;
       req_op = 0;
       req_addr = 0;
@@ -70,6 +73,7 @@ package iecc_noc_pkg;
 
     function void reset();
       credits = 0;
+      credit_late = 0;
       first_credits = REQUEST_CREDITS;
       awaiting_credit.delete();
       buffered = 0;
@@ -211,10 +215,14 @@ package iecc_noc_pkg;
         credit_wait += longint'(cycle) - send_edges.pop_front();
         credits_returned++;
       end
-      if (req_credit)
+      // a router of turnaround 2 uses a credit from the second edge after it samples it
+      if (credit_late)
         credits++;
-      if (credits > REQUEST_CREDITS)
-        fail($sformatf("noc%0d holds %0d request credits, more than %0d", port, credits, REQUEST_CREDITS));
+      credit_late = req_credit && turnaround > 1;
+      if (req_credit && turnaround == 1)
+        credits++;
+      if (credits + int'(credit_late) > REQUEST_CREDITS)
+        fail($sformatf("noc%0d holds %0d request credits, more than %0d", port, credits + int'(credit_late), REQUEST_CREDITS));
     endfunction
 
     // the block registers the credit input, so a pulse sampled at edge t carries a response loaded at t+2 at the earliest
