@@ -756,7 +756,7 @@ The targets below are the specification's. The measured column names the run tha
      - on layout 3 the sign-off's routing check finds no rule violation, open or short, DRC is clean in the 183 windows judged, and LVS passes (``runs/mended_signoff.rst``)
    * - ``bench_pc_beats_per_kcycle``
      - 1,000
-     - 1000, every channel 1000, on the RTL from zeros (``workload``, *Verification*, Results); every run passes on the synthesized and final netlists of layout 3 from every start (gatesim 24 of 24, ``runs/mended_signoff.rst``). Lines in random order give 1,000 for a 2:1 mix and for full writes (``random_order``)
+     - 1000, every channel 1000, on the RTL from zeros (``workload``, *Verification*, Results); every run passes on the synthesized and final netlists of layout 3 from every start (gatesim 24 of 24, ``runs/mended_signoff.rst``). Lines in random order give 1,000 for a 2:1 mix with every third line written and for full writes, but 994 to 999 in most phases where each line is written with probability 1/3 (``random_order``), and 997 to 999 in some windows where all four ports feed one channel (``shared_channel``, *Verification*, Results)
    * - Link busy cycles in the ``stream`` run, every depth
      - at least 990 per 1,000
      - met at depth 4 in every window, with write 800, read 888 and mix 800 data beats per 1,000 (``stream``, *Verification*, Results). Other depths not yet run on the block. The channel alone keeps the link busy in every cycle for the 2:1 mix at a link latency of 30 at every depth (*Channel*, Rate).

@@ -33,7 +33,7 @@ The three macros are simulated with the models in ``sim/``. Each makes one read 
 Host port model
 ---------------
 
-The router's request credit counter starts at zero when the block enters reset and counts ``noc{p}_req_credit`` pulses. A credit seen at one edge can be used at the next, which with the block's registered credit and the registered request makes the credit loop of five cycles. A request is sent only with a credit, and the counter may never exceed five. The router's response buffer has eight entries and returns one registered credit for each response it removes. The model keeps the block's response credit count and fails a response sent without a credit. Requests carry tags from a free list (0x00 to 0xEF), and the directed runs may use any tag, repeated ones included, since responses are matched by tag and content. After the five pulses that follow reset, each request credit is given to the oldest request that has not yet had one, because a port's buffer has one head and its requests leave in the order they were sent.
+The router's request credit counter starts at zero when the block enters reset and counts ``noc{p}_req_credit`` pulses. A credit seen at one edge can be used at the next, which with the block's registered credit and the registered request makes the credit loop of five cycles. A test can set a port's router to use a credit only from the second edge after it sees it, which makes that port's loop one cycle longer. A request is sent only with a credit, and the counter may never exceed five. The router's response buffer has eight entries and returns one registered credit for each response it removes. The model keeps the block's response credit count and fails a response sent without a credit. Requests carry tags from a free list (0x00 to 0xEF), and the directed runs may use any tag, repeated ones included, since responses are matched by tag and content. After the five pulses that follow reset, each request credit is given to the oldest request that has not yet had one, because a port's buffer has one head and its requests leave in the order they were sent.
 
 While ``req_valid`` is low the request fields carry random values, except in the throughput runs, where they hold.
 
@@ -148,7 +148,7 @@ A run holds one test, or two when ``+then=NAME`` names a second. The second test
 Runs
 ====
 
-The sign-off takes at most twelve runs, so ``design.json`` runs four tests after related ones: ``random_order`` after ``stream``, ``held_beats`` after ``hold_full``, ``port_answers`` after ``config`` and ``flush_victim`` after ``hazards``. ``+test=NAME`` alone runs any test by itself.
+The sign-off takes at most twelve runs, so ``design.json`` runs five tests after related ones: ``random_order`` after ``stream``, ``shared_channel`` after ``same_set``, ``held_beats`` after ``hold_full``, ``port_answers`` after ``config`` and ``flush_victim`` after ``hazards``. ``+test=NAME`` alone runs any test by itself.
 
 .. list-table:: Tests
    :header-rows: 1
@@ -215,8 +215,12 @@ The sign-off takes at most twelve runs, so ``design.json`` runs four tests after
      - data and status of every response and the merged writes, with macro models whose read data is valid only in the cycle after the read
      - *Specification*, Memories
    * - ``+test=random_order``
-     - ECC on, the 512 lines of check lines 0 to 63 of every channel written in full, so that 64 check lines are resident in each channel. In each two-cycle slot ``i`` port ``p`` sends both beats of one line of channel ``(i + p) mod 4``, picked at random among its own quarter of the 512 lines (``L mod 4 = p``), so every channel receives one beat per cycle. Two lines of every three are read and the third is written in full. A second phase writes every line in full. Link latency 20, every response taken at once.
-     - ``FIGURE random_order_beats_per_kcycle`` and ``random_writes_beats_per_kcycle``, the slowest channel's data commands in cycles 1,500 to 2,500 of each phase. Each must reach 1,000, with no check command in the window.
+     - ECC on, the 512 lines of check lines 0 to 63 of every channel written in full, so that 64 check lines are resident in each channel. In each two-cycle slot ``i`` port ``p`` sends both beats of one line of channel ``(i + p) mod 4``, picked at random among its own quarter of the 512 lines (``L mod 4 = p``), so every channel receives one beat per cycle. Two lines of every three are read and the third is written in full. A second phase writes every line in full. Eight more phases write each line in full with probability 1/3, each phase with its own draw. Link latency 20, every response taken at once.
+     - ``FIGURE random_order_beats_per_kcycle``, ``random_writes_beats_per_kcycle`` and ``random_mix_beats_per_kcycle``, the slowest channel's data commands in cycles 1,500 to 2,500 of each phase, the last one the lowest of the eight mix phases, with the count of mix phases below 1,000. Every phase must reach 1,000, with no check command in the window. Errors of the mix phases stop this run only once the figure is printed.
+     - *Specification*, Link throughput
+   * - ``+test=shared_channel``
+     - ECC on in every channel. In channel 2 one beat of each of the 64 sets is written in full with one tag, so that 64 check lines covering 512 lines are resident. All four ports then send to channel 2 alone, each with a request always waiting. For every line a port picks one of the 512 lines at random and reads it with probability 2/3 or writes both beats in full. The routers of ports 0 and 2 send at the first edge after they see a request credit, those of ports 1 and 3 at the second. Link latency 20, every response taken at once.
+     - ``FIGURE shared_channel_beats_per_kcycle``, the lowest count of data commands on ``pc2`` in 24 consecutive windows of 1,000 cycles after 1,000 cycles of traffic, with each window and the count of windows below 1,000 printed. Every window must reach 1,000, with no check command in it. Errors stop this run only once the figure is printed.
      - *Specification*, Link throughput
 
 The hazards run turns the three counterexamples of *Protocol models* into directed cases. Each trial uses check lines of its own in sets 8 to 31, written in full with ECC on beforehand so that every response is judged in full, and the timing that the models give in cycles of the pipeline is swept, since the testbench sees only the ports.
@@ -442,6 +446,23 @@ The table gives the sign-off bench check of the base revision in ``make signoff`
      - passes
 
 All twelve runs pass, with 52,548 reads within the bound and 265 excused. They take about 16 seconds of simulation together. In ``hazards`` the K2 fill never reached the link ahead of the held read in case (d) (0 of 32 trials), so that case only checks that the data stay right in this RTL. Case (e) reached its order in 24 of 24 trials, (f) in 16 of 16 and 12 of 12, per quarter in 64 of 64 and behind other fills in 64 of 64, and in (g) every one of the 192 writes found its first read still in the block. In ``flush_victim`` the read's fill was issued during the walk in 5 of 6 trials, and the misses sent before the ``FLUSH`` evicted a dirty line before its answer in 3 of 3.
+
+The mix phases of ``random_order`` and the test ``shared_channel`` fail on the current RTL, so the runs ``stream``, then ``random_order`` and ``same_set``, then ``shared_channel`` fail. Every other check of both runs passes. Verilator gives the same figures as the simulator, and with ``+seed=1`` it gives them from each of the register starts 1, 2 and 3 of ``make bench-random``. The figures below give the slowest channel of each mix phase and the windows of ``shared_channel`` below 1,000, in data beats per 1,000 cycles.
+
+.. list-table:: Lines in random order on the current RTL
+   :header-rows: 1
+
+   * - Run
+     - ``+seed=1``
+     - ``+seed=2``
+   * - ``random_order``, mix phases 0 to 7
+     - 994, 998, 999, 1000, 998, 999, 997, 997 (7 of 8 below 1,000)
+     - 997, 1000, 996, 1000, 998, 999, 998, 999 (6 of 8 below 1,000)
+   * - ``shared_channel``, windows below 1,000
+     - 5 of 24: 999 in windows 14, 15, 21 and 22, 998 in window 20
+     - 10 of 24: 997 in windows 0 and 3, 998 in 2 and 6, 999 in 11, 13, 15, 17, 21 and 23
+
+The shortfall is a few cycles in some windows and none in others, and where it falls depends on the draw. A single window of ``shared_channel`` falls short in about one case of four, so the test measures 24 windows and ``random_order`` eight mix phases, and both fail with the draws of either seed. The two runs take 9.6 s and 4.5 s in the Verilator build of ``make bench-random``, where the twelve runs take 30 s together.
 
 The rates of the stream run's reads that miss, in link commands per 1,000 cycles, and the most reads that a link held in flight (lowest channel) are given below. They are printed and not judged above latency 30.
 
