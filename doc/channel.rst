@@ -242,7 +242,7 @@ The merge table has six entries. Each holds a check row, a mask of the quarters 
 
 The merge engine has two row slots, served in order. A row is started in a free slot when no slot has it. A row whose quarters are all in one entry and not held is started without a read. Any other row is read, captured in the next cycle and written back with the quarters of every entry of that row that are not held at the time of the write. The write of the older slot goes before a new read, so the port can run read, read, write, write, and the engine takes two SRAM cycles for a row with a read and one without. After the write an entry keeps only its held quarters, and it is removed if it has none. An entry that a write joins in the cycle of its write-back also keeps the new quarter.
 
-While the channel decodes reads, a read-merge-write starts in the first cycle the port is free, for as long as a decode read took the port in the last eight cycles. A free cycle that the engine leaves unused then is lost, and rows that wait for it take their cycles from decodes later, which costs return slots of the link. Without decode reads a read-merge-write starts only when an entry has had no write for eight cycles, when at most one entry is free, or when X1 holds a request that waits for one of its quarters. Lines of one port reach a channel every eight cycles, so full writes that stream through several rows at once (four ports, each writing its own lines) complete every row in one entry, and each row costs one SRAM write. Full writes in random order fill the table, and the start at one free entry keeps a free entry for X1. The entries are taken in turn from the one after the entry read last, so an old entry never waits behind newer ones and never holds up a miss on its set for long.
+A read-merge-write of a partial row starts in the first cycle the port is free. A free cycle that the engine leaves unused is lost, and rows that wait for a later one take their cycles from decodes, which the link cannot make up. Entries that have had no write for eight cycles go first, and the entries are taken in turn from the one after the entry read last, so an old entry never waits behind newer ones and never holds up a miss on its set for long. A row whose four quarters reach one entry before the port is free is written without a read. In a stream of full writes most rows are therefore read and merged once for each of their two lines, which the port has room for, and the bench's stream run keeps the rates of *Specification*, Link throughput.
 
 If a client after the decode has lost the port to a decode for four cycles, ``pc_rd_ready`` is held low and no hold turn is set until it is served. The link read buffer then empties, so the port is free for at least one cycle.
 
@@ -450,7 +450,7 @@ A smoke test of the channel alone ran at every ``CHECK_QUEUE_DEPTH`` of 4, 8 and
 
 The last two rows are streams of 2,048 lines that start from an idle channel. With ``GAP`` 15 a check line of 16 data reads needs two check reads 15 cycles apart, so about 600 commands in 1,000 cycles is the limit. Most beats then return before their check beat and are held, and each held beat costs one link-return cycle in its hold turn. With ``GAP`` 1 and ``THRESHOLD`` 0 the two fill beats of a line return back to back, and the second waits in the waiting entry of L.
 
-Lines in random order were run on the whole block outside ``make``, with ECC on, 64 resident check lines per channel, and every port sending both beats of a random line of a channel in each two-cycle slot, so that each channel receives one beat per cycle. At link latencies of 20 and 30 every channel moved 1,000 data beats per 1,000 cycles, both in the 2:1 mix and with every line written in full. Single-beat full writes in random order moved 507 and a 2:1 mix of single beats 750, which are the limits of the check-data SRAM (*Specification*, Link throughput).
+The testbench runs lines in random order on the whole block with 64 resident check lines per channel (*Verification*, ``random_order`` and ``shared_channel``). In ``random_order`` every port sends both beats of a random line of a channel in each two-cycle slot, as a 2:1 mix of reads and full writes, as full writes alone, and with each line written in full at a probability of 1/3. In ``shared_channel`` all four ports send a random 2:1 mix into one channel. Every window must reach 1,000 data beats. Single-beat traffic is not run by the bench, and its limits are derived in *Specification*, Link throughput.
 
 Before the merge table took whole rows, the interleaved resident writes reached 333 per 1,000 cycles, and every stall of X1 was for a free merge entry. The mixed stream at a latency of 30 reached 970. An entry of a high index then waited behind newer entries of lower index for hundreds of cycles, and a later miss on its set stalled X1. Taking the partial rows in turn removed those stalls.
 

@@ -926,7 +926,6 @@ module iecc_channel #(
     .lookup_row_quarter   (x1_row_quarter),
     .lookup_merge_hit     (merge_hit),
     .lookup_row_merging   (merge_row_hit),
-    .merge_urgent         (x1_valid && x1_ecc && merge_hit && !x1_full_write),
     .lookup_set_merging   (merge_set_used),
     .flush_set            (flush_set),
     .flush_set_merging    (merge_flush_used),

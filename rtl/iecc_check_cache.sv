@@ -28,7 +28,6 @@ module iecc_check_cache (
   input  logic [9:0]   lookup_row_quarter,
   output logic         lookup_merge_hit,
   output logic         lookup_row_merging,
-  input  logic         merge_urgent,
   output logic         lookup_set_merging,
   input  logic [5:0]   flush_set,
   output logic         flush_set_merging,
@@ -81,8 +80,6 @@ module iecc_check_cache (
   logic                               row_buffer_valid;
   logic [7:0]                         row_buffer_row;
   logic [127:0]                       row_buffer_data;
-  logic [3:0]                         decode_gap;
-  logic                               decode_recent;
   logic [7:0]                         row_checked;
   logic                               row_written;
 
@@ -111,7 +108,6 @@ module iecc_check_cache (
   logic [MERGE_BITS-1:0]              rmw_index;
   logic [MERGE_BITS-1:0]              rmw_next;
   logic [7:0]                         rmw_row;
-  logic                               rmw_due;
   logic [MERGE_ENTRIES-1:0]           merge_same_row;
   logic [MERGE_ENTRIES-1:0]           merge_started;
   logic [MERGE_ENTRIES-1:0]           merge_waiting;
@@ -199,19 +195,6 @@ module iecc_check_cache (
     end
   end
 
-  // cycles since the last decode read
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      decode_gap <= MERGE_AGED;
-    end else if (decode_read) begin
-      decode_gap <= 4'd0;
-    end else if (decode_gap != MERGE_AGED) begin
-      decode_gap <= decode_gap + 4'd1;
-    end
-  end
-
-  assign decode_recent = decode_gap != MERGE_AGED;
-
   // merge table: one entry per check row, X1 joins the entry of its row or takes the lowest free
   // entry, M always takes the highest free entry
   always_comb begin
@@ -281,11 +264,9 @@ module iecc_check_cache (
   end
 
   // a row whose four quarters are all in one entry is written without a read, and goes first
-  // a partial row is read and merged at once while decodes use the port, and otherwise once it has
-  // had no write for eight cycles, at most one entry is free or X1 waits for its quarter
-  // a port cycle that the merges leave unused while reads decode is lost, and the merges later take
-  // cycles from the decodes and so from the link; without reads, eight cycles cover the gap between
-  // two lines of one port to a channel, so write streams complete their rows first
+  // a partial row is read and merged in the first cycle the port is free, because a free cycle
+  // left unused is lost, and rows that wait for a write to complete them later take their cycles
+  // from decodes, which the link cannot make up
   // an entry whose row is already in the engine is merged by that row's write and is not started again
   for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_merge_state
     assign merge_ready[i] = merge_mask[i] & ~merge_held[i];
@@ -307,10 +288,9 @@ module iecc_check_cache (
     end
   end
 
-  // partial rows are read in turn from the entry after the last one read, so that no entry
-  // waits behind newer ones and holds up a miss on its set
+  // partial rows are read in turn from the entry after the last one read, entries without a write
+  // for eight cycles first, so that no entry waits behind newer ones and holds up a miss on its set
   assign aged_any = |merge_aged;
-  assign rmw_due = aged_any || (merge_free_count <= 4'd1) || merge_urgent || decode_recent;
   assign rmw_candidate = aged_any ? merge_aged : merge_waiting;
 
   for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_after
@@ -448,7 +428,7 @@ module iecc_check_cache (
   // port: decodes first, then the landing write-back, saves, landing and merges
   assign save_request = save_active;
   assign engine_room = !engine_valid[engine_tail];
-  assign merge_read_request = engine_room && (|rmw_candidate) && !merge_hold && !full_any && rmw_due;
+  assign merge_read_request = engine_room && (|rmw_candidate) && !merge_hold && !full_any;
   assign merge_write_request = engine_valid[engine_head] && !engine_capture[engine_head]
                             && !(decode_q && (decode_row_q == engine_write_row));
 
