@@ -701,7 +701,7 @@ The block is implemented flat. A flat placer can lay the crossbar wires across t
 RTL freeze
 ==========
 
-The RTL was frozen at revision 87e89f3 and changed at fca0d2a for a fault that a gate-level run found (``runs/second_signoff.rst``). Revision 87f7401 changes the channel, its interleaver, the response crossbar and the host ports of both revisions, each change against a bench run that fails without it: a flush is answered only after every write-back it owes (``flush_victim``), a held beat is kept in HS0's data register (``held_beats``), configuration and status 3 answers that were refused rank above the channels (``port_answers``), and full writes in random order keep one data beat a cycle (``random_order``). The layouts from that revision on are recorded in ``runs/mended_signoff.rst``. Every later change to ``rtl/`` needs a reason from a sign-off or run report, a review finding or a failing test, which its commit message names, and is followed by a new run of the stages it changes. The two ECOs of *ECO provisions* leave ``rtl/`` as it is. Each is a script on the base's routed database, and its RTL and test changes are a patch in ``eco/`` that the Makefile applies to a copy.
+The RTL was frozen at revision 87e89f3 and changed at fca0d2a for a fault that a gate-level run found (``runs/second_signoff.rst``). Revision 87f7401 changes the channel, its interleaver, the response crossbar and the host ports of both revisions, each change against a bench run that fails without it: a flush is answered only after every write-back it owes (``flush_victim``), a held beat is kept in HS0's data register (``held_beats``), configuration and status 3 answers that were refused rank above the channels (``port_answers``), and full writes in random order keep one data beat a cycle (``random_order``). Revision 2a104d4 has the merge engine start a partial row in the first free cycle of the check-data SRAM, so that a random mix of reads and full writes keeps one data beat a cycle (``random_order`` and ``shared_channel``, ``runs/random_mix.rst``). The layouts from revision 87f7401 on are recorded in ``runs/mended_signoff.rst``. Every later change to ``rtl/`` needs a reason from a sign-off or run report, a review finding or a failing test, which its commit message names, and is followed by a new run of the stages it changes. The two ECOs of *ECO provisions* leave ``rtl/`` as it is. Each is a script on the base's routed database, and its RTL and test changes are a patch in ``eco/`` that the Makefile applies to a copy.
 
 Sign-off targets
 ================
@@ -756,7 +756,7 @@ The targets below are the specification's. The measured column names the run tha
      - on layout 3 the sign-off's routing check finds no rule violation, open or short, DRC is clean in the 183 windows judged, and LVS passes (``runs/mended_signoff.rst``)
    * - ``bench_pc_beats_per_kcycle``
      - 1,000
-     - 1000, every channel 1000, on the RTL from zeros (``workload``, *Verification*, Results); every run passes on the synthesized and final netlists of layout 3 from every start (gatesim 24 of 24, ``runs/mended_signoff.rst``). Lines in random order give 1,000 for a 2:1 mix with every third line written and for full writes, but 994 to 999 in most phases where each line is written with probability 1/3 (``random_order``), and 997 to 999 in some windows where all four ports feed one channel (``shared_channel``, *Verification*, Results)
+     - 1000, every channel 1000, on the RTL from zeros (``workload``, *Verification*, Results); every run passes on the synthesized and final netlists of layout 3 from every start (gatesim 24 of 24, ``runs/mended_signoff.rst``). Lines in random order give 1,000 in every phase and window of ``random_order`` and ``shared_channel`` on the RTL (*Verification*, Results)
    * - Link busy cycles in the ``stream`` run, every depth
      - at least 990 per 1,000
      - met at depth 4 in every window, with write 800, read 888 and mix 800 data beats per 1,000 (``stream``, *Verification*, Results). Other depths not yet run on the block. The channel alone keeps the link busy in every cycle for the 2:1 mix at a link latency of 30 at every depth (*Channel*, Rate).

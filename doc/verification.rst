@@ -393,7 +393,7 @@ The table gives the sign-off bench check of the base revision in ``make signoff`
      - 56,002
      - 4.6
      - 29,716, 0, 0
-     - passes. Every channel takes 1,000 resident full writes in 1,000 cycles. Write 800, read 888 and mix 800 data beats per 1,000, full rate at latency 30. Lines in random order 1,000 for the 2:1 mix and 1,000 for full writes on every channel
+     - passes. Every channel takes 1,000 resident full writes in 1,000 cycles. Write 800, read 888 and mix 800 data beats per 1,000, full rate at latency 30. Lines in random order 1,000 for the 2:1 mix, for full writes and for lines written at random on every channel
    * - ``byte_enables``
      - 14,478
      - 0.8
@@ -447,22 +447,7 @@ The table gives the sign-off bench check of the base revision in ``make signoff`
 
 All twelve runs pass, with 52,548 reads within the bound and 265 excused. They take about 16 seconds of simulation together. In ``hazards`` the K2 fill never reached the link ahead of the held read in case (d) (0 of 32 trials), so that case only checks that the data stay right in this RTL. Case (e) reached its order in 24 of 24 trials, (f) in 16 of 16 and 12 of 12, per quarter in 64 of 64 and behind other fills in 64 of 64, and in (g) every one of the 192 writes found its first read still in the block. In ``flush_victim`` the read's fill was issued during the walk in 5 of 6 trials, and the misses sent before the ``FLUSH`` evicted a dirty line before its answer in 3 of 3.
 
-The mix phases of ``random_order`` and the test ``shared_channel`` fail on the current RTL, so the runs ``stream``, then ``random_order`` and ``same_set``, then ``shared_channel`` fail. Every other check of both runs passes. Verilator gives the same figures as the simulator, and with ``+seed=1`` it gives them from each of the register starts 1, 2 and 3 of ``make bench-random``. The figures below give the slowest channel of each mix phase and the windows of ``shared_channel`` below 1,000, in data beats per 1,000 cycles.
-
-.. list-table:: Lines in random order on the current RTL
-   :header-rows: 1
-
-   * - Run
-     - ``+seed=1``
-     - ``+seed=2``
-   * - ``random_order``, mix phases 0 to 7
-     - 994, 998, 999, 1000, 998, 999, 997, 997 (7 of 8 below 1,000)
-     - 997, 1000, 996, 1000, 998, 999, 998, 999 (6 of 8 below 1,000)
-   * - ``shared_channel``, windows below 1,000
-     - 5 of 24: 999 in windows 14, 15, 21 and 22, 998 in window 20
-     - 10 of 24: 997 in windows 0 and 3, 998 in 2 and 6, 999 in 11, 13, 15, 17, 21 and 23
-
-The shortfall is a few cycles in some windows and none in others, and where it falls depends on the draw. A single window of ``shared_channel`` falls short in about one case of four, so the test measures 24 windows and ``random_order`` eight mix phases, and both fail with the draws of either seed. The two runs take 9.6 s and 4.5 s in the Verilator build of ``make bench-random``, where the twelve runs take 30 s together.
+Every mix phase of ``random_order`` and every window of ``shared_channel`` reach 1,000 data beats, in the simulator with ``+seed=1`` to ``+seed=4`` and at check-queue depths 4 and 16. ``shared_channel`` measures 24 windows and ``random_order`` eight mix phases, so that the RTL without the mend of ``runs/random_mix.rst`` fails both at seeds 1 and 2. That record also gives mixes that the bench does not run.
 
 The rates of the stream run's reads that miss, in link commands per 1,000 cycles, and the most reads that a link held in flight (lowest channel) are given below. They are printed and not judged above latency 30.
 

@@ -224,6 +224,15 @@ Each run that decided something has a record in this folder, and the table lists
      - +9.7 (FF, sign-off)
      - 21 edges at global route
      - routing check passed; none of the deck's own rules in 183 windows
+   * - `random mix of reads and full writes <random_mix.rst>`_
+     - bench runs in the simulator at 3819a3a and 2a104d4: ``random_order`` and ``shared_channel`` fall short of 1,000 data beats before the mend and reach 1,000 in every phase and window after it
+     - not synthesized
+     - not measured
+     - not timed
+     - not timed
+     - not timed
+     - not reached
+     - not reached
 
 ``signoff.csv`` holds the main figures of the sixth sign-off (``hekate_iecc``) and of the ECO revision's sign-off (``hekate_iecc_eco``), as ``make signoff RECORD=1`` had the sign-off command write them. The check ``record`` compares every later whole run with it.
 
