@@ -28,307 +28,310 @@ except = [
   "u_port3.edge_rsp_credit$_DFF_P_",
   "u_port3.edge_rsp_credit$_SDFF_PP0_",
   # base cells removed
-  "_155140_",
-  "_155163_",
-  "_155164_",
-  "_155194_",
-  "_155197_",
-  "_155200_",
-  "_155201_",
-  "_172830_",
-  "_173231_",
-  "_173347_",
-  "_173377_",
-  "_173379_",
-  "_173556_",
-  "_173744_",
-  "_173782_",
-  "_173785_",
-  "_173787_",
-  "_193966_",
-  "_197031_",
-  "_197033_",
-  "_197036_",
-  "_197088_",
-  "_197091_",
-  "_197093_",
-  "_200013_",
-  "_200923_",
-  "_201803_",
-  "_201806_",
-  "_203563_",
-  "_206557_",
-  "_206560_",
-  "_206598_",
-  "_206599_",
-  "_206686_",
-  "_206692_",
-  "_206701_",
-  "_208063_",
-  "_208235_",
-  "_208330_",
-  "_208365_",
-  "_208379_",
-  "_208438_",
-  "_208439_",
-  "_209083_",
-  "_209265_",
-  "_209277_",
-  "_209850_",
-  "_209853_",
-  "_209854_",
-  "_209857_",
-  "_209868_",
-  "_209872_",
-  "_210023_",
-  "_210342_",
-  "_211259_",
-  "_211275_",
-  "_211283_",
-  "_211959_",
-  "_212059_",
-  "_212097_",
-  "_213777_",
-  "_213778_",
-  "_213779_",
-  "_213820_",
-  "_216116_",
-  "_217351_",
-  "_217355_",
-  "_217358_",
-  "_217359_",
-  "_217374_",
-  "_217375_",
-  "_217380_",
-  "_217382_",
-  "_218020_",
-  "_218049_",
-  "_218191_",
-  "_218233_",
-  "_218307_",
-  "_218409_",
-  "_218422_",
-  "_221510_",
-  "_221554_",
-  "_221560_",
-  "_221565_",
-  "_221572_",
-  "_221598_",
-  "_221709_",
-  "_222976_",
-  "_222977_",
-  "_222979_",
-  "_222981_",
-  "_224285_",
-  "_224286_",
-  "_224287_",
-  "_224288_",
-  "_224292_",
-  "_224308_",
-  "_224311_",
-  "_224336_",
-  "_224492_",
-  "_224521_",
-  "_224536_",
-  "_224560_",
-  "_224562_",
-  "_224564_",
-  "_224568_",
-  "_224575_",
-  "_224580_",
-  "_224719_",
-  "_225099_",
-  "_225100_",
-  "_227976_",
-  "_227984_",
-  "_227988_",
-  "_228439_",
-  "_230696_",
-  "_231122_",
-  "_231123_",
-  "_231458_",
-  "_231472_",
-  "_234221_",
-  "_234223_",
-  "_235492_",
-  "_235610_",
-  "_238491_",
-  "_238492_",
-  "_238493_",
-  "_238494_",
-  "rebuffer8899",
-  "rebuffer13153",
-  "rebuffer13155",
-  "rebuffer13157",
-  "rebuffer13158",
-  "rebuffer13165",
-  "rebuffer13173",
-  "rebuffer13175",
-  "rebuffer13188",
+  "_158240_",
+  "_176483_",
+  "_176498_",
+  "_176500_",
+  "_176959_",
+  "_176961_",
+  "_176962_",
+  "_176988_",
+  "_176993_",
+  "_177010_",
+  "_177059_",
+  "_177076_",
+  "_177081_",
+  "_177103_",
+  "_177128_",
+  "_177131_",
+  "_177137_",
+  "_177138_",
+  "_192341_",
+  "_192871_",
+  "_192875_",
+  "_197199_",
+  "_202608_",
+  "_202720_",
+  "_204858_",
+  "_205036_",
+  "_205313_",
+  "_205354_",
+  "_205357_",
+  "_205521_",
+  "_205527_",
+  "_208185_",
+  "_209796_",
+  "_212653_",
+  "_212656_",
+  "_212812_",
+  "_213101_",
+  "_213102_",
+  "_213871_",
+  "_214289_",
+  "_214290_",
+  "_214910_",
+  "_214912_",
+  "_214913_",
+  "_214991_",
+  "_215110_",
+  "_215111_",
+  "_215114_",
+  "_215157_",
+  "_217269_",
+  "_217292_",
+  "_217299_",
+  "_217413_",
+  "_217414_",
+  "_217418_",
+  "_217426_",
+  "_217427_",
+  "_217606_",
+  "_217855_",
+  "_217862_",
+  "_217863_",
+  "_217872_",
+  "_217885_",
+  "_217892_",
+  "_217893_",
+  "_218007_",
+  "_218010_",
+  "_220165_",
+  "_223136_",
+  "_224042_",
+  "_224078_",
+  "_224096_",
+  "_224130_",
+  "_224133_",
+  "_224177_",
+  "_224462_",
+  "_224558_",
+  "_225014_",
+  "_229220_",
+  "_229224_",
+  "_229231_",
+  "_229232_",
+  "_229237_",
+  "_229238_",
+  "_229283_",
+  "_229429_",
+  "_229431_",
+  "_229450_",
+  "_231034_",
+  "_236004_",
+  "_236007_",
+  "_236751_",
+  "_237396_",
+  "_237397_",
+  "_240042_",
+  "_240073_",
+  "_241732_",
+  "_241733_",
+  "_241734_",
+  "_241735_",
+  "rebuffer4194",
   "rebuffer13193",
   "rebuffer13194",
+  "rebuffer13195",
+  "rebuffer13196",
+  "rebuffer13197",
   "rebuffer13198",
-  "rebuffer13277",
-  "rebuffer13278",
-  "rebuffer13279",
-  "rebuffer13280",
-  "rebuffer13281",
-  "rebuffer13282",
-  "rebuffer13283",
-  "rebuffer13284",
-  "rebuffer13285",
-  "rebuffer13286",
-  "rebuffer17471",
-  "rebuffer31652",
-  "rebuffer31653",
-  "rebuffer33896",
-  "rebuffer33897",
-  "rebuffer33898",
-  "rebuffer33899",
-  "remap34327",
-  "remap34328",
-  "remap34329",
-  "remap34343",
-  "remap34344",
-  "remap34451",
-  "remap34766",
-  "remap34826",
-  "remap34827",
-  "remap34856",
-  "remap34857",
-  "remap34885",
-  "remap34995",
-  "remap35929",
-  "rebuffer35950",
-  "remap37744",
-  "remap37759",
-  "remap37760",
-  "hold44149",
-  "rebuffer48638",
-  "remap48816",
-  "remap48825",
-  "remap48829",
-  "remap48830",
-  "hold50971",
-  "hold53471",
+  "rebuffer13199",
+  "rebuffer13200",
+  "rebuffer13201",
+  "rebuffer13202",
+  "rebuffer13203",
+  "rebuffer13204",
+  "rebuffer13350",
+  "rebuffer13353",
+  "rebuffer13354",
+  "rebuffer13355",
+  "rebuffer13356",
+  "rebuffer13357",
+  "rebuffer13358",
+  "rebuffer13359",
+  "rebuffer13361",
+  "rebuffer13394",
+  "rebuffer13395",
+  "rebuffer13407",
+  "rebuffer13409",
+  "rebuffer13410",
+  "rebuffer13411",
+  "rebuffer13412",
+  "rebuffer13413",
+  "rebuffer13414",
+  "rebuffer13421",
+  "rebuffer13436",
+  "rebuffer13437",
+  "rebuffer13439",
+  "rebuffer13441",
+  "rebuffer13448",
+  "rebuffer13449",
+  "rebuffer13450",
+  "rebuffer13451",
+  "rebuffer13452",
+  "rebuffer13453",
+  "rebuffer13455",
+  "rebuffer13602",
+  "rebuffer13603",
+  "rebuffer13604",
+  "rebuffer13605",
+  "rebuffer17410",
+  "rebuffer17411",
+  "rebuffer17412",
+  "rebuffer17413",
+  "rebuffer17414",
+  "rebuffer23117",
+  "rebuffer23260",
+  "rebuffer25231",
+  "remap32791",
+  "remap32893",
+  "remap32894",
+  "rebuffer35826",
+  "remap36350",
+  "remap36351",
+  "remap36352",
+  "remap36353",
+  "remap36354",
+  "remap37402",
+  "rebuffer46198",
+  "rebuffer46218",
   # base cells moved
-  "_150130_",
-  "_150204_",
-  "_154975_",
-  "_155050_",
-  "_155088_",
-  "_155142_",
-  "_155160_",
-  "_155166_",
-  "_155590_",
-  "_155765_",
-  "_161689_",
-  "_161704_",
-  "_161721_",
-  "_164169_",
-  "_167669_",
-  "_167674_",
-  "_167688_",
-  "_173137_",
-  "_173232_",
-  "_176555_",
-  "_177397_",
-  "_178052_",
-  "_178075_",
-  "_181631_",
-  "_189072_",
-  "_190031_",
-  "_190393_",
-  "_190782_",
-  "_194578_",
-  "_194700_",
-  "_197092_",
-  "_201162_",
-  "_201586_",
-  "_204005_",
-  "_206609_",
-  "_206610_",
-  "_206700_",
-  "_208319_",
-  "_208331_",
-  "_208344_",
-  "_211375_",
-  "_211517_",
-  "_211869_",
-  "_211955_",
-  "_213132_",
-  "_213252_",
-  "_213819_",
-  "_214101_",
-  "_215939_",
-  "_217346_",
-  "_217921_",
-  "_218024_",
-  "_218349_",
-  "_218380_",
-  "_218406_",
-  "_218415_",
-  "_221561_",
-  "_224528_",
-  "_224531_",
-  "_224569_",
-  "_224572_",
-  "_224578_",
-  "_225356_",
-  "_225370_",
-  "_225445_",
-  "_225486_",
-  "_225523_",
-  "_228162_",
-  "_230339_",
-  "_230750_",
-  "_230890_",
-  "_231124_",
-  "_231127_",
-  "_231166_",
-  "_231214_",
-  "_232155_",
-  "_233261_",
-  "_235614_",
-  "hold44221",
-  "hold51318",
-  "hold51549",
-  "rebuffer10706",
-  "rebuffer12094",
-  "rebuffer12938",
-  "rebuffer21150",
-  "rebuffer21154",
-  "rebuffer2234",
-  "rebuffer31591",
-  "rebuffer32172",
-  "rebuffer32249",
-  "rebuffer32391",
-  "rebuffer36369",
-  "rebuffer38176",
-  "rebuffer38194",
-  "rebuffer48647",
-  "rebuffer7599",
-  "rebuffer7605",
-  "rebuffer8813",
-  "remap34822",
-  "remap34893",
-  "remap37668",
-  "remap48850",
-  "u_channel0.g_input[0].stored_addr[25]$_DFF_P_",
-  "u_channel0.g_input[1].stored_addr[19]$_DFF_P_",
-  "u_channel1.g_input[0].stored_addr[16]$_DFF_P_",
-  "u_channel1.g_input[0].stored_port[0]$_DFF_P_",
-  "u_channel1.g_input[1].stored_addr[25]$_DFF_P_",
-  "u_channel2.g_input[0].stored_addr[18]$_DFF_P_",
-  "u_channel2.g_input[0].stored_tag[2]$_DFF_P_",
-  "u_channel2.g_input[1].stored_addr[15]$_DFF_P_",
-  "u_channel2.rsp_port[1]$_DFF_P_",
-  "u_channel3.m_index[3]$_DFF_P_",
-  "u_channel3.u_check_cache.g_merge_entry[0].g_quarter[2].stored[17]$_DFF_P_",
-  "u_channel3.u_check_cache.g_merge_entry[3].g_quarter[0].stored[17]$_DFF_P_",
-  "u_port0.count[2]$_DFF_P_",
-  "u_port0.g_entry[2].stored[330]$_DFF_P_",
-  "u_response_crossbar.g_port[0].registered_grant[1]$_DFF_P_",
+  "_147667_",
+  "_149141_",
+  "_149713_",
+  "_152004_",
+  "_152675_",
+  "_152808_",
+  "_154040_",
+  "_157630_",
+  "_158245_",
+  "_158249_",
+  "_158257_",
+  "_158260_",
+  "_158264_",
+  "_158574_",
+  "_158744_",
+  "_158796_",
+  "_158798_",
+  "_166108_",
+  "_167216_",
+  "_168142_",
+  "_168417_",
+  "_168449_",
+  "_168450_",
+  "_168627_",
+  "_171962_",
+  "_176496_",
+  "_176678_",
+  "_177019_",
+  "_177073_",
+  "_177077_",
+  "_177079_",
+  "_177105_",
+  "_177164_",
+  "_186866_",
+  "_186986_",
+  "_188486_",
+  "_189027_",
+  "_189697_",
+  "_189765_",
+  "_189769_",
+  "_189771_",
+  "_189923_",
+  "_189971_",
+  "_190461_",
+  "_190767_",
+  "_190822_",
+  "_190897_",
+  "_190903_",
+  "_192118_",
+  "_192119_",
+  "_192122_",
+  "_192954_",
+  "_196818_",
+  "_199285_",
+  "_199302_",
+  "_202314_",
+  "_202730_",
+  "_202733_",
+  "_205124_",
+  "_205134_",
+  "_205322_",
+  "_205524_",
+  "_208274_",
+  "_208647_",
+  "_208742_",
+  "_208987_",
+  "_209506_",
+  "_211572_",
+  "_212602_",
+  "_212661_",
+  "_212811_",
+  "_213134_",
+  "_215107_",
+  "_215108_",
+  "_217249_",
+  "_217270_",
+  "_217279_",
+  "_217340_",
+  "_217836_",
+  "_217871_",
+  "_217874_",
+  "_219570_",
+  "_220170_",
+  "_220441_",
+  "_221388_",
+  "_223129_",
+  "_224082_",
+  "_224097_",
+  "_224170_",
+  "_227863_",
+  "_231858_",
+  "_234848_",
+  "_234971_",
+  "_237153_",
+  "_237154_",
+  "hold42131",
+  "hold47826",
+  "hold48199",
+  "hold48211",
+  "hold50429",
+  "hold50966",
+  "hold51833",
+  "hold52317",
+  "hold52336",
+  "hold55173",
+  "rebuffer13223",
+  "rebuffer13229",
+  "rebuffer13501",
+  "rebuffer13502",
+  "rebuffer13558",
+  "rebuffer13639",
+  "rebuffer13682",
+  "rebuffer17838",
+  "rebuffer21717",
+  "rebuffer22190",
+  "rebuffer25332",
+  "rebuffer34960",
+  "rebuffer35295",
+  "rebuffer46169",
+  "rebuffer46184",
+  "rebuffer7941",
+  "rebuffer8894",
+  "remap33230",
+  "remap37407",
+  "u_channel0.rsp_port[1]$_DFF_P_",
+  "u_channel1.rsp_port[0]$_DFF_P_",
+  "u_channel2.rsp_port[0]$_DFF_P_",
+  "u_channel2.x1_tag[7]$_DFF_P_",
+  "u_channel3.rsp_port[0]$_DFF_P_",
+  "u_channel3.u_interleaver.pc_cmd_wdata[44]$_DFF_P_",
+  "u_config.rsp_rdata[26]$_DFF_P__30211",
+  "u_port0.rsp_credits[1]$_DFF_P_",
+  "u_port2.g_entry[2].stored[171]$_DFF_P_",
+  "u_port2.rsp_credits[3]$_DFF_P_",
+  "u_response_crossbar.g_port[0].registered_grant[0]$_DFF_P_",
   "u_response_crossbar.g_port[0].registered_grant[2]$_DFF_P_",
-  "u_response_crossbar.g_port[3].registered_grant[2]$_DFF_P_",
+  "u_response_crossbar.g_port[1].registered_grant[1]$_DFF_P_",
+  "u_response_crossbar.g_port[3].registered_grant[3]$_DFF_P_",
 ]
