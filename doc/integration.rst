@@ -4,7 +4,7 @@ Integration notes
 
 Hekate-IECC sits between the NoC router, which reaches it through four host ports on its north edge, and the HBM3E command scheduler, which abuts its south edge with four pseudo-channel links. One instance serves one 16 GiB address range over four pseudo-channels. It is released in two revisions. The base revision is the frozen RTL, and the ECO revision adds ECO 1 (response arbitration) and ECO 2 (the poison outputs ``noc{p}_rsp_poison``) within the same outline, pins and clock tree. The signals, protocols and registers are specified in *Interface*. These notes give what the chip team must provide around the block for it to run at its rated throughput and to stay correct through reset, and the physical and timing data that it needs to place, power, clock and test the block.
 
-The base layout is unchanged since the sixth sign-off (``runs/sixth_signoff.rst``), whose cells and wires are those of the fourth (``runs/fourth_signoff.rst``), so that only the fill differs. The ECO layout is unchanged since the ECO sign-off (``runs/eco_signoff.rst``). Every figure below names the run or report that it comes from.
+The current layout of both revisions is layout 5 (``runs/mended_signoff.rst``), whose abstract and timing models are in ``handoff/`` and whose pins are listed in *Pins* (``doc/pins.rst``). Every figure below names the run or report that it comes from. The clock, power, scan and ECO figures come from runs on earlier layouts of the RTL before its mends, and have not yet been measured on layout 5.
 
 Pins
 ====

@@ -717,19 +717,19 @@ The targets below are the specification's. The measured column names the run tha
      - Measured
    * - Setup slack, ``func``, SS and FF, 943 ps, 28 ps uncertainty, 5% derate
      - not negative
-     - +21.2 ps at SS, +161.3 ps at TT and +210.3 ps at FF, sign-off on extracted wires of layout 3 (``runs/mended_signoff.rst``)
+     - +35.0 ps at SS, +159.4 ps at TT and +210.7 ps at FF, sign-off on extracted wires of layout 5 (``runs/mended_signoff.rst``)
    * - Hold slack, ``func`` and ``shift``, SS and FF, 8 ps uncertainty
      - not negative
-     - +9.7 ps at FF, +14.4 ps at TT and +22.6 ps at SS in both modes, layout 3 (``runs/mended_signoff.rst``)
+     - +10.1 ps at FF, +17.0 ps at TT and +26.5 ps at SS in ``func``, +10.1 ps at FF and +26.5 ps at SS in ``shift``, layout 5 (``runs/mended_signoff.rst``)
    * - Setup slack, ``shift``, 10 ns
      - not negative
-     - +6,640.2 ps at SS, layout 3 (``runs/mended_signoff.rst``)
+     - +6,659.3 ps at SS, layout 5 (``runs/mended_signoff.rst``)
    * - Host port budgets, input and output
      - 510 ps and 500 ps
-     - constrained at these figures and within the slack above; the sign-off's audit of the constraints passed on the RTL before the mends (sdc 20 of 20, constrained 19 of 19, ``runs/sixth_signoff.rst``) and has not yet run on layout 3
+     - constrained at these figures and within the slack above; the sign-off's audit of the constraints passed on the routed layout of the RTL before the mends (sdc 20 of 20, constrained 19 of 19, ``runs/sixth_signoff.rst``) and on layout 5's placement (CI's early sign-off); its run on the routed layout 5 had not ended (``runs/mended_signoff.rst``)
    * - Link port budgets, input and output
      - 380 ps and 360 ps
-     - constrained at these figures and within the slack above; the sign-off's audit of the constraints passed on the RTL before the mends (sdc 20 of 20, constrained 19 of 19, ``runs/sixth_signoff.rst``) and has not yet run on layout 3
+     - constrained at these figures and within the slack above; the sign-off's audit of the constraints passed on the routed layout of the RTL before the mends (sdc 20 of 20, constrained 19 of 19, ``runs/sixth_signoff.rst``) and on layout 5's placement (CI's early sign-off); its run on the routed layout 5 had not ended (``runs/mended_signoff.rst``)
    * - Clock skew at SS
      - at most 40 ps
      - 34.6 ps between registers on the sign-off extraction (367.7 to 402.2 ps); SRAM clock pins within 32.7 ps of every register (``runs/fourth_signoff.rst``)
@@ -744,25 +744,25 @@ The targets below are the specification's. The measured column names the run tha
      - 9.25% of the functional cells of the routed block (``runs/fourth_signoff.rst``)
    * - Starting utilization
      - 48%
-     - 48.08% on the core of layout 3, 371.52 x 231.12 um (``scripts/check_floorplan``, ``runs/mended_signoff.rst``)
+     - 48.19% on the core of layout 5, 371.52 x 231.12 um (the floorplan stage's outline report, ``runs/mended_signoff.rst``)
    * - Static IR drop, each rail
      - at most 3%
-     - 2.14% VDD and 2.77% VSS on the routed netlist of layout 3 with the workload's activity, 159.5 mW at TT (``runs/mended_signoff.rst``)
+     - 2.14% VDD and 2.76% VSS on the routed netlist of layout 5 with the workload's activity (``runs/mended_signoff.rst``)
    * - Signal routing layers
      - M1 to M7
      - M2 to M7 (``runs/fourth_signoff.rst``)
    * - Routing, DRC and LVS
      - no violation beyond a stock ASAP7 block's
-     - on layout 3 the sign-off's routing check finds no rule violation, open or short, DRC is clean in the 183 windows judged, and LVS passes (``runs/mended_signoff.rst``)
+     - on layout 5 DRC is clean in the 183 windows judged and LVS passes (7 of 7), and the detailed router left no violation (``runs/mended_signoff.rst``)
    * - ``bench_pc_beats_per_kcycle``
      - 1,000
-     - 1000, every channel 1000, on the RTL from zeros (``workload``, *Verification*, Results); every run passes on the synthesized and final netlists of layout 3 from every start (gatesim 24 of 24, ``runs/mended_signoff.rst``). Lines in random order give 1,000 in every phase and window of ``random_order`` and ``shared_channel`` on the RTL (*Verification*, Results)
+     - 1000, every channel 1000, on the RTL from zeros (``workload``, *Verification*, Results); every run passes on the synthesized and final netlists of layout 5 from every start (gatesim 24 of 24, ``runs/mended_signoff.rst``). Lines in random order give 1,000 in every phase and window of ``random_order`` and ``shared_channel`` on the RTL (*Verification*, Results)
    * - Link busy cycles in the ``stream`` run, every depth
      - at least 990 per 1,000
-     - met at depth 4 in every window, with write 800, read 888 and mix 800 data beats per 1,000 (``stream``, *Verification*, Results). Other depths not yet run on the block. The channel alone keeps the link busy in every cycle for the 2:1 mix at a link latency of 30 at every depth (*Channel*, Rate).
+     - met at depths 4, 8 and 16 in every window, with write 800, read 888 and mix 800 data beats per 1,000 at each depth (``stream``, ``make bench-depths`` on revision 2a104d4). The channel alone keeps the link busy in every cycle for the 2:1 mix at a link latency of 30 at every depth (*Channel*, Rate).
    * - Read hit latency, registered beat at the south edge to registered response at the north edge
      - at most 5 cycles
-     - met by all 52,548 reads of the twelve runs that the bound judges, with 265 more excused behind earlier responses (the sign-off's bench check on revision 87f7401, ``runs/mended_signoff.rst``)
+     - met by all 121,067 reads of the twelve runs that the bound judges, with 274 more excused behind earlier responses (the sign-off's bench check on revision 2a104d4, ``runs/mended_signoff.rst``)
    * - Response crossbar grant and select
      - one cycle
      - +108.5 ps, the worst setup slack at SS over the 2,178 endpoints in the north response registers and the crossbar's grant registers (``scripts/one_cycle_slack`` on the sign-off's timing table, ``runs/closure_signoff.rst``)
@@ -771,13 +771,13 @@ The targets below are the specification's. The measured column names the run tha
      - +58.0 ps, the worst setup slack at SS over the 108 endpoints whose worst path starts at a tag SRAM; every other endpoint has at least the block's +27.4 ps (``runs/closure_signoff.rst``)
    * - Synthesized cells
      - at most 150,000 (1.5 times the 100,000 cells of the locked limits)
-     - 144,475 for revision 87f7401 with scan flip-flops (``runs/mended_signoff.rst``)
+     - 146,112 for revision 2a104d4 with scan flip-flops (``runs/mended_signoff.rst``)
    * - RTL lines and branches covered
      - 90%
      - 100% of lines and branches with one reasoned exclusion (*Verification*, Coverage)
    * - Mutants caught, all modules and control logic
      - 85% and 70%
-     - 30 of 30 and 19 of 20 on revision 87f7401 with the testbench of revision f060709, with 107 surviving (*Verification*, Mutants)
+     - 30 of 30 and 19 of 20 on revision 2a104d4 and its testbench in the sign-off run of layout 5, with 107 surviving (*Verification*, Mutants)
    * - Scan chains, shift simulation through every chain
      - 16 chains, all pass
      - 16 chains of 3,057 or 3,058 flip-flops, every chain shifts on the final netlist (``runs/fourth_signoff.rst``)
@@ -786,7 +786,7 @@ The targets below are the specification's. The measured column names the run tha
      - none unknown on the RTL and the final netlist (``runs/fourth_signoff.rst``)
    * - Final netlist against RTL, ECO revision against its patched RTL
      - proved equal
-     - final netlist of layout 3 proved equal to the synthesized one, and matched to the RTL of revision 87f7401 by proof for 155,491 of 155,803 compare points and by 20,000 random cycles for the rest (``runs/mended_signoff.rst``). Before the mends, the ECO revision's final netlist is proved equal to its synthesis and matched to the ECO RTL by proof for 150,229 of 150,781 compare points and by 20,000 random cycles for the rest, and the equivalence check proves it equal to the ECO RTL (``runs/eco_signoff.rst``, ``runs/eco_layout.rst``).
+     - the final netlists of layout 5 are proved equal to their RTL by the project's equivalence check, the base's to revision 2a104d4 (``make equivalence EXPORT_STAGE=12_finish``) and the ECO revision's to that RTL with the patches of ``eco/`` (``make eco-equivalence``), both EQUIVALENT. The sign-off's own check matched the base's final netlist to the RTL by proof for 155,421 of 155,803 compare points and by 20,000 random cycles for the rest (``runs/mended_signoff.rst``)
    * - Instances moved by each ECO
      - at most 1%
-     - both ECOs together moved 70 and removed 75 of the base's 174,351 placed cells (0.08%), and the sign-off's frozen check finds no other change (``runs/eco_signoff.rst``)
+     - on layout 5 both ECOs together moved 138 and removed 167 of the base's 185,303 cells (0.074% moved), no clock cell among them, by the flow's change report (``runs/mended_signoff.rst``); the sign-off's frozen check of the ECO revision has not yet run on layout 5

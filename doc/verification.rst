@@ -374,7 +374,7 @@ The files must be given in that order, since each package imports the one before
 Results
 =======
 
-The table gives the sign-off bench check of the base revision in ``make signoff`` on revision 6d86645 (RTL of revision 87f7401, layout 3). Seconds are the simulator's wall-clock time of each run. The bound column gives the reads that met the five-cycle bound, then those excused by their own port and those excused by an earlier response of the channel, summed over both tests of a run.
+The table gives the sign-off bench check of the base revision in ``make signoff`` on revision 4cb8732 (RTL of revision 2a104d4, layout 5). Seconds are the simulator's wall-clock time of each run. The bound column gives the reads that met the five-cycle bound, then those excused by their own port and those excused by an earlier response of the channel, summed over both tests of a run.
 
 .. list-table:: Runs against the RTL
    :header-rows: 1
@@ -386,27 +386,27 @@ The table gives the sign-off bench check of the base revision in ``make signoff`
      - Result
    * - ``workload``
      - 8,188
-     - 0.8
+     - 0.9
      - 15,998, 2, 0
      - passes, ``pc_beats_per_kcycle`` 1000 (each channel 1000)
    * - ``stream``, then ``random_order``
-     - 56,002
-     - 4.6
-     - 29,716, 0, 0
+     - 76,298
+     - 8.2
+     - 81,722, 0, 0
      - passes. Every channel takes 1,000 resident full writes in 1,000 cycles. Write 800, read 888 and mix 800 data beats per 1,000, full rate at latency 30. Lines in random order 1,000 for the 2:1 mix, for full writes and for lines written at random on every channel
    * - ``byte_enables``
-     - 14,478
-     - 0.8
-     - 306, 3, 0
+     - 13,771
+     - 0.7
+     - 301, 1, 0
      - passes
-   * - ``same_set``
-     - 16,503
-     - 1.5
-     - 31, 0, 0
-     - passes
+   * - ``same_set``, then ``shared_channel``
+     - 42,610
+     - 3.0
+     - 16,532, 0, 0
+     - passes, ``shared_channel`` 1,000 in each of 24 windows
    * - ``hold_full``, then ``held_beats``
      - 21,464
-     - 0.9
+     - 1.1
      - 360, 46, 1
      - passes
    * - ``errors``
@@ -415,37 +415,37 @@ The table gives the sign-off bench check of the base revision in ``make signoff`
      - 96, 0, 0
      - passes
    * - ``reset``
-     - 4,716
-     - 0.4
-     - 423, 27, 0
+     - 4,558
+     - 0.2
+     - 432, 21, 4
      - passes
    * - ``config``, then ``port_answers``
-     - 10,178
-     - 0.8
-     - 2,463, 140, 0
+     - 10,101
+     - 0.7
+     - 2,444, 158, 1
      - passes. Each refused answer is loaded after one refusal with a credit
    * - ``backpressure``
-     - 14,541
-     - 0.6
-     - 681, 9, 1
+     - 12,238
+     - 1.0
+     - 677, 5, 0
      - passes
    * - ``hazards``, then ``flush_victim``
-     - 45,235
-     - 3.5
-     - 443, 0, 0
+     - 45,202
+     - 2.1
+     - 441, 0, 0
      - passes
    * - ``random +seed=1``
-     - 18,170
-     - 1.1
-     - 1,021, 12, 0
+     - 16,847
+     - 1.0
+     - 1,043, 14, 4
      - passes
    * - ``random +seed=2``
-     - 18,040
-     - 1.2
-     - 1,010, 22, 2
+     - 16,352
+     - 1.0
+     - 1,021, 13, 4
      - passes
 
-All twelve runs pass, with 52,548 reads within the bound and 265 excused. They take about 16 seconds of simulation together. In ``hazards`` the K2 fill never reached the link ahead of the held read in case (d) (0 of 32 trials), so that case only checks that the data stay right in this RTL. Case (e) reached its order in 24 of 24 trials, (f) in 16 of 16 and 12 of 12, per quarter in 64 of 64 and behind other fills in 64 of 64, and in (g) every one of the 192 writes found its first read still in the block. In ``flush_victim`` the read's fill was issued during the walk in 5 of 6 trials, and the misses sent before the ``FLUSH`` evicted a dirty line before its answer in 3 of 3.
+All twelve runs pass, with 121,067 reads within the bound and 274 excused. They take about 20 seconds of simulation together. In ``hazards`` the K2 fill never reached the link ahead of the held read in case (d) (0 of 32 trials), so that case only checks that the data stay right in this RTL. Case (e) reached its order in 24 of 24 trials, (f) in 16 of 16 and 12 of 12, per quarter in 64 of 64 and behind other fills in 64 of 64, and in (g) every one of the 192 writes found its first read still in the block. In ``flush_victim`` the read's fill was issued during the walk in 5 of 6 trials, and the misses sent before the ``FLUSH`` evicted a dirty line before its answer in 3 of 3.
 
 Every mix phase of ``random_order`` and every window of ``shared_channel`` reach 1,000 data beats, in the simulator with ``+seed=1`` to ``+seed=4`` and at check-queue depths 4 and 16. ``shared_channel`` measures 24 windows and ``random_order`` eight mix phases, so that the RTL without the mend of ``runs/random_mix.rst`` fails both at seeds 1 and 2. That record also gives mixes that the bench does not run.
 

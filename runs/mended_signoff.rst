@@ -238,6 +238,54 @@ Layout 5 is laid out from synthesis of revision 2a104d4, whose merge engine star
 
 The ECO revision's first run, on the layout of the intermediate revision 487b0ae (``runs/random_mix.rst``), failed its change report: the layout update had moved seven clock cells (a leaf buffer, its trim buffer and an interleaver clock gate among them) by one or two sites while it legalized the new and resized cells, and the ECO provisions freeze the clock tree. The update now locks every clock cell while it runs. The ECO then moved 138 base cells (0.074%) and no clock cell.
 
+Layout 5: sign-off
+==================
+
+``make signoff THREADS=4 SIGNOFF_REVISIONS=base RECORD=1`` ran alone on the machine from a clean clone of revision 4cb8732 (layout 5), from 17:33. Every check before the timing audits passed:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 128 s
+   PASS  crossings    2 of 2 items passed, 391 s
+   PASS  equiv        6 of 6 items passed, 465 s
+   PASS  bench        15 of 15 items passed, 754 s
+   PASS  coverage     5 of 5 items passed, 922 s
+   PASS  lvs          7 of 7 items passed, 1166 s
+   PASS  rtl          7 of 7 items passed, 1536 s
+   PASS  macros       15 of 15 items passed, 1590 s
+   PASS  gatesim      24 of 24 items passed, 1644 s
+   PASS  electrical   13 of 13 items passed, 2086 s
+   PASS  slack        36 of 36 items passed, 2096 s
+   PASS  corners      11 of 11 items passed, 2096 s
+   PASS  drc          3 of 3 items passed, 2130 s
+   PASS  power        3 of 3 items passed, 2134 s
+   PASS  mutants      2 of 2 items passed, 2178 s
+   PASS  ir           2 of 2 items passed, 2518 s
+
+.. list-table:: Layout 5, sign-off extraction
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup slack, ``func``
+     - +35.0 ps
+     - +159.4 ps
+     - +210.7 ps
+   * - hold slack, ``func``
+     - +26.5 ps
+     - +17.0 ps
+     - +10.1 ps
+   * - setup and hold slack, ``shift``
+     - +6,659.3 ps, +26.5 ps
+     - not reported
+     - +6,791.0 ps, +10.1 ps
+
+The static drop on the workload's activity is 2.14% on VDD and 2.76% on VSS. The bench passed all twelve runs, with 121,067 reads within the five-cycle bound and 274 excused, and the mutant check caught 30 of 30 and 19 of 20 (survivor 107 as before). The sign-off's equivalence check matched the final netlist to the RTL by proof for 155,421 of 155,803 compare points and by 20,000 random cycles for the other 382, and DRC judged 183 of the die's 912 windows. Beside the run, the project's equivalence check proved the final netlists of both revisions of layout 5 equal to their RTL (``make equivalence EXPORT_STAGE=12_finish`` and ``make eco-equivalence``, both EQUIVALENT). A second build of the same sources from synthesis, in another folder, gave byte-identical netlists, DEF files, LEF and ECO change report.
+
+The timing audits had not ended when this record was written, at 21:25, after 3 h 52 min of the run. The audit of the ``func`` and ``shift`` modes at SS was then working through the ports one by one and had reached 2,827 of the block's 4,609 ports, at about 17 ports a minute. The run therefore has no verdict, the own checks that follow it (floorplan, layout rules, clock skew, scan shift, reset from X on the final netlist, model check of the views, one-cycle slack) had not started, and ``runs/signoff.csv`` is not rewritten. The sign-off's process held 18.6 GB of memory 18 minutes into the run, against the 13.3 GB at which the run on layout 4 was killed.
+
 Memory
 ======
 
@@ -246,6 +294,5 @@ Two sign-off runs side by side do not fit in 47 GB, as in the earlier records, a
 Not run
 =======
 
-- A whole sign-off with a verdict of either revision on layout 3 or layout 4, and so the timing audit ``clocks`` and the audits of the routed layout on the mended RTL. The whole base run of layout 4 alone on the machine, then the ECO revision's, is the next step.
-- The project's own checks on layout 4 (clock skew and insertion delay, scan shift, reset from X on the final netlist, the model check of the hand-off views, one-cycle slack and, for the ECO revision, equivalence to its RTL). On layout 3 the base ran only the clock and model checks, and the ECO revision all but the planted models. The integration notes and the specification's targets still give the figures of earlier layouts for these.
-- ``runs/signoff.csv`` still holds the figures of the sixth and ECO sign-offs; the new bench figures (``random_order_beats_per_kcycle`` and ``random_writes_beats_per_kcycle``, 1,000 each) are not recorded.
+- The ECO revision's whole sign-off on layout 5 (``make signoff SIGNOFF_REVISIONS=eco``, about 3 h 30 min, which does not fit beside the base run in 47 GB), and so its frozen, timing and drop checks and its own checks on layout 5. Its layout was checked only by the flow's change report and analysis and by the project's equivalence check.
+- The integration notes still give the clock, scan and power figures of earlier layouts.
