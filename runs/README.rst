@@ -224,15 +224,6 @@ Each run that decided something has a record in this folder, and the table lists
      - +9.7 (FF, sign-off)
      - 21 edges at global route
      - routing check passed; none of the deck's own rules in 183 windows
-   * - `mended RTL, layout 5 <mended_signoff.rst>`_
-     - make signoff SIGNOFF_REVISIONS=base RECORD=1 at 4cb8732 (RTL 2a104d4): every check before the timing audits passes; the audits had not ended after 3 h 52 min, so no verdict
-     - 146,112 synthesized
-     - not measured
-     - +35.0 (sign-off)
-     - 0
-     - +10.1 (FF, sign-off)
-     - 4 edges at global route
-     - none of the deck's own rules in 183 windows
    * - `random mix of reads and full writes <random_mix.rst>`_
      - bench runs in the simulator at 3819a3a and 2a104d4: ``random_order`` and ``shared_channel`` fall short of 1,000 data beats before the mend and reach 1,000 in every phase and window after it
      - not synthesized
@@ -242,6 +233,15 @@ Each run that decided something has a record in this folder, and the table lists
      - not timed
      - not reached
      - not reached
+   * - `mended RTL, layout 5 <mended_signoff.rst>`_
+     - make signoff SIGNOFF_REVISIONS=base RECORD=1 at 4cb8732 (RTL 2a104d4): every check before the timing audits passes; the audits had not ended after 3 h 52 min, so no verdict
+     - 146,112 synthesized
+     - not measured
+     - +35.0 (sign-off)
+     - 0
+     - +10.1 (FF, sign-off)
+     - 4 edges at global route
+     - none of the deck's own rules in 183 windows
 
 ``signoff.csv`` holds the main figures of the sixth sign-off (``hekate_iecc``) and of the ECO revision's sign-off (``hekate_iecc_eco``), as ``make signoff RECORD=1`` had the sign-off command write them. The check ``record`` compares every later whole run with it.
 
