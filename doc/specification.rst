@@ -512,14 +512,14 @@ A missed check line costs two link cycles for its fill and two more for the writ
      - ``stream``
      - cycles in every window of 1,000 in which each link accepts a command, over streams larger than the cache, at every check-queue depth
      - at least 990
-     - met at depth 4
+     - met in every window at depths 4, 8 and 16 (``make bench-depths`` on revision 2a104d4)
    * - streaming data rate
      - ``stream``
      - data beats per 1,000 cycles, reported against the bounds above
      - reported
-     - write 800, read 888, mix 800
+     - write 800, read 888, mix 800 at each of depths 4, 8 and 16
 
-The bench builds the block with its default depth of 4, so the link busy floor has been measured at depth 4 only. The channel's own test at depths 4, 8 and 16, with the reset values of ``GAP`` and ``THRESHOLD``, keeps the link busy in 1,000 of 1,000 cycles for reads, full writes and the 2:1 mix at link latencies of 20 and 30 (*Channel*, Rate). The 2:1 mix reached only 970 at a latency of 30 until the merge table took whole rows.
+The channel's own test at depths 4, 8 and 16, with the reset values of ``GAP`` and ``THRESHOLD``, keeps the link busy in 1,000 of 1,000 cycles for reads, full writes and the 2:1 mix at link latencies of 20 and 30 (*Channel*, Rate).
 
 The workload streams lines from all four ports, two reads to each full-line write, with the ports offset so that each channel receives one beat per cycle. Its NoC model registers credits and returns them with the router turnaround stated in *Integration notes*. The same run gives the switching activity for the power and IR checks.
 
@@ -759,7 +759,7 @@ The targets below are the specification's. The measured column names the run tha
      - 1000, every channel 1000, on the RTL from zeros (``workload``, *Verification*, Results); every run passes on the synthesized and final netlists of layout 5 from every start (gatesim 24 of 24, ``runs/mended_signoff.rst``). Lines in random order give 1,000 in every phase and window of ``random_order`` and ``shared_channel`` on the RTL (*Verification*, Results)
    * - Link busy cycles in the ``stream`` run, every depth
      - at least 990 per 1,000
-     - met at depths 4, 8 and 16 in every window, with write 800, read 888 and mix 800 data beats per 1,000 at each depth (``stream``, ``make bench-depths`` on revision 2a104d4). The channel alone keeps the link busy in every cycle for the 2:1 mix at a link latency of 30 at every depth (*Channel*, Rate).
+     - met at every depth run (*Link throughput*)
    * - Read hit latency, registered beat at the south edge to registered response at the north edge
      - at most 5 cycles
      - met by all 121,067 reads of the twelve runs that the bound judges, with 274 more excused behind earlier responses (the sign-off's bench check on revision 2a104d4, ``runs/mended_signoff.rst``)
