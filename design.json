@@ -54,11 +54,11 @@
     "plusargs": [
       "+test=workload",
       "+test=stream +then=random_order",
-      "+test=byte_enables",
+      "+test=byte_enables +then=rewrites",
       "+test=same_set +then=shared_channel",
       "+test=hold_full +then=held_beats",
-      "+test=errors",
-      "+test=reset",
+      "+test=errors +then=beat_one_first",
+      "+test=reset +then=hot_lines",
       "+test=config +then=port_answers",
       "+test=backpressure",
       "+test=hazards +then=flush_victim",

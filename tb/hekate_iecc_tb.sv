@@ -342,14 +342,14 @@ module hekate_iecc_tb;
     push(p, make_request(OP_WRITE, addr, data, be));
   endtask
 
-  task automatic write_line(int p, longint line);
-    write_beat(p, line_beat(line, 0), rng.beat(), 32'hFFFF_FFFF);
-    write_beat(p, line_beat(line, 1), rng.beat(), 32'hFFFF_FFFF);
+  task automatic write_line(int p, longint line, bit first = 0);
+    write_beat(p, line_beat(line, first), rng.beat(), 32'hFFFF_FFFF);
+    write_beat(p, line_beat(line, !first), rng.beat(), 32'hFFFF_FFFF);
   endtask
 
-  task automatic read_line(int p, longint line);
-    read_beat(p, line_beat(line, 0));
-    read_beat(p, line_beat(line, 1));
+  task automatic read_line(int p, longint line, bit first = 0);
+    read_beat(p, line_beat(line, first));
+    read_beat(p, line_beat(line, !first));
   endtask
 
   function automatic bit all_idle();
@@ -2253,26 +2253,33 @@ module hekate_iecc_tb;
   // all four ports into one channel, two reads to each full-line write, lines in random order
   localparam int SHARED_CHANNEL = 2;
   localparam int SHARED_WINDOWS = 24;
+  localparam int SHORT_WINDOWS = 8;
 
-  task automatic shared_port(int p);
-    while (!traffic_stop) begin
-      longint line = channel_line(SHARED_CHANNEL, longint'(rng.below(512)));
-      if (rng.below(3) == 0)
-        write_line(p, line);
-      else
-        read_line(p, line);
-    end
-    generators_done++;
-  endtask
-
-  task automatic test_shared_channel();
-    longint lowest = -1;
-    int below = 0;
-
+  // one full write to one beat of each set, so that the 512 lines of check lines 0 to 63 are resident
+  task automatic shared_resident();
     set_ecc(4'hF);
     for (int set = 0; set < 64; set++)
       write_beat(set % PORTS, line_beat(channel_line(SHARED_CHANNEL, 8 * set), 0), rng.beat(), 32'hFFFF_FFFF);
     wait_idle();
+  endtask
+
+  // a line is written in full with probability 1/write_odds, else read; with own set, port p keeps to lines p mod 4
+  task automatic shared_port(int p, int lines, int write_odds, bit first, bit own);
+    while (!traffic_stop) begin
+      longint n = own ? 4 * longint'(rng.below(lines / 4)) + longint'(p) : longint'(rng.below(lines));
+      longint line = channel_line(SHARED_CHANNEL, n);
+      if (rng.below(write_odds) == 0)
+        write_line(p, line, first);
+      else
+        read_line(p, line, first);
+    end
+    generators_done++;
+  endtask
+
+  // data commands on the shared channel in windows of 1,000 cycles after 1,000 cycles of traffic
+  task automatic shared_windows(string name, int windows, int lines, int write_odds, bit first, bit own);
+    longint lowest = -1;
+    int below = 0;
 
     // ports 1 and 3 take a credit into use one edge later than ports 0 and 2
     for (int p = 0; p < PORTS; p++)
@@ -2282,38 +2289,119 @@ module hekate_iecc_tb;
     for (int p = 0; p < PORTS; p++) begin
       automatic int q = p;
       fork
-        shared_port(q);
+        shared_port(q, lines, write_odds, first, own);
       join_none
     end
     cycles(1000);
 
-    for (int window = 0; window < SHARED_WINDOWS; window++) begin
+    for (int window = 0; window < windows; window++) begin
       longint data_start = link[SHARED_CHANNEL].data_commands;
       longint check_start = link[SHARED_CHANNEL].check_commands;
       longint taken;
       cycles(1000);
       taken = link[SHARED_CHANNEL].data_commands - data_start;
-      $display("shared_channel: window %0d, channel %0d took %0d data beats in 1000 cycles", window, SHARED_CHANNEL, taken);
+      $display("%s: window %0d, channel %0d took %0d data beats in 1000 cycles", name, window, SHARED_CHANNEL, taken);
       if (link[SHARED_CHANNEL].check_commands != check_start)
-        fail($sformatf("shared_channel: channel %0d made %0d check commands in window %0d", SHARED_CHANNEL,
+        fail($sformatf("%s: channel %0d made %0d check commands in window %0d", name, SHARED_CHANNEL,
                        link[SHARED_CHANNEL].check_commands - check_start, window));
       if (taken < 1000) begin
         below++;
-        fail($sformatf("shared_channel: channel %0d took %0d data beats in window %0d, one per cycle expected",
-                       SHARED_CHANNEL, taken, window));
+        fail($sformatf("%s: channel %0d took %0d data beats in window %0d, one per cycle expected",
+                       name, SHARED_CHANNEL, taken, window));
       end
       if (lowest < 0 || taken < lowest)
         lowest = taken;
     end
     traffic_stop = 1;
     for (int p = 0; p < PORTS; p++)
-      $display("shared_channel: port %0d sent %0d requests, %0d edges without a credit, %0d edges held for another port's beat",
-               p, noc[p].sent, noc[p].starved_edges, noc[p].blocked_edges);
-    $display("shared_channel: %0d of %0d windows below 1000 data beats", below, SHARED_WINDOWS);
-    $display("FIGURE shared_channel_beats_per_kcycle %0d", lowest);
+      $display("%s: port %0d sent %0d requests, %0d edges without a credit, %0d edges held for another port's beat",
+               name, p, noc[p].sent, noc[p].starved_edges, noc[p].blocked_edges);
+    $display("%s: %0d of %0d windows below 1000 data beats", name, below, windows);
+    $display("FIGURE %s_beats_per_kcycle %0d", name, lowest);
     hold_stop = 0;
     wait_generators(PORTS);
     wait_idle();
+  endtask
+
+  task automatic test_shared_channel();
+    shared_resident();
+    shared_windows("shared_channel", SHARED_WINDOWS, 512, 3, 0, 0);
+  endtask
+
+  // the mix of shared_channel with beat 1 of every line sent ahead of beat 0
+  task automatic test_beat_one_first();
+    shared_resident();
+    shared_windows("beat_one_first", SHORT_WINDOWS, 512, 3, 1, 0);
+  endtask
+
+  // line reads and full-line writes 1:1 over 16 resident lines, four of them for each port
+  task automatic test_hot_lines();
+    shared_resident();
+    shared_windows("hot_lines", SHORT_WINDOWS, 16, 2, 0, 1);
+  endtask
+
+  // acceptance edges of data commands on the shared channel, sampled between edges
+  longint data_edges [$];
+  longint data_seen = 0;
+  bit data_watch = 0;
+
+  always @(negedge clk) begin
+    if (link[SHARED_CHANNEL] != null) begin
+      if (data_watch && link[SHARED_CHANNEL].data_commands != data_seen)
+        data_edges.push_back(longint'(cycle));
+      data_seen = link[SHARED_CHANNEL].data_commands;
+    end
+  end
+
+  // three requests to beat B of one resident line (or its other beat) at consecutive edges from port 0,
+  // then 30 reads of other resident lines, which the link takes in 33 consecutive cycles
+  task automatic rewrite_case(string name, logic [1:0] ops [3], bit other_last, output longint span);
+    longint n = longint'(rng.below(512));
+    bit beat = rng.below(2) == 1;
+    longint others [$];
+    bit taken [longint];
+
+    wait_idle();
+    for (int i = 0; i < 3; i++) begin
+      address_t addr = line_beat(channel_line(SHARED_CHANNEL, n), i == 2 && other_last ? !beat : beat);
+      noc[0].queue.push_back(make_request(ops[i], addr, rng.beat(), 32'hFFFF_FFFF));
+    end
+    while (others.size() < 30) begin
+      longint m = longint'(rng.below(512));
+      if (m != n && !taken.exists(m)) begin
+        taken[m] = 1;
+        others.push_back(m);
+      end
+    end
+    foreach (others[i])
+      noc[0].queue.push_back(make_request(OP_READ, line_beat(channel_line(SHARED_CHANNEL, others[i]), rng.below(2) == 1),
+                                          rng.beat(), rng.next()[31:0]));
+
+    data_edges.delete();
+    data_watch = 1;
+    wait_idle();
+    cycles(4);
+    data_watch = 0;
+
+    span = data_edges.size() == 0 ? 0 : data_edges[$] - data_edges[0] + 1;
+    $display("rewrites: %s, %0d data commands on pc%0d from edge %0d to %0d, %0d cycles", name,
+             data_edges.size(), SHARED_CHANNEL, data_edges.size() == 0 ? 0 : data_edges[0],
+             data_edges.size() == 0 ? 0 : data_edges[$], span);
+    if (data_edges.size() != 33)
+      fail($sformatf("rewrites: %s made %0d data commands on pc%0d, 33 expected", name, data_edges.size(), SHARED_CHANNEL));
+    else if (span != 33)
+      fail($sformatf("rewrites: %s took its 33 data commands in %0d cycles, one per cycle expected", name, span));
+  endtask
+
+  task automatic test_rewrites();
+    longint span;
+    shared_resident();
+    rewrite_case("read, write, write", '{OP_READ, OP_WRITE, OP_WRITE}, 0, span);
+    $display("FIGURE rewrites_read_write_write_cycles %0d", span);
+    rewrite_case("write, read, write", '{OP_WRITE, OP_READ, OP_WRITE}, 0, span);
+    $display("FIGURE rewrites_write_read_write_cycles %0d", span);
+    rewrite_case("read, write, write of the other beat", '{OP_READ, OP_WRITE, OP_WRITE}, 1, span);
+    $display("FIGURE rewrites_other_beat_cycles %0d", span);
   endtask
 
   // models and link settings of one test
@@ -2371,6 +2459,9 @@ module hekate_iecc_tb;
       "held_beats": test_held_beats();
       "random_order": test_random_order();
       "shared_channel": test_shared_channel();
+      "beat_one_first": test_beat_one_first();
+      "rewrites": test_rewrites();
+      "hot_lines": test_hot_lines();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
