@@ -148,7 +148,7 @@ A run holds one test, or two when ``+then=NAME`` names a second. The second test
 Runs
 ====
 
-The sign-off takes at most twelve runs, so ``design.json`` runs five tests after related ones: ``random_order`` after ``stream``, ``shared_channel`` after ``same_set``, ``held_beats`` after ``hold_full``, ``port_answers`` after ``config`` and ``flush_victim`` after ``hazards``. ``+test=NAME`` alone runs any test by itself.
+The sign-off takes at most twelve runs, so ``design.json`` runs eight tests after others. Five follow related ones: ``random_order`` after ``stream``, ``shared_channel`` after ``same_set``, ``held_beats`` after ``hold_full``, ``port_answers`` after ``config`` and ``flush_victim`` after ``hazards``. The link rate tests ``rewrites``, ``beat_one_first`` and ``hot_lines`` follow the short runs ``byte_enables``, ``errors`` and ``reset``, to keep the bench within the sign-off's time. ``+test=NAME`` alone runs any test by itself.
 
 .. list-table:: Tests
    :header-rows: 1
@@ -221,6 +221,18 @@ The sign-off takes at most twelve runs, so ``design.json`` runs five tests after
    * - ``+test=shared_channel``
      - ECC on in every channel. In channel 2 one beat of each of the 64 sets is written in full with one tag, so that 64 check lines covering 512 lines are resident. All four ports then send to channel 2 alone, each with a request always waiting. For every line a port picks one of the 512 lines at random and reads it with probability 2/3 or writes both beats in full. The routers of ports 0 and 2 send at the first edge after they see a request credit, those of ports 1 and 3 at the second. Link latency 20, every response taken at once.
      - ``FIGURE shared_channel_beats_per_kcycle``, the lowest count of data commands on ``pc2`` in 24 consecutive windows of 1,000 cycles after 1,000 cycles of traffic, with each window and the count of windows below 1,000 printed. Every window must reach 1,000, with no check command in it. Errors stop this run only once the figure is printed.
+     - *Specification*, Link throughput
+   * - ``+test=beat_one_first``
+     - The traffic of ``shared_channel``, with beat 1 (``A[5]`` = 1) of every line sent ahead of beat 0.
+     - ``FIGURE beat_one_first_beats_per_kcycle``, as in ``shared_channel`` over 8 windows. Every window must reach 1,000, with no check command in it.
+     - *Specification*, Link throughput
+   * - ``+test=hot_lines``
+     - The channel 2 setup and port timing of ``shared_channel``. Each port reads or writes in full, with equal probability, one of its own four lines among lines 0 to 15 of the channel (``L mod 4 = p``), beat 0 first, so that requests to one beat from one port are often in flight together and no port waits for another port's beat.
+     - ``FIGURE hot_lines_beats_per_kcycle``, as in ``shared_channel`` over 8 windows. Every window must reach 1,000, with no check command in it.
+     - *Specification*, Link throughput
+   * - ``+test=rewrites``
+     - The channel 2 setup of ``shared_channel``, then three cases, each from idle. Port 0 queues three requests to beat B of a random resident line and 30 reads of other resident lines, and sends them at consecutive edges as its credits return. The three requests are a read, a full write and another full write of B, then a full write, a read and a full write of B, then a read and a full write of B and a full write of the other beat of its line.
+     - ``FIGURE rewrites_read_write_write_cycles``, ``rewrites_write_read_write_cycles`` and ``rewrites_other_beat_cycles``, the cycles from the first to the last of the 33 data commands on ``pc2``. Each case must take 33, since *Interface* allows any number of requests to one beat in flight and the block may not leave a link cycle idle while it has a command to issue.
      - *Specification*, Link throughput
 
 The hazards run turns the three counterexamples of *Protocol models* into directed cases. Each trial uses check lines of its own in sets 8 to 31, written in full with ECC on beforehand so that every response is judged in full, and the timing that the models give in cycles of the pipeline is swept, since the testbench sees only the ports.
@@ -374,7 +386,7 @@ The files must be given in that order, since each package imports the one before
 Results
 =======
 
-The table gives the sign-off bench check of the base revision in ``make signoff`` on revision 4cb8732 (RTL of revision 2a104d4, layout 5). Seconds are the simulator's wall-clock time of each run. The bound column gives the reads that met the five-cycle bound, then those excused by their own port and those excused by an earlier response of the channel, summed over both tests of a run.
+The table gives the sign-off bench check of the base revision in ``make signoff`` on revision 4cb8732 (RTL of revision 2a104d4, layout 5). Seconds are the simulator's wall-clock time of each run. The bound column gives the reads that met the five-cycle bound, then those excused by their own port and those excused by an earlier response of the channel, summed over both tests of a run. The rows of ``byte_enables``, ``errors`` and ``reset`` give those tests alone, without the link rate test that follows each of them in ``design.json``.
 
 .. list-table:: Runs against the RTL
    :header-rows: 1
@@ -445,9 +457,31 @@ The table gives the sign-off bench check of the base revision in ``make signoff`
      - 1,021, 13, 4
      - passes
 
-All twelve runs pass, with 121,067 reads within the bound and 274 excused. They take about 20 seconds of simulation together. In ``hazards`` the K2 fill never reached the link ahead of the held read in case (d) (0 of 32 trials), so that case only checks that the data stay right in this RTL. Case (e) reached its order in 24 of 24 trials, (f) in 16 of 16 and 12 of 12, per quarter in 64 of 64 and behind other fills in 64 of 64, and in (g) every one of the 192 writes found its first read still in the block. In ``flush_victim`` the read's fill was issued during the walk in 5 of 6 trials, and the misses sent before the ``FLUSH`` evicted a dirty line before its answer in 3 of 3.
+The twelve runs of the table pass, with 121,067 reads within the bound and 274 excused. They take about 20 seconds of simulation together. In ``hazards`` the K2 fill never reached the link ahead of the held read in case (d) (0 of 32 trials), so that case only checks that the data stay right in this RTL. Case (e) reached its order in 24 of 24 trials, (f) in 16 of 16 and 12 of 12, per quarter in 64 of 64 and behind other fills in 64 of 64, and in (g) every one of the 192 writes found its first read still in the block. In ``flush_victim`` the read's fill was issued during the walk in 5 of 6 trials, and the misses sent before the ``FLUSH`` evicted a dirty line before its answer in 3 of 3.
 
 Every mix phase of ``random_order`` and every window of ``shared_channel`` reach 1,000 data beats, in the simulator with ``+seed=1`` to ``+seed=4`` and at check-queue depths 4 and 16. ``shared_channel`` measures 24 windows and ``random_order`` eight mix phases, so that the RTL without the mend of ``runs/random_mix.rst`` fails both at seeds 1 and 2. That record also gives mixes that the bench does not run.
+
+The link rate tests ``beat_one_first``, ``hot_lines`` and ``rewrites`` fail on the RTL of revision 2a104d4, and so do the three runs that hold them, whose first tests pass. The figures are the same in the simulator and in the sign-off's bench check, where the twelve runs take 22.6 seconds together.
+
+.. list-table:: Link rate tests against the RTL
+   :header-rows: 1
+
+   * - Test
+     - Figure
+     - Result
+     - Seconds of its run
+   * - ``beat_one_first``
+     - 917
+     - fails, 917 to 930 data beats in the 8 windows
+     - 0.8
+   * - ``hot_lines``
+     - 941
+     - fails, 941 to 992 data beats in the 8 windows
+     - 1.3
+   * - ``rewrites``
+     - 55, 35, 33
+     - fails, 55 cycles for read, write, write and 35 for write, read, write. The write to the other beat keeps 33.
+     - 1.1
 
 The rates of the stream run's reads that miss, in link commands per 1,000 cycles, and the most reads that a link held in flight (lowest channel) are given below. They are printed and not judged above latency 30.
 
