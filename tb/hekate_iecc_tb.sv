@@ -2263,21 +2263,25 @@ module hekate_iecc_tb;
     wait_idle();
   endtask
 
-  // a line is written in full with probability 1/write_odds, else read; with own set, port p keeps to lines p mod 4
-  task automatic shared_port(int p, int lines, int write_odds, bit first, bit own);
+  // A line is written in full with probability 1/write_odds, else read. With meet set, requests of
+  // different ports to one beat may be in flight together, as the interface allows.
+  task automatic shared_port(int p, int lines, int write_odds, bit first, bit meet);
     while (!traffic_stop) begin
-      longint n = own ? 4 * longint'(rng.below(lines / 4)) + longint'(p) : longint'(rng.below(lines));
-      longint line = channel_line(SHARED_CHANNEL, n);
-      if (rng.below(write_odds) == 0)
-        write_line(p, line, first);
-      else
-        read_line(p, line, first);
+      longint line = channel_line(SHARED_CHANNEL, longint'(rng.below(lines)));
+      bit write = rng.below(write_odds) == 0;
+      for (int k = 0; k < 2; k++) begin
+        bit beat = k == 0 ? first : !first;
+        request_t request = write ? make_request(OP_WRITE, line_beat(line, beat), rng.beat(), 32'hFFFF_FFFF)
+                                  : make_request(OP_READ, line_beat(line, beat), rng.beat(), rng.next()[31:0]);
+        request.allow_conflict = meet;
+        push(p, request);
+      end
     end
     generators_done++;
   endtask
 
   // data commands on the shared channel in windows of 1,000 cycles after 1,000 cycles of traffic
-  task automatic shared_windows(string name, int windows, int lines, int write_odds, bit first, bit own);
+  task automatic shared_windows(string name, int windows, int lines, int write_odds, bit first, bit meet);
     longint lowest = -1;
     int below = 0;
 
@@ -2289,7 +2293,7 @@ module hekate_iecc_tb;
     for (int p = 0; p < PORTS; p++) begin
       automatic int q = p;
       fork
-        shared_port(q, lines, write_odds, first, own);
+        shared_port(q, lines, write_odds, first, meet);
       join_none
     end
     cycles(1000);
@@ -2334,7 +2338,7 @@ module hekate_iecc_tb;
     shared_windows("beat_one_first", SHORT_WINDOWS, 512, 3, 1, 0);
   endtask
 
-  // line reads and full-line writes 1:1 over 16 resident lines, four of them for each port
+  // line reads and full-line writes 1:1 from every port over 16 resident lines
   task automatic test_hot_lines();
     shared_resident();
     shared_windows("hot_lines", SHORT_WINDOWS, 16, 2, 0, 1);
