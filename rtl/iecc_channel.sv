@@ -50,6 +50,7 @@ module iecc_channel #(
 
   // descriptor of a link read or data write: write, check, ECC, partial write, wait, slot, row and quarter, tag, port
   // a write keeps its status in bits 11:10, and a full write its quarter, held bit and merge entry in bits 17:12
+  // and, when its check bytes wait in a slot, the slot in bits 20:19 and a release bit in bit 18
   localparam int DESCRIPTOR_WIDTH = 28;
   // one descriptor per data or check command in flight: 30 cycles of link latency at one
   // command a cycle, plus room kept for the check reads of pending fills
@@ -151,6 +152,13 @@ module iecc_channel #(
 
   // check cache
   logic                merge_hit;
+  logic                merge_clean;
+  logic                merge_swap_free;
+  logic                merge_busy;
+  logic                merge_swap;
+  logic                swap_release;
+  logic [1:0]          swap_slot;
+  logic                write_held;
   logic                merge_bypass_hit;
   logic [31:0]         merge_bypass_check;
   logic                s0_merge_bypass;
@@ -545,7 +553,12 @@ module iecc_channel #(
   assign read_in_flight = tracker_hit || issue_hit || r0_hit;
   // a full write to a line cached outside the fill slots goes past earlier reads of its quarter,
   // none of which can be held, and its quarter is kept out of the rows until they have decoded
-  assign case_a = x1_write && (slot_read_hit || (read_in_flight && (x1_partial || merge_hit || !resident || slot_match)));
+  assign case_a = x1_write && (slot_read_hit || (read_in_flight && (x1_partial || (merge_hit && !merge_clean && !merge_swap_free) || !resident || slot_match)));
+
+  // a write that replaces a quarter's bytes leaves the hold to the write that set it, and its
+  // bytes wait in a slot while reads in flight have found the old ones
+  assign write_held = x1_ecc && read_in_flight && !merge_hit;
+  assign merge_swap = x1_ecc && read_in_flight && merge_hit && !merge_clean;
 
   // a resident read takes the check bytes of a merge entry of its quarter at S0
   assign merge_wait = merge_hit && (x1_partial || (!x1_write && !resident));
@@ -565,7 +578,7 @@ module iecc_channel #(
               && (data_count != 2'd2)
               && !queue_hit
               && (!x1_partial || queue_free)
-              && (!x1_ecc || (!merge_wait && !walker_block && !case_a && line_ok && !(x1_full_write && m_valid)));
+              && (!x1_ecc || (!merge_wait && !walker_block && !case_a && line_ok && !(x1_full_write && (m_valid || merge_busy))));
 
   assign allocate = x1_go && x1_ecc && missing;
   assign add_waiter = x1_go && x1_ecc && x1_needs_line && !resident;
@@ -574,7 +587,7 @@ module iecc_channel #(
 
   assign x1_descriptor = {2'b00, x1_ecc, x1_partial, x1_ecc && !resident, wait_slot, x1_row_quarter,
                           x1_partial ? {4'd0, queue_free_index} : x1_tag, x1_port};
-  assign x1_side = x1_full_write ? {1'b1, 9'd0, x1_row_quarter[1:0], x1_ecc && read_in_flight, x1_merge_entry, 2'd0, x1_tag, x1_port} : x1_descriptor;
+  assign x1_side = x1_full_write ? {1'b1, 6'd0, swap_slot, merge_swap, x1_row_quarter[1:0], write_held, x1_merge_entry, 2'd0, x1_tag, x1_port} : x1_descriptor;
 
   iecc_check_queue #(
     .DEPTH       (CHECK_QUEUE_DEPTH),
@@ -633,7 +646,7 @@ module iecc_channel #(
     .data_push_wdata       (x1_wdata),
     .data_push_side        (x1_side),
     .data_count            (data_count),
-    .merge_ready           (issue_ready),
+    .merge_ready           (issue_ready && !(s0_valid && s0_descriptor[27] && s0_descriptor[18])),
     .merge_addr            (issue_addr),
     .merge_wdata           (issue_wdata),
     .merge_side            ({1'b1, 15'd0, issue_status, issue_tag, issue_port}),
@@ -899,6 +912,7 @@ module iecc_channel #(
 
   // a held quarter goes into the rows once its write has left S0, behind every earlier read
   assign merge_release = s0_advance && s0_descriptor[27] && s0_descriptor[15];
+  assign swap_release = s0_advance && s0_descriptor[27] && s0_descriptor[18];
 
   iecc_check_cache u_check_cache (
     .clk                  (clk),
@@ -912,7 +926,7 @@ module iecc_channel #(
     .bypass_hit           (merge_bypass_hit),
     .bypass_check         (merge_bypass_check),
     .x1_merge             (x1_merge),
-    .x1_merge_held        (read_in_flight),
+    .x1_merge_held        (write_held),
     .x1_merge_row_quarter (x1_row_quarter),
     .x1_merge_check       (write_check),
     .x1_merge_entry       (x1_merge_entry),
@@ -925,6 +939,14 @@ module iecc_channel #(
     .merge_free_count     (merge_free_count),
     .lookup_row_quarter   (x1_row_quarter),
     .lookup_merge_hit     (merge_hit),
+    .lookup_merge_clean   (merge_clean),
+    .lookup_merge_swap    (merge_swap_free),
+    .x1_read_taken        (x1_go && x1_ecc && !x1_write),
+    .x1_merge_swap        (merge_swap),
+    .swap_release         (swap_release),
+    .swap_release_slot    (s0_descriptor[20:19]),
+    .x1_swap_slot         (swap_slot),
+    .lookup_merge_busy    (merge_busy),
     .lookup_row_merging   (merge_row_hit),
     .lookup_set_merging   (merge_set_used),
     .flush_set            (flush_set),

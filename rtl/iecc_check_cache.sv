@@ -27,6 +27,14 @@ module iecc_check_cache (
   output logic [3:0]   merge_free_count,
   input  logic [9:0]   lookup_row_quarter,
   output logic         lookup_merge_hit,
+  output logic         lookup_merge_clean,
+  output logic         lookup_merge_swap,
+  output logic         lookup_merge_busy,
+  input  logic         x1_read_taken,
+  input  logic         x1_merge_swap,
+  output logic [1:0]   x1_swap_slot,
+  input  logic         swap_release,
+  input  logic [1:0]   swap_release_slot,
   output logic         lookup_row_merging,
   output logic         lookup_set_merging,
   input  logic [5:0]   flush_set,
@@ -65,7 +73,8 @@ module iecc_check_cache (
   output logic         background_starved
 );
 
-  localparam int MERGE_ENTRIES = 6;
+  localparam int MERGE_ENTRIES = 8;
+  localparam int WAITING_SLOTS = 4;
   localparam int MERGE_BITS = $clog2(MERGE_ENTRIES);
   localparam logic [3:0] MERGE_AGED = 4'd8;
 
@@ -85,6 +94,24 @@ module iecc_check_cache (
 
   logic [MERGE_ENTRIES-1:0]           merge_valid;
   logic [MERGE_ENTRIES-1:0][3:0]      merge_held;
+  logic [MERGE_ENTRIES-1:0][3:0]      merge_read;
+  logic [MERGE_ENTRIES-1:0][3:0]      merge_pending;
+  logic [MERGE_ENTRIES-1:0][3:0]      merge_kept;
+  logic [WAITING_SLOTS-1:0]           waiting_valid;
+  logic [WAITING_SLOTS-1:0][MERGE_BITS-1:0] waiting_entry;
+  logic [WAITING_SLOTS-1:0][1:0]      waiting_quarter;
+  logic [WAITING_SLOTS-1:0][31:0]     waiting_check;
+  logic [WAITING_SLOTS-1:0][WAITING_SLOTS-1:0] waiting_older;
+  logic [WAITING_SLOTS-1:0]           waiting_match;
+  logic [WAITING_SLOTS-1:0]           waiting_newest;
+  logic                               waiting_free;
+  logic [1:0]                         waiting_free_slot;
+  logic                               waiting_last;
+  logic                               x1_to_slot;
+  logic                               x1_to_entry;
+  logic [MERGE_BITS-1:0]              release_entry;
+  logic [1:0]                         release_quarter;
+  logic [31:0]                        shared_check;
   logic [MERGE_ENTRIES-1:0][3:0]      merge_ready;
   logic [MERGE_BITS-1:0]              x1_hit_slot;
   logic [MERGE_ENTRIES-1:0][7:0]      merge_row;
@@ -229,6 +256,42 @@ module iecc_check_cache (
   assign x1_merge_entry = 3'(x1_entry);
   assign lookup_row_merging = x1_row_found;
 
+  // A full write to a quarter whose bytes reads in flight have found waits in a slot until its
+  // descriptor leaves S0, and its bytes then replace the entry's. A later write with no such read
+  // in between replaces the newest waiting bytes, or the entry's while the quarter is held.
+  assign lookup_merge_clean = lookup_merge_hit && merge_kept[x1_hit_slot][lookup_row_quarter[1:0]]
+                           && !merge_read[x1_hit_slot][lookup_row_quarter[1:0]];
+  assign lookup_merge_swap = lookup_merge_hit && merge_read[x1_hit_slot][lookup_row_quarter[1:0]] && waiting_free;
+  assign lookup_merge_busy = lookup_merge_hit && swap_release && (release_entry == x1_hit_slot)
+                          && (release_quarter == lookup_row_quarter[1:0]);
+
+  for (genvar k = 0; k < WAITING_SLOTS; k++) begin : g_waiting_match
+    assign waiting_match[k] = waiting_valid[k] && (waiting_entry[k] == x1_entry) && (waiting_quarter[k] == x1_merge_row_quarter[1:0]);
+    assign waiting_newest[k] = waiting_match[k] && !(|(waiting_match & ~waiting_older[k] & ~(WAITING_SLOTS'(1) << k)));
+  end
+
+  always_comb begin
+    waiting_free = 1'b0;
+    waiting_free_slot = 2'd0;
+    waiting_last = 1'b1;
+    for (int k = WAITING_SLOTS - 1; k >= 0; k--) begin
+      if (!waiting_valid[k]) begin
+        waiting_free = 1'b1;
+        waiting_free_slot = 2'(k);
+      end
+      if (waiting_valid[k] && (swap_release_slot != 2'(k)) && (waiting_entry[k] == release_entry)
+          && (waiting_quarter[k] == release_quarter)) begin
+        waiting_last = 1'b0;
+      end
+    end
+  end
+
+  assign release_entry = waiting_entry[swap_release_slot];
+  assign release_quarter = waiting_quarter[swap_release_slot];
+  assign x1_swap_slot = waiting_free_slot;
+  assign x1_to_slot = x1_merge && (x1_merge_swap || merge_pending[x1_entry][x1_merge_row_quarter[1:0]]);
+  assign x1_to_entry = x1_merge && !x1_to_slot;
+
   always_comb begin
     lookup_merge_hit = 1'b0;
     x1_hit_slot = '0;
@@ -254,7 +317,7 @@ module iecc_check_cache (
     bypass_check = 32'd0;
     for (int i = 0; i < MERGE_ENTRIES; i++) begin
       for (int q = 0; q < 4; q++) begin
-        if (merge_valid[i] && (merge_row[i] == bypass_row_quarter[9:2]) && merge_ready[i][q]
+        if (merge_valid[i] && (merge_row[i] == bypass_row_quarter[9:2]) && merge_mask[i][q] && !merge_held[i][q]
             && (bypass_row_quarter[1:0] == 2'(q))) begin
           bypass_hit = 1'b1;
           bypass_check = bypass_check | merge_check[i][q];
@@ -269,7 +332,8 @@ module iecc_check_cache (
   // from decodes, which the link cannot make up
   // an entry whose row is already in the engine is merged by that row's write and is not started again
   for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_merge_state
-    assign merge_ready[i] = merge_mask[i] & ~merge_held[i];
+    assign merge_kept[i] = merge_held[i] | merge_pending[i];
+    assign merge_ready[i] = merge_mask[i] & ~merge_kept[i];
     assign merge_started[i] = (engine_valid[0] && (merge_row[i] == engine_row[0]))
                            || (engine_valid[1] && (merge_row[i] == engine_row[1]));
     assign merge_waiting[i] = merge_valid[i] && (|merge_ready[i]) && !merge_started[i];
@@ -329,11 +393,12 @@ module iecc_check_cache (
 
   // each quarter is matched by compare instead of a write at a variable offset, because
   // synthesis makes that write a shift by a negative amount, which lost quarters 1 to 3 in simulation
+  // a quarter that starts waiting after its row was started still has its visible bytes in the entry
   always_comb begin
     engine_merged = engine_data[engine_head];
     for (int i = 0; i < MERGE_ENTRIES; i++) begin
       for (int q = 0; q < 4; q++) begin
-        if (merge_same_row[i] && merge_ready[i][q]) begin
+        if (merge_same_row[i] && merge_mask[i][q] && !merge_held[i][q]) begin
           engine_merged[32 * q +: 32] = merge_check[i][q];
         end
       end
@@ -552,7 +617,7 @@ module iecc_check_cache (
         merge_held[x1_entry][x1_merge_row_quarter[1:0]] <= 1'b1;
       end
       for (int i = 0; i < MERGE_ENTRIES; i++) begin
-        if (merge_retire[i] && !(|merge_held[i])) begin
+        if (merge_retire[i] && !(|merge_kept[i])) begin
           merge_valid[i] <= 1'b0;
         end
       end
@@ -572,7 +637,7 @@ module iecc_check_cache (
         merge_age[i] <= merge_age[i] + 4'd1;
       end
       if (merge_retire[i]) begin
-        merge_mask[i] <= merge_held[i];
+        merge_mask[i] <= merge_kept[i];
       end
       if (x1_merge && (x1_entry == MERGE_BITS'(i))) begin
         merge_row[i] <= x1_merge_row_quarter[9:2];
@@ -583,7 +648,7 @@ module iecc_check_cache (
           end else if (!x1_join) begin
             merge_mask[i][q] <= 1'b0;
           end else if (merge_retire[i]) begin
-            merge_mask[i][q] <= merge_held[i][q];
+            merge_mask[i][q] <= merge_kept[i][q];
           end
         end
       end
@@ -597,25 +662,106 @@ module iecc_check_cache (
     end
   end
 
+  // reads found a quarter since its last write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_read <= '0;
+    end else begin
+      for (int i = 0; i < MERGE_ENTRIES; i++) begin
+        for (int q = 0; q < 4; q++) begin
+          if ((x1_merge && (x1_entry == MERGE_BITS'(i)) && (x1_merge_row_quarter[1:0] == 2'(q)))
+              || (m_merge && (m_slot == MERGE_BITS'(i)) && (m_merge_row_quarter[1:0] == 2'(q)))) begin
+            merge_read[i][q] <= 1'b0;
+          end else if (x1_read_taken && lookup_merge_hit && (x1_hit_slot == MERGE_BITS'(i))
+                       && (lookup_row_quarter[1:0] == 2'(q))) begin
+            merge_read[i][q] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // waiting bytes, oldest first; waiting_older[k] marks the slots filled before slot k
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_pending <= '0;
+      waiting_valid <= '0;
+      waiting_older <= '0;
+    end else begin
+      for (int i = 0; i < MERGE_ENTRIES; i++) begin
+        for (int q = 0; q < 4; q++) begin
+          if (x1_merge && x1_merge_swap && (x1_entry == MERGE_BITS'(i)) && (x1_merge_row_quarter[1:0] == 2'(q))) begin
+            merge_pending[i][q] <= 1'b1;
+          end else if (swap_release && waiting_last && (release_entry == MERGE_BITS'(i)) && (release_quarter == 2'(q))) begin
+            merge_pending[i][q] <= 1'b0;
+          end
+        end
+      end
+      for (int k = 0; k < WAITING_SLOTS; k++) begin
+        if (x1_merge && x1_merge_swap && (waiting_free_slot == 2'(k))) begin
+          waiting_valid[k] <= 1'b1;
+          waiting_older[k] <= waiting_valid & ~(swap_release ? WAITING_SLOTS'(1) << swap_release_slot : '0);
+        end else begin
+          if (swap_release && (swap_release_slot == 2'(k))) begin
+            waiting_valid[k] <= 1'b0;
+          end
+          if (swap_release) begin
+            waiting_older[k][swap_release_slot] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < WAITING_SLOTS; k++) begin : g_waiting
+    logic allocate;
+    logic load;
+    logic gated_clk;
+
+    assign allocate = x1_merge && x1_merge_swap && (waiting_free_slot == 2'(k));
+    assign load = allocate || (x1_to_slot && !x1_merge_swap && waiting_newest[k]);
+
+    iecc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (allocate) begin
+        waiting_entry[k] <= x1_entry;
+        waiting_quarter[k] <= x1_merge_row_quarter[1:0];
+      end
+      waiting_check[k] <= x1_merge_check;
+    end
+  end
+
+  // a released write and a merged write from M share one input of the quarters, so M waits
+  // while a released write may leave S0
+  assign shared_check = swap_release ? waiting_check[swap_release_slot] : m_merge_check;
+
   for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_merge_entry
     for (genvar q = 0; q < 4; q++) begin : g_quarter
       logic        x1_load;
       logic        m_load;
+      logic        release_load;
       logic        gated_clk;
       logic [31:0] stored;
 
-      assign x1_load = x1_merge && (x1_entry == MERGE_BITS'(i)) && (x1_merge_row_quarter[1:0] == 2'(q));
+      assign x1_load = x1_to_entry && (x1_entry == MERGE_BITS'(i)) && (x1_merge_row_quarter[1:0] == 2'(q));
       assign m_load = m_merge && (m_slot == MERGE_BITS'(i)) && (m_merge_row_quarter[1:0] == 2'(q));
+      assign release_load = swap_release && (release_entry == MERGE_BITS'(i)) && (release_quarter == 2'(q));
 
       iecc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (x1_load || m_load),
+        .enable      (x1_load || m_load || release_load),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
 
       always_ff @(posedge gated_clk) begin
-        stored <= x1_load ? x1_merge_check : m_merge_check;
+        stored <= x1_load ? x1_merge_check : shared_check;
       end
 
       assign merge_check[i][q] = stored;

@@ -115,21 +115,21 @@ module iecc_host_port #(
     assign edge_target = {edge_op[1], edge_channel};
   end
 
-  // second beat right after the first beat of its line
+  // other beat of a line right after the beat that opened it, in either order
   logic        edge_leaves;
-  logic        last_first_beat;
+  logic        last_open;
   logic        line_clk;
-  logic [27:0] last_line;
+  logic [28:0] last_beat;
   logic        edge_pair;
 
   assign edge_leaves = edge_valid && !buffer_full;
-  assign edge_pair = edge_data && edge_addr[0] && last_first_beat && edge_addr[28:1] == last_line;
+  assign edge_pair = edge_data && last_open && edge_addr[28:1] == last_beat[28:1] && edge_addr[0] != last_beat[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_first_beat <= 1'b0;
+      last_open <= 1'b0;
     end else if (edge_leaves) begin
-      last_first_beat <= edge_data && !edge_addr[0];
+      last_open <= edge_data && !edge_pair;
     end
   end
 
@@ -141,7 +141,7 @@ module iecc_host_port #(
   );
 
   always_ff @(posedge line_clk) begin
-    last_line <= edge_addr[28:1];
+    last_beat <= edge_addr;
   end
 
   request_t edge_request;
