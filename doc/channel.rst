@@ -238,9 +238,9 @@ The landing writer writes the two rows of the fill beat in L. A row without writ
 
 The save reader reads the four rows of a victim or flushed line into the 512-bit save buffer as soon as the sequencer takes the job. Until a slot is saved the merge engine starts no row and the landing writer leaves the slot's rows alone, so no new check byte can overwrite a victim before it is saved.
 
-The merge table has six entries. Each holds a check row, a mask of the quarters written, a mask of held quarters and the check bytes of the quarters (128 bits). A full write in X1 replaces the check bytes of the entry that holds its quarter, else joins the entry of its row, else takes the lowest free entry. A merged write from the check queue always takes the highest free entry, so a row can have two entries, but never two for one quarter.
+The merge table has eight entries. Each holds a check row, a mask of the quarters written, a mask of held quarters, a mask of the quarters that a read has found at X1 since their last write, a mask of pending quarters, and the check bytes of the quarters (128 bits). Four waiting slots beside the table each keep the entry, quarter and check bytes of a full write whose bytes must not be seen before its descriptor leaves S0. A pending quarter has bytes in at least one slot. A full write in X1 replaces the check bytes of the entry that holds its quarter, else joins the entry of its row, else takes the lowest free entry. A merged write from the check queue always takes the highest free entry, so a row can have two entries, but never two for one quarter.
 
-The merge engine has two row slots, served in order. A row is started in a free slot when no slot has it. A row whose quarters are all in one entry and not held is started without a read. Any other row is read, captured in the next cycle and written back with the quarters of every entry of that row that are not held at the time of the write. The write of the older slot goes before a new read, so the port can run read, read, write, write, and the engine takes two SRAM cycles for a row with a read and one without. After the write an entry keeps only its held quarters, and it is removed if it has none. An entry that a write joins in the cycle of its write-back also keeps the new quarter.
+The merge engine has two row slots, served in order. A row is started in a free slot when no slot has it. A row whose quarters are all in one entry, none of them held or pending, is started without a read. Any other row is read, captured in the next cycle and written back with the quarters of every entry of that row that are not held at the time of the write. The write of the older slot goes before a new read, so the port can run read, read, write, write, and the engine takes two SRAM cycles for a row with a read and one without. After the write an entry keeps only its held and pending quarters, and it is removed if it has none. An entry that a write joins in the cycle of its write-back also keeps the new quarter.
 
 A read-merge-write of a partial row starts in the first cycle the port is free. A free cycle that the engine leaves unused is lost, and rows that wait for a later one take their cycles from decodes, which the link cannot make up. Entries that have had no write for eight cycles go first, and the entries are taken in turn from the one after the entry read last, so an old entry never waits behind newer ones and never holds up a miss on its set for long. A row whose four quarters reach one entry before the port is free is written without a read. In a stream of full writes most rows are therefore read and merged once for each of their two lines, which the port has room for, and the bench's stream run keeps the rates of *Specification*, Link throughput.
 
@@ -272,8 +272,12 @@ X1 completes only when every condition of its kind holds. Otherwise it stays and
      - a queued partial write holds the beat
    * - ECC on read that is not resident, or partial write, and a merge entry has the same row and quarter
      - the check bytes of an earlier write are not in the row yet
-   * - ECC on write, and a busy fill slot of the set has the quarter in its read mask, or a read with ECC of the same row and quarter is in D, C, T or the link read buffer while the write is partial, the line is not resident, a busy slot has the set or a merge entry has the quarter
+   * - ECC on write, and a busy fill slot of the set has the quarter in its read mask, or a read with ECC of the same row and quarter is in D, C, T or the link read buffer while the write is partial, the line is not resident or a busy slot has the set
      - an earlier read has not taken its check bytes (case A)
+   * - ECC on full write, a read with ECC of the same row and quarter is in D, C, T or the link read buffer, and a merge entry has the quarter, unless the quarter is held or pending and no read has found it since its last write, or a read has found it and a waiting slot is free
+     - no room for the bytes that the read needs (case A)
+   * - ECC on full write, and the waiting slot of its quarter is released in this cycle
+     - the quarter's bytes are being replaced
    * - ECC on, and the flush walker is at this set
      - the flush is writing the set back
    * - ECC on, and a busy slot has the set with another tag
@@ -330,7 +334,7 @@ Bypasses
 * The tag write buffer is matched in X1 against the set, and its tag replaces the SRAM output when the set matches.
 * X0 skips the tag read when X1 holds a request of the same set. The next X1 then uses the stored tag that the previous X1 left (its own tag after an allocation), so the second beat of a line, and a later line of the same check line, find an allocation made a cycle earlier.
 * A data beat in S0 whose check beat is in the landing register or its waiting entry takes its four check bytes from there, unless its quarter was written. Held beats take no bypass and wait until their check beat has landed.
-* A data beat in S0 whose quarter is in a merge entry and not held takes its four check bytes from the entry.
+* A data beat in S0 whose quarter is in a merge entry and not held takes its four check bytes from the entry. A pending quarter's entry bytes are those of the last write to have left S0.
 * S0 and HS0 take the check row from the row buffer when its row matches. In the cycle in which the row buffer loads, the match is made against the row being loaded.
 
 Decisions
@@ -338,7 +342,9 @@ Decisions
 
 Case A (in-flight read against a later write to the same quarter) is solved in the merge table for full writes to lines that are cached with no busy fill slot of their set, and at X1 otherwise. D, C, T and the link read buffer are searched for reads with ECC of the same row and quarter. When such a write finds one, its quarter is entered in the merge table as held, and the write descriptor carries the entry, the quarter and a held bit (bits 17:12). The merge engine writes no held quarter into a row. The quarter is released when the descriptor leaves S0, after every earlier read has taken its row or its row-buffer bytes, and no such read can be held, because the line was resident at its X1. A later read of the quarter passes X1 and takes the check bytes from the entry at S0 if the entry still holds them.
 
-Every other write with ECC waits at X1 while such a read is in flight or a busy fill slot of the set has the quarter in its read mask. Held beats and beats in HS0 are covered by that mask, which is kept until the slot is taken again. The mask is set one cycle after X1, so a write in the cycle after a waiter's lookup is stopped by the search of D. A full write to a quarter that a merge entry holds replaces the check bytes in that entry, so a row has at most one entry for a quarter, but it waits while a read of the quarter is in flight, because that read may lie between the two writes.
+Every other write with ECC waits at X1 while such a read is in flight or a busy fill slot of the set has the quarter in its read mask. Held beats and beats in HS0 are covered by that mask, which is kept until the slot is taken again. The mask is set one cycle after X1, so a write in the cycle after a waiter's lookup is stopped by the search of D.
+
+A full write to a quarter that a merge entry holds joins that entry, so a row has at most one entry for a quarter, and it never sets the held bit, which stays with the write that set it. With no read of the quarter in flight it replaces the entry's bytes. With reads in flight it depends on what they will take at S0. If the quarter is held or pending and no read has found it at X1 since its last write, every read in flight is older than that write and decodes from the row or from the entry's visible bytes, so the new bytes replace the held bytes or the bytes of the newest slot of the quarter at once. If a read has found the quarter, that read lies between the two writes and needs the entry's bytes at S0. The write's bytes then go to a free waiting slot, the quarter becomes pending, and the descriptor carries the slot and a release bit (bits 20:18). When the descriptor leaves S0, every read between the two writes has decoded, so the slot's bytes replace the entry's and the slot is freed. A quarter replaced again in the meantime has several slots, which are released in the order of their writes. A pending quarter starts no row, but a row that is written takes its visible bytes. With every slot in use the write waits at X1 until the reads have decoded or a slot is free. The release and a merged write from M share one input of the entries, so M waits while a descriptor with a release bit is at the head of S0.
 
 Case B (eviction under use) is solved with the set busy test of a miss. The users are the fill slot of the set until it is released (so every waiter and held beat), queued partial writes with ECC (also while in M and until their write is loaded into C), merge entries and data reads with ECC in D. A resident read in C, T or the link read buffer is not counted. C is presented to the link before any later command, so such a read is accepted ahead of the new line's fill reads, returns ahead of them, and S0 handles beats in order. It therefore takes its row before the new line lands. Resident reads are never held. Full writes to the new line may merge into the set earlier, but only after the victim is saved, and only into quarters that case A keeps free of such reads.
 
@@ -383,13 +389,13 @@ Timing
    * - S0 and HS0 encode
      - hold SRAM output, HS0 data register or R0 head, encode, into S1
    * - merge bypass
-     - S0 row and quarter compared with the six entries, check bytes and quarter select into S1
+     - S0 row and quarter compared with the eight entries, check bytes and quarter select into S1
    * - M merge
      - check-queue entry select, byte merge, encode, into the check-queue entry
    * - merged write issue
      - order head, check-queue entry select, into C and the merge table
    * - merge table join
-     - X1 row and quarter compared with the six entries, entry select, X1 completion, into the clock gates of the quarters
+     - X1 row and quarter compared with the eight entries, entry select, read and waiting marks of the quarter, X1 completion, into the clock gates of the quarters
    * - tracker head
      - ``pc_rd_valid``, selection between the write and check bits of the head and the next entry, landing state, into ``pc_rd_ready``
    * - hold turn
@@ -450,7 +456,7 @@ A smoke test of the channel alone ran at every ``CHECK_QUEUE_DEPTH`` of 4, 8 and
 
 The last two rows are streams of 2,048 lines that start from an idle channel. With ``GAP`` 15 a check line of 16 data reads needs two check reads 15 cycles apart, so about 600 commands in 1,000 cycles is the limit. Most beats then return before their check beat and are held, and each held beat costs one link-return cycle in its hold turn. With ``GAP`` 1 and ``THRESHOLD`` 0 the two fill beats of a line return back to back, and the second waits in the waiting entry of L.
 
-The testbench runs lines in random order on the whole block with 64 resident check lines per channel (*Verification*, ``random_order`` and ``shared_channel``). In ``random_order`` every port sends both beats of a random line of a channel in each two-cycle slot, as a 2:1 mix of reads and full writes, as full writes alone, and with each line written in full at a probability of 1/3. In ``shared_channel`` all four ports send a random 2:1 mix into one channel. Every window must reach 1,000 data beats. Single-beat traffic is not run by the bench, and its limits are derived in *Specification*, Link throughput.
+The testbench runs lines in random order on the whole block with 64 resident check lines per channel (*Verification*, ``random_order``, ``shared_channel``, ``beat_one_first`` and ``hot_lines``). In ``random_order`` every port sends both beats of a random line of a channel in each two-cycle slot, as a 2:1 mix of reads and full writes, as full writes alone, and with each line written in full at a probability of 1/3. In ``shared_channel`` all four ports send a random 2:1 mix into one channel, and ``beat_one_first`` sends the same mix with beat 1 of each line first. In ``hot_lines`` all four ports send a 1:1 mix over 16 lines of one channel, with requests of different ports to one beat in flight together. Every window must reach 1,000 data beats. The directed run ``rewrites`` sends a read and two full writes of one beat in each order ahead of 30 reads, which must take 33 consecutive link cycles. Single-beat traffic is not run by the bench, and its limits are derived in *Specification*, Link throughput.
 
 Before the merge table took whole rows, the interleaved resident writes reached 333 per 1,000 cycles, and every stall of X1 was for a free merge entry. The mixed stream at a latency of 30 reached 970. An entry of a high index then waited behind newer entries of lower index for hundreds of cycles, and a later miss on its set stalled X1. Taking the partial rows in turn removed those stalls.
 
@@ -474,8 +480,8 @@ The channel is synthesized alone at the slow corner by ``make channel-synth CHAN
      - 1,339
    * - hold descriptors (64 x 17), pointers, reservation count, turn, HS0 with its data register
      - 1,392
-   * - merge table (6 x 149), merge engine (2 rows), save buffer, landing register, its waiting entry and row buffer
-     - 2,382
+   * - merge table (8 x 157), waiting slots (4 x 42), merge engine (2 rows), save buffer, landing register, its waiting entry and row buffer
+     - 2,908
    * - data command buffer (2 x 312), link command register and sequencer
      - 999
    * - read tracker (40 x 28), valid bits, pointers and head flag
@@ -489,9 +495,9 @@ The channel is synthesized alone at the slow corner by ``make channel-synth CHAN
    * - starvation counter
      - 3
    * - total
-     - 10,605
+     - 11,131
 
-Only the check queue depends on the depth. It has 2,674 flip-flops at depth 8 and 5,341 at depth 16, so each entry adds about 333. Wide registers that load only on an event sit behind ``iecc_clock_gate``, 159 gates at depth 4 (input buffer entries, X1, data command buffer entries, link command register, tracker entries, link read buffer entries, check-queue entries, hold descriptors, HS0 and its data register, the merge table in quarters, the merge engine's rows, the save buffer in quarters, the landing register and its waiting entry, the row buffer, S1, M, R2 and skid).
+Only the check queue depends on the depth. It has 2,674 flip-flops at depth 8 and 5,341 at depth 16, so each entry adds about 333. Wide registers that load only on an event sit behind ``iecc_clock_gate``, 171 gates at depth 4 (input buffer entries, X1, data command buffer entries, link command register, tracker entries, link read buffer entries, check-queue entries, hold descriptors, HS0 and its data register, the merge table in quarters, the waiting slots, the merge engine's rows, the save buffer in quarters, the landing register and its waiting entry, the row buffer, S1, M, R2 and skid).
 
 .. list-table:: Synthesis of the channel alone at the slow corner
    :header-rows: 1
@@ -503,22 +509,22 @@ Only the check queue depends on the depth. It has 2,674 flip-flops at depth 8 an
      - Slack at 943 ps
      - Latest path
    * - 4
-     - 30,137
-     - 10,605
-     - 5,318
-     - 16 ps
-     - ``x1_addr[9]`` to ``u_check_cache.merge_mask[4]``
-   * - 8
-     - 34,229
-     - 11,940
-     - 6,055
-     - 17 ps
+     - 32,596
+     - 11,131
+     - 5,686
+     - 11 ps
      - ``u_check_cache.decode_q`` to ``rsp_status[0]``
+   * - 8
+     - 36,751
+     - 12,466
+     - 6,418
+     - 8 ps
+     - ``r0_head`` to ``s1_bypass_check[12]``
    * - 16
-     - 42,642
-     - 14,607
-     - 7,568
-     - 1 ps
-     - ``m_index[1]`` to ``u_check_queue.g_entry[15].stored_be[8]``
+     - 45,379
+     - 15,133
+     - 8,039
+     - 6 ps
+     - ``x1_addr[0]`` to the clock gate of waiting slot 2
 
-Cells and area leave out the SRAMs. Slack is the synthesis estimate of the layout with wires, a clock tree and port buffers, and the latest path is the one that sets it (``synth.log`` in ``build/channel/depth_N/``). At depth 4 it is the merge table join, at depth 8 the S1 decode into R2, and at depth 16 the M merge into a check-queue entry, whose check bytes replace the byte enables. These figures rest on the typical-only SRAM models and are estimates.
+Cells and area leave out the SRAMs. Slack is the synthesis estimate of the layout with wires, a clock tree and port buffers, and the latest path is the one that sets it (``synth.log`` in ``build/channel/depth_N/``). At depth 4 it is the S1 decode into R2, at depth 8 the merge bypass into S1, and at depth 16 the merge table join into the enable of a waiting slot. These figures rest on the typical-only SRAM models and are estimates.

@@ -120,7 +120,7 @@ Revised plan
    * - R2-3
      - A crossbar grant held for a line's second beat waits for a beat that a host never sends, or two ports each wait for the other's held channel, and the crossbar deadlocks.
      - serious
-     - A grant is kept for one more cycle only if the second beat is valid in that cycle.
+     - A grant is kept for one more cycle only if the other beat of the line is valid at the head of the port in that cycle, and a kept grant is not kept again.
      - ``hazards`` (b), ``backpressure``, ``random``
      - closed
    * - R2-4

@@ -12,12 +12,12 @@ Design
 Data flow
 ---------
 
-Each host port registers a request at the north edge and holds up to five requests, one in its edge register and four in the request buffer behind it. Address bits ``A[7:6]`` name the pseudo-channel, so consecutive 64-byte lines rotate over the four channels and every port reaches every channel. The request crossbar has one round-robin arbiter per channel, and a granted request crosses to the channel's input buffer in one cycle.
+Each host port registers a request at the north edge and holds up to five requests, one in its edge register and four in the request buffer behind it. Address bits ``A[7:6]`` name the pseudo-channel, so consecutive 64-byte lines rotate over the four channels and every port reaches every channel. The request crossbar has one round-robin arbiter per channel, and a granted request crosses to the channel's input buffer in one cycle. An arbiter keeps its grant for one more cycle when the port's next request is the other beat of the same line, in either order, so that the two beats of a line reach the channel together and share one row read for their decode.
 
 In the channel, the tag SRAM of the check cache is read while the request is at the head of the input buffer and compared in the next stage. The second beat of a line reuses the lookup of its first beat, so at one beat per cycle every other tag cycle is free for an allocation write. Reads, full writes and partial writes then take separate paths.
 
 - A read is issued to the link after its tag compare. When its check line is resident, the returning beat is decoded from the check-data SRAM row and answered. When the line is missing, the data read goes to the link behind the check read of the check beat it needs, if that check read can be loaded in the same cycle, and the beat is decoded as it returns. Otherwise the data read goes first, and a beat that returns before its check beat has landed waits in the read hold buffer.
-- A write with all 32 byte enables set is encoded and issued at once and never waits in a queue. Its check bytes enter a merge table of six entries, from which they are written into the row. When the check line is missing or pending, its quarter of the line is marked written, so the fill lands around it.
+- A write with all 32 byte enables set is encoded and issued at once and never waits in a queue. Its check bytes enter a merge table of eight entries, from which they are written into the row. When the check line is missing or pending, its quarter of the line is marked written, so the fill lands around it.
 - Any other write waits in the check queue while the old beat is read, corrected, merged with the enabled bytes, encoded and written. This read-modify-write is used with ECC on and off, because the link has no byte mask.
 
 Fill beats are written straight into the check-data SRAM through a landing register with one waiting entry, and a beat is ready to decode as soon as both rows of its own check beat are written. A dirty victim's four rows are first read into a save buffer, from which its write-back is sent.
@@ -102,7 +102,7 @@ The flip-flop counts below are taken from the register lists of the trial synthe
 
 In both crossbars the selects of the outer columns take the far sources first. The request select of channel 0 gathers ports 1 to 3 in a first stage and then chooses between that stage and port 0, and the response select of port 0 gathers channels 1 to 3 first. Channel 3 and port 3 mirror this. The first stage is placed beyond the outer column boundary, so only one request bus and one response bus cross it each way (see Routing budget).
 
-The channel has changed since the trial, and its structures and their flip-flops are tabled in *Channel* (Size). Synthesized alone at depth 4, it has 30,137 cells and 10,605 flip-flops in 5,318 um2 of cells, without its SRAMs (*Channel*, Size). Each check-queue entry adds about 333 flip-flops to a channel, and nothing else depends on the depth.
+The channel has changed since the trial, and its structures and their flip-flops are tabled in *Channel* (Size). Synthesized alone at depth 4, it has 32,596 cells and 11,131 flip-flops in 5,686 um2 of cells, without its SRAMs (*Channel*, Size). Each check-queue entry adds about 333 flip-flops to a channel, and nothing else depends on the depth.
 
 Pipeline
 ========

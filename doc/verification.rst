@@ -227,7 +227,7 @@ The sign-off takes at most twelve runs, so ``design.json`` runs eight tests afte
      - ``FIGURE beat_one_first_beats_per_kcycle``, as in ``shared_channel`` over 8 windows. Every window must reach 1,000, with no check command in it.
      - *Specification*, Link throughput
    * - ``+test=hot_lines``
-     - The channel 2 setup and port timing of ``shared_channel``. Each port reads or writes in full, with equal probability, one of its own four lines among lines 0 to 15 of the channel (``L mod 4 = p``), beat 0 first, so that requests to one beat from one port are often in flight together and no port waits for another port's beat.
+     - The channel 2 setup and port timing of ``shared_channel``. Every port reads or writes in full, with equal probability, one of lines 0 to 15 of the channel, beat 0 first. Requests of different ports to one beat may be in flight together, as *Interface* allows, so no port waits for another port's beat.
      - ``FIGURE hot_lines_beats_per_kcycle``, as in ``shared_channel`` over 8 windows. Every window must reach 1,000, with no check command in it.
      - *Specification*, Link throughput
    * - ``+test=rewrites``
@@ -461,27 +461,23 @@ The twelve runs of the table pass, with 121,067 reads within the bound and 274 e
 
 Every mix phase of ``random_order`` and every window of ``shared_channel`` reach 1,000 data beats, in the simulator with ``+seed=1`` to ``+seed=4`` and at check-queue depths 4 and 16. ``shared_channel`` measures 24 windows and ``random_order`` eight mix phases, so that the RTL without the mend of ``runs/random_mix.rst`` fails both at seeds 1 and 2. That record also gives mixes that the bench does not run.
 
-The link rate tests ``beat_one_first``, ``hot_lines`` and ``rewrites`` fail on the RTL of revision 2a104d4, and so do the three runs that hold them, whose first tests pass. The figures are the same in the simulator and in the sign-off's bench check, where the twelve runs take 22.6 seconds together.
+The link rate tests ``beat_one_first``, ``hot_lines`` and ``rewrites`` pass on the RTL of revision eb7a752 and fail on that of revision 2a104d4, where the first tests of their runs pass. The figures below are from the simulator at ``+seed=1``.
 
-.. list-table:: Link rate tests against the RTL
+.. list-table:: Link rate tests
    :header-rows: 1
 
    * - Test
-     - Figure
-     - Result
-     - Seconds of its run
+     - Revision 2a104d4
+     - Revision eb7a752
    * - ``beat_one_first``
-     - 917
-     - fails, 917 to 930 data beats in the 8 windows
-     - 0.8
+     - 917 to 930 data beats in the 8 windows
+     - 1,000 in every window
    * - ``hot_lines``
-     - 941
-     - fails, 941 to 992 data beats in the 8 windows
-     - 1.3
+     - 879 to 917 data beats in the 8 windows
+     - 1,000 in every window
    * - ``rewrites``
-     - 55, 35, 33
-     - fails, 55 cycles for read, write, write and 35 for write, read, write. The write to the other beat keeps 33.
-     - 1.1
+     - 55 cycles for read, write, write, 35 for write, read, write, and 33 with the second write to the other beat
+     - 33 cycles in each case
 
 The rates of the stream run's reads that miss, in link commands per 1,000 cycles, and the most reads that a link held in flight (lowest channel) are given below. They are printed and not judged above latency 30.
 
