@@ -263,7 +263,7 @@ $(BUILD)/picture:
 
 # the README's picture: the final stage of the base drawn 640 pixels wide and
 # reduced to 256 colours by ImageMagick's convert (Debian package imagemagick)
-README_PICTURE := runs/mended_signoff.png
+README_PICTURE := runs/link_rate.png
 .PHONY: readme-picture
 readme-picture: $(if $(FINISH_STAGE),$(FLOW_DIR)/$(FINISH_STAGE).odb,no-stages) flow/picture.tcl | $(BUILD)/picture
 	@echo "== README picture of $(FINISH_STAGE)"

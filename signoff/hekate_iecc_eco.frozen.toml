@@ -28,310 +28,313 @@ except = [
   "u_port3.edge_rsp_credit$_DFF_P_",
   "u_port3.edge_rsp_credit$_SDFF_PP0_",
   # base cells removed
-  "_158240_",
-  "_176483_",
-  "_176498_",
-  "_176500_",
-  "_176959_",
-  "_176961_",
-  "_176962_",
-  "_176988_",
-  "_176993_",
-  "_177010_",
-  "_177059_",
-  "_177076_",
-  "_177081_",
-  "_177103_",
-  "_177128_",
-  "_177131_",
-  "_177137_",
-  "_177138_",
-  "_192341_",
-  "_192871_",
-  "_192875_",
-  "_197199_",
-  "_202608_",
-  "_202720_",
-  "_204858_",
-  "_205036_",
-  "_205313_",
-  "_205354_",
-  "_205357_",
-  "_205521_",
-  "_205527_",
-  "_208185_",
-  "_209796_",
-  "_212653_",
-  "_212656_",
-  "_212812_",
-  "_213101_",
-  "_213102_",
-  "_213871_",
+  "_165130_",
+  "_165641_",
+  "_165645_",
+  "_165672_",
+  "_165675_",
+  "_165679_",
+  "_165682_",
+  "_165686_",
+  "_165689_",
+  "_166474_",
+  "_184952_",
+  "_184953_",
+  "_185141_",
+  "_185143_",
+  "_185200_",
+  "_185202_",
+  "_185204_",
+  "_185953_",
+  "_185976_",
+  "_186001_",
+  "_186232_",
+  "_201503_",
+  "_201577_",
+  "_214024_",
+  "_214030_",
+  "_214031_",
+  "_214032_",
+  "_214287_",
+  "_214288_",
   "_214289_",
-  "_214290_",
-  "_214910_",
-  "_214912_",
-  "_214913_",
-  "_214991_",
-  "_215110_",
-  "_215111_",
-  "_215114_",
-  "_215157_",
-  "_217269_",
-  "_217292_",
-  "_217299_",
-  "_217413_",
-  "_217414_",
-  "_217418_",
-  "_217426_",
-  "_217427_",
-  "_217606_",
-  "_217855_",
-  "_217862_",
-  "_217863_",
-  "_217872_",
-  "_217885_",
-  "_217892_",
-  "_217893_",
-  "_218007_",
-  "_218010_",
-  "_220165_",
-  "_223136_",
-  "_224042_",
-  "_224078_",
-  "_224096_",
-  "_224130_",
-  "_224133_",
-  "_224177_",
-  "_224462_",
-  "_224558_",
-  "_225014_",
-  "_229220_",
-  "_229224_",
-  "_229231_",
-  "_229232_",
-  "_229237_",
-  "_229238_",
-  "_229283_",
-  "_229429_",
-  "_229431_",
-  "_229450_",
-  "_231034_",
-  "_236004_",
-  "_236007_",
-  "_236751_",
-  "_237396_",
-  "_237397_",
-  "_240042_",
-  "_240073_",
-  "_241732_",
-  "_241733_",
-  "_241734_",
-  "_241735_",
-  "rebuffer4194",
-  "rebuffer13193",
-  "rebuffer13194",
-  "rebuffer13195",
-  "rebuffer13196",
-  "rebuffer13197",
-  "rebuffer13198",
-  "rebuffer13199",
-  "rebuffer13200",
-  "rebuffer13201",
-  "rebuffer13202",
-  "rebuffer13203",
-  "rebuffer13204",
-  "rebuffer13350",
-  "rebuffer13353",
-  "rebuffer13354",
-  "rebuffer13355",
-  "rebuffer13356",
-  "rebuffer13357",
-  "rebuffer13358",
-  "rebuffer13359",
-  "rebuffer13361",
-  "rebuffer13394",
-  "rebuffer13395",
-  "rebuffer13407",
-  "rebuffer13409",
-  "rebuffer13410",
-  "rebuffer13411",
-  "rebuffer13412",
-  "rebuffer13413",
-  "rebuffer13414",
-  "rebuffer13421",
-  "rebuffer13436",
-  "rebuffer13437",
-  "rebuffer13439",
-  "rebuffer13441",
-  "rebuffer13448",
-  "rebuffer13449",
-  "rebuffer13450",
-  "rebuffer13451",
-  "rebuffer13452",
-  "rebuffer13453",
-  "rebuffer13455",
-  "rebuffer13602",
-  "rebuffer13603",
-  "rebuffer13604",
-  "rebuffer13605",
-  "rebuffer17410",
-  "rebuffer17411",
-  "rebuffer17412",
-  "rebuffer17413",
-  "rebuffer17414",
-  "rebuffer23117",
-  "rebuffer23260",
-  "rebuffer25231",
-  "remap32791",
-  "remap32893",
-  "remap32894",
-  "rebuffer35826",
-  "remap36350",
-  "remap36351",
-  "remap36352",
-  "remap36353",
-  "remap36354",
-  "remap37402",
-  "rebuffer46198",
-  "rebuffer46218",
+  "_214297_",
+  "_214298_",
+  "_214299_",
+  "_214300_",
+  "_214301_",
+  "_214303_",
+  "_214304_",
+  "_214306_",
+  "_214307_",
+  "_214308_",
+  "_214309_",
+  "_214317_",
+  "_214337_",
+  "_214364_",
+  "_218957_",
+  "_218985_",
+  "_219958_",
+  "_219989_",
+  "_222182_",
+  "_222199_",
+  "_222202_",
+  "_222203_",
+  "_222205_",
+  "_222207_",
+  "_222209_",
+  "_222279_",
+  "_222280_",
+  "_222302_",
+  "_223108_",
+  "_223340_",
+  "_223466_",
+  "_226156_",
+  "_226221_",
+  "_226525_",
+  "_226536_",
+  "_226542_",
+  "_227099_",
+  "_227433_",
+  "_229331_",
+  "_229381_",
+  "_229382_",
+  "_229407_",
+  "_229418_",
+  "_231355_",
+  "_231357_",
+  "_231358_",
+  "_231405_",
+  "_231419_",
+  "_231576_",
+  "_231665_",
+  "_231762_",
+  "_231765_",
+  "_232521_",
+  "_232527_",
+  "_232533_",
+  "_232564_",
+  "_232822_",
+  "_232823_",
+  "_232826_",
+  "_235470_",
+  "_236942_",
+  "_236944_",
+  "_243118_",
+  "_243129_",
+  "_255002_",
+  "_255003_",
+  "_255004_",
+  "_255005_",
+  "rebuffer13661",
+  "rebuffer13663",
+  "rebuffer13664",
+  "rebuffer13665",
+  "rebuffer13666",
+  "rebuffer13667",
+  "rebuffer13668",
+  "rebuffer13669",
+  "rebuffer13670",
+  "rebuffer13671",
+  "rebuffer13672",
+  "rebuffer13673",
+  "rebuffer13674",
+  "rebuffer13675",
+  "rebuffer13723",
+  "rebuffer13724",
+  "rebuffer13725",
+  "rebuffer13726",
+  "rebuffer13727",
+  "rebuffer13728",
+  "rebuffer13729",
+  "rebuffer13730",
+  "rebuffer13731",
+  "rebuffer13732",
+  "rebuffer13733",
+  "rebuffer13735",
+  "rebuffer13736",
+  "rebuffer13737",
+  "rebuffer13738",
+  "rebuffer13739",
+  "rebuffer13740",
+  "rebuffer13830",
+  "rebuffer13831",
+  "rebuffer13836",
+  "rebuffer13843",
+  "rebuffer13845",
+  "rebuffer13846",
+  "rebuffer13847",
+  "rebuffer13848",
+  "rebuffer13849",
+  "rebuffer13850",
+  "rebuffer13851",
+  "rebuffer13852",
+  "rebuffer13853",
+  "rebuffer13855",
+  "rebuffer13856",
+  "rebuffer13857",
+  "rebuffer13858",
+  "rebuffer13869",
+  "rebuffer13870",
+  "rebuffer13942",
+  "rebuffer13944",
+  "rebuffer13946",
+  "rebuffer13947",
+  "rebuffer13948",
+  "rebuffer13949",
+  "rebuffer13950",
+  "rebuffer13951",
+  "rebuffer13952",
+  "rebuffer13953",
+  "rebuffer13954",
+  "rebuffer13955",
+  "rebuffer13956",
+  "rebuffer13957",
+  "rebuffer15588",
+  "rebuffer16960",
+  "rebuffer16966",
+  "rebuffer24601",
+  "remap37002",
+  "remap37003",
+  "remap37004",
+  "rebuffer37788",
+  "remap38043",
+  "remap38044",
+  "rebuffer38399",
+  "remap40374",
+  "remap40376",
+  "remap40397",
+  "remap40433",
+  "remap40434",
+  "remap40485",
   # base cells moved
-  "_147667_",
-  "_149141_",
-  "_149713_",
-  "_152004_",
-  "_152675_",
-  "_152808_",
-  "_154040_",
-  "_157630_",
-  "_158245_",
-  "_158249_",
-  "_158257_",
-  "_158260_",
-  "_158264_",
-  "_158574_",
-  "_158744_",
-  "_158796_",
-  "_158798_",
-  "_166108_",
-  "_167216_",
-  "_168142_",
-  "_168417_",
-  "_168449_",
-  "_168450_",
-  "_168627_",
-  "_171962_",
-  "_176496_",
-  "_176678_",
-  "_177019_",
-  "_177073_",
-  "_177077_",
-  "_177079_",
-  "_177105_",
-  "_177164_",
-  "_186866_",
-  "_186986_",
-  "_188486_",
-  "_189027_",
-  "_189697_",
-  "_189765_",
-  "_189769_",
-  "_189771_",
-  "_189923_",
-  "_189971_",
-  "_190461_",
-  "_190767_",
-  "_190822_",
-  "_190897_",
-  "_190903_",
-  "_192118_",
-  "_192119_",
-  "_192122_",
-  "_192954_",
-  "_196818_",
-  "_199285_",
-  "_199302_",
-  "_202314_",
-  "_202730_",
-  "_202733_",
-  "_205124_",
-  "_205134_",
-  "_205322_",
-  "_205524_",
-  "_208274_",
-  "_208647_",
-  "_208742_",
-  "_208987_",
-  "_209506_",
-  "_211572_",
-  "_212602_",
-  "_212661_",
-  "_212811_",
-  "_213134_",
-  "_215107_",
-  "_215108_",
-  "_217249_",
-  "_217270_",
-  "_217279_",
-  "_217340_",
-  "_217836_",
-  "_217871_",
-  "_217874_",
-  "_219570_",
-  "_220170_",
-  "_220441_",
-  "_221388_",
-  "_223129_",
-  "_224082_",
-  "_224097_",
-  "_224170_",
-  "_227863_",
-  "_231858_",
-  "_234848_",
-  "_234971_",
-  "_237153_",
-  "_237154_",
-  "hold42131",
-  "hold47826",
-  "hold48199",
-  "hold48211",
-  "hold50429",
-  "hold50966",
-  "hold51833",
-  "hold52317",
-  "hold52336",
-  "hold55173",
-  "rebuffer13223",
-  "rebuffer13229",
-  "rebuffer13501",
-  "rebuffer13502",
-  "rebuffer13558",
-  "rebuffer13639",
-  "rebuffer13682",
-  "rebuffer17838",
-  "rebuffer21717",
-  "rebuffer22190",
-  "rebuffer25332",
-  "rebuffer34960",
-  "rebuffer35295",
-  "rebuffer46169",
-  "rebuffer46184",
-  "rebuffer7941",
-  "rebuffer8894",
-  "remap33230",
-  "remap37407",
+  "_154613_",
+  "_165026_",
+  "_165218_",
+  "_165482_",
+  "_165538_",
+  "_165544_",
+  "_165585_",
+  "_165589_",
+  "_165622_",
+  "_165630_",
+  "_165635_",
+  "_165652_",
+  "_165658_",
+  "_165660_",
+  "_165681_",
+  "_165683_",
+  "_166368_",
+  "_166375_",
+  "_166401_",
+  "_175920_",
+  "_176886_",
+  "_177523_",
+  "_177971_",
+  "_178180_",
+  "_180406_",
+  "_181547_",
+  "_181771_",
+  "_184941_",
+  "_184945_",
+  "_185004_",
+  "_185131_",
+  "_185135_",
+  "_185149_",
+  "_185152_",
+  "_185191_",
+  "_185208_",
+  "_185453_",
+  "_186025_",
+  "_186235_",
+  "_186238_",
+  "_186248_",
+  "_186249_",
+  "_190772_",
+  "_192809_",
+  "_195095_",
+  "_196594_",
+  "_198084_",
+  "_201623_",
+  "_201629_",
+  "_201631_",
+  "_201636_",
+  "_201638_",
+  "_204142_",
+  "_204143_",
+  "_204970_",
+  "_204974_",
+  "_204975_",
+  "_207045_",
+  "_207891_",
+  "_207979_",
+  "_207986_",
+  "_208188_",
+  "_208191_",
+  "_209634_",
+  "_209681_",
+  "_209759_",
+  "_209815_",
+  "_212202_",
+  "_212323_",
+  "_212872_",
+  "_212879_",
+  "_214338_",
+  "_216034_",
+  "_217278_",
+  "_218959_",
+  "_218961_",
+  "_219619_",
+  "_219938_",
+  "_221554_",
+  "_222180_",
+  "_222198_",
+  "_222206_",
+  "_222234_",
+  "_222276_",
+  "_226157_",
+  "_226474_",
+  "_226543_",
+  "_227114_",
+  "_227195_",
+  "_228735_",
+  "_229343_",
+  "_229367_",
+  "_229379_",
+  "_231364_",
+  "_231369_",
+  "_231374_",
+  "_231375_",
+  "_232510_",
+  "_232562_",
+  "_232563_",
+  "_236949_",
+  "_241271_",
+  "_244125_",
+  "rebuffer13787",
+  "rebuffer13939",
+  "rebuffer1630",
+  "rebuffer1923",
+  "rebuffer23113",
+  "rebuffer24540",
+  "rebuffer36036",
+  "rebuffer740",
+  "remap40192",
+  "remap40211",
+  "remap40576",
+  "remap40577",
   "u_channel0.rsp_port[1]$_DFF_P_",
-  "u_channel1.rsp_port[0]$_DFF_P_",
-  "u_channel2.rsp_port[0]$_DFF_P_",
-  "u_channel2.x1_tag[7]$_DFF_P_",
-  "u_channel3.rsp_port[0]$_DFF_P_",
-  "u_channel3.u_interleaver.pc_cmd_wdata[44]$_DFF_P_",
-  "u_config.rsp_rdata[26]$_DFF_P__30211",
-  "u_port0.rsp_credits[1]$_DFF_P_",
-  "u_port2.g_entry[2].stored[171]$_DFF_P_",
-  "u_port2.rsp_credits[3]$_DFF_P_",
-  "u_response_crossbar.g_port[0].registered_grant[0]$_DFF_P_",
-  "u_response_crossbar.g_port[0].registered_grant[2]$_DFF_P_",
-  "u_response_crossbar.g_port[1].registered_grant[1]$_DFF_P_",
-  "u_response_crossbar.g_port[3].registered_grant[3]$_DFF_P_",
+  "u_channel0.rsp_valid$_DFFE_PP_",
+  "u_channel1.g_input[0].stored_wdata[82]$_DFF_P_",
+  "u_channel1.rsp_port[1]$_DFF_P_",
+  "u_channel2.g_input[0].stored_tag[3]$_DFF_P_",
+  "u_channel2.g_input[1].stored_tag[4]$_DFF_P_",
+  "u_channel2.rsp_port[1]$_DFF_P_",
+  "u_channel3.g_input[0].stored_addr[21]$_DFF_P_",
+  "u_config.g_counter[3].corrected[6]$_DFF_P_",
+  "u_config.g_link_control[2].gap[2]$_DFF_P_",
+  "u_port3.g_entry[0].stored[148]$_DFF_P_",
+  "u_response_crossbar.g_port[1].registered_grant[0]$_DFF_P_",
+  "u_response_crossbar.g_port[2].registered_grant[1]$_DFF_P_",
+  "u_response_crossbar.g_port[3].registered_grant[1]$_DFF_P_",
 ]
