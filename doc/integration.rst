@@ -4,12 +4,12 @@ Integration notes
 
 Hekate-IECC sits between the NoC router, which reaches it through four host ports on its north edge, and the HBM3E command scheduler, which abuts its south edge with four pseudo-channel links. One instance serves one 16 GiB address range over four pseudo-channels. It is released in two revisions. The base revision is the frozen RTL, and the ECO revision adds ECO 1 (response arbitration) and ECO 2 (the poison outputs ``noc{p}_rsp_poison``) within the same outline, pins and clock tree. The signals, protocols and registers are specified in *Interface*. These notes give what the chip team must provide around the block for it to run at its rated throughput and to stay correct through reset, and the physical and timing data that it needs to place, power, clock and test the block.
 
-The current layout of both revisions is layout 5 (``runs/mended_signoff.rst``), whose abstract and timing models are in ``handoff/`` and whose pins are listed in *Pins* (``doc/pins.rst``). Every figure below names the run or report that it comes from. The clock, power, scan and ECO figures come from runs on earlier layouts of the RTL before its mends, and have not yet been measured on layout 5.
+The current layout of both revisions is layout 6 (``runs/link_rate.rst``), whose abstract and timing models are in ``handoff/`` and whose pins are listed in *Pins* (``doc/pins.rst``). Every figure below names the run or report that it comes from. The clock, power, scan and ECO figures come from runs on earlier layouts of the RTL before its mends, and have not yet been measured on layout 6.
 
 Pins
 ====
 
-The outline is 375.84 x 235.44 um. Both revisions have the same abstract, since the ECO keeps the outline, pins and blockages, and the two LEF files in ``handoff/`` are identical. Positions are given in um from the south-west corner of the outline.
+The outline is 382.32 x 239.76 um. Both revisions have the same abstract, since the ECO keeps the outline, pins and blockages, and the two LEF files in ``handoff/`` are identical. Positions are given in um from the south-west corner of the outline.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -206,7 +206,7 @@ The timing models carry the tree in their arcs and give its delay at ``clk`` as 
 Power
 =====
 
-The block's supply pins are its M9 straps, which run north to south over the whole core, from 2.151 to 231.129 um.
+The block's supply pins are its M9 straps, which run north to south over the whole core, from 2.151 to 237.609 um.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -219,7 +219,7 @@ The block's supply pins are its M9 straps, which run north to south over the who
      - First strap from the west edge (um)
    * - ``VSS``
      - M9
-     - 17
+     - 18
      - 1.6
      - 21.6
      - 6.76 to 8.36
@@ -230,9 +230,9 @@ The block's supply pins are its M9 straps, which run north to south over the who
      - 21.6
      - 17.56 to 19.16
 
-VDD and VSS alternate every 10.8 um. The chip grid must connect to every strap, because the block's IR analysis feeds each rail at all 17 of its pin shapes.
+VDD and VSS alternate every 10.8 um. The chip grid must connect to every strap, because the block's IR analysis feeds each rail at all of its pin shapes.
 
-Inside the outline, M9 holds only these 34 straps. M8 holds horizontal supply straps 1.6 um wide, VDD and VSS alternating every 4.32 um, each above an M6 strap of its net and joined by vias to every M9 strap that it crosses (``flow/pdn.tcl``). The M8 straps are not pins, and the abstract shows them only within its M8 blockage over the whole outline. No signal wire of the block uses M8 or M9 (``runs/fourth_signoff.rst``, Own checks), and the chip may place no wire of its own on M8 or M9 over the block.
+Inside the outline, M9 holds only these 35 straps. M8 holds horizontal supply straps 1.6 um wide, VDD and VSS alternating every 4.32 um, each above an M6 strap of its net and joined by vias to every M9 strap that it crosses (``flow/pdn.tcl``). The M8 straps are not pins, and the abstract shows them only within its M8 blockage over the whole outline. No signal wire of the block uses M8 or M9 (``runs/fourth_signoff.rst``, Own checks), and the chip may place no wire of its own on M8 or M9 over the block.
 
 The block takes 3% of the supply per rail for its static drop, counted from its M9 pins, so the chip's grid owns the rest of the drop budget down to those pins. The block reads 2.82% (19.7 mV) on VDD and 2.73% (19.1 mV) on VSS on the workload's activity at TT in both revisions (``runs/sixth_signoff.rst``, ``runs/eco_signoff.rst``). It then draws 155.1 mW in the base revision and 155.2 mW in the ECO revision.
 

@@ -1,0 +1,112 @@
+======================================================
+Link rate with lines sent beat 1 first and hot lines
+======================================================
+
+With the check lines resident, three inputs held a pseudo-channel below one data beat per cycle in both revisions: lines sent beat 1 first from four ports into one channel, a read of a beat followed by two full writes of it, and a 1:1 mix of line reads and full-line writes from every port over 16 lines. Three bench runs show them (*Verification*, Runs): ``beat_one_first``, ``rewrites`` and ``hot_lines``. They fail on the RTL of revision 2a104d4 and pass on revision eb7a752.
+
+Causes
+======
+
+The host port marked a request as the second beat of a line only when it was beat 1 right after beat 0, so the request arbiter kept its grant only in that order. Sent beat 1 first, the beats of the four ports interleaved at the channel, each beat needed its own row read for its decode, and the check-data SRAM was busy in nearly every cycle.
+
+X1 stalled a full write to a quarter that a merge entry held while a read of that quarter was in flight (case A), until the read had decoded, about one link latency. In read, write, write the read was sent before both writes and decodes from the row, which the held quarter keeps unchanged, so the stall guarded nothing. In write, read, write the read takes its check bytes from the entry at S0, so the second write could not replace them. Over 16 lines both orders are frequent.
+
+With the stall removed, ``hot_lines`` still lost beats while X1 waited for a free merge entry. Nearly every write there finds a read of its quarter in flight and holds its entry for about one link latency, so six entries were too few.
+
+Fix
+===
+
+Revision eb7a752 marks the other beat of a line as a pair in either order, and a kept grant is not kept again. A full write to a quarter that an entry holds replaces the bytes at once when the quarter is held or pending and no read has found it since its last write. When a read has found it, the new bytes wait in one of four waiting slots until the write's descriptor leaves S0, and then replace the entry's bytes. The merge table has eight entries. *Channel* (Decisions) gives the rules.
+
+An earlier form kept the old bytes in the slots and put the new bytes in the entry (revision b09980d, not merged). The pipeline model found a hazard in it: a row started without a read could lose a quarter that became pending before the row's write. The merged form keeps the visible bytes in the entry, and the engine writes every quarter that is not held.
+
+Results
+=======
+
+Simulator, ``+seed=1``, slowest window of the shared channel (data beats per 1,000 cycles) or cycles for 33 data commands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Revision 2a104d4
+     - Revision eb7a752
+   * - ``beat_one_first``, 8 windows
+     - 917
+     - 1,000
+   * - ``hot_lines``, 8 windows
+     - 879
+     - 1,000
+   * - ``rewrites``: read, write, write / write, read, write / other beat
+     - 55 / 35 / 33
+     - 33 / 33 / 33
+
+On revision eb7a752 the three runs also pass at seeds 2 to 4 and, at seeds 1 and 2, at check-queue depth 16. The twelve bench runs pass. ``make bench-depths`` keeps the stream run at write 800, read 888 and mix 800 data beats per 1,000 at depths 4, 8 and 16, and ``random_order`` and ``shared_channel`` reach 1,000 in every phase and window at seeds 1 to 4.
+
+Sizing of the merge table
+=========================
+
+Each form was run on a scratch copy of the bench whose ports send ``hot_lines``'s 1:1 mix over 16 lines one or 32 lines apart, eight windows, at one to four seeds, and synthesized for the whole block. The traffic column gives the slowest window of those runs, and the cells are the synthesis count with buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Merge entries, waiting slots
+     - ``hot_lines`` traffic
+     - Synthesized cells
+   * - 6, none, stall removed only where the quarter is held and unread
+     - 957
+     - 144,900
+   * - 6, two
+     - 988 to 989
+     - 146,660
+   * - 6, four
+     - 991 to 998
+     - 150,779
+   * - 7, four
+     - 998 to 1,000
+     - 152,798
+   * - 8, two
+     - 988 to 991
+     - 154,219
+   * - 8, four (revision eb7a752)
+     - 1,000
+     - 153,850
+
+With fewer slots the writes wait for a slot, and with fewer entries for a free entry. Synthesis of neighbouring forms differs by more than their logic, so the counts are not additive. The sign-off's size check counts 152,760 cells of revision eb7a752 without buffers and ties, over the 150,000 that the locked limits allow, and ``signoff/pending`` lists it.
+
+Layout 6
+========
+
+Revision eb7a752 was laid out from synthesis with the flow of layout 5 (``make THREADS=4 gds eco handoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - synthesis
+     - 153,850 cells, 52,713 flip-flops
+   * - floorplan
+     - core 378.00 x 235.44 um at 48.18%, die 382.32 x 239.76 um (91,665 um2)
+   * - placement
+     - setup +33.7 ps
+   * - clock tree
+     - setup +0.4 ps, hold +10.0 ps
+   * - global route
+     - setup +10.3 ps, hold +10.5 ps, 1 overflowing gcell edge
+   * - detailed route
+     - no violation, 3,456 hold buffers, setup +14.3 ps on extracted wires
+   * - finish
+     - setup +14.0 ps at SS, hold +10.3 ps at FF, 274,299 fill cells, latest clock arrivals 376.8 to 412.6 ps
+   * - ECO revision
+     - 129 of 195,678 base instances moved (0.066%), 179 removed, setup +10.0 ps at SS, hold +10.3 ps at FF, no router violation
+
+The flow's outline follows the netlist at the required 48% starting utilization, so the die grew by 3.6% over the locked goal of 88,488 um2. Held at the old die, the start would be 49.9%. Both final netlists are proved equal to their RTL by the project's equivalence check (``make equivalence EXPORT_STAGE=12_finish`` and ``make eco-equivalence``).
+
+Not run by the bench
+====================
+
+Mixes of one and two full-line writes per read line over the 512 resident lines, sent by all four ports into one channel, now reach 1,000 in all 24 windows at seeds 1 and 2 when requests of different ports to one beat may be in flight together. With the bench's default rule, under which a port waits while another port has the same beat in flight, the two-writes mix at seed 2 lost 2 beats in one window while the ports were held about 2,500 edges each.
+
+Single beats in random order, one beat of a random resident line per port and slot, were run by hand at seeds 1 to 3. Full writes moved 505 to 511 data beats per 1,000 cycles, as before. A 2:1 mix of single beats moved 741, 741 and 679 in its first phase and 666, 739 and 745 in its second, against 723 to 740 on revision 2a104d4. In the two low phases the link read buffer of one channel stayed full: its responses were refused at their port in 332 of 1,000 cycles, S0 waited on the full response skid, and the check-data SRAM was idle in 111 cycles. With six merge entries the same runs gave 724 to 741. The response crossbar's arbitration, not the merge table, sets these figures, and the bench does not run single beats.
