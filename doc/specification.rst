@@ -717,13 +717,13 @@ The targets below are the specification's. The measured column names the run tha
      - Measured
    * - Setup slack, ``func``, SS and FF, 943 ps, 28 ps uncertainty, 5% derate
      - not negative
-     - +35.0 ps at SS, +159.4 ps at TT and +210.7 ps at FF, sign-off on extracted wires of layout 5 (``runs/mended_signoff.rst``)
+     - +25.3 ps at SS, +172.6 ps at TT and +222.4 ps at FF, sign-off on extracted wires of layout 6 (``runs/link_rate.rst``)
    * - Hold slack, ``func`` and ``shift``, SS and FF, 8 ps uncertainty
      - not negative
-     - +10.1 ps at FF, +17.0 ps at TT and +26.5 ps at SS in ``func``, +10.1 ps at FF and +26.5 ps at SS in ``shift``, layout 5 (``runs/mended_signoff.rst``)
+     - +10.1 ps at FF, +15.9 ps at TT and +25.6 ps at SS in ``func``, +10.1 ps at FF and +25.6 ps at SS in ``shift``, layout 6 (``runs/link_rate.rst``)
    * - Setup slack, ``shift``, 10 ns
      - not negative
-     - +6,659.3 ps at SS, layout 5 (``runs/mended_signoff.rst``)
+     - +6,657.6 ps at SS, layout 6 (``runs/link_rate.rst``)
    * - Host port budgets, input and output
      - 510 ps and 500 ps
      - constrained at these figures and within the slack above; the sign-off's audit of the constraints passed on the routed layout of the RTL before the mends (sdc 20 of 20, constrained 19 of 19, ``runs/sixth_signoff.rst``) and on layout 5's placement (CI's early sign-off); its run on the routed layout 5 had not ended (``runs/mended_signoff.rst``)
@@ -744,25 +744,25 @@ The targets below are the specification's. The measured column names the run tha
      - 9.25% of the functional cells of the routed block (``runs/fourth_signoff.rst``)
    * - Starting utilization
      - 48%
-     - 48.19% on the core of layout 5, 371.52 x 231.12 um (the floorplan stage's outline report, ``runs/mended_signoff.rst``)
+     - 48.18% on the core of layout 6, 378.00 x 235.44 um (the floorplan stage's outline report, ``runs/link_rate.rst``). The die, 382.32 x 239.76 um (91,665 um2), exceeds the locked goal of 88,488 um2 and is on the pending list
    * - Static IR drop, each rail
      - at most 3%
-     - 2.14% VDD and 2.76% VSS on the routed netlist of layout 5 with the workload's activity (``runs/mended_signoff.rst``)
+     - 2.29% VDD and 2.43% VSS on the routed netlist of layout 6 with the workload's activity (``runs/link_rate.rst``)
    * - Signal routing layers
      - M1 to M7
      - M2 to M7 (``runs/fourth_signoff.rst``)
    * - Routing, DRC and LVS
      - no violation beyond a stock ASAP7 block's
-     - on layout 5 DRC is clean in the 183 windows judged and LVS passes (7 of 7), and the detailed router left no violation (``runs/mended_signoff.rst``)
+     - on layout 6 DRC is clean in the 188 windows judged and LVS passes (7 of 7), and the detailed router left no violation (``runs/link_rate.rst``)
    * - ``bench_pc_beats_per_kcycle``
      - 1,000
-     - 1000, every channel 1000, on the RTL from zeros (``workload``, *Verification*, Results); every run passes on the synthesized and final netlists of layout 5 from every start (gatesim 24 of 24, ``runs/mended_signoff.rst``). Lines in random order give 1,000 in every phase and window of ``random_order`` and ``shared_channel`` on the RTL (*Verification*, Results)
+     - 1000, every channel 1000, on the RTL from zeros (``workload``, *Verification*, Results); every run passes on the synthesized and final netlists of layout 6 from every start (gatesim 24 of 24, ``runs/link_rate.rst``). Lines in random order give 1,000 in every phase and window of ``random_order``, ``shared_channel``, ``beat_one_first`` and ``hot_lines`` on the RTL, and each case of ``rewrites`` takes 33 cycles (*Verification*, Results)
    * - Link busy cycles in the ``stream`` run, every depth
      - at least 990 per 1,000
      - met at every depth run (*Link throughput*)
    * - Read hit latency, registered beat at the south edge to registered response at the north edge
      - at most 5 cycles
-     - met by all 121,067 reads of the twelve runs that the bound judges, with 274 more excused behind earlier responses (the sign-off's bench check on revision 2a104d4, ``runs/mended_signoff.rst``)
+     - met by all 128,257 reads of the twelve runs that the bound judges, with 282 more excused behind earlier responses (the sign-off's bench check on revision eb7a752, ``runs/link_rate.rst``)
    * - Response crossbar grant and select
      - one cycle
      - +108.5 ps, the worst setup slack at SS over the 2,178 endpoints in the north response registers and the crossbar's grant registers (``scripts/one_cycle_slack`` on the sign-off's timing table, ``runs/closure_signoff.rst``)
@@ -771,13 +771,13 @@ The targets below are the specification's. The measured column names the run tha
      - +58.0 ps, the worst setup slack at SS over the 108 endpoints whose worst path starts at a tag SRAM; every other endpoint has at least the block's +27.4 ps (``runs/closure_signoff.rst``)
    * - Synthesized cells
      - at most 150,000 (1.5 times the 100,000 cells of the locked limits)
-     - 146,112 for revision 2a104d4 with scan flip-flops (``runs/mended_signoff.rst``)
+     - 152,760 without buffers and ties, 153,850 with them, for revision eb7a752 with scan flip-flops (the sign-off's size check, ``runs/link_rate.rst``); on the pending list, because the merge tables that keep one data beat per cycle over hot lines need the rest
    * - RTL lines and branches covered
      - 90%
      - 100% of lines and branches with one reasoned exclusion (*Verification*, Coverage)
    * - Mutants caught, all modules and control logic
      - 85% and 70%
-     - 30 of 30 and 19 of 20 on revision 2a104d4 and its testbench in the sign-off run of layout 5, with 107 surviving (*Verification*, Mutants)
+     - 30 of 30 and 18 of 20 on revision eb7a752 and its testbench in the sign-off run of layout 6, with 92 and 109 surviving (*Verification*, Mutants)
    * - Scan chains, shift simulation through every chain
      - 16 chains, all pass
      - 16 chains of 3,057 or 3,058 flip-flops, every chain shifts on the final netlist (``runs/fourth_signoff.rst``)
@@ -786,7 +786,7 @@ The targets below are the specification's. The measured column names the run tha
      - none unknown on the RTL and the final netlist (``runs/fourth_signoff.rst``)
    * - Final netlist against RTL, ECO revision against its patched RTL
      - proved equal
-     - the final netlists of layout 5 are proved equal to their RTL by the project's equivalence check, the base's to revision 2a104d4 (``make equivalence EXPORT_STAGE=12_finish``) and the ECO revision's to that RTL with the patches of ``eco/`` (``make eco-equivalence``), both EQUIVALENT. The sign-off's own check matched the base's final netlist to the RTL by proof for 155,421 of 155,803 compare points and by 20,000 random cycles for the rest (``runs/mended_signoff.rst``)
+     - the final netlists of layout 6 are proved equal to their RTL by the project's equivalence check, the base's to revision eb7a752 (``make equivalence EXPORT_STAGE=12_finish``) and the ECO revision's to that RTL with the patches of ``eco/`` (``make eco-equivalence``), both EQUIVALENT. The sign-off's own check matched the base's final netlist to the RTL by proof for 161,403 of 162,127 compare points and by 20,000 random cycles for the rest (``runs/link_rate.rst``)
    * - Instances moved by each ECO
      - at most 1%
-     - on layout 5 both ECOs together moved 138 and removed 167 of the base's 185,303 cells (0.074% moved), no clock cell among them, by the flow's change report (``runs/mended_signoff.rst``); the sign-off's frozen check of the ECO revision has not yet run on layout 5
+     - on layout 6 both ECOs together moved 129 and removed 179 of the base's 195,678 instances (0.066% moved), no clock cell among them, by the flow's change report (``runs/link_rate.rst``); the sign-off's frozen check of the ECO revision has not yet run on layout 6

@@ -386,7 +386,7 @@ The files must be given in that order, since each package imports the one before
 Results
 =======
 
-The table gives the sign-off bench check of the base revision in ``make signoff`` on revision 4cb8732 (RTL of revision 2a104d4, layout 5). Seconds are the simulator's wall-clock time of each run. The bound column gives the reads that met the five-cycle bound, then those excused by their own port and those excused by an earlier response of the channel, summed over both tests of a run. The rows of ``byte_enables``, ``errors`` and ``reset`` give those tests alone, without the link rate test that follows each of them in ``design.json``.
+The table gives the sign-off bench check of the base revision in ``make signoff`` on revision c7f0554 (RTL of revision eb7a752, layout 6). Seconds are the simulator's wall-clock time of each run. The bound column gives the reads that met the five-cycle bound, then those excused by their own port and those excused by an earlier response of the channel, summed over both tests of a run.
 
 .. list-table:: Runs against the RTL
    :header-rows: 1
@@ -398,68 +398,68 @@ The table gives the sign-off bench check of the base revision in ``make signoff`
      - Result
    * - ``workload``
      - 8,188
-     - 0.9
+     - 1.1
      - 15,998, 2, 0
      - passes, ``pc_beats_per_kcycle`` 1000 (each channel 1000)
    * - ``stream``, then ``random_order``
      - 76,298
-     - 8.2
+     - 7.1
      - 81,722, 0, 0
      - passes. Every channel takes 1,000 resident full writes in 1,000 cycles. Write 800, read 888 and mix 800 data beats per 1,000, full rate at latency 30. Lines in random order 1,000 for the 2:1 mix, for full writes and for lines written at random on every channel
-   * - ``byte_enables``
-     - 13,771
-     - 0.7
-     - 301, 1, 0
-     - passes
+   * - ``byte_enables``, then ``rewrites``
+     - 15,410
+     - 1.5
+     - 386, 4, 0
+     - passes, each ``rewrites`` case 33 cycles
    * - ``same_set``, then ``shared_channel``
-     - 42,610
-     - 3.0
-     - 16,532, 0, 0
+     - 42,476
+     - 2.5
+     - 16,528, 0, 0
      - passes, ``shared_channel`` 1,000 in each of 24 windows
    * - ``hold_full``, then ``held_beats``
-     - 21,464
-     - 1.1
-     - 360, 46, 1
+     - 21,458
+     - 2.0
+     - 372, 45, 2
      - passes
-   * - ``errors``
-     - 1,331
-     - 0.1
-     - 96, 0, 0
-     - passes
-   * - ``reset``
-     - 4,558
-     - 0.2
-     - 432, 21, 4
-     - passes
-   * - ``config``, then ``port_answers``
-     - 10,101
+   * - ``errors``, then ``beat_one_first``
+     - 11,931
      - 0.7
-     - 2,444, 158, 1
+     - 6,108, 0, 0
+     - passes, ``beat_one_first`` 1,000 in each of 8 windows
+   * - ``reset``, then ``hot_lines``
+     - 15,341
+     - 0.9
+     - 1,548, 23, 4
+     - passes, ``hot_lines`` 1,000 in each of 8 windows
+   * - ``config``, then ``port_answers``
+     - 10,055
+     - 0.8
+     - 2,445, 161, 3
      - passes. Each refused answer is loaded after one refusal with a credit
    * - ``backpressure``
-     - 12,238
-     - 1.0
-     - 677, 5, 0
+     - 12,531
+     - 0.7
+     - 675, 2, 1
      - passes
    * - ``hazards``, then ``flush_victim``
-     - 45,202
+     - 45,182
      - 2.1
      - 441, 0, 0
      - passes
    * - ``random +seed=1``
-     - 16,847
-     - 1.0
-     - 1,043, 14, 4
+     - 17,525
+     - 1.3
+     - 1,026, 24, 2
      - passes
    * - ``random +seed=2``
-     - 16,352
+     - 17,170
      - 1.0
-     - 1,021, 13, 4
+     - 1,008, 7, 2
      - passes
 
-The twelve runs of the table pass, with 121,067 reads within the bound and 274 excused. They take about 20 seconds of simulation together. In ``hazards`` the K2 fill never reached the link ahead of the held read in case (d) (0 of 32 trials), so that case only checks that the data stay right in this RTL. Case (e) reached its order in 24 of 24 trials, (f) in 16 of 16 and 12 of 12, per quarter in 64 of 64 and behind other fills in 64 of 64, and in (g) every one of the 192 writes found its first read still in the block. In ``flush_victim`` the read's fill was issued during the walk in 5 of 6 trials, and the misses sent before the ``FLUSH`` evicted a dirty line before its answer in 3 of 3.
+The twelve runs of the table pass, with 128,257 reads within the bound and 282 excused. They take about 22 seconds of simulation together. In ``hazards`` the K2 fill never reached the link ahead of the held read in case (d) (0 of 32 trials), so that case only checks that the data stay right in this RTL. Case (e) reached its order in 24 of 24 trials, (f) in 16 of 16 and 12 of 12, per quarter in 64 of 64 and behind other fills in 64 of 64, and in (g) every one of the 192 writes found its first read still in the block. In ``flush_victim`` the read's fill was issued during the walk in 5 of 6 trials, and the misses sent before the ``FLUSH`` evicted a dirty line before its answer in 3 of 3.
 
-Every mix phase of ``random_order`` and every window of ``shared_channel`` reach 1,000 data beats, in the simulator with ``+seed=1`` to ``+seed=4`` and at check-queue depths 4 and 16. ``shared_channel`` measures 24 windows and ``random_order`` eight mix phases, so that the RTL without the mend of ``runs/random_mix.rst`` fails both at seeds 1 and 2. That record also gives mixes that the bench does not run.
+On revision eb7a752 every mix phase of ``random_order`` and every window of ``shared_channel`` reach 1,000 data beats in the simulator with ``+seed=1`` to ``+seed=4`` at check-queue depths 4 and 16. ``beat_one_first`` and ``hot_lines`` reach 1,000 in every window and each ``rewrites`` case takes 33 cycles at seeds 1 to 4 at depth 4 and at seeds 1 and 2 at depth 16. ``shared_channel`` measures 24 windows and ``random_order`` eight mix phases, so that the RTL without the mend of ``runs/random_mix.rst`` fails both at seeds 1 and 2. That record and ``runs/link_rate.rst`` also give mixes that the bench does not run.
 
 The link rate tests ``beat_one_first``, ``hot_lines`` and ``rewrites`` pass on the RTL of revision eb7a752 and fail on that of revision 2a104d4, where the first tests of their runs pass. The figures below are from the simulator at ``+seed=1``.
 
@@ -586,9 +586,9 @@ Not checked for ECO 1: that a channel is not granted ahead of its seventh refusa
 Mutants
 =======
 
-The sign-off mutation check (``signoff run signoff/hekate_iecc.toml --only mutants``) draws 30 mutants over all modules and 20 in control logic, against bars of 85% and 70%. On the current RTL it catches 30 of 30 and 19 of 20, with 107 surviving.
+The sign-off mutation check (``signoff run signoff/hekate_iecc.toml --only mutants``) draws 30 mutants over all modules and 20 in control logic, against bars of 85% and 70%. On revision eb7a752, in the sign-off of layout 6, it catches 30 of 30 and 18 of 20, with 92 and 109 surviving. The draw depends on the netlist, so the numbers below of the caught mutants are those of the draw on revision 2a104d4, which caught 30 of 30 and 19 of 20.
 
-Three of the caught mutants need a directed phase. Mutants 3 and 26 change the room that the read tracker keeps for check reads still to be issued, and the reads in flight and the full rate that *Interface* gives catch them in two phases of the ``stream`` run (*Link rate*). Mutant 2 spoils the check bytes that a resident read takes from the merge table, which only ``hazards`` (g) drives in every entry and quarter. Without (g) the twelve runs took that bypass eleven times in the simulator over all channels, twice in channel 3, and every run passed with the mutant applied by hand to a copy of the RTL.
+Three of the caught mutants of that draw need a directed phase. Mutants 3 and 26 change the room that the read tracker keeps for check reads still to be issued, and the reads in flight and the full rate that *Interface* gives catch them in two phases of the ``stream`` run (*Link rate*). Mutant 2 spoils the check bytes that a resident read takes from the merge table, which only ``hazards`` (g) drives in every entry and quarter. Without (g) the twelve runs took that bypass eleven times in the simulator over all channels, twice in channel 3, and every run passed with the mutant applied by hand to a copy of the RTL.
 
 .. list-table:: Mutants caught by directed phases
    :header-rows: 1
@@ -614,11 +614,16 @@ The loop of line 262 gives one OR for each entry and quarter, selected by that p
    * - Mutant
      - Change
      - Seen by the runs
-   * - 107 (control)
+   * - 92 (control)
+     - ``&merge_ready[i]`` stuck at 0 in ``merge_full`` of channel 2 in ``rtl/iecc_check_cache.sv``, line 340, so no row is written without a read
+     - No. Every row is then read before its write, which takes one more cycle of the check-data SRAM for each row that a stream completes in one entry. Applied by hand to all four channels, every run passes with the same ``stream`` figures.
+   * - 109 (control)
      - ``buffer_waited`` stuck at 1 in ``!x0_needs_read || buffer_waited``, the condition of ``do_buffer_write`` of channel 1 in ``rtl/iecc_tag_lookup.sv``, line 63
      - No. The allocation write then always takes the tag SRAM in the cycle after its allocation, and a lookup that needs a tag read in that cycle waits one cycle. With the mutant applied by hand to channel 1, every run passes. The ``stream`` figures are unchanged, and in the simulator other runs end a few cycles apart (``workload`` 8,189 cycles against 8,188, ``config`` with ``port_answers`` 10,176 against 10,221).
 
-No rule at the ports separates mutant 107 from the RTL. It moves the cycle in which a lookup, a tag read of the flush walker or the next allocation goes ahead, and nothing else. The stored tag that X1 and the flush walker see is taken from the write buffer while the buffer is valid, so every lookup finds the same tag in both designs. *Interface* orders link commands only for one address, for the write-back of a check line ahead of a later fill of the same line, and through ``GAP`` and ``THRESHOLD``. The order of responses is free, and the only time rule for a read is the five-cycle bound, which counts from the acceptance of the beat on ``pc{c}_rd``, after the lookup. The rates that *Interface* gives are not touched either. The RTL also waits one cycle for the allocation write when lookups that need a tag read follow each other, only a cycle later, and the mutant frees the write buffer for the next allocation a cycle sooner. The mutant therefore stays a survivor, and neither the RTL nor *Interface* is changed for it.
+No rule at the ports separates mutant 109 from the RTL. It moves the cycle in which a lookup, a tag read of the flush walker or the next allocation goes ahead, and nothing else. The stored tag that X1 and the flush walker see is taken from the write buffer while the buffer is valid, so every lookup finds the same tag in both designs. *Interface* orders link commands only for one address, for the write-back of a check line ahead of a later fill of the same line, and through ``GAP`` and ``THRESHOLD``. The order of responses is free, and the only time rule for a read is the five-cycle bound, which counts from the acceptance of the beat on ``pc{c}_rd``, after the lookup. The rates that *Interface* gives are not touched either. The RTL also waits one cycle for the allocation write when lookups that need a tag read follow each other, only a cycle later, and the mutant frees the write buffer for the next allocation a cycle sooner. The mutant therefore stays a survivor, and neither the RTL nor *Interface* is changed for it.
+
+Mutant 92 only spends cycles of the check-data SRAM. Partial rows start in the first free cycle of its port, so in the bench's traffic few rows collect all four quarters before they start, and the port has room for the read that a row written without one saves. The mutant leaves every response in place, and no run of the bench loads the port so that the saved reads decide a rate. It is listed as a gap of the bench.
 
 Runs from random register contents
 ==================================

@@ -242,6 +242,15 @@ Each run that decided something has a record in this folder, and the table lists
      - +10.1 (FF, sign-off)
      - 4 edges at global route
      - none of the deck's own rules in 183 windows
+   * - `link rate mend, layout 6 <link_rate.rst>`_
+     - bench runs ``beat_one_first``, ``rewrites`` and ``hot_lines`` fail at 2a104d4 and pass at eb7a752; make signoff SIGNOFF_REVISIONS=base RECORD=1 at c7f0554 (RTL eb7a752): every check before the timing audits passes, the size check is open on the pending list, and the audits were running when the record was written
+     - 153,850 synthesized
+     - not measured
+     - +25.3 (sign-off)
+     - 0
+     - +10.1 (FF, sign-off)
+     - 1 edge at global route
+     - none of the deck's own rules in 188 windows
 
 ``signoff.csv`` holds the main figures of the sixth sign-off (``hekate_iecc``) and of the ECO revision's sign-off (``hekate_iecc_eco``), as ``make signoff RECORD=1`` had the sign-off command write them. The check ``record`` compares every later whole run with it.
 
