@@ -3,6 +3,7 @@
 -- configuration 1 runs the merge-hold request sequence of doc/models.rst with every timing
 -- configuration 2 explores batches of three requests on two beats that share a check row
 -- configuration 3 explores batches of three requests from K0 and K1 cached dirty, so two fills with victims can overlap
+-- configuration 4 explores batches of seven requests on one beat of K0 cached dirty, so full writes can fill both waiting slots behind reads
 --
 -- map of configuration 0: set 0 holds K0 or K2, set 1 holds K1
 --   beat 0 is K0 check beat 0, beat 1 is K0 check beat 1, beat 2 is K2 check beat 0, beat 3 is K1 check beat 0
@@ -11,13 +12,14 @@
 --   beats 0, 1 and 2 are quarters 0, 1 and 2 of K0 check beat 0, beat 3 is K1 check beat 0
 -- map of configuration 2: beats 0 and 1 are quarters 0 and 1 of K0 check beat 0
 -- map of configuration 3: beat 0 is K0, beat 1 is K2, beat 2 is K1, beat 3 is K3, each in check beat 0
+-- map of configuration 4: beat 0 is K0 check beat 0
 -- a model row stands for the two SRAM rows of one check beat of a set
 
 const
   CONFIGURATION: 0;
 
-  REQUESTS: (CONFIGURATION = 1 ? 6 : 3);
-  BEATS: (CONFIGURATION = 2 ? 2 : 4);
+  REQUESTS: (CONFIGURATION = 1 ? 6 : (CONFIGURATION = 4 ? 7 : 3));
+  BEATS: (CONFIGURATION = 2 ? 2 : (CONFIGURATION = 4 ? 1 : 4));
   LINES: 4;
   SETS: 2;
   CHECK_BEATS: 2;
@@ -25,6 +27,7 @@ const
   SLOTS: 2;
   HOLD_SLOTS: (CONFIGURATION = 1 ? 3 : (CONFIGURATION = 0 ? 1 : 2));
   MERGE_ENTRIES: (CONFIGURATION = 1 ? 1 : 2);
+  WAITING_SLOTS: 2;
   QUEUE_DEPTH: (CONFIGURATION = 1 ? 2 : 1);
   DATA_DEPTH: 2;
   INPUT_DEPTH: 2;
@@ -42,6 +45,17 @@ const
   KEEP_HELD_QUARTERS: true;
   HOLD_ONLY_CACHED_LINES: true;
   BYPASS_MERGE_ENTRIES: true;
+  SWAP_BEHIND_READS: true;
+  CLEAN_JOIN: true;
+  MARK_READ_QUARTERS: true;
+  RELEASE_WAITING_BYTES: true;
+  STALL_ON_RELEASE: true;
+  JOIN_NEWEST_SLOT: true;
+  AGE_WAITING_SLOTS: true;
+  BYPASS_PENDING_QUARTERS: true;
+  HIDE_WAITING_BYTES: true;
+  WRITE_PENDING_QUARTERS: true;
+  KEEP_PENDING_QUARTERS: true;
   START_ROW_ONCE: true;
   STALL_SET_BUSY: true;
   STALL_HOLD_FULL: true;
@@ -62,6 +76,7 @@ type
   value_t: 0..REQUESTS;
   slot_t: 0..SLOTS-1;
   merge_index_t: 0..MERGE_ENTRIES-1;
+  waiting_index_t: 0..WAITING_SLOTS-1;
   engine_slot_t: 0..1;
   operation_t: enum { READ, WRITE_FULL, WRITE_PART };
   sequencer_t: enum { SEQ_IDLE, SEQ_FILL, SEQ_WRITE };
@@ -77,6 +92,8 @@ type
     slot: slot_t;
     expect_data: value_t;
     responded: boolean;
+    swap: boolean;
+    swap_slot: waiting_index_t;
   end;
 
   slot_record_t: record
@@ -145,6 +162,16 @@ type
     check: value_t;
     held: boolean;
     holder: id0_t;
+    read: boolean;
+    pending: boolean;
+  end;
+
+  -- check bytes of a full write that reads in flight must not see yet
+  waiting_t: record
+    valid: boolean;
+    entry: merge_index_t;
+    check: value_t;
+    older: array [waiting_index_t] of boolean;
   end;
 
   command_record_t: record
@@ -209,6 +236,7 @@ var
   row_buffer_cb: cb_t;
   row_buffer: row_t;
   merge_table: array [merge_index_t] of merge_entry_t;
+  waiting: array [waiting_index_t] of waiting_t;
   engine_state: array [engine_slot_t] of engine_t;
   engine_set: array [engine_slot_t] of set_t;
   engine_cb: array [engine_slot_t] of cb_t;
@@ -267,7 +295,7 @@ begin
   if CONFIGURATION = 1 then
     if b = 3 then return 1; else return 0; endif;
   endif;
-  if CONFIGURATION = 2 then return 0; endif;
+  if CONFIGURATION = 2 | CONFIGURATION = 4 then return 0; endif;
   if CONFIGURATION = 3 then
     switch b
     case 0: return 0;
@@ -419,9 +447,60 @@ begin
   return false;
 end;
 
-function merge_open(e: merge_index_t): boolean;
+-- a read at S0 and the engine see every quarter that is not held
+function merge_visible(e: merge_index_t): boolean;
 begin
   return merge_table[e].valid & !merge_table[e].held;
+end;
+
+-- only a quarter with nothing waiting makes a row start and leaves at the write-back
+function merge_open(e: merge_index_t): boolean;
+begin
+  return merge_visible(e) & !merge_table[e].pending;
+end;
+
+function waiting_free_exists(): boolean;
+begin
+  return exists k: waiting_index_t do !waiting[k].valid endexists;
+end;
+
+function waiting_free(): waiting_index_t;
+begin
+  for k: waiting_index_t do
+    if !waiting[k].valid then return k; endif;
+  endfor;
+  error "no free waiting slot";
+end;
+
+function waiting_match(k: waiting_index_t; e: merge_index_t): boolean;
+begin
+  return waiting[k].valid & waiting[k].entry = e;
+end;
+
+-- a later write with no read in between replaces the newest waiting bytes of its quarter
+function waiting_newest(e: merge_index_t): waiting_index_t;
+begin
+  for k: waiting_index_t do
+    if waiting_match(k, e) then
+      if !AGE_WAITING_SLOTS then return k; endif;
+      if forall j: waiting_index_t do (j != k & waiting_match(j, e)) -> waiting[k].older[j] endforall then
+        return k;
+      endif;
+    endif;
+  endfor;
+  error "pending quarter without waiting bytes";
+end;
+
+function waiting_oldest(e: merge_index_t): waiting_index_t;
+begin
+  for k: waiting_index_t do
+    if waiting_match(k, e) then
+      if !(exists j: waiting_index_t do waiting_match(j, e) & waiting[k].older[j] endexists) then
+        return k;
+      endif;
+    endif;
+  endfor;
+  error "pending quarter without waiting bytes";
 end;
 
 -- a row in either engine row is not started again
@@ -664,6 +743,10 @@ begin
       line_dirty[s] := true;
     endfor;
   endif;
+  if CONFIGURATION = 4 then
+    line_valid[0] := true;
+    line_dirty[0] := true;
+  endif;
   buffer_valid := false;
   buffer_waited := false;
   undefine buffer_set;
@@ -693,6 +776,10 @@ begin
   for e: merge_index_t do
     undefine merge_table[e];
     merge_table[e].valid := false;
+  endfor;
+  for k: waiting_index_t do
+    undefine waiting[k];
+    waiting[k].valid := false;
   endfor;
   for j: engine_slot_t do
     engine_state[j] := ENGINE_IDLE;
@@ -754,6 +841,7 @@ begin
     read_count = 0 & hold_used = 0 & !hs0.valid & !s1.valid & !m_valid & !hold_turn &
     (forall e: 0..QUEUE_DEPTH-1 do queue[e] = 0 endforall) & order_count = 0 &
     (forall e: merge_index_t do !merge_table[e].valid endforall) &
+    (forall k: waiting_index_t do !waiting[k].valid endforall) &
     (forall j: engine_slot_t do engine_state[j] = ENGINE_IDLE endforall) & !land_valid & !land_have & !land_wait_valid & !save_active & !save_capture & !save_ready &
     job_count = 0 & seq_state = SEQ_IDLE &
     !add_late.valid & !written_late.valid & !remove_late.valid & !merged_late.valid &
@@ -772,6 +860,7 @@ ruleset o: operation_t; b: beat_t do
     request[sent].operation := o;
     request[sent].beat := b;
     request[sent].responded := false;
+    request[sent].swap := false;
   end;
 end;
 
@@ -876,8 +965,23 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     allocate_ok: boolean;
     merge_ok: boolean;
     x1_hit: boolean;
+    x1_entry: merge_index_t;
+    x1_clean: boolean;
+    x1_swap_free: boolean;
+    x1_swap: boolean;
+    x1_pending: boolean;
+    x1_waiting_slot: waiting_index_t;
+    x1_newest: waiting_index_t;
+    x1_join: boolean;
+    release_head: boolean;
+    swap_release: boolean;
+    release_slot: waiting_index_t;
+    release_entry: merge_index_t;
+    release_check: value_t;
+    release_last: boolean;
     x1_reads: boolean;
     x1_hold: boolean;
+    write_held: boolean;
     s0_merge_bypass: boolean;
     s0_merge_check: value_t;
     line_ok: boolean;
@@ -980,9 +1084,14 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     undefine s0_merge_check;
     if HOLD_QUARTERS_BEHIND_READS & BYPASS_MERGE_ENTRIES & s0_valid & !s0_fill & !s0_write then
       for e: merge_index_t do
-        if merge_open(e) & merge_table[e].set = s0_set & merge_table[e].cb = s0_cb & merge_table[e].quarter = s0_quarter then
+        if merge_visible(e) & merge_table[e].set = s0_set & merge_table[e].cb = s0_cb & merge_table[e].quarter = s0_quarter &
+           (BYPASS_PENDING_QUARTERS | !merge_table[e].pending) then
           s0_merge_bypass := true;
-          s0_merge_check := merge_table[e].check;
+          if merge_table[e].pending & !HIDE_WAITING_BYTES then
+            s0_merge_check := waiting[waiting_oldest(e)].check;
+          else
+            s0_merge_check := merge_table[e].check;
+          endif;
         endif;
       endfor;
     endif;
@@ -1013,6 +1122,21 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     s0_advance := s0_valid & !s0_fill & s0_ready & s1_accept & !hs0.valid;
     s0_hold_write := s0_valid & !s0_fill & !s0_ready & !hold_read;
     s0_pop := s0_land | s0_advance | s0_hold_write;
+
+    -- a write whose check bytes wait in a slot releases them as it leaves S0
+    release_head := s0_valid & s0_write;
+    if release_head then release_head := request[s0.id].swap; endif;
+    swap_release := s0_advance & release_head;
+    undefine release_slot;
+    undefine release_entry;
+    undefine release_check;
+    release_last := false;
+    if swap_release then
+      release_slot := request[s0.id].swap_slot;
+      release_entry := waiting[release_slot].entry;
+      release_check := waiting[release_slot].check;
+      release_last := !(exists k: waiting_index_t do k != release_slot & waiting_match(k, release_entry) endexists);
+    endif;
 
     waiter_leave := hs0_advance | (s0_advance & s0_wait);
     undefine leave_slot;
@@ -1102,6 +1226,15 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
     missing := false;
     resident := false;
     victim_dirty := false;
+    x1_hit := false;
+    x1_clean := false;
+    x1_swap_free := false;
+    x1_swap := false;
+    x1_pending := false;
+    write_held := false;
+    undefine x1_entry;
+    undefine x1_waiting_slot;
+    undefine x1_newest;
     undefine x1_set;
     undefine stored;
     undefine n;
@@ -1133,9 +1266,21 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       if order_count > 0 then merge_ok := merge_free() >= 2; else merge_ok := merge_free() >= 1; endif;
       x1_hit := merge_hit(x1_set, cb_of(b), quarter_of(b));
       x1_reads := read_in_pipeline(b);
+      if x1_hit then
+        x1_entry := merge_hit_index(x1_set, cb_of(b), quarter_of(b));
+        x1_pending := merge_table[x1_entry].pending;
+        if x1_pending then x1_newest := waiting_newest(x1_entry); endif;
+        -- no read has found a held or pending quarter since its last write, so every read in flight
+        -- is ahead of the write that kept it
+        x1_clean := CLEAN_JOIN & (merge_table[x1_entry].held | x1_pending) & !merge_table[x1_entry].read;
+        x1_swap_free := SWAP_BEHIND_READS & merge_table[x1_entry].read & waiting_free_exists();
+        if x1_swap_free then x1_waiting_slot := waiting_free(); endif;
+      endif;
       -- a full write to a line cached with no busy slot passes earlier reads with its quarter held,
       -- and a full write replaces the check bytes of the entry that holds its quarter
       x1_hold := HOLD_QUARTERS_BEHIND_READS & full & x1_reads & ((resident & !match) | !HOLD_ONLY_CACHED_LINES);
+      write_held := x1_hold & !x1_hit;
+      x1_swap := full & x1_reads & x1_hit & !x1_clean;
       if HOLD_QUARTERS_BEHIND_READS & full & x1_hit then merge_ok := true; endif;
       -- with the set-busy stall off a miss on a busy set allocates like any other miss
       if busy_miss & STALL_SET_BUSY then
@@ -1147,10 +1292,13 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       endif;
 
       x1_done := data_count < DATA_DEPTH & !queue_hit(b) & (!partial | queue_free()) & line_ok & !(full & m_valid);
+      if STALL_ON_RELEASE & full & x1_hit & swap_release then
+        if release_entry = x1_entry then x1_done := false; endif;
+      endif;
       if HOLD_QUARTERS_BEHIND_READS then
         -- a resident read takes the check bytes of the entry at S0
         if x1_hit & (partial | (request[i].operation = READ & !resident)) then x1_done := false; endif;
-        if x1_hit & full & x1_reads then x1_done := false; endif;
+        if x1_hit & full & x1_reads & !x1_clean & !x1_swap_free then x1_done := false; endif;
       elsif x1_hit then
         x1_done := false;
       endif;
@@ -1164,6 +1312,12 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
         if free_slot_exists() then wait_slot := free_slot(); else x1_done := false; endif;
       endif;
     endif;
+
+    -- a read that finds the entry of its quarter marks it
+    if x1_done & x1_hit & request[x1_id].operation = READ & MARK_READ_QUARTERS then
+      merge_table[x1_entry].read := true;
+    endif;
+    x1_join := x1_done & full & x1_hit;
 
     -- job to the sequencer, an allocation with nothing queued goes straight there
     job_direct := job_count = 0;
@@ -1216,7 +1370,8 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
         buffer_ok := !head_blocked & data_space;
       endif;
     endif;
-    merged_ok := merge_ready & data_space;
+    -- a released write and M share the entries' input, so M waits while one is at the head of S0
+    merged_ok := merge_ready & data_space & !release_head;
     data_ok := merged_ok | buffer_ok;
     choose_check := check_ok & (!data_ok | waited_data >= THRESHOLD);
     load := (!command.valid | accepted) & (choose_check | data_ok);
@@ -1398,8 +1553,10 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       for x: quarter_t do
         if !isundefined(engine_data[engine_head][x]) then new_row[x] := engine_data[engine_head][x]; else undefine new_row[x]; endif;
       endfor;
+      -- a pending quarter is written with the bytes of its entry, since a full row may have
+      -- started before the quarter began to wait and skipped the read
       for e: merge_index_t do
-        if merge_open(e) & merge_table[e].set = s & merge_table[e].cb = c then
+        if (WRITE_PENDING_QUARTERS ? merge_visible(e) : merge_open(e)) & merge_table[e].set = s & merge_table[e].cb = c then
           assert line_valid[s] & effective_tag(s) = merge_table[e].line
             "merge into a row that no longer holds its line";
           new_row[merge_table[e].quarter] := merge_table[e].check;
@@ -1409,8 +1566,10 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
         assert !isundefined(new_row[x]) "merge writes a quarter it never read";
       endfor;
       rows[s][c] := new_row;
+      -- held and pending entries stay, and so does the entry that X1 joins in this cycle
       for e: merge_index_t do
-        if merge_open(e) & merge_table[e].set = s & merge_table[e].cb = c then
+        if (KEEP_PENDING_QUARTERS ? merge_open(e) : merge_visible(e)) & merge_table[e].set = s & merge_table[e].cb = c &
+           !(x1_join & e = x1_entry) then
           undefine merge_table[e];
           merge_table[e].valid := false;
         endif;
@@ -1559,6 +1718,19 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
       endfor;
     endif;
 
+    -- the released bytes replace the entry's, and the quarter waits while another slot of it is full
+    if swap_release then
+      if merge_table[release_entry].valid then
+        if RELEASE_WAITING_BYTES then merge_table[release_entry].check := release_check; endif;
+        if release_last then merge_table[release_entry].pending := false; endif;
+      endif;
+      undefine waiting[release_slot];
+      waiting[release_slot].valid := false;
+      for k: waiting_index_t do
+        if waiting[k].valid then waiting[k].older[release_slot] := false; endif;
+      endfor;
+    endif;
+
     -- registered pick of the merge engine
     pick_index := merge_pick();
     if exists e: merge_index_t do merge_startable(e) endexists then
@@ -1642,6 +1814,8 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
         merge_table[free_index].check := i;
         merge_table[free_index].held := false;
         merge_table[free_index].holder := 0;
+        merge_table[free_index].read := false;
+        merge_table[free_index].pending := false;
         merged_late.valid := true;
         merged_late.set := beat_set(b);
         merged_late.cb := cb_of(b);
@@ -1753,9 +1927,26 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
           written_late.cb := c;
           written_late.quarter := q;
         endif;
-        -- an entry that the engine wrote back in this cycle is gone, and the write takes a new one
+        -- a write that finds its quarter in an entry never holds it
         if merge_hit(s, c, q) then
-          merge_table[merge_hit_index(s, c, q)].check := i;
+          free_index := merge_hit_index(s, c, q);
+          merge_table[free_index].read := false;
+          if x1_swap then
+            for k: waiting_index_t do
+              waiting[x1_waiting_slot].older[k] := k != x1_waiting_slot & waiting[k].valid;
+            endfor;
+            waiting[x1_waiting_slot].valid := true;
+            waiting[x1_waiting_slot].entry := free_index;
+            waiting[x1_waiting_slot].check := i;
+            merge_table[free_index].pending := true;
+            request[i].swap := true;
+            request[i].swap_slot := x1_waiting_slot;
+          elsif x1_pending & JOIN_NEWEST_SLOT then
+            -- bytes written to a slot that is released in this cycle are lost
+            if waiting[x1_newest].valid then waiting[x1_newest].check := i; endif;
+          else
+            merge_table[free_index].check := i;
+          endif;
         else
           placed := false;
           free_index := 0;
@@ -1772,8 +1963,10 @@ ruleset arrive: boolean; ready: boolean; rd_valid: boolean; gap: boolean do
           merge_table[free_index].quarter := q;
           merge_table[free_index].line := k;
           merge_table[free_index].check := i;
-          merge_table[free_index].held := x1_hold & KEEP_HELD_QUARTERS;
-          merge_table[free_index].holder := x1_hold ? i : 0;
+          merge_table[free_index].held := write_held & KEEP_HELD_QUARTERS;
+          merge_table[free_index].holder := write_held ? i : 0;
+          merge_table[free_index].read := false;
+          merge_table[free_index].pending := false;
         endif;
       endif;
       if partial then
@@ -1902,3 +2095,13 @@ invariant "a clean cached line equals memory"
 
 invariant "hold slots covered the held beats"
   hold_count + (hs0.valid ? 1 : 0) <= hold_used;
+
+invariant "waiting bytes belong to a pending quarter"
+  forall k: waiting_index_t do
+    waiting[k].valid -> (merge_table[waiting[k].entry].valid & merge_table[waiting[k].entry].pending)
+  endforall;
+
+invariant "a pending quarter has waiting bytes"
+  forall e: merge_index_t do
+    (merge_table[e].valid & merge_table[e].pending) -> exists k: waiting_index_t do waiting_match(k, e) endexists
+  endforall;

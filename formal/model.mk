@@ -1,7 +1,7 @@
 # protocol models, run with rumur outside CI
 
 MODEL_DIR := $(BUILD)/model
-MODELS := check_messages channel_pipeline channel_deadlock channel_row channel_fills
+MODELS := check_messages channel_pipeline channel_deadlock channel_row channel_fills channel_swap
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
@@ -13,12 +13,15 @@ deadlock_channel_pipeline := stuttering
 deadlock_channel_deadlock := stuttering
 deadlock_channel_row := stuttering
 deadlock_channel_fills := stuttering
+deadlock_channel_swap := stuttering
 
-# the merge-hold sequence, the shared-row batches and the overlapping fills are the pipeline model in its other configurations
-CONFIGURED_MODELS := channel_deadlock channel_row channel_fills
+# the merge-hold sequence, the shared-row batches, the overlapping fills and the replaced check bytes
+# are the pipeline model in its other configurations
+CONFIGURED_MODELS := channel_deadlock channel_row channel_fills channel_swap
 configuration_channel_deadlock := 1
 configuration_channel_row := 2
 configuration_channel_fills := 3
+configuration_channel_swap := 4
 
 # each planted bug turns one switch off and must be caught
 MODEL_PLANTS := \
