@@ -15,7 +15,7 @@ deadlock_channel_row := stuttering
 deadlock_channel_fills := stuttering
 deadlock_channel_swap := stuttering
 
-# the merge-hold sequence, the shared-row batches, the overlapping fills and the replaced check bytes
+# the merge-hold sequence, the shared-row batches, the overlapping fills and the waiting slots
 # are the pipeline model in its other configurations
 CONFIGURED_MODELS := channel_deadlock channel_row channel_fills channel_swap
 configuration_channel_deadlock := 1
