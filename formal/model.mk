@@ -39,6 +39,15 @@ MODEL_PLANTS := \
   channel_pipeline:HOLD_MERGES_UNTIL_SAVED \
   channel_pipeline:KEEP_WRITTEN_QUARTERS \
   channel_row:WRITE_BLOCKED_WHILE_LOADING \
+  channel_swap:MARK_READ_QUARTERS \
+  channel_swap:RELEASE_WAITING_BYTES \
+  channel_swap:STALL_ON_RELEASE \
+  channel_swap:JOIN_NEWEST_SLOT \
+  channel_swap:AGE_WAITING_SLOTS \
+  channel_swap:BYPASS_PENDING_QUARTERS \
+  channel_swap:HIDE_WAITING_BYTES \
+  channel_swap:WRITE_PENDING_QUARTERS \
+  channel_swap:KEEP_PENDING_QUARTERS \
   channel_deadlock:RESERVE_CHECK_READS
 
 .PHONY: model model-planted $(MODELS:%=model-%)
