@@ -1,7 +1,7 @@
 # protocol models, run with rumur outside CI
 
 MODEL_DIR := $(BUILD)/model
-MODELS := check_messages channel_pipeline channel_deadlock channel_row channel_fills
+MODELS := check_messages channel_pipeline channel_deadlock channel_row channel_fills channel_swap
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
@@ -13,12 +13,15 @@ deadlock_channel_pipeline := stuttering
 deadlock_channel_deadlock := stuttering
 deadlock_channel_row := stuttering
 deadlock_channel_fills := stuttering
+deadlock_channel_swap := stuttering
 
-# the merge-hold sequence, the shared-row batches and the overlapping fills are the pipeline model in its other configurations
-CONFIGURED_MODELS := channel_deadlock channel_row channel_fills
+# the merge-hold sequence, the shared-row batches, the overlapping fills and the waiting slots
+# are the pipeline model in its other configurations
+CONFIGURED_MODELS := channel_deadlock channel_row channel_fills channel_swap
 configuration_channel_deadlock := 1
 configuration_channel_row := 2
 configuration_channel_fills := 3
+configuration_channel_swap := 4
 
 # each planted bug turns one switch off and must be caught
 MODEL_PLANTS := \
@@ -36,6 +39,15 @@ MODEL_PLANTS := \
   channel_pipeline:HOLD_MERGES_UNTIL_SAVED \
   channel_pipeline:KEEP_WRITTEN_QUARTERS \
   channel_row:WRITE_BLOCKED_WHILE_LOADING \
+  channel_swap:MARK_READ_QUARTERS \
+  channel_swap:RELEASE_WAITING_BYTES \
+  channel_swap:STALL_ON_RELEASE \
+  channel_swap:JOIN_NEWEST_SLOT \
+  channel_swap:AGE_WAITING_SLOTS \
+  channel_swap:BYPASS_PENDING_QUARTERS \
+  channel_swap:HIDE_WAITING_BYTES \
+  channel_swap:WRITE_PENDING_QUARTERS \
+  channel_swap:KEEP_PENDING_QUARTERS \
   channel_deadlock:RESERVE_CHECK_READS
 
 .PHONY: model model-planted $(MODELS:%=model-%)
