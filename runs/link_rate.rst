@@ -18,7 +18,7 @@ Fix
 
 Revision eb7a752 marks the other beat of a line as a pair in either order, and a kept grant is not kept again. A full write to a quarter that an entry holds replaces the bytes at once when the quarter is held or pending and no read has found it since its last write. When a read has found it, the new bytes wait in one of four waiting slots until the write's descriptor leaves S0, and then replace the entry's bytes. The merge table has eight entries. *Channel* (Decisions) gives the rules.
 
-An earlier form kept the old bytes in the slots and put the new bytes in the entry (revision b09980d, not merged). The pipeline model found a hazard in it: a row started without a read could lose a quarter that became pending before the row's write. The merged form keeps the visible bytes in the entry, and the engine writes every quarter that is not held.
+An earlier form kept the old bytes in the slots and put the new bytes in the entry (revision b09980d, not merged). The pipeline model found a hazard in it: a row started without a read could lose a quarter that became pending before the row's write. The merged form keeps the visible bytes in the entry, and the engine writes every quarter that is not held. The model of the merged form (configuration 4, seven requests on one beat with two slots) reports no error, ``make model`` passes in all six runs, and ``make model-planted`` catches each of the nine planted faults of the slots (*Protocol models*).
 
 Results
 =======
@@ -110,3 +110,53 @@ Not run by the bench
 Mixes of one and two full-line writes per read line over the 512 resident lines, sent by all four ports into one channel, now reach 1,000 in all 24 windows at seeds 1 and 2 when requests of different ports to one beat may be in flight together. With the bench's default rule, under which a port waits while another port has the same beat in flight, the two-writes mix at seed 2 lost 2 beats in one window while the ports were held about 2,500 edges each.
 
 Single beats in random order, one beat of a random resident line per port and slot, were run by hand at seeds 1 to 3. Full writes moved 505 to 511 data beats per 1,000 cycles, as before. A 2:1 mix of single beats moved 741, 741 and 679 in its first phase and 666, 739 and 745 in its second, against 723 to 740 on revision 2a104d4. In the two low phases the link read buffer of one channel stayed full: its responses were refused at their port in 332 of 1,000 cycles, S0 waited on the full response skid, and the check-data SRAM was idle in 111 cycles. With six merge entries the same runs gave 724 to 741. The response crossbar's arbitration, not the merge table, sets these figures, and the bench does not run single beats.
+
+Layout 6: sign-off
+==================
+
+``make signoff SIGNOFF_REVISIONS=base RECORD=1 SIGNOFF_CORES=10`` ran from a clean clone of revision c7f0554, from 23:18, alone on the machine but for bench and scan runs in the simulator. Every check before the timing audits passed, and the size check is open on the pending list.
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 49 s
+           fail cells: 1.5276e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned [open: ...]
+   PASS  equiv        6 of 6 items passed, 840 s
+   PASS  bench        15 of 15 items passed, 1421 s
+   PASS  rtl          7 of 7 items passed, 1811 s
+           note: not a full proof: 724 of 162127 compare points rest on 20000 random cycles
+   PASS  gatesim      24 of 24 items passed, 2020 s
+   PASS  slack        36 of 36 items passed, 2436 s
+   PASS  drc          3 of 3 items passed, 2810 s
+   PASS  ir           2 of 2 items passed, 2937 s
+   PASS  mutants      2 of 2 items passed, 2951 s
+           note: survivor 92 (control): rtl/iecc_check_cache.sv:340: '&merge_ready[i]' stuck at 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout 5
+     - Layout 6
+   * - setup, SS / TT / FF
+     - +35.0 / +159.4 / +210.7 ps
+     - +25.3 / +172.6 / +222.4 ps
+   * - hold, SS / TT / FF
+     - +26.5 / +17.0 / +10.1 ps
+     - +25.6 / +15.9 / +10.1 ps
+   * - setup of ``shift`` at SS
+     - +6,659.3 ps
+     - +6,657.6 ps
+   * - static IR drop, VDD / VSS
+     - 2.14% / 2.76%
+     - 2.29% / 2.43%
+   * - reads in the five-cycle bound, excused
+     - 121,067, 274
+     - 128,257, 282
+   * - mutants caught, all / control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 18 of 20
+   * - DRC windows judged
+     - 183
+     - 188
+
+The new survivor, 92, takes away the row write without a read, which only saves cycles of the check-data SRAM. Applied by hand to all four channels it passes every run (*Verification*, Mutants).
