@@ -726,13 +726,13 @@ The targets below are the specification's. The measured column names the run tha
      - +6,657.6 ps at SS, layout 6 (``runs/link_rate.rst``)
    * - Host port budgets, input and output
      - 510 ps and 500 ps
-     - constrained at these figures and within the slack above; the sign-off's audit of the constraints passed on the routed layout of the RTL before the mends (sdc 20 of 20, constrained 19 of 19, ``runs/sixth_signoff.rst``) and on layout 5's placement (CI's early sign-off); its run on the routed layout 5 had not ended (``runs/mended_signoff.rst``)
+     - constrained at these figures and within the slack above; the sign-off's audit of the constraints passed on the routed layout of the RTL before the mends (sdc 20 of 20, constrained 19 of 19, ``runs/sixth_signoff.rst``) and on layout 6's placement (``signoff run --early``, sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, ``runs/link_rate.rst``); its run on the routed layout 6 had not ended when this revision was committed
    * - Link port budgets, input and output
      - 380 ps and 360 ps
-     - constrained at these figures and within the slack above; the sign-off's audit of the constraints passed on the routed layout of the RTL before the mends (sdc 20 of 20, constrained 19 of 19, ``runs/sixth_signoff.rst``) and on layout 5's placement (CI's early sign-off); its run on the routed layout 5 had not ended (``runs/mended_signoff.rst``)
+     - constrained at these figures and within the slack above; the sign-off's audit of the constraints passed on the routed layout of the RTL before the mends (sdc 20 of 20, constrained 19 of 19, ``runs/sixth_signoff.rst``) and on layout 6's placement (``signoff run --early``, sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, ``runs/link_rate.rst``); its run on the routed layout 6 had not ended when this revision was committed
    * - Clock skew at SS
      - at most 40 ps
-     - 34.6 ps between registers on the sign-off extraction (367.7 to 402.2 ps); SRAM clock pins within 32.7 ps of every register (``runs/fourth_signoff.rst``)
+     - 36.6 ps between registers on the sign-off extraction of layout 6 (375.8 to 412.4 ps); SRAM clock pins within 30.5 ps of a register (``make check-clocks``, ``runs/link_rate.rst``)
    * - Port registers against the mean clock arrival, every corner
      - within 30 ps
      - 20.2 ps, the sign-off's port skew (``runs/sixth_signoff.rst``)
@@ -741,7 +741,7 @@ The targets below are the specification's. The measured column names the run tha
      - 27.9 ps (``runs/sixth_signoff.rst``)
    * - SLVT cells
      - at most 32% of cells
-     - 9.25% of the functional cells of the routed block (``runs/fourth_signoff.rst``)
+     - 9.54% of the functional cells of layout 6 (``make check-layout``, ``runs/link_rate.rst``)
    * - Starting utilization
      - 48%
      - 48.18% on the core of layout 6, 378.00 x 235.44 um (the floorplan stage's outline report, ``runs/link_rate.rst``). The die, 382.32 x 239.76 um (91,665 um2), exceeds the locked goal of 88,488 um2 and is on the pending list
@@ -765,10 +765,10 @@ The targets below are the specification's. The measured column names the run tha
      - met by all 128,257 reads of the twelve runs that the bound judges, with 282 more excused behind earlier responses (the sign-off's bench check on revision eb7a752, ``runs/link_rate.rst``)
    * - Response crossbar grant and select
      - one cycle
-     - +108.5 ps, the worst setup slack at SS over the 2,178 endpoints in the north response registers and the crossbar's grant registers (``scripts/one_cycle_slack`` on the sign-off's timing table, ``runs/closure_signoff.rst``)
+     - +121.6 ps, the worst setup slack at SS over the 2,182 endpoints in the north response registers and the crossbar's grant registers (``scripts/one_cycle_slack`` on the sign-off's timing table of layout 6, ``runs/link_rate.rst``)
    * - Tag read and compare
      - one cycle
-     - +58.0 ps, the worst setup slack at SS over the 108 endpoints whose worst path starts at a tag SRAM; every other endpoint has at least the block's +27.4 ps (``runs/closure_signoff.rst``)
+     - +67.4 ps, the worst setup slack at SS over the 809 endpoints whose worst path starts at a tag SRAM; every other endpoint has at least the block's +25.3 ps (``scripts/one_cycle_slack`` on layout 6, ``runs/link_rate.rst``)
    * - Synthesized cells
      - at most 150,000 (1.5 times the 100,000 cells of the locked limits)
      - 152,760 without buffers and ties, 153,850 with them, for revision eb7a752 with scan flip-flops (the sign-off's size check, ``runs/link_rate.rst``); on the pending list, because the merge tables that keep one data beat per cycle over hot lines need the rest
@@ -780,10 +780,10 @@ The targets below are the specification's. The measured column names the run tha
      - 30 of 30 and 18 of 20 on revision eb7a752 and its testbench in the sign-off run of layout 6, with 92 and 109 surviving (*Verification*, Mutants)
    * - Scan chains, shift simulation through every chain
      - 16 chains, all pass
-     - 16 chains of 3,057 or 3,058 flip-flops, every chain shifts on the final netlist (``runs/fourth_signoff.rst``)
+     - 16 chains of 3,294 or 3,295 flip-flops, every chain shifts on the final netlist of layout 6 (``make scan-shift``, ``runs/link_rate.rst``)
    * - Control outputs after reset, four-state simulation
      - none unknown
-     - none unknown on the RTL and the final netlist (``runs/fourth_signoff.rst``)
+     - none unknown on the RTL of revision eb7a752 and the final netlist of layout 6 (``make xcheck xcheck-netlist``, ``runs/link_rate.rst``)
    * - Final netlist against RTL, ECO revision against its patched RTL
      - proved equal
      - the final netlists of layout 6 are proved equal to their RTL by the project's equivalence check, the base's to revision eb7a752 (``make equivalence EXPORT_STAGE=12_finish``) and the ECO revision's to that RTL with the patches of ``eco/`` (``make eco-equivalence``), both EQUIVALENT. The sign-off's own check matched the base's final netlist to the RTL by proof for 161,403 of 162,127 compare points and by 20,000 random cycles for the rest (``runs/link_rate.rst``)

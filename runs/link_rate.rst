@@ -160,3 +160,25 @@ Layout 6: sign-off
      - 188
 
 The new survivor, 92, takes away the row write without a read, which only saves cycles of the check-data SRAM. Applied by hand to all four channels it passes every run (*Verification*, Mutants).
+
+The project's own checks of the base revision were run by hand on the same build, beside the sign-off's audits, and all passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on layout 6
+   * - ``make floorplan-final``
+     - core 378.00 x 235.44 um, 48.18%, 16 chains of 3,294 or 3,295
+   * - ``make check-layout``
+     - SLVT 9.54% of functional cells, signal wires on M1 to M7, VDD 17 and VSS 18 pin shapes on M9
+   * - ``make check-clocks``
+     - register skew 36.6 ps at SS (375.8 to 412.4 ps), SRAM clock pins within 30.5 ps, FF insertion 227.7 to 257.6 ps
+   * - ``make one-cycle-slack``
+     - tag read and compare +67.4 ps over 809 endpoints, response crossbar +121.6 ps over 2,182
+   * - ``make scan-shift``, ``make xcheck``, ``make xcheck-netlist``
+     - 16 chains shift; no control output unknown after reset on the RTL or the final netlist
+   * - ``make model-check-views``, ``make model-check-planted``
+     - every port of the hand-off models within 10 ps of the netlist at SS and FF (worst 1.27 ps); the planted delay is caught
+
+``signoff run --early`` on the placed DEF (``build/flow/8_place.def``) passed ``sdc`` (20 of 20), ``constrained`` (19 of 19) and ``exceptions`` (3 of 3) in 898 s.
