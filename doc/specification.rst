@@ -512,7 +512,7 @@ A missed check line costs two link cycles for its fill and two more for the writ
      - ``stream``
      - cycles in every window of 1,000 in which each link accepts a command, over streams larger than the cache, at every check-queue depth
      - at least 990
-     - met in every window at depths 4, 8 and 16 (``make bench-depths`` on revision 2a104d4)
+     - met in every window at depths 4, 8 and 16 (``make bench-depths`` on revision eb7a752)
    * - streaming data rate
      - ``stream``
      - data beats per 1,000 cycles, reported against the bounds above
@@ -701,7 +701,7 @@ The block is implemented flat. A flat placer can lay the crossbar wires across t
 RTL freeze
 ==========
 
-The RTL was frozen at revision 87e89f3 and changed at fca0d2a for a fault that a gate-level run found (``runs/second_signoff.rst``). Revision 87f7401 changes the channel, its interleaver, the response crossbar and the host ports of both revisions, each change against a bench run that fails without it: a flush is answered only after every write-back it owes (``flush_victim``), a held beat is kept in HS0's data register (``held_beats``), configuration and status 3 answers that were refused rank above the channels (``port_answers``), and full writes in random order keep one data beat a cycle (``random_order``). Revision 2a104d4 has the merge engine start a partial row in the first free cycle of the check-data SRAM, so that a random mix of reads and full writes keeps one data beat a cycle (``random_order`` and ``shared_channel``, ``runs/random_mix.rst``). The layouts from revision 87f7401 on are recorded in ``runs/mended_signoff.rst``. Every later change to ``rtl/`` needs a reason from a sign-off or run report, a review finding or a failing test, which its commit message names, and is followed by a new run of the stages it changes. The two ECOs of *ECO provisions* leave ``rtl/`` as it is. Each is a script on the base's routed database, and its RTL and test changes are a patch in ``eco/`` that the Makefile applies to a copy.
+The RTL was frozen at revision 87e89f3 and changed at fca0d2a for a fault that a gate-level run found (``runs/second_signoff.rst``). Revision 87f7401 changes the channel, its interleaver, the response crossbar and the host ports of both revisions, each change against a bench run that fails without it: a flush is answered only after every write-back it owes (``flush_victim``), a held beat is kept in HS0's data register (``held_beats``), configuration and status 3 answers that were refused rank above the channels (``port_answers``), and full writes in random order keep one data beat a cycle (``random_order``). Revision 2a104d4 has the merge engine start a partial row in the first free cycle of the check-data SRAM, so that a random mix of reads and full writes keeps one data beat a cycle (``random_order`` and ``shared_channel``, ``runs/random_mix.rst``). Revision eb7a752 keeps the request arbiter's grant for the other beat of a line in either order, lets a full write pass reads of its quarter in flight with its check bytes held or waiting in a slot, and gives the merge table eight entries, so that lines sent beat 1 first, rewrites of a beat behind a read and hot lines keep one data beat a cycle (``beat_one_first``, ``rewrites`` and ``hot_lines``, ``runs/link_rate.rst``). The layouts from revision 87f7401 on are recorded in ``runs/mended_signoff.rst``, and layout 6 of revision eb7a752 in ``runs/link_rate.rst``. Every later change to ``rtl/`` needs a reason from a sign-off or run report, a review finding or a failing test, which its commit message names, and is followed by a new run of the stages it changes. The two ECOs of *ECO provisions* leave ``rtl/`` as it is. Each is a script on the base's routed database, and its RTL and test changes are a patch in ``eco/`` that the Makefile applies to a copy.
 
 Sign-off targets
 ================
