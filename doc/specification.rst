@@ -726,10 +726,10 @@ The targets below are the specification's. The measured column names the run tha
      - +6,657.6 ps at SS, layout 6 (``runs/link_rate.rst``)
    * - Host port budgets, input and output
      - 510 ps and 500 ps
-     - constrained at these figures and within the slack above; the sign-off's audit of the constraints passed on the routed layout of the RTL before the mends (sdc 20 of 20, constrained 19 of 19, ``runs/sixth_signoff.rst``) and on layout 6's placement (``signoff run --early``, sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, ``runs/link_rate.rst``); its run on the routed layout 6 had not ended when this revision was committed
+     - constrained at these figures and within the slack above; the sign-off's audit of the constraints passed on the routed layout of the RTL before the mends (sdc 20 of 20, constrained 19 of 19, ``runs/sixth_signoff.rst``) and on layout 6's placement (``signoff run --early``, sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, ``runs/link_rate.rst``); its whole run on the routed layout 6 was stopped in the audits' second pass (``runs/link_rate.rst``)
    * - Link port budgets, input and output
      - 380 ps and 360 ps
-     - constrained at these figures and within the slack above; the sign-off's audit of the constraints passed on the routed layout of the RTL before the mends (sdc 20 of 20, constrained 19 of 19, ``runs/sixth_signoff.rst``) and on layout 6's placement (``signoff run --early``, sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, ``runs/link_rate.rst``); its run on the routed layout 6 had not ended when this revision was committed
+     - constrained at these figures and within the slack above; the sign-off's audit of the constraints passed on the routed layout of the RTL before the mends (sdc 20 of 20, constrained 19 of 19, ``runs/sixth_signoff.rst``) and on layout 6's placement (``signoff run --early``, sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, ``runs/link_rate.rst``); its whole run on the routed layout 6 was stopped in the audits' second pass (``runs/link_rate.rst``)
    * - Clock skew at SS
      - at most 40 ps
      - 36.6 ps between registers on the sign-off extraction of layout 6 (375.8 to 412.4 ps); SRAM clock pins within 30.5 ps of a register (``make check-clocks``, ``runs/link_rate.rst``)

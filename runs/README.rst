@@ -243,7 +243,7 @@ Each run that decided something has a record in this folder, and the table lists
      - 4 edges at global route
      - none of the deck's own rules in 183 windows
    * - `link rate mend, layout 6 <link_rate.rst>`_
-     - bench runs ``beat_one_first``, ``rewrites`` and ``hot_lines`` fail at 2a104d4 and pass at eb7a752; make signoff SIGNOFF_REVISIONS=base RECORD=1 at c7f0554 (RTL eb7a752): every check before the timing audits passes, the size check is open on the pending list, and the audits were running when the record was written
+     - bench runs ``beat_one_first``, ``rewrites`` and ``hot_lines`` fail at 2a104d4 and pass at eb7a752; make signoff SIGNOFF_REVISIONS=base RECORD=1 at c7f0554 (RTL eb7a752): every check before the timing audits passes, the size check is open on the pending list, and the run was stopped in the audits' second pass after 3 h 20 min, with no verdict
      - 153,850 synthesized
      - not measured
      - +25.3 (sign-off)

@@ -114,7 +114,7 @@ Single beats in random order, one beat of a random resident line per port and sl
 Layout 6: sign-off
 ==================
 
-``make signoff SIGNOFF_REVISIONS=base RECORD=1 SIGNOFF_CORES=10`` ran from a clean clone of revision c7f0554, from 23:18, alone on the machine but for bench and scan runs in the simulator. Every check before the timing audits passed, and the size check is open on the pending list.
+``make signoff SIGNOFF_REVISIONS=base RECORD=1 SIGNOFF_CORES=10`` ran from a clean clone of revision c7f0554, from 23:18, beside bench, scan and clock runs of the project until 00:50 and alone after that. Every check before the timing audits passed, and the size check is open on the pending list.
 
 .. code-block:: text
 
@@ -160,6 +160,8 @@ Layout 6: sign-off
      - 188
 
 The new survivor, 92, takes away the row write without a read, which only saves cycles of the check-data SRAM. Applied by hand to all four channels it passes every run (*Verification*, Mutants).
+
+The timing audits started at about 00:00. Their first pass went through the 4,601 ports of each mode at about 74 ports a minute while nothing else ran, and was done at about 02:30. The second pass then ran at about 14 ports a minute in each mode (``func`` 29 to 97 in five minutes at 02:32), which gives about 5.5 more hours, past the end of the working window. The run was stopped at 02:38 with no verdict and ``runs/signoff.csv`` was not rewritten. A whole run of one revision on this layout therefore takes about 8 hours, the audits alone about 7.
 
 The project's own checks of the base revision were run by hand on the same build, beside the sign-off's audits, and all passed.
 
